@@ -1,0 +1,611 @@
+======================
+Satun-WF specification
+======================
+
+Satun-WF is the clutter wall filter of the color-flow chip. It sits between
+the receive beamformer and the velocity estimator. It takes beamformed
+baseband samples in firing order, turns each interleave group into ensembles
+in a corner-turn buffer of six SRAMs, and removes the tissue signal from each
+ensemble with an adaptive polynomial regression after mixing the ensemble
+down by its tissue phase. It sustains one complex sample per cycle of the
+75 MHz core clock.
+
+The ports, the register map and the reset behavior are given in the
+interface description (doc/interface.rst). This document gives the function,
+the arithmetic to the bit, the schedule, the unit partition and the physical
+plan. The reference model in model/ implements the arithmetic of this
+document exactly.
+
+Terms and sizes
+===============
+
+.. list-table::
+   :header-rows: 1
+
+   * - symbol
+     - meaning
+     - range
+   * - N
+     - pulses per line, the ensemble length
+     - 8 to 16
+   * - G
+     - range gates per line
+     - 1 to 96
+   * - M
+     - samples per pulse row, M = 2G (two interleaved lines)
+     - 2 to 192
+   * - L
+     - samples per group, L = NM = 2NG
+     - 16 to 3072
+   * - NUM_BASIS
+     - basis vectors evaluated in parallel; the highest order is NUM_BASIS - 1
+     - 2 to 4, built with 3
+
+A group is two interleaved lines. The beamformer fires line 0, pulse 0, then
+line 1, pulse 0, then line 0, pulse 1 and so on, and each firing delivers G
+gates. The write index of a sample within its group is therefore
+i = (2p + l) G + g for pulse p, line l and gate g. A pixel is one (line, gate)
+pair, with column index c = lG + g, and its ensemble is the N samples of
+that column, x[n] for n = 0 to N - 1, taken from write indices nM + c.
+Ensembles leave in column order, c = 0 to M - 1, so the read index of pulse
+n of column c is j = cN + n.
+
+Samples and number formats
+==========================
+
+All arithmetic is on two's-complement integers. The formats below are exact;
+every shift right is arithmetic (toward minus infinity) unless rounding is
+stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - width
+     - scale
+   * - input sample x, I and Q
+     - 16 + 16 signed
+     - integer
+   * - R1 (re, im)
+     - 36 + 36 signed
+     - product of samples
+   * - R0
+     - 36 unsigned
+     - product of samples
+   * - tissue phase theta
+     - 16 unsigned
+     - 65536 per turn
+   * - mixed sample y, I and Q
+     - 18 + 18 signed
+     - 2 per input unit (one fraction bit)
+   * - basis b[k][n]
+     - 16 signed
+     - 2^15 per unit (Q1.15)
+   * - coefficient c[k], re and im
+     - 20 + 20 signed
+     - as y
+   * - output sample z, I and Q
+     - 16 + 16 signed
+     - as x
+
+Estimator
+---------
+
+For an ensemble x[0..N-1] with x[n] = a[n] + j b[n]::
+
+    R1 = sum over n = 1..N-1 of x[n] * conj(x[n-1])
+    R1.re = sum (a[n] a[n-1] + b[n] b[n-1])
+    R1.im = sum (b[n] a[n-1] - a[n] b[n-1])
+    R0 = sum over n = 0..N-1 of (a[n]^2 + b[n]^2)
+
+Both are exact. Each term of R1 lies within [-2^31, 2^31] and there are at
+most 15 terms, so 36 bits hold R1. R0 is at most 16 * 2^31 = 2^35.
+
+Tissue phase
+------------
+
+The vectoring CORDIC turns R1 into theta in three steps.
+
+1. Fold. If R1.re < 0 the vector is negated, u = -R1.re, v = -R1.im and
+   z0 = 32768 (half a turn). Otherwise u = R1.re, v = R1.im and z0 = 0.
+   u and v are 37-bit signed.
+2. Normalize. Let w = u OR (v XOR (v >> 36)), the bitwise OR of u and the
+   one's-complement magnitude of v, and let p be the position of the leading
+   one of w. The shift is s = 14 - p. Then x0 = u << s and y0 = v << s when
+   s >= 0, and x0 = u >> -s and y0 = v >> -s when s < 0. Both fit in 18 bits
+   signed, and the larger magnitude has its leading one at bit 14, which
+   leaves room for the CORDIC gain of 1.647 times the square root of two.
+3. Iterate. For i = 0 to 11, with d = +1 when y(i) < 0 and d = -1 otherwise::
+
+       x(i+1) = x(i) - d * (y(i) >> i)
+       y(i+1) = y(i) + d * (x(i) >> i)
+       z(i+1) = z(i) - d * A[i]
+
+   starting at z(0) = z0, on 18-bit x and y and 16-bit z that wraps modulo
+   65536. theta = z(12).
+
+When R1.re = R1.im = 0 the vector has no angle and theta = 0. In that case
+steps 2 and 3 are skipped (w = 0 would give no leading one). Note that
+R1 = (0, -1) gives w = 0 as well but is not zero; for it, and for every w = 0
+with R1 not zero, p is taken as 0.
+
+The angle table is A[i] = round(65536 atan(2^-i) / 2 pi):
+
+.. list-table::
+   :header-rows: 1
+
+   * - i
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+   * - A[i]
+     - 8192
+     - 4836
+     - 2555
+     - 1297
+     - 651
+     - 326
+     - 163
+     - 81
+     - 41
+     - 20
+     - 10
+     - 5
+     - 3
+     - 1
+
+Regression order
+----------------
+
+The power R0 is compared as R0s = R0 >> 4, a 32-bit unsigned value, with the
+NUM_BASIS - 1 threshold registers T[1] to T[NUM_BASIS - 1]. The order is the
+number of thresholds that R0s reaches, order = count of k with R0s >= T[k].
+Thresholds are normally programmed rising, so that a stronger clutter echo
+gets a higher order, but the rule holds for any values.
+
+Mixing
+------
+
+Sample n of the ensemble is turned by minus n times theta. The phase is
+phi[0] = 0 and phi[n+1] = (phi[n] + theta) mod 65536, and the rotation angle
+is psi[n] = (65536 - phi[n]) mod 65536. A rotation CORDIC then computes
+y[n] = x[n] e^(j 2 pi psi[n] / 65536) in four steps.
+
+1. Quadrant. q = psi >> 14 and r = psi mod 16384. The sample is turned by q
+   quarter turns exactly: q = 0 gives (a, b), q = 1 gives (-b, a), q = 2
+   gives (-a, -b), q = 3 gives (b, -a). The result is scaled by 4 into
+   20-bit signed X(0) and Y(0).
+2. Iterate. z(0) = r as a 16-bit signed value. For i = 0 to 13, with
+   d = +1 when z(i) >= 0 and d = -1 otherwise::
+
+       X(i+1) = X(i) - d * (Y(i) >> i)
+       Y(i+1) = Y(i) + d * (X(i) >> i)
+       z(i+1) = z(i) - d * A[i]
+
+   on 20-bit X and Y and 16-bit signed z.
+3. Gain. The 14 iterations have a gain of K = 1.64676. The result is scaled
+   to y's format by the constant C = 39797, which is round(2^17 / 2K)::
+
+       y.re = (X(14) * C + 2^16) >> 17
+       y.im = (Y(14) * C + 2^16) >> 17
+
+4. The results fit in 18 bits signed (at most 2 * 32768 * sqrt(2) * 1.001).
+
+Projection
+----------
+
+For k = 0 to NUM_BASIS - 1 the projector forms, separately for the real and
+imaginary parts::
+
+    P[k] = sum over n = 0..N-1 of y[n] * b[k][n]
+    c[k] = saturate20((P[k] + 2^14) >> 15)
+
+P is exact in 38 bits. saturate20 clamps to [-524288, 524287]. With an
+orthonormal basis, the coefficient is bounded by 4 times the largest
+sample, which is well inside 20 bits; the clamp only acts on a basis that is
+not normalized.
+
+Reconstruction
+--------------
+
+For each n, with the order from above::
+
+    F[n] = sum over k = 0..order of c[k] * b[k][n]
+    f[n] = (F[n] + 2^14) >> 15
+    e[n] = y[n] - f[n]
+    z[n] = saturate16((e[n] + 1) >> 1)
+
+for the real and imaginary parts separately. F is exact in 38 bits and e in
+23. saturate16 clamps to [-32768, 32767]. The output word is
+m_axis_tdata = {z.im, z.re}, Q in the upper half as on the input.
+
+The basis b[k][n] is the one in the registers. Software loads an orthonormal
+polynomial basis for the current N (a discrete Legendre basis, with b[0] the
+constant 1/sqrt(N), each scaled by 2^15 and rounded). Entries for n >= N are
+not read.
+
+Corner-turn buffer
+==================
+
+The six SRAMs are one buffer of 3072 words, address a = 512 * bank + word.
+A group of L samples occupies addresses 0 to L - 1. We transpose in place,
+so the buffer holds exactly one group at full size and still sustains one
+sample per cycle.
+
+Address sequences
+-----------------
+
+Group k (counted from the last restart) is written with stride
+s(k) = M^k mod (L - 1) and read with stride s(k+1). The write address of
+index i and the read address of read index j are::
+
+    write(i) = i * s(k) mod (L - 1)        for i < L - 1,   write(L-1) = L - 1
+    read(j)  = j * s(k+1) mod (L - 1)      for j < L - 1,   read(L-1)  = L - 1
+
+Reading group k in ensemble order visits the addresses at which its samples
+were written, because (cN + n) M is congruent to nM + c modulo L - 1 (NM = L
+is congruent to 1). The read sequence of group k is then exactly the write
+sequence of group k + 1, so group k + 1 can overwrite each word just after it
+was read. M and L - 1 are coprime (L - 1 = NM - 1), so every stride is a
+permutation.
+
+Each address generator is an accumulator with a conditional subtract,
+next = a + s, minus L - 1 if that reaches L - 1. The next stride
+s(k+2) = s(k+1) * M mod (L - 1) is computed sequentially during group k + 1's
+writes by a shift-and-add modular multiply over the 8 bits of M, which needs
+at most 9 cycles. The read of group k + 1 cannot start before (N - 1)M
+samples have been written, at least 14 cycles, so the new stride is always
+ready in time.
+
+Example, N = 8, G = 1: M = 2, L = 16, L - 1 = 15. Group 0 is written at
+0, 1, ..., 15. Its first ensemble (column 0) is read from 0, 2, 4, ..., 14,
+the second from 1, 3, ..., 13 and then 15. Group 1 is written in that same
+order, and read with stride 4: 0, 4, 8, 12, 1, 5, ...
+
+Ordering rules
+--------------
+
+Both rules are judged at the SRAM pins. The SRAM captures an address on a
+rising edge and reads or writes the array after the following falling edge,
+so a read and a write of one word on the same edge would race.
+
+1. The write of group k + 1, index i, reaches the SRAM at least one edge
+   after the read of group k, index i.
+2. The read of ensemble c of group k reaches the SRAM at least one edge after
+   that ensemble's last sample, write index (N - 1)M + c, was written.
+
+Each side compares against the other side's issuing register, the register
+that drives the SRAM pins. A write may be loaded into the write issuing
+register at an edge only if the read issuing register already held that read
+index before the edge, and a read of the first sample of ensemble c may be
+loaded only if the write issuing register already held write index
+(N - 1)M + c. Once an ensemble's first read is issued, its remaining N - 1
+reads depend on no further write.
+
+At full rate the write of index i follows the read of index i by exactly one
+edge, and the read of group k + 1 starts one edge after write (N - 1)M. The
+spare in rule 1 is M - 2 cycles and is zero at G = 1 (design-review R4), so
+neither rule may compare against a delayed copy of the other side.
+
+Restart
+-------
+
+The first group after reset, after ENABLE rises, and after a framing error
+starts a frame at stride 1. It waits until every earlier complete group has
+been read. A group that is not complete when a framing error ends it is
+abandoned: an ensemble whose reads have started is completed, and the rest
+are dropped. A new frame that follows a complete group without error goes on
+with the stride sequence, with no gap.
+
+Pipeline and schedule
+=====================
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - job
+   * - wf_in_stage
+     - clk
+     - input stream, registered s_axis_tready, two-entry skid buffer, gate,
+       line and pulse counters, framing checks, discard until frame start
+   * - wf_ct_addr
+     - clk
+     - write and read address generators, strides, the two ordering rules,
+       the read tags
+   * - wf_corner_turn
+     - clk, gated
+     - six wf_sram, capture registers at each dout1, bank mux register
+   * - wf_estimator
+     - pipe
+     - R1 and R0
+   * - wf_cordic_vec
+     - pipe
+     - fold, normalization and 12 vectoring iterations to theta
+   * - wf_order_sel
+     - pipe
+     - order from R0 and the thresholds
+   * - wf_hold
+     - pipe
+     - two ping-pong holds of 16 slots, 32-bit raw and 36-bit mixed
+   * - wf_rotator
+     - pipe
+     - phase accumulator and rotation CORDIC with gain correction
+   * - wf_projector
+     - pipe
+     - NUM_BASIS complex inner products
+   * - wf_reconstructor
+     - pipe
+     - fit, subtraction, rounding and saturation
+   * - wf_out_stage
+     - clk
+     - eight-entry output buffer, output stream and side-band
+   * - wf_sched
+     - clk
+     - advance enable, pipeline busy count, clock-gate enables, idle
+   * - wf_axil_slave
+     - s_axil_aclk
+     - AXI4-Lite slave, one access at a time
+   * - wf_reg_cdc
+     - both
+     - four-phase request and acknowledge crossing
+   * - wf_regs
+     - clk
+     - register file
+   * - wf_sram, wf_clock_gate, wf_sync, wf_reset_sync
+     - any
+     - wrappers of the SRAM macro, the sdlclkp clock gate, two-flop
+       synchronizers and reset synchronizers
+
+The pipe clock is clk behind one clock gate. Its enable is the advance
+enable delayed by two cycles and qualified by the pipeline's busy count, so
+the read-side datapath neither clocks nor needs enable muxes while it is
+stalled or empty. The capture registers of each SRAM have a gate of their
+own that opens only on the edge after a read of that bank.
+
+Advance and back pressure
+-------------------------
+
+wf_sched holds one registered advance enable, adv. It is 1 while the output
+buffer holds at most four samples. A read is issued at an edge only when adv
+was 1 in the cycle before. The SRAM drives dout1 unknown after every rising
+edge, so the capture register must load on the edge after every issued read,
+whatever adv does (design-review R7). The bank mux register and the whole
+pipe domain therefore advance on adv delayed by two cycles, which is exactly
+the issue decision carried to the edge after the capture. A stall thus
+stops reads first and the pipe two cycles later, and no read datum is lost.
+From m_axis_tready falling, at most six more samples reach the output
+buffer (one for adv, two for the delay, and the output register), so eight
+entries are enough.
+
+When the read-side pipeline holds no ensemble, the busy count is zero and
+the pipe clock stops. The input stage, the write controller, wf_sched, the
+output stage, the registers, the clk side of the crossing and the reset
+synchronizers stay on the free-running clock (design-review R6), so the
+first sample of the next frame and a register access between frames are
+never lost.
+
+Schedule
+--------
+
+Cycle numbers count pipe edges from the edge at which the SRAM captures an
+ensemble's first read address (cycle 0). Without back pressure pipe edges
+are clk edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - n
+     - SRAM captures the read address of x[n]
+   * - 1 + n
+     - capture register at the macro's dout1 loads x[n]
+   * - 2 + n
+     - bank mux register holds x[n]; raw slot n of the hold is written
+   * - N + 3
+     - R1 and R0 complete (E = 2 after the last sample at N + 1)
+   * - N + 4
+     - fold and normalization register
+   * - N + 8
+     - theta and the order valid (Lc = 5)
+   * - N + 9 + n
+     - rotator reads raw slot n
+   * - N + 19 + n
+     - mixed slot n written and presented to the projector (Lr = 10)
+   * - 2N + 20
+     - coefficients c[k] complete (P = 2)
+   * - 2N + 23 + n
+     - z[n] enters the output register (R = 3)
+
+The next ensemble in the same hold is two ensembles later and writes its
+raw slot n at 2N + 2 + n. The rotator must read raw slot n before then, so
+E + Lc plus the one rotator stage ahead of the raw read must not exceed N,
+and at N = 8 this leaves one cycle. It is the tightest constraint of the
+schedule. The mixed slot of the next user is written at 3N + 19 + n, after
+the reconstructor's read at 2N + 20 + n.
+
+The latency from cycle 0 to z[0] on m_axis_tdata is 2N + 23 cycles, within
+the required 2N + 41. The units may add pipeline stages inside these
+intervals only where the schedule table above keeps its bounds, and the
+latency test holds the total.
+
+Throughput
+----------
+
+Reads of group k + 1 follow those of group k without a gap, and writes follow
+reads by one edge, so at any N and G the block accepts one sample per cycle
+and delivers one sample per cycle on average. The workload test at N = 16,
+G = 96 measures at least 990 output samples per 1000 cycles over three
+groups.
+
+Registers and configuration
+===========================
+
+The register map is in the interface description. N, G, the thresholds and
+the basis may be written only while CONTROL.ENABLE is 0 and STATUS.IDLE is 1;
+any other write to them is refused with SLVERR and sets
+STATUS.CONFIG_ERROR. Ensembles in flight therefore always see one
+configuration. Clearing ENABLE lets the group being written finish, and the
+block then discards input and drains.
+
+Test and clocking
+=================
+
+Full scan with eight chains, chains 0 to 6 in clk and chain 7 in
+s_axil_aclk, stitched by location after placement. scan_mode bypasses the
+reset synchronizers and holds every SRAM deselected. scan_en opens every
+clock gate through its test enable. No chain ends on a synchronizer's first
+stage.
+
+Unit interfaces
+===============
+
+Signals between the units, as the top module wires them. Widths are in
+brackets. All control registers reset asynchronously on the synchronized
+core reset rst_core_n; datapath registers need no reset.
+
+Clocks and resets at the top
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - source
+     - use
+   * - rst_core_n
+     - wf_reset_sync on clk from rst_n
+     - every clk and pipe register
+   * - rst_axil_n
+     - wf_reset_sync on s_axil_aclk from s_axil_aresetn
+     - wf_axil_slave, the s_axil_aclk side of wf_reg_cdc
+   * - core_ready_axil
+     - wf_reset_sync on s_axil_aclk from rst_n
+     - 1 once the core is out of reset, as seen in s_axil_aclk
+   * - clk_pipe
+     - wf_clock_gate on clk, enable pipe_en, test enable scan_en
+     - bank mux register and the units from wf_estimator to
+       wf_reconstructor
+
+Every wf_reset_sync passes its raw input straight through while scan_mode
+is 1. Every wf_clock_gate has its test enable on scan_en.
+
+Corner turn (wf_in_stage, wf_ct_addr, wf_corner_turn)
+------------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - dir
+     - meaning
+   * - s_axis_* [ ]
+     - in/out
+     - the input stream ports
+   * - cfg_enable, cfg_pulses [5], cfg_gates [7]
+     - in
+     - from wf_regs; static while a frame is processed
+   * - adv
+     - in
+     - from wf_sched; a read may be issued at the next edge only if adv is 1
+   * - clk_pipe
+     - in
+     - the bank mux register's clock
+   * - scan_mode
+     - in
+     - holds every SRAM deselected
+   * - ens_valid, ens_data [32], ens_first, ens_last, ens_sof
+     - out
+     - the bank mux register on clk_pipe: x[n] of an ensemble during cycle
+       2 + n, first on n = 0, last on n = N - 1, sof on every sample of the
+       first ensemble of a frame
+   * - rd_issued
+     - out
+     - register, 1 in the cycle after an edge at which the SRAM captured a
+       read
+   * - ct_idle
+     - out
+     - no group is being written, no ensemble is left to read, and the input
+       skid buffer is empty
+   * - framing_error
+     - out
+     - one-cycle pulse on a framing error
+
+Filter pipeline (wf_estimator to wf_reconstructor)
+---------------------------------------------------
+
+Everything here runs on clk_pipe, and a cycle means a clk_pipe edge.
+wf_estimator, wf_cordic_vec and wf_order_sel take the ens stream and give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - meaning
+   * - est_valid
+     - 1 for exactly one cycle, 7 cycles after the cycle in which ens_last
+       was presented (cycle N + 8)
+   * - est_theta [16], est_order [2], est_sof
+     - the ensemble's theta, order and frame flag, valid with est_valid
+       and held until the next one
+
+wf_hold, wf_rotator, wf_projector and wf_reconstructor take the ens stream
+(raw slots), the est signals, cfg_pulses and cfg_basis, and give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - meaning
+   * - rec_valid, rec_data [32], rec_last, rec_sof, rec_theta [16],
+       rec_order [2]
+     - z[n] of an ensemble, one per cycle, in order, with its side-band;
+       registers on clk_pipe
+
+Configuration (wf_regs)
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - meaning
+   * - cfg_enable, cfg_pulses [5], cfg_gates [7]
+     - CONTROL.ENABLE, SHAPE.PULSES, SHAPE.GATES
+   * - cfg_threshold [32 (NUM_BASIS - 1)]
+     - T[k] at bits 32 (k - 1) and up
+   * - cfg_basis [256 NUM_BASIS]
+     - b[k][n] at bits 16 (16k + n) and up
+   * - status_idle, framing_error
+     - inputs for STATUS
+
+Scheduling and output (wf_sched, wf_out_stage)
+----------------------------------------------
+
+wf_out_stage is an eight-entry buffer whose head is the output register.
+It pushes rec_* at an edge when rec_valid and pipe_en were both 1 in the
+cycle before, since those are the edges at which clk_pipe ticks.
+
+wf_sched registers adv = 1 when the output buffer holds at most four
+entries. pipe_en is adv delayed by two registers and ANDed with busy, a
+count that reloads to 96 at every issued read (rd_issued) and counts down
+at every clk_pipe edge; 96 exceeds the deepest path from the last read of
+an ensemble to its last output (2N + 23 at N = 16 is 55). pipe_en is a
+register output, so the gate sees no glitch. status_idle = ct_idle, busy
+at zero and the output buffer empty.
