@@ -145,8 +145,10 @@ framing error is any of:
 - s_axis_tlast is 0 on the last gate of a firing,
 - s_axis_tuser[0] is 1 on a sample that is not the first of a group.
 
-The group in which the error falls is abandoned (ensembles whose reads have
-started still leave in full) and STATUS.FRAMING_ERROR is set. In the third
+The group in which the error falls is abandoned and STATUS.FRAMING_ERROR is
+set. Ensembles whose N samples all arrived before the erroneous sample still
+leave in full, and the rest of the group is dropped. The erroneous sample is
+not stored. In the third
 case the sample that carries s_axis_tuser[0] starts the next frame; in the
 other two the block discards until the next s_axis_tuser[0]. A new frame
 after an error or a restart waits until the earlier complete groups have
@@ -168,7 +170,9 @@ in column order (line 0 gates 0 to G-1, then line 1), group after group.
 m_axis_tvalid, once 1, stays 1 and its data stay unchanged until the
 transfer. m_axis_tready may be held low for any time. The first sample of
 an ensemble leaves at most 2N + 41 cycles after the SRAM captured the
-ensemble's first read address, when m_axis_tready is 1. m_axis_tvalid is 0
+ensemble's first read address, when m_axis_tready is 1. Seen from the
+ports, when the block holds no other ensemble, z[0] leaves at most 2N + 44
+cycles after the input transfer of the ensemble's last sample. m_axis_tvalid is 0
 while rst_n is asserted.
 
 Register map

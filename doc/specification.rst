@@ -302,10 +302,12 @@ Restart
 -------
 
 The first group after reset, after ENABLE rises, and after a framing error
-starts a frame at stride 1. It waits until every earlier complete group has
-been read. A group that is not complete when a framing error ends it is
-abandoned: an ensemble whose reads have started is completed, and the rest
-are dropped. A new frame that follows a complete group without error goes on
+starts a frame at stride 1. It waits until every earlier complete ensemble
+has been read. A group that is not complete when a framing error ends it is
+abandoned. If the error falls on write index e, the ensembles whose N samples
+were all written before it (columns c with (N - 1)M + c < e) are read and
+leave in full, and the rest of the group is dropped. The sample on which the
+error is found is not written. A new frame that follows a complete group without error goes on
 with the stride sequence, with no gap.
 
 Pipeline and schedule
@@ -441,7 +443,11 @@ schedule. The mixed slot of the next user is written at 3N + 19 + n, after
 the reconstructor's read at 2N + 20 + n.
 
 The latency from cycle 0 to z[0] on m_axis_tdata is 2N + 23 cycles, within
-the required 2N + 41. The units may add pipeline stages inside these
+the required 2N + 41. At the ports, when the buffer holds nothing else, the
+input transfer of an ensemble's last sample at edge a is written into the
+write issuing register at a + 1, captured by the SRAM at a + 2, and the
+ensemble's first read is captured at a + 3, so z[0] leaves at most
+2N + 44 cycles after that transfer. The units may add pipeline stages inside these
 intervals only where the schedule table above keeps its bounds, and the
 latency test holds the total.
 
