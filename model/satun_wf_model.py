@@ -224,3 +224,66 @@ def corner_turn_check(pairs=None, groups=4):
     if pairs is None:
         pairs = [(n, g) for n in range(8, 17) for g in range(1, 97)]
     return [(n, g) for n, g in pairs if corner_turn_run(n, g, groups) is None]
+
+
+# stream framing
+
+def _leave(group, sof, cfg, transfers):
+    n, m = cfg.pulses, 2 * cfg.gates
+    for c in range(m):
+        if (n - 1) * m + c >= len(group):
+            break
+        z, theta, order = filter_ensemble([group[p * m + c] for p in range(n)], cfg)
+        tuser = theta | order << 16 | int(sof and c == 0) << 18
+        for p, (z_re, z_im) in enumerate(z):
+            transfers.append(((z_im & 0xFFFF) << 16 | (z_re & 0xFFFF), int(p == n - 1), tuser))
+
+
+def filter_stream_info(samples, cfg):
+    """Return (transfers, framing errors) for a list of (tdata, tlast, tuser)
+    input transfers, starting in the discard state."""
+    transfers = []
+    errors = 0
+    if not cfg.enable:
+        return transfers, errors
+    g = cfg.gates
+    length = 2 * cfg.pulses * g
+    group = None
+    sof = False
+
+    for tdata, tlast, tuser in samples:
+        sample = (wrap(tdata & 0xFFFF, 16), wrap(tdata >> 16 & 0xFFFF, 16))
+
+        # frame start inside a group ends it, and the sample starts the next frame
+        if group and tuser:
+            errors += 1
+            _leave(group, sof, cfg, transfers)
+            group = None
+
+        if group is None:
+            if not tuser:
+                continue
+            group = []
+        if not group:
+            sof = bool(tuser)
+
+        # tlast on the last gate of every firing only
+        if bool(tlast) != (len(group) % g == g - 1):
+            errors += 1
+            _leave(group, sof, cfg, transfers)
+            group = None
+            continue
+
+        group.append(sample)
+        if len(group) == length:
+            _leave(group, sof, cfg, transfers)
+            group = []
+
+    # ensembles already written at the end of the input still leave
+    if group:
+        _leave(group, sof, cfg, transfers)
+    return transfers, errors
+
+
+def filter_stream(samples, cfg):
+    return filter_stream_info(samples, cfg)[0]
