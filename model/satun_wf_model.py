@@ -1,5 +1,6 @@
 """Bit-exact reference model of the Satun-WF wall filter."""
 
+import random
 from dataclasses import dataclass
 
 import numpy as np
@@ -180,10 +181,11 @@ def addresses(n, g, k):
     return sequence(pow(m, k, last)), sequence(pow(m, k + 1, last))
 
 
-def corner_turn_run(n, g, groups=4):
-    """Run the in-place transpose with both ordering rules and return the
+def corner_turn_run(n, g, groups=4, stall_seed=None):
+    """Run the in-place transpose under both ordering rules and return the
     number of edges taken, or None if an ensemble read back a wrong sample,
-    a read order broke the next group's write order, or the schedule stalled."""
+    a read order broke the next group's write order, or the schedule locked.
+    With a stall seed, reads and writes are each held off on random edges."""
     m = 2 * g
     length = n * m
     order = read_order(n, g)
@@ -191,6 +193,7 @@ def corner_turn_run(n, g, groups=4):
     for k in range(groups - 1):
         if sequences[k + 1][0] != sequences[k][1]:
             return None
+    stalls = random.Random(stall_seed) if stall_seed is not None else None
 
     memory = {}
     written = [0] * groups
@@ -205,6 +208,9 @@ def corner_turn_run(n, g, groups=4):
         if not (read_ok or write_ok):
             return None
         edges += 1
+        if stalls:
+            read_ok = read_ok and stalls.random() >= 0.3
+            write_ok = write_ok and stalls.random() >= 0.3
 
         if read_ok:
             if memory.get(sequences[kr][1][j]) != (kr, order[j]):
@@ -223,7 +229,9 @@ def corner_turn_run(n, g, groups=4):
 def corner_turn_check(pairs=None, groups=4):
     if pairs is None:
         pairs = [(n, g) for n in range(8, 17) for g in range(1, 97)]
-    return [(n, g) for n, g in pairs if corner_turn_run(n, g, groups) is None]
+    return [(n, g) for n, g in pairs
+            if corner_turn_run(n, g, groups) is None
+            or corner_turn_run(n, g, groups, stall_seed=97 * n + g) is None]
 
 
 # stream framing

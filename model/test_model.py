@@ -101,6 +101,18 @@ def test_rotate_small_samples():
     assert worst <= 3, worst
 
 
+def test_rotate_unbiased():
+    rng = random.Random(12)
+    errors = []
+    for _ in range(4000):
+        a, b = random_samples(rng, 1, 100)[0]
+        psi = rng.randrange(TURN)
+        expected = 2 * complex(a, b) * np.exp(2j * np.pi * psi / TURN)
+        y_re, y_im = wf.rotate_sample(a, b, psi)
+        errors += [y_re - expected.real, y_im - expected.imag]
+    assert abs(np.mean(errors)) <= 0.1 and np.std(errors) <= 0.8
+
+
 def test_rotate_full_scale():
     # the angle table's rounding leaves up to 3.6 units of phase after 14 iterations
     rng = random.Random(4)
