@@ -1,0 +1,74 @@
+# Sign-off configuration of the frozen design
+include = "signoff/satun_wf.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/satun_wf/1_synth.v"
+odb = "build/flow/satun_wf/6_final.odb"
+gds = "build/flow/satun_wf/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/satun_wf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/satun_wf_shift.sdc"]
+
+# memories
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+# The model's 0.04 ns limit on the address and mask pins is met by no cell at the slow corner.
+[[timing.macro_pin]]
+name = ["*u_macro/addr0", "*u_macro/addr1", "*u_macro/wmask0"]
+reason = "the SRAM model's 0.04 ns input slew limit is met by no cell at the slow corner, so these pins are held to the SDC's design limit"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan cells replace the flops after floorplan and the chains are stitched by location after placement"
+
+# crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "s_axil_aresetn"]
+modes = ["func"]
+reason = "both resets assert asynchronously and are released through wf_reset_sync in each clock that they reach"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "s_axil_aresetn"]
+modes = ["shift"]
+reason = "scan_mode bypasses every reset synchronizer so that the tester drives the flops' resets directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_reg_cdc.request"]
+to = ["*u_request_sync.stage1"]
+reason = "request level of the four-phase register crossing into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_reg_cdc.acknowledge"]
+to = ["*u_acknowledge_sync.stage1"]
+reason = "acknowledge level of the four-phase register crossing into s_axil_aclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*u_reg_cdc.held_write", "*u_reg_cdc.held_address", "*u_reg_cdc.held_wdata", "*u_reg_cdc.held_wstrb"]
+reason = "the access is held unchanged while the request is high, and the core reads it on the strobe after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*u_reg_cdc.held_rdata", "*u_reg_cdc.held_error"]
+reason = "the response is held unchanged while the acknowledge is high, and the slave loads it after the synchronized acknowledge"
+
+# power
+[power]
+mode = "func"
+workload = "test=workload"
