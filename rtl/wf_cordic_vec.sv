@@ -101,7 +101,9 @@ module wf_cordic_vec #(
   logic [15:0]        z_stage [3];
 
   for (genvar i = 0; i < 12; i++) begin : g_iteration
-    logic below;
+    logic               below;
+    logic signed [17:0] x_shifted;
+    logic signed [17:0] y_shifted;
 
     if (i == 0) begin : g_first
       assign x_in[i] = x_fold;
@@ -117,10 +119,13 @@ module wf_cordic_vec #(
       assign z_in[i] = z_out[i-1];
     end
 
-    assign below    = y_in[i][17];
-    assign x_out[i] = below ? x_in[i] - (y_in[i] >>> i) : x_in[i] + (y_in[i] >>> i);
-    assign y_out[i] = below ? y_in[i] + (x_in[i] >>> i) : y_in[i] - (x_in[i] >>> i);
-    assign z_out[i] = below ? z_in[i] - ANGLE[16*i +: 16] : z_in[i] + ANGLE[16*i +: 16];
+    // One adder each, with the subtraction done as inversion and carry in
+    assign below     = y_in[i][17];
+    assign x_shifted = x_in[i] >>> i;
+    assign y_shifted = y_in[i] >>> i;
+    assign x_out[i]  = x_in[i] + (y_shifted ^ {18{below}}) + 18'(below);
+    assign y_out[i]  = y_in[i] + (x_shifted ^ {18{!below}}) + 18'(!below);
+    assign z_out[i]  = z_in[i] + (below ? -ANGLE[16*i +: 16] : ANGLE[16*i +: 16]);
   end
 
   always_ff @(posedge clk) begin
