@@ -286,7 +286,10 @@ so a read and a write of one word on the same edge would race.
    that ensemble's last sample, write index (N - 1)M + c, was written.
 
 Each side compares against the other side's issuing register, the register
-that drives the SRAM pins. A write may be loaded into the write issuing
+that drives the SRAM pins. On the read side each macro has its own copy of
+that register, and its select reaches csb1 through one gate with adv, so
+that a read waiting in the register is taken at an edge only if adv was 1
+in the cycle before. A write may be loaded into the write issuing
 register at an edge only if the read issuing register already held that read
 index before the edge, and a read of the first sample of ensemble c may be
 loaded only if the write issuing register already held write index
