@@ -1,9 +1,9 @@
 // Vectoring CORDIC from R1 to the tissue phase theta, 65536 per turn. The
 // first cycle folds R1 into the right half plane and shifts it so that the
-// larger of the magnitudes has its leading one at bit 14. Twelve iterations
-// follow at three per cycle, and theta is registered and held four cycles
-// later. The side-band is carried alongside, so in_valid must come at least
-// four cycles apart.
+// larger magnitude has its leading one at bit 14. Twelve iterations follow at
+// three per cycle, and theta is held from four cycles later until the next
+// result. The side-band is held from in_valid, so in_valid pulses must be at
+// least four cycles apart.
 module wf_cordic_vec #(
   parameter int SIDE_WIDTH = 3
 ) (
@@ -63,6 +63,7 @@ module wf_cordic_vec #(
 
   assign magnitude   = u | (v ^ {37{v[36]}});
   assign lead        = leading_one(64'(magnitude));
+  // R1 = (0, -1) has no leading one either, so the sign of v tells it from zero
   assign vector_zero = (magnitude == 37'd0) & !v[36];
 
   // Shifting left by 14 and then right by the leading-one position gives
