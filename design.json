@@ -57,7 +57,16 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=rate",
+      "+test=backpressure",
+      "+test=frame_gap",
+      "+test=arith",
+      "+test=framing",
+      "+test=config",
+      "+test=reset_traffic",
+      "+test=reset_bus",
+      "+test=latency"
     ],
     "timescale": "1ns/1ps"
   },
@@ -68,7 +77,7 @@
   ],
   "platform": "sky130hd",
   "flow": {
-    "config": "flow/satun_wf/setup.tcl",
+    "config": "flow/satun_wf/config.mk",
     "sdc": [
       "constraints/satun_wf_func.sdc"
     ]

@@ -4,9 +4,9 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/flow/satun_wf/1_synth.v"
-odb = "build/flow/satun_wf/6_final.odb"
-gds = "build/flow/satun_wf/6_final.gds"
+synth = "build/flow/synth/satun_wf.v"
+odb = "build/flow/finish/satun_wf.odb"
+gds = "build/flow/finish/satun_wf.gds"
 
 # modes
 [[mode]]
