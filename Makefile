@@ -1,0 +1,118 @@
+# Satun-WF implementation flow
+#
+# Every stage restarts from the previous stage's database under build/flow/STAGE/. A stage is redone
+# when the content of its inputs changes: each keeps a stamp with the hash of its scripts, its
+# upstream stamp and the tool versions, rewritten only when that hash changes, so a fresh checkout
+# with new file times rebuilds nothing.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD := build/flow
+THREADS := 8
+
+include flow/satun_wf/config.mk
+
+export FLOW_HOME PDK_ROOT
+export FLOW_BLOCK := $(BLOCK)
+export FLOW_BUILD := $(abspath $(BUILD))
+export FLOW_THREADS := $(THREADS)
+export FLOW_SDC := $(abspath $(SDC))
+
+TOOLS := $(shell { yosys -V; openroad -version; } 2>/dev/null | sha1sum | cut -c1-16)
+OPENROAD := openroad -no_init -no_splash -exit
+TIMED := /usr/bin/time -f "elapsed %e s, peak %M kB"
+
+LIBRARY := flow/lib/setup.tcl
+BLOCK_FLOW := flow/$(BLOCK)
+
+.PHONY: all views synth scan floorplan pdn place_global place_repair place_detail place report
+.PHONY: cts route finish views_out signoff eco FORCE
+
+all: place
+
+# Content stamps
+define stamp
+	@mkdir -p $(@D)
+	@{ echo "tools $(TOOLS)"; sha1sum $(filter-out FORCE,$^); } | sha1sum > $@.new
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+# One OpenROAD stage: $(call openroad_stage,STAGE)
+define openroad_stage
+	@mkdir -p $(BUILD)/$(1)
+	@echo "== $(1)"
+	@$(TIMED) $(OPENROAD) $(BLOCK_FLOW)/$(1).tcl > $(BUILD)/$(1)/log.txt 2>&1 \
+	  || { tail -30 $(BUILD)/$(1)/log.txt; exit 1; }
+	@tail -1 $(BUILD)/$(1)/log.txt
+endef
+
+# SRAM views
+$(BUILD)/views/inputs.sha: flow/lib/macro_views.tcl FORCE ; $(stamp)
+$(BUILD)/views/done: $(BUILD)/views/inputs.sha
+	tclsh flow/lib/macro_views.tcl $(BUILD)/views
+	@touch $@
+views: $(BUILD)/views/done
+
+# Synthesis
+$(BUILD)/synth/inputs.sha: flow/synth.tcl flow/$(BLOCK)/config.mk $(RTL) $(BUILD)/views/inputs.sha FORCE ; $(stamp)
+$(BUILD)/synth/$(BLOCK).v: $(BUILD)/synth/inputs.sha | $(BUILD)/views/done
+	@echo "== synth"
+	@FLOW_TOP=$(BLOCK) FLOW_RTL="$(abspath $(RTL))" FLOW_VIEWS=$(abspath $(BUILD)/views) \
+	  FLOW_OUT=$(abspath $(BUILD)/synth) FLOW_ABC_DELAY_PS=$(ABC_DELAY_PS) \
+	  $(TIMED) yosys -q -l $(BUILD)/synth/log.txt -c flow/synth.tcl > $(BUILD)/synth/stdout.txt 2>&1 \
+	  || { tail -30 $(BUILD)/synth/log.txt; exit 1; }
+	@grep -A3 "Chip area for top module" $(BUILD)/synth/stat.txt || true
+synth: $(BUILD)/synth/$(BLOCK).v
+
+# Scan replacement
+$(BUILD)/scan/inputs.sha: $(BLOCK_FLOW)/scan.tcl flow/scan_replace.tcl $(LIBRARY) $(BUILD)/synth/inputs.sha FORCE ; $(stamp)
+$(BUILD)/scan/$(BLOCK).odb: $(BUILD)/scan/inputs.sha | $(BUILD)/synth/$(BLOCK).v
+	$(call openroad_stage,scan)
+scan: $(BUILD)/scan/$(BLOCK).odb
+
+# Floorplan: outline, macros, pins, taps and keep-outs
+$(BUILD)/floorplan/inputs.sha: $(BLOCK_FLOW)/floorplan.tcl $(BLOCK_FLOW)/config.tcl $(LIBRARY) $(BUILD)/scan/inputs.sha FORCE ; $(stamp)
+$(BUILD)/floorplan/$(BLOCK).odb: $(BUILD)/floorplan/inputs.sha | $(BUILD)/scan/$(BLOCK).odb
+	$(call openroad_stage,floorplan)
+floorplan: $(BUILD)/floorplan/$(BLOCK).odb
+
+# Power grid
+$(BUILD)/pdn/inputs.sha: $(BLOCK_FLOW)/pdn.tcl $(BLOCK_FLOW)/config.tcl $(LIBRARY) $(BUILD)/floorplan/inputs.sha FORCE ; $(stamp)
+$(BUILD)/pdn/$(BLOCK).odb: $(BUILD)/pdn/inputs.sha | $(BUILD)/floorplan/$(BLOCK).odb
+	$(call openroad_stage,pdn)
+pdn: $(BUILD)/pdn/$(BLOCK).odb
+
+# Placement
+$(BUILD)/place_global/inputs.sha: $(BLOCK_FLOW)/place_global.tcl $(BLOCK_FLOW)/config.tcl $(LIBRARY) $(SDC) $(BUILD)/pdn/inputs.sha FORCE ; $(stamp)
+$(BUILD)/place_global/$(BLOCK).odb: $(BUILD)/place_global/inputs.sha | $(BUILD)/pdn/$(BLOCK).odb
+	$(call openroad_stage,place_global)
+place_global: $(BUILD)/place_global/$(BLOCK).odb
+
+$(BUILD)/place_repair/inputs.sha: $(BLOCK_FLOW)/place_repair.tcl $(LIBRARY) $(SDC) $(BUILD)/place_global/inputs.sha FORCE ; $(stamp)
+$(BUILD)/place_repair/$(BLOCK).odb: $(BUILD)/place_repair/inputs.sha | $(BUILD)/place_global/$(BLOCK).odb
+	$(call openroad_stage,place_repair)
+place_repair: $(BUILD)/place_repair/$(BLOCK).odb
+
+$(BUILD)/place_detail/inputs.sha: $(BLOCK_FLOW)/place_detail.tcl $(LIBRARY) $(BUILD)/place_repair/inputs.sha FORCE ; $(stamp)
+$(BUILD)/place_detail/$(BLOCK).odb: $(BUILD)/place_detail/inputs.sha | $(BUILD)/place_repair/$(BLOCK).odb
+	$(call openroad_stage,place_detail)
+place_detail: $(BUILD)/place_detail/$(BLOCK).odb
+
+# Placed reports: utilization, region density, timing at both corners, picture
+$(BUILD)/report_place/inputs.sha: $(BLOCK_FLOW)/report_place.tcl $(BLOCK_FLOW)/config.tcl $(LIBRARY) $(SDC) $(BUILD)/place_detail/inputs.sha FORCE ; $(stamp)
+$(BUILD)/report_place/done: $(BUILD)/report_place/inputs.sha | $(BUILD)/place_detail/$(BLOCK).odb
+	$(call openroad_stage,report_place)
+	@touch $@
+report: $(BUILD)/report_place/done
+
+place: report
+
+# Later stages
+cts route finish views_out signoff eco:
+	@echo "make $@: this stage is not written yet; the flow ends at placement (make place)" >&2
+	@exit 1
+
+FORCE:

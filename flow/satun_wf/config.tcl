@@ -1,0 +1,68 @@
+# Satun-WF block settings for the OpenROAD stages
+
+# Outline
+set starting_utilization 0.46
+set aspect_ratio 1.4
+
+# Die margins
+# The outer SRAM rows sit flush with the core, and their write pins (row A's bottom, row C's top)
+# are reached through the south and north margins, which hold no rows. Seven rows keep the core
+# on the track grid and put row A's top edge 0.88 um above a 6.9 um GCell line.
+set margin_south [expr {7 * 2.72}]
+set margin_north [expr {7 * 2.72}]
+set margin_west 4.6
+set margin_east 4.6
+
+# SRAM stack
+# Two columns of three rows in the west. Row A (banks 0 and 1) reads north into the read gap, row B
+# (banks 2 and 3) is mirrored so that it reads south into the same gap, and row C (banks 4 and 5)
+# is mirrored and reads south into the write channel, where row B's write pins also face.
+set west_strip 20.24
+set macro_spacing 60.0
+set gcell_pitch 6.9
+set macro_top_offset 0.8
+set stack_rows {
+  A {banks {0 1} orient R0}
+  B {banks {2 3} orient MX}
+  C {banks {4 5} orient MX}
+}
+
+# Region budget
+# Each unit's scan-inserted cell area is charged to the regions below, in the shares given. The
+# floorplan stops if a region starts above the ceiling, because taps, the tree and repair add 7
+# to 10 points and 74% did not route on met1 to met4.
+set region_ceiling 0.55
+set unit_regions {
+  wf_in_stage      {write_channel 1.0}
+  wf_ct_addr       {write_channel 1.0}
+  wf_corner_turn   {read_gap 0.67 write_channel 0.33}
+  wf_estimator     {read_gap 1.0}
+  wf_cordic_vec    {read_gap 1.0}
+  wf_order_sel     {read_gap 1.0}
+  wf_hold          {east_strip 1.0}
+  wf_rotator       {east_strip 1.0}
+  wf_projector     {east_strip 1.0}
+  wf_reconstructor {east_strip 1.0}
+  wf_out_stage     {east_strip 1.0}
+  wf_sched         {east_strip 1.0}
+  wf_regs          {east_strip 1.0}
+  wf_axil_slave    {east_strip 1.0}
+  wf_reg_cdc       {east_strip 1.0}
+  top              {east_strip 1.0}
+}
+
+# Pins
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+
+# Power grid
+# Derivation in the flow's documentation: met5 at its minimum width meets the drop limit, and both
+# pitches are set so that every channel and strip gets a strap of each net.
+set rail_width 0.48
+set met4_width 1.6
+set met4_pair_spacing 4.0
+set met5_width 1.6
+set met5_pitch 54.4
+
+# Placement
+set place_density 0.60

@@ -1,0 +1,180 @@
+# Outline, SRAM stack, pins, taps and keep-outs, sized from the scan-inserted netlist
+
+source flow/lib/setup.tcl
+source flow/satun_wf/config.tcl
+source flow/satun_wf/regions.tcl
+
+read_db [stage_path scan]
+set chip [ord::get_db_block]
+
+# Areas
+set cell_area [logic_cell_area]
+set sram [[ord::get_db] findMaster $sram_master]
+set sram_width [microns [$sram getWidth]]
+set sram_height [microns [$sram getHeight]]
+set sram_area [expr {6 * $sram_width * $sram_height}]
+set row_height 2.72
+set site_width 0.46
+
+# Outline
+# The die is the 1.4:1 outline and the core sits inside the margins. The core must leave the
+# SRAMs a free area at which the cells start at 46%:
+#   (aspect (H + margins_y) - margins_x) H = cell_area / utilization + sram_area
+set margins_x [expr {$margin_west + $margin_east}]
+set margins_y [expr {$margin_south + $margin_north}]
+set core_target [expr {$cell_area / $starting_utilization + $sram_area}]
+set linear [expr {$aspect_ratio * $margins_y - $margins_x}]
+set height_target [expr {(-$linear + sqrt($linear * $linear + 4 * $aspect_ratio * $core_target)) / (2 * $aspect_ratio)}]
+
+# Row C is flush with the core top only when its top edge, 0.8 um above a GCell line, falls within
+# a row of the core top, so the row count is the nearest one with that property.
+proc aligned_top {limit} {
+  return [expr {floor(($limit - $::macro_top_offset) / $::gcell_pitch) * $::gcell_pitch + $::macro_top_offset}]
+}
+
+set rows_target [expr {round($height_target / $row_height)}]
+set rows ""
+foreach step {0 1 -1 2 -2 3 -3 4 -4} {
+  set candidate [expr {$rows_target + $step}]
+  set core_top [expr {$margin_south + $candidate * $row_height}]
+  if {$core_top - [aligned_top $core_top] < $row_height} {
+    set rows $candidate
+    break
+  }
+}
+if {$rows eq ""} {
+  error "no row count near $rows_target lets row C sit flush with the core top"
+}
+
+set core_height [expr {$rows * $row_height}]
+set die_height [expr {$core_height + $margins_y}]
+set die_width [expr {round($aspect_ratio * $die_height * 200) / 200.0}]
+set core_width [expr {floor(($die_width - $margins_x) / $site_width) * $site_width}]
+set core_x0 $margin_west
+set core_y0 $margin_south
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+
+initialize_floorplan -site unithd \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $platform/make_tracks.tcl
+
+set free_area [expr {$core_width * $core_height - $sram_area}]
+puts [format "floorplan: die %.2f x %.2f um (%.4f:1), core %.2f x %.2f um" \
+  $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height]
+puts [format "floorplan: cells %.0f um2, free area %.0f um2, starting utilization %.2f%%" \
+  $cell_area $free_area [expr {100 * $cell_area / $free_area}]]
+
+# SRAM stack
+# Row A sits on the core bottom, row C under the core top, and row B as high as the 60 um channel
+# under row C allows, so that the spare height gathers in the read gap between rows A and B.
+set left_x [expr {$core_x0 + $west_strip}]
+set right_x [expr {$left_x + $sram_width + $macro_spacing}]
+set row_bottom(A) $core_y0
+set row_bottom(C) [expr {[aligned_top $core_y1] - $sram_height}]
+set row_bottom(B) [expr {[aligned_top [expr {$row_bottom(C) - $macro_spacing}]] - $sram_height}]
+
+set srams [srams_by_bank]
+foreach {row settings} $stack_rows {
+  set column_x [list $left_x $right_x]
+  foreach bank [dict get $settings banks] x $column_x {
+    set inst [lindex $srams $bank]
+    place_macro -macro_name [$inst getName] -location [list $x $row_bottom($row)] \
+      -orientation [dict get $settings orient] -exact
+    $inst setPlacementStatus FIRM
+    lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+    set residue [expr {fmod($y1, $gcell_pitch)}]
+    puts [format "floorplan: bank %d row %s %s at (%.2f, %.2f), top edge %.2f um above a GCell line" \
+      $bank $row [dict get $settings orient] $x0 $y0 $residue]
+  }
+}
+
+cut_rows
+
+# Regions and their budget
+set regions [stack_regions]
+set units [unit_of_prefix $build/synth/$block.v $block]
+set areas [unit_areas $units]
+set charged {}
+dict for {unit area} $areas {
+  if {![dict exists $unit_regions $unit]} {
+    error "unit $unit has no region in the budget"
+  }
+  dict for {region share} [dict get $unit_regions $unit] {
+    set sum [expr {[dict exists $charged $region] ? [dict get $charged $region] : 0.0}]
+    dict set charged $region [expr {$sum + $share * $area}]
+  }
+}
+
+set budget [open [report_file floorplan region_budget.txt] w]
+puts $budget [format "%-14s %10s %10s %8s" region free_um2 cells_um2 density]
+set over {}
+dict for {region box} $regions {
+  set free [box_area $box]
+  set cells [expr {[dict exists $charged $region] ? [dict get $charged $region] : 0.0}]
+  set density [expr {$free > 0 ? $cells / $free : 0.0}]
+  puts $budget [format "%-14s %10.0f %10.0f %7.1f%%" $region $free $cells [expr {100 * $density}]]
+  if {$density > $region_ceiling} {
+    lappend over $region
+  }
+}
+puts $budget ""
+puts $budget [format "%-18s %10s" unit cells_um2]
+foreach unit [lsort [dict keys $areas]] {
+  puts $budget [format "%-18s %10.0f" $unit [dict get $areas $unit]]
+}
+close $budget
+puts [exec cat [report_file floorplan region_budget.txt]]
+if {[llength $over] > 0} {
+  error "regions over [expr {100 * $region_ceiling}]% at the start: $over"
+}
+
+# Pins
+# The input stream enters beside the write channel, where the input stage sits, the output stream
+# leaves at mid-height of the east edge, the register bus runs along the east strip's south edge,
+# and the scan ports along its north edge. clk takes the southwest corner with rst_n beside it.
+proc ports_named {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {[string match $pattern [$bterm getName]] && [$bterm getSigType] ni {POWER GROUND}} {
+        lappend names [$bterm getName]
+      }
+    }
+  }
+  return [lsort -dictionary -unique $names]
+}
+
+set write_channel [dict get $regions write_channel]
+set east_strip [dict get $regions east_strip]
+set core_middle [expr {($core_y0 + $core_y1) / 2}]
+
+place_pin -pin_name clk -layer $pin_layer_horizontal -location [list 0 [expr {$core_y0 + 1.02}]] \
+  -pin_size {1.2 0.3} -force_to_die_boundary -placed_status
+place_pin -pin_name rst_n -layer $pin_layer_horizontal -location [list 0 [expr {$core_y0 + 4.42}]] \
+  -pin_size {1.2 0.3} -force_to_die_boundary -placed_status
+
+set_io_pin_constraint -pin_names [ports_named {s_axis_*}] \
+  -region left:[lindex $write_channel 1]-[lindex $write_channel 3]
+set_io_pin_constraint -pin_names [ports_named {m_axis_*}] \
+  -region right:[expr {$core_middle - 120}]-[expr {$core_middle + 120}]
+set_io_pin_constraint -pin_names [ports_named {s_axil_*}] \
+  -region bottom:[expr {[lindex $east_strip 0] + 20}]-[expr {[lindex $east_strip 2] - 20}]
+set_io_pin_constraint -pin_names [ports_named {scan_*}] \
+  -region top:[expr {[lindex $east_strip 0] + 20}]-[expr {[lindex $east_strip 2] - 20}]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 1
+
+# Taps
+tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
+
+# Keep-outs
+# The column gap beside each SRAM row and the west strip are routing channels: soft blockages keep
+# logic out while the tree builder and repair may still drop buffers there.
+foreach region {west_strip column_gap_a column_gap_b column_gap_c} {
+  lassign [dict get $regions $region] x0 y0 x1 y1
+  set blockage [odb::dbBlockage_create $chip [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+  $blockage setSoft
+}
+
+save_stage floorplan

@@ -1,0 +1,111 @@
+# Placement regions of the Satun-WF floorplan, found from the placed SRAMs
+
+# SRAM instances in bank order, from the index in their instance names
+proc srams_by_bank {} {
+  set banks {}
+  foreach inst [instances_of $::sram_master] {
+    if {![regexp {\[([0-9]+)\\?\]} [$inst getName] -> bank]} {
+      error "no bank index in SRAM instance [$inst getName]"
+    }
+    lappend banks [list $bank $inst]
+  }
+  set ordered {}
+  foreach pair [lsort -integer -index 0 $banks] {
+    lappend ordered [lindex $pair 1]
+  }
+  if {[llength $ordered] != 6} {
+    error "expected six SRAMs, found [llength $ordered]"
+  }
+  return $ordered
+}
+
+proc box_microns {box} {
+  return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+# Region boxes in microns: {name {x0 y0 x1 y1} ...}, from the core and the SRAM rows
+proc stack_regions {} {
+  lassign [box_microns [[ord::get_db_block] getCoreArea]] core_x0 core_y0 core_x1 core_y1
+  set srams [srams_by_bank]
+  set boxes {}
+  foreach inst $srams {
+    lappend boxes [box_microns [$inst getBBox]]
+  }
+
+  # Columns and rows
+  set left_x0 [lindex $boxes 0 0]
+  set left_x1 [lindex $boxes 0 2]
+  set right_x0 [lindex $boxes 1 0]
+  set right_x1 [lindex $boxes 1 2]
+  lassign [list [lindex $boxes 0 1] [lindex $boxes 0 3]] a_y0 a_y1
+  lassign [list [lindex $boxes 2 1] [lindex $boxes 2 3]] b_y0 b_y1
+  lassign [list [lindex $boxes 4 1] [lindex $boxes 4 3]] c_y0 c_y1
+
+  return [list \
+    west_strip    [list $core_x0 $core_y0 $left_x0 $core_y1] \
+    read_gap      [list $left_x0 $a_y1 $right_x1 $b_y0] \
+    write_channel [list $left_x0 $b_y1 $right_x1 $c_y0] \
+    east_strip    [list $right_x1 $core_y0 $core_x1 $core_y1] \
+    column_gap_a  [list $left_x1 $a_y0 $right_x0 $a_y1] \
+    column_gap_b  [list $left_x1 $b_y0 $right_x0 $b_y1] \
+    column_gap_c  [list $left_x1 $c_y0 $right_x0 $c_y1] \
+    south_sliver  [list $left_x0 $core_y0 $right_x1 $a_y0] \
+    north_sliver  [list $left_x0 $c_y1 $right_x1 $core_y1] \
+  ]
+}
+
+proc box_area {box} {
+  lassign $box x0 y0 x1 y1
+  return [expr {max(0.0, $x1 - $x0) * max(0.0, $y1 - $y0)}]
+}
+
+proc box_contains {box x y} {
+  lassign $box x0 y0 x1 y1
+  return [expr {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1}]
+}
+
+# Unit of every instance name prefix, from the top module of the synthesized netlist
+proc unit_of_prefix {netlist top} {
+  set channel [open $netlist r]
+  set text [read $channel]
+  close $channel
+  if {![regexp "module $top\\(.*?\nendmodule" $text body]} {
+    error "module $top not found in $netlist"
+  }
+  set units {}
+  foreach {line module name} [regexp -all -inline -line {^\s*(\S+)\s+(\S+)\s*\(} $body] {
+    if {[regexp {wf_[a-z_]+} $module unit] && ![string match sky130_* $module]} {
+      dict set units [string trimleft $name "\\"] $unit
+    }
+  }
+  return $units
+}
+
+proc unit_of_instance {units name} {
+  set slash [string first / $name]
+  if {$slash < 0} {
+    return top
+  }
+  set prefix [string range $name 0 [expr {$slash - 1}]]
+  if {[dict exists $units $prefix]} {
+    return [dict get $units $prefix]
+  }
+  return top
+}
+
+# Standard-cell area of every unit in square microns, taps and fill left out
+proc unit_areas {units} {
+  set areas {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_logic_cell $inst]} {
+      continue
+    }
+    set unit [unit_of_instance $units [$inst getName]]
+    set area [cell_area_of $inst]
+    if {[dict exists $areas $unit]} {
+      set area [expr {[dict get $areas $unit] + $area}]
+    }
+    dict set areas $unit $area
+  }
+  return $areas
+}
