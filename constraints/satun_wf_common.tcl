@@ -57,8 +57,9 @@ set_false_path -hold -from $resets
 
 # register crossing, request side
 # The request level enters a two-flop wf_sync in clk. One core period keeps its arrival well inside the two
-# synchronizer cycles, and there is no common edge to hold against.
-set request_first [get_cells *u_request_sync*stage1*]
+# synchronizer cycles, and there is no common edge to hold against. Only the data pin is named, so that the scan
+# path and the reset of the first stage keep their own checks.
+set request_first [get_pins *u_request_sync*stage1*/D]
 set_max_delay -ignore_clock_latency 13.333 -from [get_clocks s_axil_aclk] -to $request_first
 set_false_path -hold -from [get_clocks s_axil_aclk] -to $request_first
 
@@ -71,7 +72,7 @@ set_false_path -hold -from $access_held -to [get_clocks clk]
 
 # register crossing, acknowledge side
 # The acknowledge level enters a two-flop wf_sync in s_axil_aclk, bounded and cut like the request.
-set acknowledge_first [get_cells *u_acknowledge_sync*stage1*]
+set acknowledge_first [get_pins *u_acknowledge_sync*stage1*/D]
 set_max_delay -ignore_clock_latency 13.333 -from [get_clocks clk] -to $acknowledge_first
 set_false_path -hold -from [get_clocks clk] -to $acknowledge_first
 
