@@ -1,0 +1,817 @@
+# Clock insertion, skew, clock slew and SRAM capture hold on the routed layout, at every corner and mode
+
+# settings
+proc setting {name default} {
+  set key CLOCK_TREE_$name
+  if {[info exists ::env($key)] && [string trim $::env($key)] ne ""} {
+    return [string trim $::env($key)]
+  }
+  return $default
+}
+
+set kit $::env(PDK_ROOT)/sky130A
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set corners [setting CORNERS {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}]
+set clocks [setting CLOCKS {clk s_axil_aclk}]
+set sram_master [setting SRAM sky130_sram_2kbyte_1rw1r_32x512_8]
+set sram_lib [setting SRAM_LIB $kit/libs.ref/sky130_sram_macros/lib/${sram_master}_TT_1p8V_25C.lib]
+set sram_clock_pins [setting SRAM_CLOCK_PINS {clk0 clk1}]
+set sram_read_clock [setting SRAM_READ_CLOCK clk1]
+set sram_read_data [setting SRAM_READ_DATA dout1]
+set insertion_limit [setting INSERTION_LIMIT 4.0]
+set skew_limit [setting SKEW_LIMIT 0.7]
+set slew_override [setting SLEW_LIMIT ""]
+set hold_uncertainty [setting HOLD_UNCERTAINTY 0.05]
+set hazard_crpr [setting HAZARD_CRPR 0]
+set threads [setting THREADS 2]
+set out [file normalize [setting OUT build/clock_tree]]
+
+# Extraction rules and cut resistances follow the sign-off command, which sets the kit's via resistances
+# because neither the rules nor the technology LEF hold them.
+set rc_rules {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
+set cut_ohms {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+
+proc ns {seconds} {
+  return [format %.3f [sta::time_sta_ui $seconds]]
+}
+
+proc pin_name {pin} {
+  return [get_full_name $pin]
+}
+
+proc read_layout {} {
+  set odb [setting ODB ""]
+  if {$odb ne ""} {
+    read_db $odb
+    return
+  }
+  set lefs [setting LEFS [list $::platform/lef/sky130_fd_sc_hd.tlef $::platform/lef/sky130_fd_sc_hd_merged.lef \
+                                $::kit/libs.ref/sky130_sram_macros/lef/$::sram_master.lef]]
+  foreach lef $lefs {
+    read_lef $lef
+  }
+  read_def [setting DEF ""]
+}
+
+# The layout is flat, so a slash inside a name would be taken for a module boundary by the SPEF reader.
+proc spef_divider {path} {
+  set channel [open $path r]
+  set divider /
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} break
+    if {[string match {\*D_NET*} $line]} break
+  }
+  close $channel
+  return $divider
+}
+
+proc read_parasitics {path} {
+  sta::set_path_divider [spef_divider $path]
+  read_spef $path
+  sta::set_path_divider /
+}
+
+# OpenRCX session
+proc extract_session {corner spef} {
+  read_layout
+  set tech [ord::get_db_tech]
+  dict for {layer ohms} $::cut_ohms {
+    set found [$tech findLayer $layer]
+    if {$found ne "NULL"} {
+      $found setResistance $ohms
+    }
+  }
+  set rules $::kit/libs.tech/openlane/rules.openrcx.sky130A.[dict get $::rc_rules $corner].calibre
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef.raw
+
+  set channel [open $spef.raw r]
+  set text [read $channel]
+  close $channel
+  if {[string first *D_NET $text] < 0} {
+    error "extraction found no routed net"
+  }
+  set names [string range $text 0 [string first *D_NET $text]]
+  if {[regexp -line {^\*\d+ \S*[^\\\s]/} $names]} {
+    regsub {\*DIVIDER /} $text {*DIVIDER |} text
+  }
+  set channel [open $spef.tmp w]
+  puts -nonewline $channel $text
+  close $channel
+  file rename -force $spef.tmp $spef
+  file delete $spef.raw
+}
+
+# Session results
+set report_lines {}
+set check_lines {}
+set session_failed 0
+
+proc say {text} {
+  lappend ::report_lines $text
+  puts $text
+}
+
+proc check {name object value limit passed {note ""}} {
+  lassign $::session corner mode
+  set status [expr {$passed ? "PASS" : "FAIL"}]
+  if {!$passed} {
+    set ::session_failed 1
+  }
+  set line "CHECK $name $object $corner $mode $value limit=$limit $status"
+  if {$note ne ""} {
+    append line " ($note)"
+  }
+  lappend ::check_lines $line
+}
+
+# Clock network walk
+# From each driver along its wires to the loads, and through a cell where a live combinational arc reaches
+# a pin that carries a clock (buffers, inverters, clock gates, muxes). Every other load is a sink.
+proc live_edge {edge} {
+  return [expr {![$edge is_disabled_constant] && ![$edge is_disabled_constraint] && ![$edge is_disabled_loop]
+                && ![$edge is_disabled_cond_default]}]
+}
+
+proc out_edges {pin} {
+  set found {}
+  foreach vertex [$pin vertices] {
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+      lappend found [$edges next]
+    }
+    $edges finish
+  }
+  return $found
+}
+
+proc in_edges {pin} {
+  set found {}
+  foreach vertex [$pin vertices] {
+    set edges [$vertex in_edge_iterator]
+    while {[$edges has_next]} {
+      lappend found [$edges next]
+    }
+    $edges finish
+  }
+  return $found
+}
+
+proc clock_network {clock} {
+  set pins {}
+  set sinks {}
+  set drivers {}
+  set front [$clock sources]
+  set seen {}
+  foreach pin $front {
+    dict set seen [pin_name $pin] 1
+  }
+  while {[llength $front]} {
+    set driver [lindex $front 0]
+    set front [lrange $front 1 end]
+    lappend pins $driver
+    lappend drivers $driver
+    foreach wire [out_edges $driver] {
+      if {[$wire role] ne "wire"} continue
+      set load [$wire to_pin]
+      set name [pin_name $load]
+      if {[dict exists $seen $name]} continue
+      dict set seen $name 1
+      lappend pins $load
+      set through 0
+      foreach edge [out_edges $load] {
+        if {[$edge role] ne "combinational" || ![live_edge $edge]} continue
+        set next [$edge to_pin]
+        if {![sta::is_clock $next]} continue
+        set through 1
+        if {![dict exists $seen [pin_name $next]]} {
+          dict set seen [pin_name $next] 1
+          lappend front $next
+        }
+      }
+      if {!$through} {
+        lappend sinks $load
+      }
+    }
+  }
+  return [list $pins $sinks $drivers]
+}
+
+# The edge at which a sink's checks are made, else its clock-to-output edge
+proc active_transition {pin} {
+  set launch ""
+  foreach edge [out_edges $pin] {
+    set role [$edge role]
+    set arc [lindex [$edge timing_arcs] 0]
+    if {$role eq "setup"} {
+      return [$arc from_edge_name]
+    }
+    if {$launch eq "" && $role in {"Reg Clk to Q" "Latch En to Q"}} {
+      set launch [$arc from_edge_name]
+    }
+  }
+  return [expr {$launch eq "" ? "rise" : $launch}]
+}
+
+# Latest (max) or earliest (min) arrival of the clock's edges at the pin, from the clock edge, in seconds
+proc clock_arrival {pin clock transition side} {
+  set name [get_name $clock]
+  set best ""
+  foreach vertex [$pin vertices] {
+    set paths [$vertex path_iterator $transition $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> tag_clock mark]} continue
+      if {$tag_clock ne $name} continue
+      set time [expr {[$path arrival] - [$clock time [expr {$mark eq "^" ? "rise" : "fall"}]]}]
+      if {$best eq "" || ($side eq "max" && $time > $best) || ($side eq "min" && $time < $best)} {
+        set best $time
+      }
+    }
+    $paths finish
+  }
+  return $best
+}
+
+proc pin_slew {pin} {
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach transition {rise fall} {
+      set worst [expr {max($worst, [$vertex slew $transition max])}]
+    }
+  }
+  return $worst
+}
+
+# Slew limits as the SDC sets them
+# Every set_max_transition ends in one of these two calls, so recording them catches each way of writing it.
+set clock_slew_limits {}
+set design_slew_limit ""
+proc record_slew_limits {} {
+  rename ::sta::set_slew_limit_clk ::sta::clock_tree_slew_limit_clk
+  rename ::sta::set_slew_limit_cell ::sta::clock_tree_slew_limit_cell
+  proc ::sta::set_slew_limit_clk {clock transition path_type min_max slew} {
+    if {$path_type eq "clk" && $min_max eq "max"} {
+      dict lappend ::clock_slew_limits [get_name $clock] $slew
+    }
+    ::sta::clock_tree_slew_limit_clk $clock $transition $path_type $min_max $slew
+  }
+  proc ::sta::set_slew_limit_cell {cell min_max slew} {
+    if {$min_max eq "max"} {
+      set ::design_slew_limit $slew
+    }
+    ::sta::clock_tree_slew_limit_cell $cell $min_max $slew
+  }
+}
+
+# Hold time of a capture register's data pin, the larger of its rising and falling data arcs
+proc hold_time {data_pin} {
+  set worst ""
+  foreach edge [in_edges $data_pin] {
+    if {[$edge role] ne "hold"} continue
+    foreach arc [$edge timing_arcs] {
+      foreach delay [$edge arc_delays $arc] {
+        if {$worst eq "" || $delay > $worst} {
+          set worst $delay
+        }
+      }
+    }
+  }
+  return $worst
+}
+
+proc clock_pin_of {data_pin} {
+  foreach edge [in_edges $data_pin] {
+    if {[$edge role] eq "hold"} {
+      return [$edge from_pin]
+    }
+  }
+  return ""
+}
+
+# Registers whose data pin is reached from the macro's read data through buffers and logic
+proc capture_registers {pin} {
+  set found {}
+  set front [list $pin]
+  set seen {}
+  for {set depth 0} {$depth < 6 && [llength $front]} {incr depth} {
+    set next_front {}
+    foreach driver $front {
+      foreach wire [out_edges $driver] {
+        if {[$wire role] ne "wire"} continue
+        set load [$wire to_pin]
+        set name [pin_name $load]
+        if {[dict exists $seen $name] || [$load is_top_level_port]} continue
+        dict set seen $name 1
+        if {[clock_pin_of $load] ne ""} {
+          dict set found $name $load
+          continue
+        }
+        foreach edge [out_edges $load] {
+          if {[$edge role] eq "combinational" && [live_edge $edge]} {
+            lappend next_front [$edge to_pin]
+          }
+        }
+      }
+    }
+    set front $next_front
+  }
+  return [dict values $found]
+}
+
+# The last pin that two clock paths share, from the source
+proc common_pin {first second} {
+  set first_pins [lreverse [[sta::vertex_worst_arrival_path [lindex [$first vertices] 0] max] pins]]
+  set second_pins [lreverse [[sta::vertex_worst_arrival_path [lindex [$second vertices] 0] min] pins]]
+  set common ""
+  foreach a $first_pins b $second_pins {
+    if {$a eq "" || $b eq "" || [pin_name $a] ne [pin_name $b]} break
+    set common $a
+  }
+  return $common
+}
+
+proc crpr_credit {pin clock} {
+  set credit ""
+  foreach transition {rise fall} {
+    set late [clock_arrival $pin $clock $transition max]
+    set early [clock_arrival $pin $clock $transition min]
+    if {$late eq "" || $early eq ""} continue
+    set value [expr {$late - $early}]
+    if {$credit eq "" || $value < $credit} {
+      set credit $value
+    }
+  }
+  return [expr {$credit eq "" ? 0.0 : $credit}]
+}
+
+proc sram_instances {} {
+  set found {}
+  foreach inst [get_cells -quiet -filter "ref_name == $::sram_master" *] {
+    dict set found [get_full_name $inst] $inst
+  }
+  return $found
+}
+
+proc instance_pin {inst port} {
+  foreach pin [get_pins -of_objects $inst] {
+    if {[$pin port_name] eq $port} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+proc is_macro_pin {pin} {
+  set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+  return [expr {$inst ne "NULL" && [[$inst getMaster] isBlock]}]
+}
+
+proc unannotated_drivers {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  set found {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s+(\S+)$} $line -> name]} {
+      dict set found $name 1
+    }
+  }
+  return $found
+}
+
+# Measurement session
+proc measure_session {corner mode sdc spef} {
+  set_thread_count $::threads
+  read_liberty $::kit/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+  read_liberty $::sram_lib
+  read_layout
+
+  set method [setting PARASITICS extract]
+  if {$method eq "estimate"} {
+    source [setting RC_TCL $::platform/setRC.tcl]
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+  } else {
+    if {![file exists $spef]} {
+      error "no SPEF at $spef"
+    }
+    read_parasitics $spef
+    set parasitics "SPEF $spef"
+  }
+
+  # constraints
+  record_slew_limits
+  set ::clock_tree_built 1
+  uplevel #0 [list source $sdc]
+  foreach clock [all_clocks] {
+    if {![$clock is_virtual]} {
+      set_propagated_clock $clock
+    }
+  }
+  sta::set_analysis_type_cmd on_chip_variation
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+
+  say "clock tree at $corner in $mode"
+  say "  layout [setting ODB [setting DEF {}]]"
+  say "  parasitics $parasitics"
+  say "  constraints $sdc"
+  set unannotated [expr {$method eq "estimate" ? {} : [unannotated_drivers]}]
+  set sram_names [sram_instances]
+
+  # insertion and skew
+  set networks {}
+  set detail [open $::out/$corner.$mode.sinks.tsv w]
+  puts $detail "clock\tpin\tkind\tearly_ns\tlate_ns"
+  say ""
+  say "insertion delay from the clock port (ns)"
+  say [format "  %-12s %6s %6s %6s %6s %8s %8s %7s %9s %7s" clock sinks regs macro other "max late" "min late" skew "min early" spread]
+  foreach name $::clocks {
+    set clock [sta::find_clock $name]
+    if {$clock eq "NULL" || $clock eq ""} {
+      check insertion $name max=none $::insertion_limit 0 "no such clock in the SDC"
+      check skew $name skew=none $::skew_limit 0 "no such clock in the SDC"
+      check slew $name max=none none 0 "no such clock in the SDC"
+      continue
+    }
+    lassign [clock_network $clock] pins sinks drivers
+    dict set networks $name [list $clock $pins $drivers]
+    set registers {}
+    foreach pin [all_registers -clock $name -clock_pins] {
+      dict set registers [pin_name $pin] 1
+    }
+    set counts {register 0 macro 0 passive 0 other 0}
+    set others {}
+    set late_max ""
+    set late_min ""
+    set early_min ""
+    set unmeasured {}
+    set reached {}
+    foreach pin $sinks {
+      set label [pin_name $pin]
+      dict set reached $label 1
+      if {[$pin is_top_level_port]} {
+        set kind other
+      } elseif {[is_macro_pin $pin]} {
+        set kind macro
+      } elseif {[dict exists $registers $label]} {
+        set kind register
+      } elseif {![llength [out_edges $pin]]} {
+        set kind passive
+      } else {
+        set kind other
+      }
+      dict incr counts $kind
+      if {$kind in {passive other}} {
+        puts $detail "$name\t$label\t$kind\t\t"
+        if {$kind eq "other"} { lappend others $label }
+        continue
+      }
+      set transition [active_transition $pin]
+      set late [clock_arrival $pin $clock $transition max]
+      set early [clock_arrival $pin $clock $transition min]
+      if {$late eq "" || $early eq ""} {
+        lappend unmeasured $label
+        continue
+      }
+      puts $detail "$name\t$label\t$kind\t[ns $early]\t[ns $late]"
+      if {$late_max eq "" || $late > [lindex $late_max 0]} { set late_max [list $late $label] }
+      if {$late_min eq "" || $late < [lindex $late_min 0]} { set late_min [list $late $label] }
+      if {$early_min eq "" || $early < [lindex $early_min 0]} { set early_min [list $early $label] }
+    }
+
+    # Every register clock pin of the clock and every SRAM clock pin must be among the sinks.
+    set missing {}
+    dict for {label _} $registers {
+      if {![dict exists $reached $label]} { lappend missing $label }
+    }
+    if {$name eq [lindex $::clocks 0]} {
+      foreach inst [dict keys $sram_names] {
+        foreach pin $::sram_clock_pins {
+          if {![dict exists $reached $inst/$pin]} { lappend missing $inst/$pin }
+        }
+      }
+    }
+
+    set problem ""
+    if {[llength $missing]} {
+      set problem "[llength $missing] sinks not reached, first [lindex $missing 0]"
+    } elseif {[llength $unmeasured]} {
+      set problem "[llength $unmeasured] sinks without a clock arrival, first [lindex $unmeasured 0]"
+    } elseif {$late_max eq ""} {
+      set problem "no sinks found"
+    }
+    if {$problem ne ""} {
+      say [format "  %-12s %6d %6d %6d %6d   %s" $name [llength $sinks] [dict get $counts register] \
+             [dict get $counts macro] [dict get $counts other] $problem]
+      check insertion $name max=none $::insertion_limit 0 $problem
+      check skew $name skew=none $::skew_limit 0 $problem
+      continue
+    }
+    set skew [expr {[lindex $late_max 0] - [lindex $late_min 0]}]
+    set spread [expr {[lindex $late_max 0] - [lindex $early_min 0]}]
+    set measured [expr {[dict get $counts register] + [dict get $counts macro]}]
+    say [format "  %-12s %6d %6d %6d %6d %8s %8s %7s %9s %7s" $name $measured [dict get $counts register] \
+           [dict get $counts macro] [dict get $counts other] [ns [lindex $late_max 0]] \
+           [ns [lindex $late_min 0]] [ns $skew] [ns [lindex $early_min 0]] [ns $spread]]
+    say "    latest [lindex $late_max 1], earliest late [lindex $late_min 1], earliest early [lindex $early_min 1]"
+    if {[llength $others]} {
+      say "    not counted: [lrange $others 0 4]"
+    }
+    set max_late [ns [lindex $late_max 0]]
+    check insertion $name max=$max_late $::insertion_limit [expr {$max_late <= $::insertion_limit}]
+    set skew_ns [ns $skew]
+    check skew $name skew=$skew_ns $::skew_limit [expr {$skew_ns <= $::skew_limit}] "early/late spread [ns $spread]"
+  }
+  close $detail
+
+  # parasitics on the clock nets
+  set bare {}
+  dict for {name network} $networks {
+    foreach driver [lindex $network 2] {
+      set loaded [llength [lsearch -all [lmap edge [out_edges $driver] {$edge role}] wire]]
+      if {$loaded && [dict exists $unannotated [pin_name $driver]]} { lappend bare [pin_name $driver] }
+    }
+  }
+  if {[llength $bare]} {
+    check parasitics clock_nets count=[llength $bare] 0 0 "clock nets without parasitics, first [lindex $bare 0]"
+  }
+
+  # clock slew
+  say ""
+  say "clock slew at every pin of the tree (ns)"
+  say [format "  %-12s %6s %7s %7s %-8s %5s  %s" clock pins max limit source over "worst pin"]
+  dict for {name network} $networks {
+    lassign $network clock pins
+    if {$::slew_override ne ""} {
+      set limit $::slew_override
+      set source override
+    } elseif {[dict exists $::clock_slew_limits $name]} {
+      set limit [ns [tcl::mathfunc::min {*}[dict get $::clock_slew_limits $name]]]
+      set source clock
+    } elseif {$::design_slew_limit ne ""} {
+      set limit [ns $::design_slew_limit]
+      set source design
+    } else {
+      set limit ""
+      set source none
+    }
+    set worst 0.0
+    set worst_pin ""
+    set over {}
+    foreach pin $pins {
+      set slew [sta::time_sta_ui [pin_slew $pin]]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [pin_name $pin]
+      }
+      if {$limit ne "" && $slew > $limit} {
+        lappend over [format "%s %.3f" [pin_name $pin] $slew]
+      }
+    }
+    set worst [format %.3f $worst]
+    say [format "  %-12s %6d %7s %7s %-8s %5d  %s" $name [llength $pins] $worst \
+           [expr {$limit eq "" ? "-" : $limit}] $source [llength $over] $worst_pin]
+    foreach line [lrange $over 0 9] {
+      say "    over: $line"
+    }
+    if {![llength $pins]} {
+      check slew $name max=none [expr {$limit eq "" ? "none" : $limit}] 0 "no clock tree pins found"
+    } elseif {$limit eq ""} {
+      check slew $name max=$worst none 1 "no slew limit in the SDC"
+    } else {
+      check slew $name max=$worst $limit [expr {![llength $over]}] "[llength $pins] pins, limit from $source"
+    }
+  }
+
+  # SRAM capture hold
+  # The macro drives its read data unknown from the rising edge of the read clock, so the capture register must
+  # have finished holding before that edge reaches the macro: no clock-to-output delay of the macro is counted.
+  say ""
+  say "SRAM capture hold against the rising edge of $::sram_read_clock (ns)"
+  say [format "  %-40s %5s %8s %8s %7s %6s %8s %7s %8s  %s" macro flops "clk1 min" "cap max" hold unc margin crpr "w/ crpr" "worst flop"]
+  set clock [sta::find_clock [lindex $::clocks 0]]
+  if {![dict size $sram_names]} {
+    check hazard $::sram_master margin=none 0.0 0 "no $::sram_master instance found"
+  }
+  dict for {inst cell} $sram_names {
+    set read_clock [instance_pin $cell $::sram_read_clock]
+    set clk1_early [expr {$read_clock eq "" ? "" : [clock_arrival $read_clock $clock rise min]}]
+    set captures {}
+    foreach pin [get_pins -of_objects $cell] {
+      if {![string match "${::sram_read_data}\\\[*" [$pin port_name]] && [$pin port_name] ne $::sram_read_data} continue
+      foreach data [capture_registers $pin] {
+        dict set captures [pin_name $data] $data
+      }
+    }
+    set problem ""
+    if {$clk1_early eq ""} {
+      set problem "no clock arrival at $inst/$::sram_read_clock"
+    } elseif {![dict size $captures]} {
+      set problem "no capture register found on $inst/$::sram_read_data"
+    }
+    set worst ""
+    if {$problem eq ""} {
+      dict for {label data} $captures {
+        set clock_pin [clock_pin_of $data]
+        set late [clock_arrival $clock_pin $clock [active_transition $clock_pin] max]
+        set hold [hold_time $data]
+        if {$late eq "" || $hold eq ""} {
+          set problem "no clock arrival or hold time at $label"
+          break
+        }
+        set uncertainty [sta::time_ui_sta $::hold_uncertainty]
+        set margin [expr {$clk1_early - ($late + $hold + $uncertainty)}]
+        if {$worst eq "" || $margin < [lindex $worst 0]} {
+          set worst [list $margin $label $late $hold $clock_pin]
+        }
+      }
+    }
+    if {$problem ne ""} {
+      say [format "  %-40s %s" $inst $problem]
+      check hazard $inst margin=none 0.0 0 $problem
+      continue
+    }
+    lassign $worst margin label late hold clock_pin
+    set common [common_pin $clock_pin $read_clock]
+    set credit [expr {$common eq "" ? 0.0 : [crpr_credit $common $clock]}]
+    set margin_credit [expr {$margin + $credit}]
+    say [format "  %-40s %5d %8s %8s %7s %6s %8s %7s %8s  %s" $inst [dict size $captures] [ns $clk1_early] [ns $late] \
+           [ns $hold] $::hold_uncertainty [ns $margin] [ns $credit] [ns $margin_credit] $label]
+    if {$common ne ""} {
+      say "    common clock pin [pin_name $common]"
+    }
+    if {$::hazard_crpr} {
+      set judged [ns $margin_credit]
+      set note "[dict size $captures] flops, with the common-path credit"
+    } else {
+      set judged [ns $margin]
+      set note "[dict size $captures] flops, [ns $margin_credit] with the common-path credit"
+    }
+    check hazard $inst margin=$judged 0.0 [expr {$judged >= 0.0}] $note
+  }
+}
+
+# Session entry
+# Each corner and mode is timed in an openroad session of its own, as sign-off does, and the top-level run
+# starts those sessions and gathers their CHECK lines.
+if {[info exists ::env(CLOCK_TREE_SESSION)]} {
+  set session [lrange $::env(CLOCK_TREE_SESSION) 1 end]
+  set kind [lindex $::env(CLOCK_TREE_SESSION) 0]
+  if {$kind eq "extract"} {
+    set status [catch {extract_session [lindex $session 0] $::env(CLOCK_TREE_SESSION_SPEF)} message]
+    if {$status} {
+      puts "CLOCK_TREE_ERROR $message"
+      exit 1
+    }
+    exit 0
+  }
+  set status [catch {measure_session {*}$session $::env(CLOCK_TREE_SESSION_SDC) $::env(CLOCK_TREE_SESSION_SPEF)} message]
+  if {$status} {
+    puts $::errorInfo
+    check session all error 0 0 $message
+  }
+  set channel [open $::env(CLOCK_TREE_SESSION_REPORT) w]
+  puts $channel [join $report_lines \n]
+  puts $channel ""
+  puts $channel [join $check_lines \n]
+  close $channel
+  foreach line $check_lines {
+    puts $line
+  }
+  exit [expr {$session_failed ? 1 : 0}]
+}
+
+# Top-level run
+file mkdir $out
+set modes [setting SDC ""]
+set spefs [setting SPEF ""]
+set method [setting PARASITICS [expr {$spefs eq "" ? "extract" : "spef"}]]
+set openroad [setting OPENROAD openroad]
+set ::env(CLOCK_TREE_PARASITICS) $method
+foreach key {ODB DEF} {
+  if {[setting $key ""] ne ""} {
+    set ::env(CLOCK_TREE_$key) [file normalize [setting $key ""]]
+  }
+}
+set all_checks {}
+set failed 0
+
+proc fail_line {what object corner mode note} {
+  lappend ::all_checks "CHECK $what $object $corner $mode none limit=- FAIL ($note)"
+  set ::failed 1
+}
+
+set script [file normalize [info script]]
+proc run_session {log} {
+  set status [catch {exec $::openroad -no_init -no_splash -exit $::script >& $log} message]
+  return [expr {$status == 0}]
+}
+
+if {![llength $modes]} {
+  fail_line session all - - "no SDC given (CLOCK_TREE_SDC: MODE=FILE ...)"
+}
+if {[setting ODB ""] eq "" && [setting DEF ""] eq ""} {
+  fail_line session all - - "no layout given (CLOCK_TREE_ODB or CLOCK_TREE_DEF)"
+  set modes {}
+}
+foreach corner $corners {
+  if {![dict exists $rc_rules $corner]} {
+    fail_line session all $corner - "unknown corner"
+    continue
+  }
+
+  # parasitics
+  set spef ""
+  if {$method eq "spef"} {
+    foreach entry $spefs {
+      lassign [split $entry =] key path
+      if {$key eq $corner} {
+        set spef [file normalize $path]
+      }
+    }
+    if {$spef eq "" || ![file exists $spef]} {
+      foreach entry $modes {
+        fail_line parasitics all $corner [lindex [split $entry =] 0] "no SPEF for $corner: '$spef'"
+      }
+      continue
+    }
+  } elseif {$method eq "extract" && [llength $modes]} {
+    set spef $out/$corner.spef
+    file delete $spef
+    set ::env(CLOCK_TREE_SESSION) [list extract $corner]
+    set ::env(CLOCK_TREE_SESSION_SPEF) $spef
+    puts "clock tree: extracting $corner"
+    if {![run_session $out/$corner.extract.log] || ![file exists $spef]} {
+      foreach entry $modes {
+        fail_line parasitics all $corner [lindex [split $entry =] 0] "extraction failed, see $out/$corner.extract.log"
+      }
+      continue
+    }
+  }
+
+  # one session per mode
+  foreach entry $modes {
+    lassign [split $entry =] mode sdc
+    set sdc [file normalize $sdc]
+    set report $out/$corner.$mode.txt
+    file delete $report
+    set ::env(CLOCK_TREE_SESSION) [list measure $corner $mode]
+    set ::env(CLOCK_TREE_SESSION_SDC) $sdc
+    set ::env(CLOCK_TREE_SESSION_SPEF) $spef
+    set ::env(CLOCK_TREE_SESSION_REPORT) $report
+    puts "clock tree: timing $corner $mode"
+    if {![file exists $sdc]} {
+      fail_line session all $corner $mode "no SDC at $sdc"
+      continue
+    }
+    run_session $out/$corner.$mode.log
+    if {![file exists $report]} {
+      fail_line session all $corner $mode "the session stopped early, see $out/$corner.$mode.log"
+      continue
+    }
+    set channel [open $report r]
+    set text [read $channel]
+    close $channel
+    set found {}
+    foreach line [split $text \n] {
+      if {[string match "CHECK *" $line]} {
+        lappend all_checks $line
+        lappend found [lrange $line 1 2]
+        if {[lindex $line end] eq "FAIL" || [string match "* FAIL (*" $line]} {
+          set failed 1
+        }
+      } elseif {$line ne ""} {
+        puts $line
+      }
+    }
+    puts ""
+
+    # A check that did not report counts as failed.
+    foreach name $clocks {
+      foreach what {insertion skew slew} {
+        if {[list $what $name] ni $found} {
+          fail_line $what $name $corner $mode "not reported, see $out/$corner.$mode.log"
+        }
+      }
+    }
+    if {![llength [lsearch -all -index 0 $found hazard]]} {
+      fail_line hazard all $corner $mode "not reported, see $out/$corner.$mode.log"
+    }
+  }
+}
+
+# summary
+set count 0
+set misses 0
+foreach line $all_checks {
+  puts $line
+  incr count
+  if {[string match "* FAIL*" $line]} {
+    incr misses
+  }
+}
+puts "clock tree: $count checks, $misses failed"
+exit [expr {$failed || $misses || !$count ? 1 : 0}]
