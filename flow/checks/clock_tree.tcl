@@ -348,7 +348,7 @@ proc crpr_credit {pin clock} {
 
 proc sram_instances {} {
   set found {}
-  foreach inst [get_cells -quiet -filter "ref_name == $::sram_master" *] {
+  foreach inst [get_cells -quiet -hierarchical -filter "ref_name == $::sram_master" *] {
     dict set found [get_full_name $inst] $inst
   }
   return $found
@@ -364,7 +364,7 @@ proc instance_pin {inst port} {
 }
 
 proc is_macro_pin {pin} {
-  set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+  set inst [sta::sta_to_db_inst [$pin instance]]
   return [expr {$inst ne "NULL" && [[$inst getMaster] isBlock]}]
 }
 
@@ -572,8 +572,11 @@ proc measure_session {corner mode sdc spef} {
       }
     }
     set worst [format %.3f $worst]
-    say [format "  %-12s %6d %7s %7s %-8s %5d  %s" $name [llength $pins] $worst \
-           [expr {$limit eq "" ? "-" : $limit}] $source [llength $over] $worst_pin]
+    set shown $limit
+    if {$limit eq ""} {
+      set shown -
+    }
+    say [format "  %-12s %6d %7s %7s %-8s %5d  %s" $name [llength $pins] $worst $shown $source [llength $over] $worst_pin]
     foreach line [lrange $over 0 9] {
       say "    over: $line"
     }
@@ -591,7 +594,7 @@ proc measure_session {corner mode sdc spef} {
   # have finished holding before that edge reaches the macro: no clock-to-output delay of the macro is counted.
   say ""
   say "SRAM capture hold against the rising edge of $::sram_read_clock (ns)"
-  say [format "  %-40s %5s %8s %8s %7s %6s %8s %7s %8s  %s" macro flops "clk1 min" "cap max" hold unc margin crpr "w/ crpr" "worst flop"]
+  say [format "  %-40s %5s %10s %12s %7s %6s %7s %7s %12s  %s" macro flops "clk1 early" "capture late" hold unc margin credit "with credit" "worst flop"]
   set clock [sta::find_clock [lindex $::clocks 0]]
   if {![dict size $sram_names]} {
     check hazard $::sram_master margin=none 0.0 0 "no $::sram_master instance found"
@@ -638,7 +641,7 @@ proc measure_session {corner mode sdc spef} {
     set common [common_pin $clock_pin $read_clock]
     set credit [expr {$common eq "" ? 0.0 : [crpr_credit $common $clock]}]
     set margin_credit [expr {$margin + $credit}]
-    say [format "  %-40s %5d %8s %8s %7s %6s %8s %7s %8s  %s" $inst [dict size $captures] [ns $clk1_early] [ns $late] \
+    say [format "  %-40s %5d %10s %12s %7s %6s %7s %7s %12s  %s" $inst [dict size $captures] [ns $clk1_early] [ns $late] \
            [ns $hold] $::hold_uncertainty [ns $margin] [ns $credit] [ns $margin_credit] $label]
     if {$common ne ""} {
       say "    common clock pin [pin_name $common]"
@@ -671,7 +674,7 @@ if {[info exists ::env(CLOCK_TREE_SESSION)]} {
   set status [catch {measure_session {*}$session $::env(CLOCK_TREE_SESSION_SDC) $::env(CLOCK_TREE_SESSION_SPEF)} message]
   if {$status} {
     puts $::errorInfo
-    check session all error 0 0 $message
+    check session all error 0 0 "$message, see the session log"
   }
   set channel [open $::env(CLOCK_TREE_SESSION_REPORT) w]
   puts $channel [join $report_lines \n]
@@ -691,9 +694,9 @@ set spefs [setting SPEF ""]
 set method [setting PARASITICS [expr {$spefs eq "" ? "extract" : "spef"}]]
 set openroad [setting OPENROAD openroad]
 set ::env(CLOCK_TREE_PARASITICS) $method
-foreach key {ODB DEF} {
+foreach key {ODB DEF LEFS} {
   if {[setting $key ""] ne ""} {
-    set ::env(CLOCK_TREE_$key) [file normalize [setting $key ""]]
+    set ::env(CLOCK_TREE_$key) [lmap path [setting $key ""] {file normalize $path}]
   }
 }
 set all_checks {}
@@ -706,7 +709,7 @@ proc fail_line {what object corner mode note} {
 
 set script [file normalize [info script]]
 proc run_session {log} {
-  set status [catch {exec $::openroad -no_init -no_splash -exit $::script >& $log} message]
+  set status [catch {exec $::openroad -no_init -no_splash -threads $::threads -exit $::script >& $log} message]
   return [expr {$status == 0}]
 }
 
@@ -783,11 +786,10 @@ foreach corner $corners {
         if {[lindex $line end] eq "FAIL" || [string match "* FAIL (*" $line]} {
           set failed 1
         }
-      } elseif {$line ne ""} {
+      } else {
         puts $line
       }
     }
-    puts ""
 
     # A check that did not report counts as failed.
     foreach name $clocks {
