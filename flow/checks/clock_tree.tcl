@@ -1,59 +1,66 @@
 # Clock insertion, skew, clock slew and SRAM capture hold on the routed layout, at every corner and mode
 
 # settings
-proc setting {name default} {
+# Every setting comes from a CLOCK_TREE_* variable, so that the SDC, which is sourced at global level, cannot
+# overwrite one.
+proc setting {name} {
+  set defaults [dict create \
+    KIT $::env(PDK_ROOT)/sky130A \
+    PLATFORM $::env(FLOW_HOME)/platforms/sky130hd \
+    CORNERS {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95} \
+    CLOCKS {clk s_axil_aclk} \
+    SRAM sky130_sram_2kbyte_1rw1r_32x512_8 \
+    SRAM_LIB "" \
+    SRAM_CLOCK_PINS {clk0 clk1} \
+    SRAM_READ_CLOCK clk1 \
+    SRAM_READ_DATA dout1 \
+    INSERTION_LIMIT 4.0 \
+    SKEW_LIMIT 0.7 \
+    SLEW_LIMIT "" \
+    HOLD_UNCERTAINTY 0.05 \
+    HAZARD_CRPR 0 \
+    THREADS 2 \
+    OUT build/clock_tree \
+    ODB "" DEF "" LEFS "" SDC "" SPEF "" PARASITICS "" RC_TCL "" OPENROAD openroad]
   set key CLOCK_TREE_$name
   if {[info exists ::env($key)] && [string trim $::env($key)] ne ""} {
     return [string trim $::env($key)]
   }
-  return $default
+  return [dict get $defaults $name]
 }
 
-set kit $::env(PDK_ROOT)/sky130A
-set platform $::env(FLOW_HOME)/platforms/sky130hd
-set corners [setting CORNERS {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}]
-set clocks [setting CLOCKS {clk s_axil_aclk}]
-set sram_master [setting SRAM sky130_sram_2kbyte_1rw1r_32x512_8]
-set sram_lib [setting SRAM_LIB $kit/libs.ref/sky130_sram_macros/lib/${sram_master}_TT_1p8V_25C.lib]
-set sram_clock_pins [setting SRAM_CLOCK_PINS {clk0 clk1}]
-set sram_read_clock [setting SRAM_READ_CLOCK clk1]
-set sram_read_data [setting SRAM_READ_DATA dout1]
-set insertion_limit [setting INSERTION_LIMIT 4.0]
-set skew_limit [setting SKEW_LIMIT 0.7]
-set slew_override [setting SLEW_LIMIT ""]
-set hold_uncertainty [setting HOLD_UNCERTAINTY 0.05]
-set hazard_crpr [setting HAZARD_CRPR 0]
-set threads [setting THREADS 2]
-set out [file normalize [setting OUT build/clock_tree]]
-
-# Extraction rules and cut resistances follow the sign-off command, which sets the kit's via resistances
-# because neither the rules nor the technology LEF hold them.
-set rc_rules {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
-set cut_ohms {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+namespace eval clock_tree {
+  variable session {}
+  variable report_lines {}
+  variable check_lines {}
+  variable failed 0
+  variable clock_slew_limits {}
+  variable design_slew_limit ""
+}
 
 proc ns {seconds} {
   return [format %.3f [sta::time_sta_ui $seconds]]
 }
 
-proc pin_name {pin} {
-  return [get_full_name $pin]
-}
-
 proc read_layout {} {
-  set odb [setting ODB ""]
+  set odb [setting ODB]
   if {$odb ne ""} {
     read_db $odb
     return
   }
-  set lefs [setting LEFS [list $::platform/lef/sky130_fd_sc_hd.tlef $::platform/lef/sky130_fd_sc_hd_merged.lef \
-                                $::kit/libs.ref/sky130_sram_macros/lef/$::sram_master.lef]]
+  set platform [setting PLATFORM]
+  set lefs [setting LEFS]
+  if {$lefs eq ""} {
+    set lefs [list $platform/lef/sky130_fd_sc_hd.tlef $platform/lef/sky130_fd_sc_hd_merged.lef \
+                [setting KIT]/libs.ref/sky130_sram_macros/lef/[setting SRAM].lef]
+  }
   foreach lef $lefs {
     read_lef $lef
   }
-  read_def [setting DEF ""]
+  read_def [setting DEF]
 }
 
-# The layout is flat, so a slash inside a name would be taken for a module boundary by the SPEF reader.
+# SPEF hierarchy divider
 proc spef_divider {path} {
   set channel [open $path r]
   set divider /
@@ -72,16 +79,18 @@ proc read_parasitics {path} {
 }
 
 # OpenRCX session
+# Rules and cut resistances follow the sign-off command, which sets the kit's via resistances because neither
+# the rules nor the technology LEF hold them.
 proc extract_session {corner spef} {
   read_layout
   set tech [ord::get_db_tech]
-  dict for {layer ohms} $::cut_ohms {
+  dict for {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
     set found [$tech findLayer $layer]
     if {$found ne "NULL"} {
       $found setResistance $ohms
     }
   }
-  set rules $::kit/libs.tech/openlane/rules.openrcx.sky130A.[dict get $::rc_rules $corner].calibre
+  set rules [setting KIT]/libs.tech/openlane/rules.openrcx.sky130A.[dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner].calibre
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rules
   write_spef $spef.raw
@@ -92,6 +101,7 @@ proc extract_session {corner spef} {
   if {[string first *D_NET $text] < 0} {
     error "extraction found no routed net"
   }
+  # The layout is flat, so a slash inside a name would be taken for a module boundary by the SPEF reader.
   set names [string range $text 0 [string first *D_NET $text]]
   if {[regexp -line {^\*\d+ \S*[^\\\s]/} $names]} {
     regsub {\*DIVIDER /} $text {*DIVIDER |} text
@@ -104,26 +114,22 @@ proc extract_session {corner spef} {
 }
 
 # Session results
-set report_lines {}
-set check_lines {}
-set session_failed 0
-
 proc say {text} {
-  lappend ::report_lines $text
+  lappend ::clock_tree::report_lines $text
   puts $text
 }
 
 proc check {name object value limit passed {note ""}} {
-  lassign $::session corner mode
+  lassign $::clock_tree::session corner mode
   set status [expr {$passed ? "PASS" : "FAIL"}]
   if {!$passed} {
-    set ::session_failed 1
+    set ::clock_tree::failed 1
   }
   set line "CHECK $name $object $corner $mode $value limit=$limit $status"
   if {$note ne ""} {
     append line " ($note)"
   }
-  lappend ::check_lines $line
+  lappend ::clock_tree::check_lines $line
 }
 
 # Clock network walk
@@ -165,7 +171,7 @@ proc clock_network {clock} {
   set front [$clock sources]
   set seen {}
   foreach pin $front {
-    dict set seen [pin_name $pin] 1
+    dict set seen [get_full_name $pin] 1
   }
   while {[llength $front]} {
     set driver [lindex $front 0]
@@ -175,7 +181,7 @@ proc clock_network {clock} {
     foreach wire [out_edges $driver] {
       if {[$wire role] ne "wire"} continue
       set load [$wire to_pin]
-      set name [pin_name $load]
+      set name [get_full_name $load]
       if {[dict exists $seen $name]} continue
       dict set seen $name 1
       lappend pins $load
@@ -185,8 +191,8 @@ proc clock_network {clock} {
         set next [$edge to_pin]
         if {![sta::is_clock $next]} continue
         set through 1
-        if {![dict exists $seen [pin_name $next]]} {
-          dict set seen [pin_name $next] 1
+        if {![dict exists $seen [get_full_name $next]]} {
+          dict set seen [get_full_name $next] 1
           lappend front $next
         }
       }
@@ -246,20 +252,18 @@ proc pin_slew {pin} {
 
 # Slew limits as the SDC sets them
 # Every set_max_transition ends in one of these two calls, so recording them catches each way of writing it.
-set clock_slew_limits {}
-set design_slew_limit ""
 proc record_slew_limits {} {
   rename ::sta::set_slew_limit_clk ::sta::clock_tree_slew_limit_clk
   rename ::sta::set_slew_limit_cell ::sta::clock_tree_slew_limit_cell
   proc ::sta::set_slew_limit_clk {clock transition path_type min_max slew} {
     if {$path_type eq "clk" && $min_max eq "max"} {
-      dict lappend ::clock_slew_limits [get_name $clock] $slew
+      dict lappend ::clock_tree::clock_slew_limits [get_name $clock] $slew
     }
     ::sta::clock_tree_slew_limit_clk $clock $transition $path_type $min_max $slew
   }
   proc ::sta::set_slew_limit_cell {cell min_max slew} {
     if {$min_max eq "max"} {
-      set ::design_slew_limit $slew
+      set ::clock_tree::design_slew_limit $slew
     }
     ::sta::clock_tree_slew_limit_cell $cell $min_max $slew
   }
@@ -301,7 +305,7 @@ proc capture_registers {pin} {
       foreach wire [out_edges $driver] {
         if {[$wire role] ne "wire"} continue
         set load [$wire to_pin]
-        set name [pin_name $load]
+        set name [get_full_name $load]
         if {[dict exists $seen $name] || [$load is_top_level_port]} continue
         dict set seen $name 1
         if {[clock_pin_of $load] ne ""} {
@@ -326,7 +330,7 @@ proc common_pin {first second} {
   set second_pins [lreverse [[sta::vertex_worst_arrival_path [lindex [$second vertices] 0] min] pins]]
   set common ""
   foreach a $first_pins b $second_pins {
-    if {$a eq "" || $b eq "" || [pin_name $a] ne [pin_name $b]} break
+    if {$a eq "" || $b eq "" || [get_full_name $a] ne [get_full_name $b]} break
     set common $a
   }
   return $common
@@ -348,7 +352,7 @@ proc crpr_credit {pin clock} {
 
 proc sram_instances {} {
   set found {}
-  foreach inst [get_cells -quiet -hierarchical -filter "ref_name == $::sram_master" *] {
+  foreach inst [get_cells -quiet -hierarchical -filter "ref_name == [setting SRAM]" *] {
     dict set found [get_full_name $inst] $inst
   }
   return $found
@@ -383,14 +387,30 @@ proc unannotated_drivers {} {
 
 # Measurement session
 proc measure_session {corner mode sdc spef} {
-  set_thread_count $::threads
-  read_liberty $::kit/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
-  read_liberty $::sram_lib
+  set kit [setting KIT]
+  set clocks [setting CLOCKS]
+  set sram [setting SRAM]
+  set sram_clock_pins [setting SRAM_CLOCK_PINS]
+  set sram_read_clock [setting SRAM_READ_CLOCK]
+  set sram_read_data [setting SRAM_READ_DATA]
+  set insertion_limit [setting INSERTION_LIMIT]
+  set skew_limit [setting SKEW_LIMIT]
+  set hold_uncertainty [setting HOLD_UNCERTAINTY]
+  set out [file normalize [setting OUT]]
+
+  set_thread_count [setting THREADS]
+  read_liberty $kit/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+  set sram_lib [setting SRAM_LIB]
+  if {$sram_lib eq ""} {
+    set sram_lib $kit/libs.ref/sky130_sram_macros/lib/${sram}_TT_1p8V_25C.lib
+  }
+  read_liberty $sram_lib
   read_layout
 
-  set method [setting PARASITICS extract]
+  set method [setting PARASITICS]
   if {$method eq "estimate"} {
-    source [setting RC_TCL $::platform/setRC.tcl]
+    set rc [setting RC_TCL]
+    source [expr {$rc eq "" ? "[setting PLATFORM]/setRC.tcl" : $rc}]
     estimate_parasitics -placement
     set parasitics "estimated from placement"
   } else {
@@ -415,7 +435,7 @@ proc measure_session {corner mode sdc spef} {
   sta::worst_slack_cmd min
 
   say "clock tree at $corner in $mode"
-  say "  layout [setting ODB [setting DEF {}]]"
+  say "  layout [setting ODB][setting DEF]"
   say "  parasitics $parasitics"
   say "  constraints $sdc"
   set unannotated [expr {$method eq "estimate" ? {} : [unannotated_drivers]}]
@@ -423,16 +443,16 @@ proc measure_session {corner mode sdc spef} {
 
   # insertion and skew
   set networks {}
-  set detail [open $::out/$corner.$mode.sinks.tsv w]
+  set detail [open $out/$corner.$mode.sinks.tsv w]
   puts $detail "clock\tpin\tkind\tearly_ns\tlate_ns"
   say ""
   say "insertion delay from the clock port (ns)"
   say [format "  %-12s %6s %6s %6s %6s %8s %8s %7s %9s %7s" clock sinks regs macro other "max late" "min late" skew "min early" spread]
-  foreach name $::clocks {
+  foreach name $clocks {
     set clock [sta::find_clock $name]
     if {$clock eq "NULL" || $clock eq ""} {
-      check insertion $name max=none $::insertion_limit 0 "no such clock in the SDC"
-      check skew $name skew=none $::skew_limit 0 "no such clock in the SDC"
+      check insertion $name max=none $insertion_limit 0 "no such clock in the SDC"
+      check skew $name skew=none $skew_limit 0 "no such clock in the SDC"
       check slew $name max=none none 0 "no such clock in the SDC"
       continue
     }
@@ -440,7 +460,7 @@ proc measure_session {corner mode sdc spef} {
     dict set networks $name [list $clock $pins $drivers]
     set registers {}
     foreach pin [all_registers -clock $name -clock_pins] {
-      dict set registers [pin_name $pin] 1
+      dict set registers [get_full_name $pin] 1
     }
     set counts {register 0 macro 0 passive 0 other 0}
     set others {}
@@ -450,7 +470,7 @@ proc measure_session {corner mode sdc spef} {
     set unmeasured {}
     set reached {}
     foreach pin $sinks {
-      set label [pin_name $pin]
+      set label [get_full_name $pin]
       dict set reached $label 1
       if {[$pin is_top_level_port]} {
         set kind other
@@ -487,9 +507,9 @@ proc measure_session {corner mode sdc spef} {
     dict for {label _} $registers {
       if {![dict exists $reached $label]} { lappend missing $label }
     }
-    if {$name eq [lindex $::clocks 0]} {
+    if {$name eq [lindex $clocks 0]} {
       foreach inst [dict keys $sram_names] {
-        foreach pin $::sram_clock_pins {
+        foreach pin $sram_clock_pins {
           if {![dict exists $reached $inst/$pin]} { lappend missing $inst/$pin }
         }
       }
@@ -506,8 +526,8 @@ proc measure_session {corner mode sdc spef} {
     if {$problem ne ""} {
       say [format "  %-12s %6d %6d %6d %6d   %s" $name [llength $sinks] [dict get $counts register] \
              [dict get $counts macro] [dict get $counts other] $problem]
-      check insertion $name max=none $::insertion_limit 0 $problem
-      check skew $name skew=none $::skew_limit 0 $problem
+      check insertion $name max=none $insertion_limit 0 $problem
+      check skew $name skew=none $skew_limit 0 $problem
       continue
     }
     set skew [expr {[lindex $late_max 0] - [lindex $late_min 0]}]
@@ -521,9 +541,9 @@ proc measure_session {corner mode sdc spef} {
       say "    not counted: [lrange $others 0 4]"
     }
     set max_late [ns [lindex $late_max 0]]
-    check insertion $name max=$max_late $::insertion_limit [expr {$max_late <= $::insertion_limit}]
+    check insertion $name max=$max_late $insertion_limit [expr {$max_late <= $insertion_limit}]
     set skew_ns [ns $skew]
-    check skew $name skew=$skew_ns $::skew_limit [expr {$skew_ns <= $::skew_limit}] "early/late spread [ns $spread]"
+    check skew $name skew=$skew_ns $skew_limit [expr {$skew_ns <= $skew_limit}] "early/late spread [ns $spread]"
   }
   close $detail
 
@@ -532,7 +552,7 @@ proc measure_session {corner mode sdc spef} {
   dict for {name network} $networks {
     foreach driver [lindex $network 2] {
       set loaded [llength [lsearch -all [lmap edge [out_edges $driver] {$edge role}] wire]]
-      if {$loaded && [dict exists $unannotated [pin_name $driver]]} { lappend bare [pin_name $driver] }
+      if {$loaded && [dict exists $unannotated [get_full_name $driver]]} { lappend bare [get_full_name $driver] }
     }
   }
   if {[llength $bare]} {
@@ -545,14 +565,14 @@ proc measure_session {corner mode sdc spef} {
   say [format "  %-12s %6s %7s %7s %-8s %5s  %s" clock pins max limit source over "worst pin"]
   dict for {name network} $networks {
     lassign $network clock pins
-    if {$::slew_override ne ""} {
-      set limit $::slew_override
+    if {[setting SLEW_LIMIT] ne ""} {
+      set limit [setting SLEW_LIMIT]
       set source override
-    } elseif {[dict exists $::clock_slew_limits $name]} {
-      set limit [ns [tcl::mathfunc::min {*}[dict get $::clock_slew_limits $name]]]
+    } elseif {[dict exists $::clock_tree::clock_slew_limits $name]} {
+      set limit [ns [tcl::mathfunc::min {*}[dict get $::clock_tree::clock_slew_limits $name]]]
       set source clock
-    } elseif {$::design_slew_limit ne ""} {
-      set limit [ns $::design_slew_limit]
+    } elseif {$::clock_tree::design_slew_limit ne ""} {
+      set limit [ns $::clock_tree::design_slew_limit]
       set source design
     } else {
       set limit ""
@@ -565,10 +585,10 @@ proc measure_session {corner mode sdc spef} {
       set slew [sta::time_sta_ui [pin_slew $pin]]
       if {$slew > $worst} {
         set worst $slew
-        set worst_pin [pin_name $pin]
+        set worst_pin [get_full_name $pin]
       }
       if {$limit ne "" && $slew > $limit} {
-        lappend over [format "%s %.3f" [pin_name $pin] $slew]
+        lappend over [format "%s %.3f" [get_full_name $pin] $slew]
       }
     }
     set worst [format %.3f $worst]
@@ -593,27 +613,27 @@ proc measure_session {corner mode sdc spef} {
   # The macro drives its read data unknown from the rising edge of the read clock, so the capture register must
   # have finished holding before that edge reaches the macro: no clock-to-output delay of the macro is counted.
   say ""
-  say "SRAM capture hold against the rising edge of $::sram_read_clock (ns)"
+  say "SRAM capture hold against the rising edge of $sram_read_clock (ns)"
   say [format "  %-40s %5s %10s %12s %7s %6s %7s %7s %12s  %s" macro flops "clk1 early" "capture late" hold unc margin credit "with credit" "worst flop"]
-  set clock [sta::find_clock [lindex $::clocks 0]]
+  set clock [sta::find_clock [lindex $clocks 0]]
   if {![dict size $sram_names]} {
-    check hazard $::sram_master margin=none 0.0 0 "no $::sram_master instance found"
+    check hazard $sram margin=none 0.0 0 "no $sram instance found"
   }
   dict for {inst cell} $sram_names {
-    set read_clock [instance_pin $cell $::sram_read_clock]
+    set read_clock [instance_pin $cell $sram_read_clock]
     set clk1_early [expr {$read_clock eq "" ? "" : [clock_arrival $read_clock $clock rise min]}]
     set captures {}
     foreach pin [get_pins -of_objects $cell] {
-      if {![string match "${::sram_read_data}\\\[*" [$pin port_name]] && [$pin port_name] ne $::sram_read_data} continue
+      if {![string match "${sram_read_data}\\\[*" [$pin port_name]] && [$pin port_name] ne $sram_read_data} continue
       foreach data [capture_registers $pin] {
-        dict set captures [pin_name $data] $data
+        dict set captures [get_full_name $data] $data
       }
     }
     set problem ""
     if {$clk1_early eq ""} {
-      set problem "no clock arrival at $inst/$::sram_read_clock"
+      set problem "no clock arrival at $inst/$sram_read_clock"
     } elseif {![dict size $captures]} {
-      set problem "no capture register found on $inst/$::sram_read_data"
+      set problem "no capture register found on $inst/$sram_read_data"
     }
     set worst ""
     if {$problem eq ""} {
@@ -625,7 +645,7 @@ proc measure_session {corner mode sdc spef} {
           set problem "no clock arrival or hold time at $label"
           break
         }
-        set uncertainty [sta::time_ui_sta $::hold_uncertainty]
+        set uncertainty [sta::time_ui_sta $hold_uncertainty]
         set margin [expr {$clk1_early - ($late + $hold + $uncertainty)}]
         if {$worst eq "" || $margin < [lindex $worst 0]} {
           set worst [list $margin $label $late $hold $clock_pin]
@@ -642,11 +662,11 @@ proc measure_session {corner mode sdc spef} {
     set credit [expr {$common eq "" ? 0.0 : [crpr_credit $common $clock]}]
     set margin_credit [expr {$margin + $credit}]
     say [format "  %-40s %5d %10s %12s %7s %6s %7s %7s %12s  %s" $inst [dict size $captures] [ns $clk1_early] [ns $late] \
-           [ns $hold] $::hold_uncertainty [ns $margin] [ns $credit] [ns $margin_credit] $label]
+           [ns $hold] $hold_uncertainty [ns $margin] [ns $credit] [ns $margin_credit] $label]
     if {$common ne ""} {
-      say "    common clock pin [pin_name $common]"
+      say "    common clock pin [get_full_name $common]"
     }
-    if {$::hazard_crpr} {
+    if {[setting HAZARD_CRPR]} {
       set judged [ns $margin_credit]
       set note "[dict size $captures] flops, with the common-path credit"
     } else {
@@ -661,67 +681,59 @@ proc measure_session {corner mode sdc spef} {
 # Each corner and mode is timed in an openroad session of its own, as sign-off does, and the top-level run
 # starts those sessions and gathers their CHECK lines.
 if {[info exists ::env(CLOCK_TREE_SESSION)]} {
-  set session [lrange $::env(CLOCK_TREE_SESSION) 1 end]
-  set kind [lindex $::env(CLOCK_TREE_SESSION) 0]
-  if {$kind eq "extract"} {
-    set status [catch {extract_session [lindex $session 0] $::env(CLOCK_TREE_SESSION_SPEF)} message]
-    if {$status} {
-      puts "CLOCK_TREE_ERROR $message"
+  set ::clock_tree::session [lrange $::env(CLOCK_TREE_SESSION) 1 end]
+  if {[lindex $::env(CLOCK_TREE_SESSION) 0] eq "extract"} {
+    if {[catch {extract_session [lindex $::clock_tree::session 0] $::env(CLOCK_TREE_SESSION_SPEF)} message]} {
+      puts "clock tree: $message"
       exit 1
     }
     exit 0
   }
-  set status [catch {measure_session {*}$session $::env(CLOCK_TREE_SESSION_SDC) $::env(CLOCK_TREE_SESSION_SPEF)} message]
-  if {$status} {
+  if {[catch {measure_session {*}$::clock_tree::session $::env(CLOCK_TREE_SESSION_SDC) \
+                $::env(CLOCK_TREE_SESSION_SPEF)} message]} {
     puts $::errorInfo
     check session all error 0 0 "$message, see the session log"
   }
   set channel [open $::env(CLOCK_TREE_SESSION_REPORT) w]
-  puts $channel [join $report_lines \n]
+  puts $channel [join $::clock_tree::report_lines \n]
   puts $channel ""
-  puts $channel [join $check_lines \n]
+  puts $channel [join $::clock_tree::check_lines \n]
   close $channel
-  foreach line $check_lines {
-    puts $line
-  }
-  exit [expr {$session_failed ? 1 : 0}]
+  puts [join $::clock_tree::check_lines \n]
+  exit $::clock_tree::failed
 }
 
 # Top-level run
+set out [file normalize [setting OUT]]
 file mkdir $out
-set modes [setting SDC ""]
-set spefs [setting SPEF ""]
-set method [setting PARASITICS [expr {$spefs eq "" ? "extract" : "spef"}]]
-set openroad [setting OPENROAD openroad]
+set modes [setting SDC]
+set spefs [setting SPEF]
+set method [setting PARASITICS]
+if {$method eq ""} {
+  set method [expr {$spefs eq "" ? "extract" : "spef"}]
+}
 set ::env(CLOCK_TREE_PARASITICS) $method
 foreach key {ODB DEF LEFS} {
-  if {[setting $key ""] ne ""} {
-    set ::env(CLOCK_TREE_$key) [lmap path [setting $key ""] {file normalize $path}]
+  if {[setting $key] ne ""} {
+    set ::env(CLOCK_TREE_$key) [lmap path [setting $key] {file normalize $path}]
   }
 }
-set all_checks {}
-set failed 0
+set command [list [setting OPENROAD] -no_init -no_splash -threads [setting THREADS] -exit [file normalize [info script]]]
+set checks {}
 
 proc fail_line {what object corner mode note} {
-  lappend ::all_checks "CHECK $what $object $corner $mode none limit=- FAIL ($note)"
-  set ::failed 1
-}
-
-set script [file normalize [info script]]
-proc run_session {log} {
-  set status [catch {exec $::openroad -no_init -no_splash -threads $::threads -exit $::script >& $log} message]
-  return [expr {$status == 0}]
+  lappend ::checks "CHECK $what $object $corner $mode none limit=- FAIL ($note)"
 }
 
 if {![llength $modes]} {
   fail_line session all - - "no SDC given (CLOCK_TREE_SDC: MODE=FILE ...)"
 }
-if {[setting ODB ""] eq "" && [setting DEF ""] eq ""} {
+if {[setting ODB] eq "" && [setting DEF] eq ""} {
   fail_line session all - - "no layout given (CLOCK_TREE_ODB or CLOCK_TREE_DEF)"
   set modes {}
 }
-foreach corner $corners {
-  if {![dict exists $rc_rules $corner]} {
+foreach corner [setting CORNERS] {
+  if {$corner ni {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}} {
     fail_line session all $corner - "unknown corner"
     continue
   }
@@ -747,7 +759,8 @@ foreach corner $corners {
     set ::env(CLOCK_TREE_SESSION) [list extract $corner]
     set ::env(CLOCK_TREE_SESSION_SPEF) $spef
     puts "clock tree: extracting $corner"
-    if {![run_session $out/$corner.extract.log] || ![file exists $spef]} {
+    catch {exec {*}$command >& $out/$corner.extract.log}
+    if {![file exists $spef]} {
       foreach entry $modes {
         fail_line parasitics all $corner [lindex [split $entry =] 0] "extraction failed, see $out/$corner.extract.log"
       }
@@ -760,60 +773,55 @@ foreach corner $corners {
     lassign [split $entry =] mode sdc
     set sdc [file normalize $sdc]
     set report $out/$corner.$mode.txt
+    set log $out/$corner.$mode.log
     file delete $report
+    if {![file exists $sdc]} {
+      fail_line session all $corner $mode "no SDC at $sdc"
+      continue
+    }
     set ::env(CLOCK_TREE_SESSION) [list measure $corner $mode]
     set ::env(CLOCK_TREE_SESSION_SDC) $sdc
     set ::env(CLOCK_TREE_SESSION_SPEF) $spef
     set ::env(CLOCK_TREE_SESSION_REPORT) $report
     puts "clock tree: timing $corner $mode"
-    if {![file exists $sdc]} {
-      fail_line session all $corner $mode "no SDC at $sdc"
-      continue
-    }
-    run_session $out/$corner.$mode.log
+    catch {exec {*}$command >& $log}
     if {![file exists $report]} {
-      fail_line session all $corner $mode "the session stopped early, see $out/$corner.$mode.log"
+      fail_line session all $corner $mode "the session stopped early, see $log"
       continue
     }
     set channel [open $report r]
-    set text [read $channel]
-    close $channel
     set found {}
-    foreach line [split $text \n] {
+    while {[gets $channel line] >= 0} {
       if {[string match "CHECK *" $line]} {
-        lappend all_checks $line
-        lappend found [lrange $line 1 2]
-        if {[lindex $line end] eq "FAIL" || [string match "* FAIL (*" $line]} {
-          set failed 1
-        }
+        lappend checks $line
+        lappend found [lrange [split $line " "] 1 2]
       } else {
         puts $line
       }
     }
+    close $channel
 
     # A check that did not report counts as failed.
-    foreach name $clocks {
+    foreach name [setting CLOCKS] {
       foreach what {insertion skew slew} {
         if {[list $what $name] ni $found} {
-          fail_line $what $name $corner $mode "not reported, see $out/$corner.$mode.log"
+          fail_line $what $name $corner $mode "not reported, see $log"
         }
       }
     }
-    if {![llength [lsearch -all -index 0 $found hazard]]} {
-      fail_line hazard all $corner $mode "not reported, see $out/$corner.$mode.log"
+    if {[lsearch -index 0 $found hazard] < 0} {
+      fail_line hazard all $corner $mode "not reported, see $log"
     }
   }
 }
 
 # summary
-set count 0
 set misses 0
-foreach line $all_checks {
+foreach line $checks {
   puts $line
-  incr count
-  if {[string match "* FAIL*" $line]} {
+  if {[lindex [split $line " "] 7] ne "PASS"} {
     incr misses
   }
 }
-puts "clock tree: $count checks, $misses failed"
-exit [expr {$failed || $misses || !$count ? 1 : 0}]
+puts "clock tree: [llength $checks] checks, $misses failed"
+exit [expr {$misses || ![llength $checks] ? 1 : 0}]
