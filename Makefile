@@ -23,6 +23,7 @@ export FLOW_SDC := $(abspath $(SDC))
 
 TOOLS := $(shell { yosys -V; openroad -version; } 2>/dev/null | sha1sum | cut -c1-16)
 OPENROAD := openroad -no_init -no_splash -exit
+OPENROAD_GUI := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui
 TIMED := /usr/bin/time -f "elapsed %e s, peak %M kB"
 
 LIBRARY := flow/lib/setup.tcl
@@ -74,13 +75,13 @@ $(BUILD)/scan/$(BLOCK).odb: $(BUILD)/scan/inputs.sha | $(BUILD)/synth/$(BLOCK).v
 scan: $(BUILD)/scan/$(BLOCK).odb
 
 # Floorplan: outline, macros, pins, taps and keep-outs
-$(BUILD)/floorplan/inputs.sha: $(BLOCK_FLOW)/floorplan.tcl $(BLOCK_FLOW)/config.tcl $(LIBRARY) $(BUILD)/scan/inputs.sha FORCE ; $(stamp)
+$(BUILD)/floorplan/inputs.sha: $(BLOCK_FLOW)/floorplan.tcl $(BLOCK_FLOW)/regions.tcl $(BLOCK_FLOW)/config.tcl $(LIBRARY) $(BUILD)/scan/inputs.sha FORCE ; $(stamp)
 $(BUILD)/floorplan/$(BLOCK).odb: $(BUILD)/floorplan/inputs.sha | $(BUILD)/scan/$(BLOCK).odb
 	$(call openroad_stage,floorplan)
 floorplan: $(BUILD)/floorplan/$(BLOCK).odb
 
 # Power grid
-$(BUILD)/pdn/inputs.sha: $(BLOCK_FLOW)/pdn.tcl $(BLOCK_FLOW)/config.tcl $(LIBRARY) $(BUILD)/floorplan/inputs.sha FORCE ; $(stamp)
+$(BUILD)/pdn/inputs.sha: $(BLOCK_FLOW)/pdn.tcl $(BLOCK_FLOW)/regions.tcl $(BLOCK_FLOW)/config.tcl $(LIBRARY) $(BUILD)/floorplan/inputs.sha FORCE ; $(stamp)
 $(BUILD)/pdn/$(BLOCK).odb: $(BUILD)/pdn/inputs.sha | $(BUILD)/floorplan/$(BLOCK).odb
 	$(call openroad_stage,pdn)
 pdn: $(BUILD)/pdn/$(BLOCK).odb
@@ -102,9 +103,11 @@ $(BUILD)/place_detail/$(BLOCK).odb: $(BUILD)/place_detail/inputs.sha | $(BUILD)/
 place_detail: $(BUILD)/place_detail/$(BLOCK).odb
 
 # Placed reports: utilization, region density, timing at both corners, picture
-$(BUILD)/report_place/inputs.sha: $(BLOCK_FLOW)/report_place.tcl $(BLOCK_FLOW)/config.tcl $(LIBRARY) $(SDC) $(BUILD)/place_detail/inputs.sha FORCE ; $(stamp)
+$(BUILD)/report_place/inputs.sha: $(BLOCK_FLOW)/report_place.tcl $(BLOCK_FLOW)/image.tcl $(BLOCK_FLOW)/regions.tcl $(BLOCK_FLOW)/config.tcl $(LIBRARY) $(SDC) $(BUILD)/place_detail/inputs.sha FORCE ; $(stamp)
 $(BUILD)/report_place/done: $(BUILD)/report_place/inputs.sha | $(BUILD)/place_detail/$(BLOCK).odb
 	$(call openroad_stage,report_place)
+	@$(OPENROAD_GUI) $(BLOCK_FLOW)/image.tcl > $(BUILD)/report_place/image_log.txt 2>&1 \
+	  || { tail -20 $(BUILD)/report_place/image_log.txt; exit 1; }
 	@touch $@
 report: $(BUILD)/report_place/done
 

@@ -97,8 +97,28 @@ opt_clean -purge
 hilomap -singleton -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO
 insbuf -buf sky130_fd_sc_hd__buf_4 A X
 
-# Reports and netlist
+# Reports by unit
 tee -o $out/check.txt check
 tee -o $out/stat.txt stat -liberty $cell_lib -liberty $sram_lib
 check -assert -mapped
+
+# Unit of each instance at the top, for the region budget and the placed reports
+set channel [open $out/units.txt w]
+foreach module [tee -q -s result.string select -list-mod wf_*] {
+  foreach cell [tee -q -s result.string select -list $top/t:$module] {
+    puts $channel "[string range $cell [string length $top/] end] $module"
+  }
+}
+close $channel
+
+# Flat netlist
+# Cells take their unit's instance name as a prefix (u_hold.raw...), which the constraints and the
+# crossing list match. Unnamed cells get names inside their unit first, because flatten would
+# otherwise leave them unnumbered at the top and the region reports could not place them.
+foreach module [tee -q -s result.string select -list-mod wf_*] {
+  yosys rename -enumerate $module
+}
+setattr -mod -unset keep_hierarchy *
+flatten
+opt_clean -purge
 write_verilog -noattr -noexpr -nohex -nodec $out/$top.v

@@ -61,10 +61,13 @@ initialize_floorplan -site unithd \
 source $platform/make_tracks.tcl
 
 set free_area [expr {$core_width * $core_height - $sram_area}]
-puts [format "floorplan: die %.2f x %.2f um (%.4f:1), core %.2f x %.2f um" \
+set outline [open [report_file floorplan outline.txt] w]
+puts $outline [format "outline: die %.2f x %.2f um (%.4f:1), core %.2f x %.2f um" \
   $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height]
-puts [format "floorplan: cells %.0f um2, free area %.0f um2, starting utilization %.2f%%" \
+puts $outline [format "outline: scan netlist %.0f um2 of cells, free area %.0f um2, starting utilization %.2f%%" \
   $cell_area $free_area [expr {100 * $cell_area / $free_area}]]
+close $outline
+puts [exec cat [report_file floorplan outline.txt]]
 
 # SRAM stack
 # Row A sits on the core bottom, row C under the core top, and row B as high as the 60 um channel
@@ -94,7 +97,7 @@ cut_rows
 
 # Regions and their budget
 set regions [stack_regions]
-set units [unit_of_prefix $build/synth/$block.v $block]
+set units [read_units $build/synth/units.txt]
 set areas [unit_areas $units]
 set charged {}
 dict for {unit area} $areas {

@@ -19,10 +19,6 @@ proc srams_by_bank {} {
   return $ordered
 }
 
-proc box_microns {box} {
-  return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
-}
-
 # Region boxes in microns: {name {x0 y0 x1 y1} ...}, from the core and the SRAM rows
 proc stack_regions {} {
   lassign [box_microns [[ord::get_db_block] getCoreArea]] core_x0 core_y0 core_x1 core_y1
@@ -64,31 +60,31 @@ proc box_contains {box x y} {
   return [expr {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1}]
 }
 
-# Unit of every instance name prefix, from the top module of the synthesized netlist
-proc unit_of_prefix {netlist top} {
-  set channel [open $netlist r]
-  set text [read $channel]
-  close $channel
-  if {![regexp "module $top\\(.*?\nendmodule" $text body]} {
-    error "module $top not found in $netlist"
-  }
+# Unit of every instance name prefix, as synthesis listed them
+proc read_units {path} {
+  set channel [open $path r]
   set units {}
-  foreach {line module name} [regexp -all -inline -line {^\s*(\S+)\s+(\S+)\s*\(} $body] {
-    if {[regexp {wf_[a-z_]+} $module unit] && ![string match sky130_* $module]} {
-      dict set units [string trimleft $name "\\"] $unit
+  foreach line [split [read $channel] "\n"] {
+    if {[llength $line] == 2} {
+      lassign $line prefix module
+      regexp {wf_[a-z_]+} $module unit
+      dict set units $prefix $unit
     }
   }
+  close $channel
   return $units
 }
 
 proc unit_of_instance {units name} {
-  set slash [string first / $name]
-  if {$slash < 0} {
-    return top
-  }
-  set prefix [string range $name 0 [expr {$slash - 1}]]
-  if {[dict exists $units $prefix]} {
-    return [dict get $units $prefix]
+  set name [string map {\\ ""} $name]
+  foreach separator {. /} {
+    set cut [string first $separator $name]
+    if {$cut > 0} {
+      set prefix [string range $name 0 [expr {$cut - 1}]]
+      if {[dict exists $units $prefix]} {
+        return [dict get $units $prefix]
+      }
+    }
   }
   return top
 }

@@ -1,0 +1,13 @@
+# Layout picture of the placed block, run under openroad -gui with an offscreen display
+
+source flow/lib/setup.tcl
+
+read_db [stage_path place_detail]
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Layers/met5" visible true
+gui::set_display_controls "Layers/met4" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Misc/Instances/names" visible false
+lassign [box_microns [[ord::get_db_block] getDieArea]] x0 y0 x1 y1
+save_image -resolution 2.0 -area [list $x0 $y0 $x1 $y1] [report_file report_place layout.png]
+exit
