@@ -565,18 +565,24 @@ proc measure_session {corner mode sdc spef} {
   say [format "  %-12s %6s %7s %7s %-8s %5s  %s" clock pins max limit source over "worst pin"]
   dict for {name network} $networks {
     lassign $network clock pins
+    # The tighter of a clock's own limit and the design's binds, as in the timer's own slew checks.
+    set limit ""
+    set source none
     if {[setting SLEW_LIMIT] ne ""} {
       set limit [setting SLEW_LIMIT]
       set source override
-    } elseif {[dict exists $::clock_tree::clock_slew_limits $name]} {
-      set limit [ns [tcl::mathfunc::min {*}[dict get $::clock_tree::clock_slew_limits $name]]]
-      set source clock
-    } elseif {$::clock_tree::design_slew_limit ne ""} {
-      set limit [ns $::clock_tree::design_slew_limit]
-      set source design
     } else {
-      set limit ""
-      set source none
+      set candidates {}
+      if {[dict exists $::clock_tree::clock_slew_limits $name]} {
+        lappend candidates [list [tcl::mathfunc::min {*}[dict get $::clock_tree::clock_slew_limits $name]] clock]
+      }
+      if {$::clock_tree::design_slew_limit ne ""} {
+        lappend candidates [list $::clock_tree::design_slew_limit design]
+      }
+      if {[llength $candidates]} {
+        lassign [lindex [lsort -real -index 0 $candidates] 0] value source
+        set limit [ns $value]
+      }
     }
     set worst 0.0
     set worst_pin ""
@@ -601,7 +607,7 @@ proc measure_session {corner mode sdc spef} {
       say "    over: $line"
     }
     if {![llength $pins]} {
-      check slew $name max=none [expr {$limit eq "" ? "none" : $limit}] 0 "no clock tree pins found"
+      check slew $name max=none $shown 0 "no clock tree pins found"
     } elseif {$limit eq ""} {
       check slew $name max=$worst none 1 "no slew limit in the SDC"
     } else {
