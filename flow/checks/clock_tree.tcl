@@ -622,7 +622,10 @@ proc measure_session {corner mode sdc spef} {
   say "SRAM capture hold against the rising edge of $sram_read_clock (ns)"
   say [format "  %-40s %5s %10s %12s %7s %6s %7s %7s %12s  %s" macro flops "clk1 early" "capture late" hold unc margin credit "with credit" "worst flop"]
   set clock [sta::find_clock [lindex $clocks 0]]
-  if {![dict size $sram_names]} {
+  if {$clock eq "NULL" || $clock eq ""} {
+    check hazard $sram margin=none 0.0 0 "no clock [lindex $clocks 0] in the SDC"
+    set sram_names {}
+  } elseif {![dict size $sram_names]} {
     check hazard $sram margin=none 0.0 0 "no $sram instance found"
   }
   dict for {inst cell} $sram_names {
