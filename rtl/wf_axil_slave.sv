@@ -43,17 +43,16 @@ module wf_axil_slave (
   localparam logic [1:0] RESP_OKAY   = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
-  typedef enum logic [2:0] {
-    IDLE,
-    WRITE,
-    READ,
-    WAIT,
-    WRITE_RESPONSE,
-    READ_RESPONSE
-  } state_t;
+  // access states
+  localparam logic [2:0] IDLE           = 3'd0;
+  localparam logic [2:0] WRITE          = 3'd1;
+  localparam logic [2:0] READ           = 3'd2;
+  localparam logic [2:0] WAIT           = 3'd3;
+  localparam logic [2:0] WRITE_RESPONSE = 3'd4;
+  localparam logic [2:0] READ_RESPONSE  = 3'd5;
 
-  state_t state;
-  state_t state_next;
+  logic [2:0] state;
+  logic [2:0] state_next;
 
   logic core_ready;
   logic ready_rst_n;

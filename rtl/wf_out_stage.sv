@@ -31,7 +31,8 @@ module wf_out_stage (
   logic [2:0]            read_pointer;
   logic [2:0]            store_count;
   logic [WORD_WIDTH-1:0] push_word;
-  logic [WORD_WIDTH-1:0] head_word;
+  logic [31:0]           head_data;
+  logic [19:0]           head_side;
   logic                  push;
   logic                  pop;
   logic                  head_load;
@@ -78,17 +79,27 @@ module wf_out_stage (
     end
   end
 
-  // head register
-  always_ff @(posedge clk) begin
-    if (from_store) begin
-      head_word <= store[read_pointer];
+  // Head register. The side-band bits are reset so that tlast and tuser are never unknown, and the data need none.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_side <= '0;
+    end else if (from_store) begin
+      head_side <= store[read_pointer][WORD_WIDTH-1:32];
     end else if (bypass) begin
-      head_word <= push_word;
+      head_side <= push_word[WORD_WIDTH-1:32];
     end
   end
 
-  assign m_axis_tdata = head_word[31:0];
-  assign m_axis_tlast = head_word[32];
-  assign m_axis_tuser = head_word[51:33];
+  always_ff @(posedge clk) begin
+    if (from_store) begin
+      head_data <= store[read_pointer][31:0];
+    end else if (bypass) begin
+      head_data <= push_word[31:0];
+    end
+  end
+
+  assign m_axis_tdata = head_data;
+  assign m_axis_tlast = head_side[0];
+  assign m_axis_tuser = head_side[19:1];
 
 endmodule

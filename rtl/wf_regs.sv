@@ -47,15 +47,19 @@ module wf_regs #(
   logic [4:0]  shape_pulses;
   logic [6:0]  shape_gates;
   logic        shape_in_range;
+  logic [1:0]  threshold_index;
+  logic [5:0]  basis_index;
   logic [31:0] threshold_rdata;
   logic [15:0] basis_rdata;
 
   // decode
+  assign threshold_index = reg_addr[3:2];
+  assign basis_index     = reg_addr[7:2];
   assign control_hit   = reg_addr == 10'h000;
   assign status_hit    = reg_addr == 10'h001;
   assign shape_hit     = reg_addr == 10'h002;
   assign info_hit      = reg_addr == 10'h003;
-  assign threshold_hit = (reg_addr[11:4] == 8'h01) & ({30'd0, reg_addr[3:2]} < NUM_THRESHOLD);
+  assign threshold_hit = (reg_addr[11:4] == 8'h01) & ({30'd0, threshold_index} < NUM_THRESHOLD);
   assign basis_hit     = (reg_addr[11:8] == 4'h1) & ({30'd0, reg_addr[7:6]} < NUM_BASIS);
   assign mapped        = control_hit | status_hit | shape_hit | info_hit | threshold_hit | basis_hit;
 
@@ -113,7 +117,7 @@ module wf_regs #(
         threshold[k] <= '1;
       end else begin
         for (int b = 0; b < 4; b++) begin
-          if (write_strobe & threshold_hit & (reg_addr[3:2] == 2'(k)) & reg_wstrb[b]) begin
+          if (write_strobe & threshold_hit & (threshold_index == 2'(k)) & reg_wstrb[b]) begin
             threshold[k][8*b +: 8] <= reg_wdata[8*b +: 8];
           end
         end
@@ -130,7 +134,7 @@ module wf_regs #(
         basis[i] <= '0;
       end else begin
         for (int b = 0; b < 2; b++) begin
-          if (write_strobe & basis_hit & (reg_addr[7:2] == 6'(i)) & reg_wstrb[b]) begin
+          if (write_strobe & basis_hit & (basis_index == 6'(i)) & reg_wstrb[b]) begin
             basis[i][8*b +: 8] <= reg_wdata[8*b +: 8];
           end
         end
@@ -144,14 +148,14 @@ module wf_regs #(
   always_comb begin
     threshold_rdata = '0;
     for (int k = 0; k < NUM_THRESHOLD; k++) begin
-      threshold_rdata = threshold_rdata | ({32{reg_addr[3:2] == 2'(k)}} & threshold[k]);
+      threshold_rdata = threshold_rdata | ({32{threshold_index == 2'(k)}} & threshold[k]);
     end
   end
 
   always_comb begin
     basis_rdata = '0;
     for (int i = 0; i < NUM_COEFF; i++) begin
-      basis_rdata = basis_rdata | ({16{reg_addr[7:2] == 6'(i)}} & basis[i]);
+      basis_rdata = basis_rdata | ({16{basis_index == 6'(i)}} & basis[i]);
     end
   end
 
