@@ -2,8 +2,8 @@
 // On est_valid we start reading the raw slots one per cycle while a phase register steps
 // psi = -n theta, and the quarter turn picked by the top two bits of psi is applied to each
 // sample as it is read. Fourteen rotation iterations follow, two per stage on 20-bit X and Y,
-// and the gain constant C = 39797 is applied over two stages as a high-byte and a low-byte
-// product. Samples come out in order with their slot index, 9 stages after the raw read.
+// and the gain constant C = 39797 is applied in one stage as a sum of seven shifted terms.
+// Samples come out in order with their slot index, 8 stages after the raw read.
 module wf_rotator (
   input  logic        clk,
   input  logic        rst_n,
@@ -26,11 +26,26 @@ module wf_rotator (
   output logic [35:0] mix_data
 );
 
-  localparam int DEPTH = 10;
-  localparam logic [15:0] ANGLE [14] = '{
-    16'd8192, 16'd4836, 16'd2555, 16'd1297, 16'd651, 16'd326, 16'd163,
-    16'd81, 16'd41, 16'd20, 16'd10, 16'd5, 16'd3, 16'd1
-  };
+  localparam int DEPTH = 9;
+  // atan(2^-i) in 65536ths of a turn
+  function automatic logic [15:0] angle(input int i);
+    case (i)
+      0:  angle = 16'd8192;
+      1:  angle = 16'd4836;
+      2:  angle = 16'd2555;
+      3:  angle = 16'd1297;
+      4:  angle = 16'd651;
+      5:  angle = 16'd326;
+      6:  angle = 16'd163;
+      7:  angle = 16'd81;
+      8:  angle = 16'd41;
+      9:  angle = 16'd20;
+      10: angle = 16'd10;
+      11: angle = 16'd5;
+      12: angle = 16'd3;
+      default: angle = 16'd1;
+    endcase
+  endfunction
 
   logic              reading;
   logic              read_last;
@@ -136,8 +151,6 @@ module wf_rotator (
 
     logic               turn_first;
     logic               turn_second;
-    logic               back_first;
-    logic               back_second;
     logic signed [19:0] x_shift;
     logic signed [19:0] y_shift;
     logic signed [19:0] x_mid;
@@ -149,22 +162,20 @@ module wf_rotator (
     logic signed [19:0] y_out;
     logic signed [15:0] z_out;
 
-    // turn_* is 1 where d = +1 (z >= 0), back_* where d = -1
+    // turn_* is 1 where d = +1 (z >= 0)
     assign turn_first  = ~z[s][15];
-    assign back_first  = z[s][15];
     assign x_shift     = x[s] >>> I;
     assign y_shift     = y[s] >>> I;
-    assign x_mid       = x[s] + (y_shift ^ {20{turn_first}}) + 20'(turn_first);
-    assign y_mid       = y[s] + (x_shift ^ {20{back_first}}) + 20'(back_first);
-    assign z_mid       = turn_first ? z[s] - ANGLE[I] : z[s] + ANGLE[I];
+    assign x_mid       = turn_first ? x[s] - y_shift : x[s] + y_shift;
+    assign y_mid       = turn_first ? y[s] + x_shift : y[s] - x_shift;
+    assign z_mid       = turn_first ? z[s] - angle(I) : z[s] + angle(I);
 
     assign turn_second = ~z_mid[15];
-    assign back_second = z_mid[15];
     assign x_mid_shift = x_mid >>> (I + 1);
     assign y_mid_shift = y_mid >>> (I + 1);
-    assign x_out       = x_mid + (y_mid_shift ^ {20{turn_second}}) + 20'(turn_second);
-    assign y_out       = y_mid + (x_mid_shift ^ {20{back_second}}) + 20'(back_second);
-    assign z_out       = turn_second ? z_mid - ANGLE[I+1] : z_mid + ANGLE[I+1];
+    assign x_out       = turn_second ? x_mid - y_mid_shift : x_mid + y_mid_shift;
+    assign y_out       = turn_second ? y_mid + x_mid_shift : y_mid - x_mid_shift;
+    assign z_out       = turn_second ? z_mid - angle(I + 1) : z_mid + angle(I + 1);
 
     always_ff @(posedge clk) begin
       x[s+1] <= x_out;
@@ -173,23 +184,18 @@ module wf_rotator (
     end
   end
 
-  // gain, C = 155 * 256 + 117
-  logic signed [28:0] gain_high_re;
-  logic signed [28:0] gain_high_im;
-  logic signed [28:0] gain_low_re;
-  logic signed [28:0] gain_low_im;
+  // gain, C = 2^15 + 2^13 - 2^10 - 2^7 - 2^4 + 2^2 + 1
+  logic signed [36:0] wide_re;
+  logic signed [36:0] wide_im;
   logic signed [36:0] scaled_re;
   logic signed [36:0] scaled_im;
 
-  always_ff @(posedge clk) begin
-    gain_high_re <= x[7] * 29'sd155;
-    gain_high_im <= y[7] * 29'sd155;
-    gain_low_re  <= x[7] * 29'sd117;
-    gain_low_im  <= y[7] * 29'sd117;
-  end
-
-  assign scaled_re = (37'(gain_high_re) <<< 8) + 37'(gain_low_re) + 37'sd65536;
-  assign scaled_im = (37'(gain_high_im) <<< 8) + 37'(gain_low_im) + 37'sd65536;
+  assign wide_re   = 37'(x[7]);
+  assign wide_im   = 37'(y[7]);
+  assign scaled_re = (wide_re <<< 15) + (wide_re <<< 13) - (wide_re <<< 10) - (wide_re <<< 7)
+                   - (wide_re <<< 4) + (wide_re <<< 2) + wide_re + 37'sd65536;
+  assign scaled_im = (wide_im <<< 15) + (wide_im <<< 13) - (wide_im <<< 10) - (wide_im <<< 7)
+                   - (wide_im <<< 4) + (wide_im <<< 2) + wide_im + 37'sd65536;
 
   always_ff @(posedge clk) begin
     mix_data <= {scaled_im[34:17], scaled_re[34:17]};
