@@ -1,9 +1,9 @@
 // Inner products of the mixed ensemble with the basis vectors.
-// Each mixed sample is multiplied by b[k][n] for every k as it leaves the rotator, as a
-// product with the signed high byte and one with the unsigned low byte of b, and the next
-// stage adds both into an exact 38-bit sum. The sum starts from 2^14, so that its last
-// update rounds and saturates straight into the coefficient registers, which hold c[k]
-// for the reconstructor while the next ensemble accumulates.
+// Each mixed sample is multiplied by b[k][n] for every k as it leaves the rotator, as three
+// partial products on the signed top six bits and the unsigned middle and bottom five bits
+// of b. The next stage adds them into an exact 38-bit sum that starts from 2^14, so
+// that the last update rounds and saturates straight into the coefficient registers, which
+// hold c[k] for the reconstructor while the next ensemble accumulates.
 module wf_projector #(
   parameter int NUM_BASIS = 3
 ) (
@@ -48,25 +48,26 @@ module wf_projector #(
     end
   end
 
-  // basis operands
-  logic signed [15:0] basis [NUM_BASIS];
+  // basis operands, loaded with the sample that they multiply
+  logic signed [17:0] sample [2];
+  logic signed [15:0] basis  [NUM_BASIS];
+
+  assign sample[0] = mix_data[17:0];
+  assign sample[1] = mix_data[35:18];
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < NUM_BASIS; k++)
       basis[k] <= cfg_basis[256*k + 16*mix_next_index +: 16];
   end
 
-  // product stage
+  // partial products
   logic               product_valid;
   logic               product_first;
   logic               product_last;
   logic               product_bank;
-  logic signed [17:0] sample [2];
-  logic signed [25:0] high   [NUM_BASIS][2];
-  logic signed [25:0] low    [NUM_BASIS][2];
-
-  assign sample[0] = mix_data[17:0];
-  assign sample[1] = mix_data[35:18];
+  logic signed [23:0] top    [NUM_BASIS][2];
+  logic signed [22:0] middle [NUM_BASIS][2];
+  logic signed [22:0] bottom [NUM_BASIS][2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
@@ -81,8 +82,9 @@ module wf_projector #(
     product_bank  <= mix_bank;
     for (int k = 0; k < NUM_BASIS; k++) begin
       for (int c = 0; c < 2; c++) begin
-        high[k][c] <= sample[c] * $signed(basis[k][15:8]);
-        low[k][c]  <= sample[c] * $signed({1'b0, basis[k][7:0]});
+        top[k][c]    <= sample[c] * $signed(basis[k][15:10]);
+        middle[k][c] <= sample[c] * $signed({1'b0, basis[k][9:5]});
+        bottom[k][c] <= sample[c] * $signed({1'b0, basis[k][4:0]});
       end
     end
   end
@@ -112,14 +114,18 @@ module wf_projector #(
     for (int k = 0; k < NUM_BASIS; k++) begin
       for (int c = 0; c < 2; c++) begin
         sum[k][c] = (product_first ? 38'sd16384 : acc[k][c])
-                  + (38'(high[k][c]) <<< 8)
-                  + 38'(low[k][c]);
+                  + (38'(top[k][c]) <<< 10)
+                  + (38'(middle[k][c]) <<< 5)
+                  + 38'(bottom[k][c]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    acc <= sum;
+    for (int k = 0; k < NUM_BASIS; k++) begin
+      for (int c = 0; c < 2; c++)
+        acc[k][c] <= sum[k][c];
+    end
   end
 
   // coefficients above the order are cleared, so the reconstructor adds all of them
