@@ -1,8 +1,9 @@
 // Clutter fit and subtraction for each mixed sample.
 // The mixed slots are read from the edge at which the coefficients load, and c[k] b[k][n]
-// is formed as a high-byte and a low-byte product for every k. The next stage adds the
-// products of each kind, and the last one folds the fit's rounding, the subtraction and the
-// output rounding into one sum, z = (2^15 y - F + 3 * 2^14 - 1) >> 16, before saturation.
+// is formed for every k as four partial products on the nibbles of b, the top one signed.
+// The next stage adds the partial products of each nibble over k, and the one after folds
+// the fit's rounding, the subtraction and the output rounding into one sum,
+// z = (2^15 y - F + 3 * 2^14 - 1) >> 16, which the last stage saturates.
 module wf_reconstructor #(
   parameter int NUM_BASIS = 3
 ) (
@@ -59,21 +60,21 @@ module wf_reconstructor #(
   end
 
   // stage tags
-  logic [2:0] valid;
-  logic       first [3];
-  logic       last  [3];
+  logic [3:0] valid;
+  logic       first [4];
+  logic       last  [4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       valid <= '0;
     else
-      valid <= {valid[1:0], coef_next | reading};
+      valid <= {valid[2:0], coef_next | reading};
   end
 
   always_ff @(posedge clk) begin
     first[0] <= mixed_read_index == 4'd0;
     last[0]  <= read_last;
-    for (int s = 1; s < 3; s++) begin
+    for (int s = 1; s < 4; s++) begin
       first[s] <= first[s-1];
       last[s]  <= last[s-1];
     end
@@ -90,10 +91,9 @@ module wf_reconstructor #(
       basis[k] <= cfg_basis[256*k + 16*mixed_read_index +: 16];
   end
 
-  // products
+  // partial products
   logic signed [19:0] coefficient [NUM_BASIS][2];
-  logic signed [27:0] high        [NUM_BASIS][2];
-  logic signed [27:0] low         [NUM_BASIS][2];
+  logic signed [23:0] part        [NUM_BASIS][2][4];
 
   always_comb begin
     for (int k = 0; k < NUM_BASIS; k++) begin
@@ -103,52 +103,69 @@ module wf_reconstructor #(
   end
 
   always_ff @(posedge clk) begin
-    sample[1] <= sample[0];
+    sample[1][0] <= sample[0][0];
+    sample[1][1] <= sample[0][1];
     for (int k = 0; k < NUM_BASIS; k++) begin
       for (int c = 0; c < 2; c++) begin
-        high[k][c] <= coefficient[k][c] * $signed(basis[k][15:8]);
-        low[k][c]  <= coefficient[k][c] * $signed({1'b0, basis[k][7:0]});
+        part[k][c][3] <= coefficient[k][c] * $signed(basis[k][15:12]);
+        for (int j = 0; j < 3; j++)
+          part[k][c][j] <= coefficient[k][c] * $signed({1'b0, basis[k][4*j +: 4]});
       end
     end
   end
 
   // sums over k
-  logic signed [29:0] high_sum      [2];
-  logic signed [29:0] low_sum       [2];
-  logic signed [29:0] high_sum_next [2];
-  logic signed [29:0] low_sum_next  [2];
+  logic signed [25:0] part_sum      [2][4];
+  logic signed [25:0] part_sum_next [2][4];
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
-      high_sum_next[c] = '0;
-      low_sum_next[c]  = '0;
-      for (int k = 0; k < NUM_BASIS; k++) begin
-        high_sum_next[c] = high_sum_next[c] + 30'(high[k][c]);
-        low_sum_next[c]  = low_sum_next[c] + 30'(low[k][c]);
+      for (int j = 0; j < 4; j++) begin
+        part_sum_next[c][j] = '0;
+        for (int k = 0; k < NUM_BASIS; k++)
+          part_sum_next[c][j] = part_sum_next[c][j] + 26'(part[k][c][j]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    sample[2] <= sample[1];
-    high_sum  <= high_sum_next;
-    low_sum   <= low_sum_next;
+    sample[2][0] <= sample[1][0];
+    sample[2][1] <= sample[1][1];
+    for (int c = 0; c < 2; c++) begin
+      for (int j = 0; j < 4; j++)
+        part_sum[c][j] <= part_sum_next[c][j];
+    end
   end
 
-  // subtraction, rounding and saturation
-  logic signed [39:0] total     [2];
-  logic        [15:0] saturated [2];
+  // subtraction and rounding
+  logic signed [39:0] total      [2];
+  logic signed [23:0] total_high [2];
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
       total[c] = (40'(sample[2][c]) <<< 15)
-               - (40'(high_sum[c]) <<< 8)
-               - 40'(low_sum[c])
+               - (40'(part_sum[c][3]) <<< 12)
+               - (40'(part_sum[c][2]) <<< 8)
+               - (40'(part_sum[c][1]) <<< 4)
+               - 40'(part_sum[c][0])
                + 40'sd49151;
-      if (total[c][39:31] != {9{total[c][39]}})
-        saturated[c] = {total[c][39], {15{~total[c][39]}}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++)
+      total_high[c] <= total[c][39:16];
+  end
+
+  // saturation
+  logic [15:0] saturated [2];
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      if (total_high[c][23:15] != {9{total_high[c][23]}})
+        saturated[c] = {total_high[c][23], {15{~total_high[c][23]}}};
       else
-        saturated[c] = total[c][31:16];
+        saturated[c] = total_high[c][15:0];
     end
   end
 
@@ -158,16 +175,16 @@ module wf_reconstructor #(
       rec_last  <= 1'b0;
       rec_sof   <= 1'b0;
     end else begin
-      rec_valid <= valid[2];
-      rec_last  <= valid[2] & last[2];
-      if (valid[2] & first[2])
+      rec_valid <= valid[3];
+      rec_last  <= valid[3] & last[3];
+      if (valid[3] & first[3])
         rec_sof <= coef_sof;
     end
   end
 
   always_ff @(posedge clk) begin
     rec_data <= {saturated[1], saturated[0]};
-    if (valid[2] & first[2]) begin
+    if (valid[3] & first[3]) begin
       rec_theta <= coef_theta;
       rec_order <= coef_order;
     end
