@@ -42,7 +42,7 @@ Every target holds at ss, 1.60 V, 100 C with 5% OCV, and hold also at ff.
 | routing layers | signals met1 to met4, power met4 and met5 | not yet measured | |
 | static IR drop | within 3% per rail, 5 mW per SRAM | not yet measured | |
 | latency | first output at most 2N + 41 cycles after the first corner-turn read | not yet measured | |
-| throughput | at least 990 samples per 1000 cycles on the workload | not yet measured | |
+| throughput | at least 990 samples per 1000 cycles on the workload | 1000 on the RTL | `signoff run signoff/satun_wf.toml --only bench` |
 | size | about 40,000 cells, at most 80,000 | not yet measured | |
 | ECO: banned cells | no x1 mux2, mux4, xor2 or xnor2 and no clkdlybuf4s | not yet measured | |
 | ECO: timing | every target above at the raised met1 to met3 capacitance | not yet measured | |
