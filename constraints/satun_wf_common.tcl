@@ -66,7 +66,7 @@ set_false_path -hold -from [get_clocks s_axil_aclk] -to $request_first
 # The held address, write data and strobes stay unchanged from before the request rises until the acknowledge has
 # been seen, and the core reads them only on the strobe that follows the synchronized request. One core period
 # keeps them settled before that strobe, and hold has no meaning for data that does not move.
-set access_held [get_cells {*held_write* *held_address* *held_wdata* *held_wstrb*}]
+set access_held [get_cells {*u_reg_cdc*held_write* *u_reg_cdc*held_address* *u_reg_cdc*held_wdata* *u_reg_cdc*held_wstrb*}]
 set_max_delay -ignore_clock_latency 13.333 -from $access_held -to [get_clocks clk]
 set_false_path -hold -from $access_held -to [get_clocks clk]
 
@@ -79,7 +79,7 @@ set_false_path -hold -from [get_clocks clk] -to $acknowledge_first
 # The response is loaded on the core strobe and stays unchanged while the acknowledge is high, and the slave takes it
 # only after the synchronized acknowledge, two s_axil_aclk cycles later at the earliest. One core period keeps it
 # settled, and hold has no meaning for data that does not move.
-set response_held [get_cells {*held_rdata* *held_error*}]
+set response_held [get_cells {*u_reg_cdc*held_rdata* *u_reg_cdc*held_error*}]
 set_max_delay -ignore_clock_latency 13.333 -from $response_held -to [get_clocks s_axil_aclk]
 set_false_path -hold -from $response_held -to [get_clocks s_axil_aclk]
 
