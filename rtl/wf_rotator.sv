@@ -27,6 +27,7 @@ module wf_rotator (
 );
 
   localparam int DEPTH = 9;
+
   // atan(2^-i) in 65536ths of a turn
   function automatic logic [15:0] angle(input int i);
     case (i)
