@@ -92,7 +92,8 @@ module wf_in_stage (
   // A sample with a misplaced tuser[0] stays at the head and opens the next frame
   assign pop = head_valid & (~in_frame | (error & ~user_error) | wr_issue);
 
-  assign in_idle = ~head_valid & (hunt | first_of_group);
+  // A head that is about to be discarded does not make the block busy
+  assign in_idle = (~head_valid | ~in_frame) & (hunt | first_of_group);
 
   // Skid buffer
   assign push            = s_axis_tvalid & s_axis_tready;
