@@ -422,31 +422,38 @@ are clk edges.
    * - 1 + n
      - capture register at the macro's dout1 loads x[n]
    * - 2 + n
-     - bank mux register holds x[n]; raw slot n of the hold is written
-   * - N + 3
-     - R1 and R0 complete (E = 2 after the last sample at N + 1)
+     - bank mux register holds x[n]
+   * - 3 + n
+     - the stream register beside the filter holds x[n]; raw slot n of the
+       hold is written
    * - N + 4
+     - R1 and R0 complete (E = 2 after the last sample at N + 2)
+   * - N + 5
      - fold and normalization register
-   * - N + 8
+   * - N + 9
      - theta and the order valid (Lc = 5)
-   * - N + 9 + n
+   * - N + 10 + n
      - rotator reads raw slot n
-   * - N + 19 + n
+   * - N + 20 + n
      - mixed slot n written and presented to the projector (Lr = 10)
-   * - 2N + 20
+   * - 2N + 21
      - coefficients c[k] complete (P = 2)
-   * - 2N + 23 + n
+   * - 2N + 24 + n
      - z[n] enters the output register (R = 3)
 
 The next ensemble in the same hold is two ensembles later and writes its
-raw slot n at 2N + 2 + n. The rotator must read raw slot n before then, so
+raw slot n at 2N + 3 + n. The rotator must read raw slot n before then, so
 E + Lc plus the one rotator stage ahead of the raw read must not exceed N,
 and at N = 8 this leaves one cycle. It is the tightest constraint of the
-schedule. The mixed slot of the next user is written at 3N + 19 + n, after
-the reconstructor's read at 2N + 20 + n.
+schedule. The mixed slot of the next user is written at 3N + 20 + n, after
+the reconstructor's read at 2N + 21 + n.
 
-The latency from cycle 0 to z[0] on m_axis_tdata is 2N + 23 cycles, within
-the required 2N + 41. At the ports, when the buffer holds nothing else, the
+The latency from cycle 0 to z[0] on m_axis_tdata is 2N + 24 cycles, within
+the required 2N + 41. The stream register at 3 + n was added after the first
+placement, where the path from the bank mux register by the macros to the
+estimator's multipliers by the output pins missed by 2.6 ns. Every unit of
+the filter sees the stream one cycle later, so their relative schedule and
+the hold reuse bound are unchanged. At the ports, when the buffer holds nothing else, the
 input transfer of an ensemble's last sample at edge a is written into the
 write issuing register at a + 1, captured by the SRAM at a + 2, and the
 ensemble's first read is captured at a + 3, so z[0] leaves at most
@@ -541,8 +548,8 @@ Corner turn (wf_in_stage, wf_ct_addr, wf_corner_turn)
      - holds every SRAM deselected
    * - ens_valid, ens_data [32], ens_first, ens_last, ens_sof
      - out
-     - the bank mux register on clk_pipe: x[n] of an ensemble during cycle
-       2 + n, first on n = 0, last on n = N - 1, sof on every sample of the
+     - the stream register on clk_pipe: x[n] of an ensemble during cycle
+       3 + n, first on n = 0, last on n = N - 1, sof on every sample of the
        first ensemble of a frame
    * - rd_issued
      - out
@@ -569,7 +576,7 @@ wf_estimator, wf_cordic_vec and wf_order_sel take the ens stream and give:
      - meaning
    * - est_valid
      - 1 for exactly one cycle, 7 cycles after the cycle in which ens_last
-       was presented (cycle N + 8)
+       was presented (cycle N + 9)
    * - est_theta [16], est_order [2], est_sof
      - the ensemble's theta, order and frame flag, valid with est_valid
        and held until the next one
@@ -615,6 +622,6 @@ wf_sched registers adv = 1 when the output buffer holds at most four
 entries. pipe_en is adv delayed by two registers and ANDed with busy, a
 count that reloads to 96 at every issued read (rd_issued) and counts down
 at every clk_pipe edge; 96 exceeds the deepest path from the last read of
-an ensemble to its last output (2N + 23 at N = 16 is 55). pipe_en is a
+an ensemble to its last output (2N + 24 at N = 16 is 56). pipe_en is a
 register output, so the gate sees no glitch. status_idle = ct_idle, busy
 at zero and the output buffer empty.

@@ -4,7 +4,8 @@
 // holds it and adv is 1. The read data arrive after the falling edge, so each
 // macro's capture register loads on the next edge through a clock gate of its
 // own, whatever adv does by then. The bank mux register on clk_pipe takes the
-// captured word one edge later, which is where pipe_en lets clk_pipe through.
+// captured word one edge later, which is where pipe_en lets clk_pipe through,
+// and a second pipe register presents it to the filter one edge after that.
 module wf_corner_turn (
   input  logic        clk,
   input  logic        rst_n,
@@ -44,6 +45,11 @@ module wf_corner_turn (
   logic        capture_last;
   logic        capture_sof;
   logic [31:0] bank_data;
+  logic        mux_valid;
+  logic [31:0] mux_data;
+  logic        mux_first;
+  logic        mux_last;
+  logic        mux_sof;
 
   for (genvar b = 0; b < 6; b++) begin : g_bank
     logic        rd_en;
@@ -126,20 +132,31 @@ module wf_corner_turn (
 
   always_ff @(posedge clk_pipe or negedge rst_n) begin
     if (!rst_n) begin
+      mux_valid <= 1'b0;
+      mux_first <= 1'b0;
+      mux_last  <= 1'b0;
+      mux_sof   <= 1'b0;
       ens_valid <= 1'b0;
       ens_first <= 1'b0;
       ens_last  <= 1'b0;
       ens_sof   <= 1'b0;
     end else begin
-      ens_valid <= capture_valid;
-      ens_first <= capture_first;
-      ens_last  <= capture_last;
-      ens_sof   <= capture_sof;
+      mux_valid <= capture_valid;
+      mux_first <= capture_first;
+      mux_last  <= capture_last;
+      mux_sof   <= capture_sof;
+      ens_valid <= mux_valid;
+      ens_first <= mux_first;
+      ens_last  <= mux_last;
+      ens_sof   <= mux_sof;
     end
   end
 
+  // The bank mux register sits by the macros and the filter by the output
+  // pins, so a second register carries the stream across the die.
   always_ff @(posedge clk_pipe) begin
-    ens_data <= bank_data;
+    mux_data <= bank_data;
+    ens_data <= mux_data;
   end
 
 endmodule
