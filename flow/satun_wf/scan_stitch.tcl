@@ -174,19 +174,22 @@ if {[llength $unscanned] > 0 || [llength $wrong_clock] > 0} {
 # only. An open SCE goes straight to the port, and the next repair buffers it.
 set scan_enable [[$design findBTerm scan_en] getNet]
 set opened 0
+set enable_nets {}
 foreach inst [concat $flops_of(clk) $flops_of(s_axil_aclk) $clock_gates] {
   set sce [$inst findITerm SCE]
   if {[$sce getNet] eq "NULL"} {
     $sce connect $scan_enable
     incr opened
-    continue
   }
   lassign [source_port [$sce getNet]] port inversions reason
   if {$port ne "scan_en" || $inversions != 0} {
     error "scan: SCE of [$inst getName] comes from '$port$reason' with $inversions inversions"
   }
+  dict incr enable_nets [[$sce getNet] getName]
 }
-puts "scan: $opened open SCE pins tied to scan_en, [llength [$scan_enable getITerms]] loads on the port net"
+puts "scan: [llength [concat $flops_of(clk) $flops_of(s_axil_aclk) $clock_gates]] SCE pins on scan_en\
+  over [dict size $enable_nets] nets, at most [tcl::mathfunc::max {*}[dict values $enable_nets]] on one,\
+  $opened of them open before"
 
 # Locations
 set die [$design getDieArea]
@@ -283,7 +286,7 @@ proc end_off_first_stage {order} {
   if {$i == $last} {
     return $order
   }
-  puts "scan: chain reversed from [[lindex $order $i] getName] to end off [[lindex $order end] getName]"
+  puts "scan: tail from [[lindex $order $i] getName] reversed, the walk ended on [[lindex $order end] getName]"
   return [concat [lrange $order 0 [expr {$i - 1}]] [lreverse [lrange $order $i end]]]
 }
 
@@ -338,26 +341,35 @@ for {set chain 0} {$chain <= $axil_chain} {incr chain} {
 }
 puts "scan: $ties_removed tie cells removed from scan_out"
 
-# Reports: chains.txt for people and the shift simulation, order.txt with every position
+# Reports: chains.txt for people and the shift simulation, order.txt with every position.
+# Wire is the Manhattan length from scan_in over every flop to scan_out.
 proc distance {a b} {
-  lassign [centre $a] ax ay
-  lassign [centre $b] bx by
+  lassign $a ax ay
+  lassign $b bx by
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
 set chains_report [open [report_file scan_stitch chains.txt] w]
 set order_report [open [report_file scan_stitch order.txt] w]
-puts $chains_report "# chain clock length first last wire_um"
+puts $chains_report "# chain clock length first last wire_um longest_link_um"
 puts $order_report "# chain position instance"
 for {set chain 0} {$chain <= $axil_chain} {incr chain} {
   set insts $order($chain)
+  set points [list [pin_centre "scan_in\[$chain\]"]]
+  foreach inst $insts {
+    lappend points [centre $inst]
+  }
+  lappend points [pin_centre "scan_out\[$chain\]"]
   set wire 0
-  foreach a [lrange $insts 0 end-1] b [lrange $insts 1 end] {
-    incr wire [distance $a $b]
+  set longest 0
+  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+    set link [distance $a $b]
+    incr wire $link
+    set longest [expr {max($longest, $link)}]
   }
   set clock [expr {$chain == $axil_chain ? "s_axil_aclk" : "clk"}]
-  set line [format "%d %s %d %s %s %.0f" $chain $clock [llength $insts] \
-    [[lindex $insts 0] getName] [[lindex $insts end] getName] [microns $wire]]
+  set line [format "%d %s %d %s %s %.0f %.0f" $chain $clock [llength $insts] \
+    [[lindex $insts 0] getName] [[lindex $insts end] getName] [microns $wire] [microns $longest]]
   puts $chains_report $line
   puts "scan: chain $line"
   set position 0
