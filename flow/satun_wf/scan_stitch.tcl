@@ -6,6 +6,8 @@ read_db [stage_path place_detail]
 read_timing_views
 
 set design [ord::get_db_block]
+
+# Chains 0 to 6 on clk, chain 7 on s_axil_aclk
 set core_chains 7
 set axil_chain 7
 
@@ -138,7 +140,7 @@ foreach inst [$design getInsts] {
   } elseif {[is_scan_flop $master]} {
     lappend flops_of($clock) $inst
     if {[string match *stage1* [$inst getName]]} {
-      lappend first_stages [$inst getName]
+      lappend first_stages $inst
     }
   }
 }
@@ -162,7 +164,8 @@ foreach line $wrong_clock {
 }
 close $report
 puts "scan: [llength $flops_of(clk)] flops on clk, [llength $flops_of(s_axil_aclk)] on s_axil_aclk,\
-  [llength $clock_gates] clock gates, [llength $macros] macros left out"
+  [llength $first_stages] of them synchronizer first stages, [llength $clock_gates] clock gates and\
+  [llength $macros] macros left out"
 if {[llength $unscanned] > 0 || [llength $wrong_clock] > 0} {
   puts [exec head -20 $unscanned_report]
   error "scan: [llength $unscanned] non-scan registers and [llength $wrong_clock] clock faults,\
@@ -275,9 +278,10 @@ proc pin_centre {port} {
 # A chain never ends on a synchronizer's first stage, because the scan_out port would then read
 # it. The tail from the last other flop is reversed instead, which keeps the walk local.
 proc end_off_first_stage {order} {
+  global first_stages
   set last [expr {[llength $order] - 1}]
   set i $last
-  while {$i >= 0 && [string match *stage1* [[lindex $order $i] getName]]} {
+  while {$i >= 0 && [lindex $order $i] in $first_stages} {
     incr i -1
   }
   if {$i < 0} {
