@@ -150,24 +150,24 @@ foreach inst [$design getInsts] {
 # opens the gates and scan_mode holds the SRAMs deselected.
 set unscanned_report [report_file scan_stitch unscanned.txt]
 set report [open $unscanned_report w]
-foreach inst $clock_gates {
-  puts $report "clock_gate [$inst getName] [[$inst getMaster] getName]"
-}
-foreach inst $macros {
-  puts $report "macro [$inst getName] [[$inst getMaster] getName]"
-}
 foreach inst $unscanned {
   puts $report "unexpected [$inst getName] [[$inst getMaster] getName]"
 }
 foreach line $wrong_clock {
   puts $report "clock $line"
 }
+foreach inst $clock_gates {
+  puts $report "clock_gate [$inst getName] [[$inst getMaster] getName]"
+}
+foreach inst $macros {
+  puts $report "macro [$inst getName] [[$inst getMaster] getName]"
+}
 close $report
 puts "scan: [llength $flops_of(clk)] flops on clk, [llength $flops_of(s_axil_aclk)] on s_axil_aclk,\
   [llength $first_stages] of them synchronizer first stages, [llength $clock_gates] clock gates and\
   [llength $macros] macros left out"
 if {[llength $unscanned] > 0 || [llength $wrong_clock] > 0} {
-  puts [exec head -20 $unscanned_report]
+  puts [exec grep -m 20 -E {^(unexpected|clock) } $unscanned_report]
   error "scan: [llength $unscanned] non-scan registers and [llength $wrong_clock] clock faults,\
     listed in $unscanned_report"
 }
