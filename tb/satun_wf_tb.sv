@@ -842,30 +842,23 @@ module satun_wf_tb;
     rate_case("rate_n16_g2", 1'b0);
   endtask
 
-  // a stall placed at each offset from the input transfer that completes an ensemble
+  // stalls of 5 to 8 cycles fill the output buffer past its threshold, so the advance enable falls at each
+  // phase of an ensemble while reads stream at full rate
   task automatic stall_sweep(input string name);
-    int m, ensembles, last, origin, offset, length;
+    int n, phase, length;
     load_case(name);
     program_case();
-    m = 2 * case_gates;
-    ensembles = case_outputs / case_pulses;
-    start_stream(1, 0);
-    for (int e = 0; e < ensembles; e++) begin
-      last = (e / m) * case_pulses * m + (case_pulses - 1) * m + e % m;
+    n = case_pulses;
+    start_stream(1);
+    for (int k = 0; (2 * k + 2) * n <= case_outputs; k++) begin
+      wait_outputs((2 * k + 1) * n, 4000, name);
+      phase = k % (n + 3);
+      length = 5 + (k / (n + 3)) % 4;
       @(negedge clk);
-      in_stop = last;
-      wait_inputs(last, 4000, name);
-      wait_outputs(e * case_pulses, 4000, name);
-      offset = e % 48;
-      length = e < 48 ? 1 : 1 + e % 3;
-      @(negedge clk);
-      ready_from = cycle + 1 + offset;
+      ready_from = cycle + 1 + phase;
       ready_until = ready_from + length;
       ready_mode = 5;
-      in_stop = last + 1;
     end
-    @(negedge clk);
-    in_stop = case_inputs;
     run_case(name, 8000);
     ready_mode = 0;
     write_reg(CONTROL, 32'h0, OKAY, "clearing ENABLE");
@@ -916,7 +909,7 @@ module satun_wf_tb;
 
   // the next one-group frame arrives at each cycle offset after the previous frame has left
   task automatic test_frame_gap();
-    int frames, sweep, length, delay;
+    int frames, sweep, length, delay, idle_after, base;
     bit reloaded, was_reloaded;
     logic [31:0] data;
     logic [1:0] resp;
@@ -931,9 +924,19 @@ module satun_wf_tb;
       wait_inputs((f + 1) * length, 4000, "frame gap");
       wait_outputs((f + 1) * length, 4000, "frame gap");
       if (f == frames - 1) break;
+
+      // IDLE rises with the busy count at zero, which is when the pipe clock gate closes
+      if (f == 0) begin
+        wait_idle("frame gap");
+        idle_after = cycle - out_cycles[length - 1];
+        base = idle_after > 50 ? idle_after - 50 : 0;
+        $display("frame gap: STATUS.IDLE read 1 %0d cycles after the last output, next frames start %0d to %0d cycles after it",
+                 idle_after, base, base + sweep - 2);
+      end
+
       reloaded = f + 1 >= sweep && (f + 1) % 2 == 1;
-      delay = f < sweep ? f : 7 * (f - sweep);
-      repeat (delay) @(negedge clk);
+      delay = f == 0 ? 0 : f < sweep ? base + f - 1 : 7 * (f - sweep);
+      while (cycle - out_cycles[(f + 1) * length - 1] < delay) @(negedge clk);
 
       // a status read between frames that overlaps the next first sample
       if (f < sweep && f % 10 == 5) post_read(STATUS);
@@ -1226,6 +1229,8 @@ module satun_wf_tb;
     full_frame(1'b0, "frame after both resets");
   endtask
 
+  int outcomes [8] = '{default: 0};
+
   // resets at each core cycle of a register access between the clocks
   task automatic bus_trial(input int kind, input bit is_write, input int offset);
     bit core, bus, taken_before, taken_after;
@@ -1272,9 +1277,11 @@ module satun_wf_tb;
         taken_before = later_ns(wr_aw_ns, wr_w_ns) < reset_start_ns;
         taken_after = earlier_ns(wr_aw_ns, wr_w_ns) > reset_end_ns;
         if (taken_after && wr_resp != OKAY) fail($sformatf("%s: a write taken after release answered %b", what, wr_resp));
+        outcomes[taken_after ? 0 : wr_resp == OKAY ? 1 : 2]++;
         expected = taken_before || wr_resp != OKAY ? 32'hffffffff : new_value;
       end else if (wr_lost) begin
         expected = core ? 32'hffffffff : rd_data == old_value ? old_value : new_value;
+        if (!core) outcomes[rd_data == new_value ? 3 : 4]++;
       end else begin
         if (wr_resp != OKAY) fail($sformatf("%s: a write done before the reset answered %b", what, wr_resp));
         expected = core ? 32'hffffffff : new_value;
@@ -1285,6 +1292,7 @@ module satun_wf_tb;
     end else begin
       if (!bus) begin
         finish_read(what);
+        outcomes[rd_ar_ns > reset_end_ns ? 5 : rd_resp == OKAY ? 6 : 7]++;
         if (rd_ar_ns > reset_end_ns) begin
           if (rd_resp != OKAY || rd_data != 32'hffffffff)
             fail($sformatf("%s: a read taken after release returned %08x (%b)", what, rd_data, rd_resp));
@@ -1317,6 +1325,11 @@ module satun_wf_tb;
       end
     for (int t = 0; t < 12; t++)
       bus_trial(below(random_main, 3), below(random_main, 2), below(random_main, 26));
+    $display("rst_n cutting a write: %0d taken after release, %0d answered OKAY before, %0d cut with SLVERR",
+             outcomes[0], outcomes[1], outcomes[2]);
+    $display("s_axil_aresetn losing a write: %0d took effect, %0d did not", outcomes[3], outcomes[4]);
+    $display("rst_n cutting a read: %0d taken after release, %0d answered OKAY before, %0d cut with SLVERR",
+             outcomes[5], outcomes[6], outcomes[7]);
     full_frame(1'b0, "frame after the register bus resets");
     $display("register bus: longest access %0d s_axil_aclk cycles", axil_latency_max);
   endtask
