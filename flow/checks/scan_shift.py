@@ -11,7 +11,7 @@ CELL_PREFIX = "sky130_fd_sc_hd__"
 BUFFER = re.compile(r"(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf4s\w*)_\d+$")
 INVERTER = re.compile(r"(inv|clkinv|clkinvlp)_\d+$")
 CLOCK_GATE = re.compile(r"s?dlclkp_\d+$")
-SCAN_FLOP = re.compile(r"s[e]?df\w+_\d+$")
+SCAN_FLOP = re.compile(r"(sdf|sedf)\w+_\d+$")
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "COUT", "SUM"}
 
 IDENTIFIER = r"(?:\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?)"
