@@ -24,8 +24,10 @@ module satun_wf_tb;
   real axil_period_ns;
   logic clk = 1'b0;
   logic s_axil_aclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic s_axil_aresetn = 1'b0;
+  // Both resets start released, so that every synchronizer fills with ones and the power-up assertion is an edge
+  // on every reset net. Simulation models an asynchronous reset by its edge, while silicon holds it by level.
+  logic rst_n = 1'b1;
+  logic s_axil_aresetn = 1'b1;
 
   logic [31:0] s_axis_tdata = '0;
   logic        s_axis_tvalid = 1'b0;
@@ -280,7 +282,9 @@ module satun_wf_tb;
     logic [63:0] word;
     logic [51:0] got;
     got = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
-    if (!rst_n) begin
+    if (!reset_applied) begin
+      out_hold = 1'b0;
+    end else if (!rst_n) begin
       if (m_axis_tvalid) fail("m_axis_tvalid is 1 while rst_n is asserted");
       if (s_axis_tready) fail("s_axis_tready is 1 while rst_n is asserted");
       out_hold = 1'b0;
@@ -308,7 +312,9 @@ module satun_wf_tb;
     end
   end
 
-  // no input handshake while the core is being reset
+  // nothing is judged before the power-up reset
+  bit reset_applied = 1'b0;
+
   always @(negedge rst_n) begin
     #1;
     if (!rst_n && s_axis_tready) fail("s_axis_tready stays 1 after rst_n is asserted");
@@ -318,7 +324,7 @@ module satun_wf_tb;
   // register bus master
 
   bit          wr_start = 1'b0;
-  bit          wr_in_reset = 1'b1;
+  bit          wr_in_reset = 1'b0;
   bit          wr_done = 1'b1;
   bit          wr_lost = 1'b0;
   int          wr_state = 0;
@@ -334,7 +340,7 @@ module satun_wf_tb;
   int          wr_aw_left, wr_w_left, wr_b_left;
 
   bit          rd_start = 1'b0;
-  bit          rd_in_reset = 1'b1;
+  bit          rd_in_reset = 1'b0;
   bit          rd_done = 1'b1;
   bit          rd_lost = 1'b0;
   int          rd_state = 0;
@@ -359,8 +365,11 @@ module satun_wf_tb;
 
   // handshakes are sampled on the rising edge and consumed on the falling edge
   always @(posedge s_axil_aclk) begin : axil_sampler
-    if (!s_axil_aresetn) begin
-      if (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid)
+    if (!reset_applied) begin
+      b_hold = 1'b0;
+      r_hold = 1'b0;
+    end else if (!s_axil_aresetn) begin
+      if ((s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid))
         fail($sformatf("register bus handshake signals not 0 while s_axil_aresetn is asserted: awready %0d wready %0d arready %0d bvalid %0d rvalid %0d",
                        s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
       b_hold = 1'b0;
@@ -742,11 +751,18 @@ module satun_wf_tb;
 
   // both resets from power-up, with a read of INFO waiting on the first edge after release
   task automatic power_up();
-    logic [31:0] data;
-    rd_addr = INFO;
-    rd_done = 1'b0;
-    rd_start = 1'b1;
-    apply_reset(1'b1, 1'b1);
+    repeat (3) @(posedge s_axil_aclk);
+    #(0.3 * axil_period_ns);
+    fork
+      apply_reset(1'b1, 1'b1);
+      begin
+        #1;
+        reset_applied = 1'b1;
+        rd_addr = INFO;
+        rd_done = 1'b0;
+        rd_start = 1'b1;
+      end
+    join
     finish_read("INFO read in the first cycle after power-up reset");
     if (rd_lost || rd_resp != OKAY) fail("INFO read in the first cycle after reset did not complete with OKAY");
     num_basis = int'(rd_data[3:0]);
@@ -965,7 +981,7 @@ module satun_wf_tb;
 
   // estimator, CORDIC, order and saturation corners
   task automatic test_arith();
-    string names [4] = '{"arith_n16_g8", "arith_n8_g4", "arith_n13_g3", "arith_n16_g2"};
+    string names [5] = '{"arith_n16_g8", "arith_n14_g6", "arith_n8_g4", "arith_n13_g3", "arith_n16_g2"};
     foreach (names[i]) begin
       load_case(names[i]);
       program_case();
@@ -1015,7 +1031,7 @@ module satun_wf_tb;
 
   // register writes while ensembles are in flight, then the map while idle
   task automatic test_config();
-    int disable_at, length;
+    int disable_at, length, stalls;
     logic [31:0] data, threshold;
     logic [1:0] resp;
     load_case("config_n16_g8");
@@ -1050,12 +1066,15 @@ module satun_wf_tb;
     write_reg(THRESHOLD, 32'h0, SLVERR, "THRESHOLD while the group finishes");
     check_reg(STATUS, 32'h4, "STATUS while the group finishes", 32'h5);
     check_reg(THRESHOLD, threshold, "THRESHOLD after a refused write");
-    wait_inputs(3 * length - 8, 4000, "config");
+    // group 3 is discarded with s_axis_tready at 1 even while the outputs wait
+    wait_inputs(3 * length + 8, 4000, "config");
     @(negedge clk);
     ready_mode = 3;
-    wait_inputs(case_inputs, 4000, "discarding group 3");
+    stalls = in_stalls;
     write_reg(SHAPE, 32'h0509, SLVERR, "SHAPE while outputs wait");
     write_reg(basis_addr(1, 3), 32'h0, SLVERR, "BASIS while outputs wait");
+    wait_inputs(case_inputs, 4000, "discarding group 3");
+    if (in_stalls != stalls) fail($sformatf("s_axis_tready fell %0d cycles while input was discarded", in_stalls - stalls));
     @(negedge clk);
     ready_mode = 0;
     wait_outputs(case_outputs, 8000, "config");
@@ -1089,6 +1108,8 @@ module satun_wf_tb;
     check_reg(basis_addr(1, 3), 32'h0000_8001, "BASIS unused bits");
     write_reg(basis_addr(1, 3), 32'h0000_7f00, OKAY, "BASIS 1 3 upper byte", 4'b0010);
     check_reg(basis_addr(1, 3), 32'h0000_7f01, "BASIS after a byte write");
+    write_reg(CONTROL, 32'h1, OKAY, "CONTROL without strobes", 4'b0000);
+    check_reg(CONTROL, 32'h0, "CONTROL after a write without strobes");
     write_reg(STATUS, 32'h1, OKAY, "write to STATUS.IDLE");
     check_reg(STATUS, 32'h1, "STATUS.IDLE after a write", 32'h7);
 

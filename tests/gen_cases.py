@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Writes the testbench vectors in tests/cases from the reference model."""
 
+import math
 import os
 import sys
 
@@ -84,6 +85,25 @@ def pair_ensemble(pulses, r1):
     x[0] = (1, 0)
     x[1] = r1
     return x
+
+
+def boundary_ensemble(rng, pulses, target):
+    """Random samples whose R0 >> 4 equals target exactly, the last one solved from a sum of two squares."""
+    while True:
+        scale = np.sqrt(0.9 * 16 * target / (2 * (pulses - 1)))
+        x = [(int(v), int(w)) for v, w in zip(clip16(rng.normal(0, scale, pulses - 1)),
+                                             clip16(rng.normal(0, scale, pulses - 1)))]
+        partial = sum(a * a + b * b for a, b in x)
+        for rest in range(16 * target - partial, 16 * target - partial + 16):
+            if not 0 < rest < 2 * 32767 * 32767:
+                break
+            for a in rng.integers(0, min(32768, math.isqrt(rest) + 1), 400).tolist():
+                b = math.isqrt(rest - a * a)
+                if a * a + b * b == rest and b < 32768:
+                    last = (a if rng.random() < 0.5 else -a, b if rng.random() < 0.5 else -b)
+                    x.insert(int(rng.integers(0, pulses)), last)
+                    assert model.estimate(x)[2] >> 4 == target
+                    return x
 
 
 def echo_groups(rng, pulses, gates, count):
@@ -292,6 +312,16 @@ def arith_cases(rng):
     write_case("arith_n13_g3", "odd ensemble length N = 13 with a Legendre basis",
                cfg, frame_samples(groups, pulses, gates))
 
+    # R0 >> 4 on each side of two odd thresholds, so that every bit of R0 and of the thresholds counts
+    pulses, gates = 14, 6
+    low = 2 * int(rng.integers(1 << 24, 1 << 26)) + 1
+    high = 2 * int(rng.integers(1 << 27, 1 << 29)) + 1
+    targets = [low - 1, low, high - 1, high]
+    groups = [[boundary_ensemble(rng, pulses, targets[(12 * k + c) % 4]) for c in range(12)] for k in range(3)]
+    cfg = config(pulses, gates, [low, high])
+    write_case("arith_n14_g6", "R0 >> 4 one below and equal to each of two odd thresholds",
+               cfg, frame_samples(groups, pulses, gates))
+
     # thresholds out of order and a basis that is not Legendre
     pulses, gates = 16, 2
     groups = echo_groups(rng, pulses, gates, 4)
@@ -392,11 +422,13 @@ def config_cases(rng):
     write_case("config_n16_g8", "four groups, ENABLE falls in group 2 so that groups 0 to 2 leave",
                cfg, inputs, outputs, aux={80: disable})
 
+    # samples ahead of the frame start are discarded after ENABLE rises
     pulses, gates = 9, 2
     groups = echo_groups(rng, pulses, gates, 3)
     cfg = config(pulses, gates, spread_thresholds(groups, pulses))
-    write_case("config_n9_g2", "the frame after the block is reconfigured while idle",
-               cfg, frame_samples(groups, pulses, gates))
+    lead = [(int(rng.integers(0, 1 << 32)), int(n % gates == gates - 1), 0) for n in range(11)]
+    write_case("config_n9_g2", "eleven samples before a frame start, then the frame after the block is reconfigured",
+               cfg, lead + frame_samples(groups, pulses, gates))
 
 
 # resets in mid-traffic
@@ -416,16 +448,11 @@ def reset_cases(rng):
 
 def main():
     os.makedirs(CASES, exist_ok=True)
-    rng = np.random.default_rng(20261223)
-    workload_cases(rng)
-    rate_cases(rng)
-    backpressure_cases(rng)
-    latency_cases(rng)
-    gap_cases(rng)
-    arith_cases(rng)
-    framing_cases(rng)
-    config_cases(rng)
-    reset_cases(rng)
+    # each family has its own generator, so that editing one leaves the others' files alone
+    families = [workload_cases, rate_cases, backpressure_cases, latency_cases, gap_cases,
+                arith_cases, framing_cases, config_cases, reset_cases]
+    for number, family in enumerate(families):
+        family(np.random.default_rng([20261223, number]))
 
 
 if __name__ == "__main__":
