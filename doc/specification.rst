@@ -438,8 +438,8 @@ are clk edges.
      - mixed slot n written and presented to the projector (Lr = 10)
    * - 2N + 21
      - coefficients c[k] complete (P = 2)
-   * - 2N + 24 + n
-     - z[n] enters the output register (R = 3)
+   * - 2N + 25 + n
+     - z[n] enters the output register (R = 4)
 
 The next ensemble in the same hold is two ensembles later and writes its
 raw slot n at 2N + 3 + n. The rotator must read raw slot n before then, so
@@ -448,7 +448,7 @@ and at N = 8 this leaves one cycle. It is the tightest constraint of the
 schedule. The mixed slot of the next user is written at 3N + 20 + n, after
 the reconstructor's read at 2N + 21 + n.
 
-The latency from cycle 0 to z[0] on m_axis_tdata is 2N + 24 cycles, within
+The latency from cycle 0 to z[0] on m_axis_tdata is 2N + 25 cycles, within
 the required 2N + 41. The stream register at 3 + n was added after the first
 placement, where the path from the bank mux register by the macros to the
 estimator's multipliers by the output pins missed by 2.6 ns. Every unit of
