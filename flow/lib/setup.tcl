@@ -27,6 +27,14 @@ proc read_timing_views {} {
   }
 }
 
+# Cells that repair and the tree builder never add: probes and the low-power flavours, as in the
+# platform, and the clkdlybuf4s delay buffers, which the kit update bans and which buffer_ports
+# would otherwise put at every port
+set dont_use_cells {
+  sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__clkdlybuf4s*
+}
+
 # Constraints and margins
 # The SDC is the constraints owner's; the OCV derates, the SRAM's wider derate and the setup
 # uncertainty are applied again here so that placement sees them whichever SDC is read.
@@ -49,6 +57,7 @@ proc stage_path {stage} {
 proc load_stage {stage} {
   read_db [stage_path $stage]
   read_timing_views
+  set_dont_use $::dont_use_cells
   read_constraints
 }
 

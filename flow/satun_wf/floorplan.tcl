@@ -153,11 +153,6 @@ set write_channel [dict get $regions write_channel]
 set east_strip [dict get $regions east_strip]
 set core_middle [expr {($core_y0 + $core_y1) / 2}]
 
-place_pin -pin_name clk -layer $pin_layer_horizontal -location [list 0 [expr {$core_y0 + 1.02}]] \
-  -pin_size {1.2 0.3} -force_to_die_boundary -placed_status
-place_pin -pin_name rst_n -layer $pin_layer_horizontal -location [list 0 [expr {$core_y0 + 4.42}]] \
-  -pin_size {1.2 0.3} -force_to_die_boundary -placed_status
-
 set_io_pin_constraint -pin_names [ports_named {s_axis_*}] \
   -region left:[lindex $write_channel 1]-[lindex $write_channel 3]
 set_io_pin_constraint -pin_names [ports_named {m_axis_*}] \
@@ -167,6 +162,12 @@ set_io_pin_constraint -pin_names [ports_named {s_axil_*}] \
 set_io_pin_constraint -pin_names [ports_named {scan_*}] \
   -region top:[expr {[lindex $east_strip 0] + 20}]-[expr {[lindex $east_strip 2] - 20}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 1
+
+# place_pins moves every pin that is not fixed, so the corner pins are set after it
+place_pin -pin_name clk -layer $pin_layer_horizontal -location [list 0 [expr {$core_y0 + 1.02}]] \
+  -pin_size {1.2 0.3} -force_to_die_boundary
+place_pin -pin_name rst_n -layer $pin_layer_horizontal -location [list 0 [expr {$core_y0 + 4.42}]] \
+  -pin_size {1.2 0.3} -force_to_die_boundary
 
 # Taps
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1

@@ -1,4 +1,4 @@
-# Global placement, timing-driven, with the routing layer adjustments left at zero
+# Port buffers, gain buffering of the wide nets, then timing-driven global placement
 
 source flow/lib/setup.tcl
 source flow/satun_wf/config.tcl
@@ -10,6 +10,13 @@ load_stage pdn
 # stays off for the same reason.
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+
+# The timing-driven passes repair every net, and on scan_en (6,937 flops) and the resets they spent
+# over ten minutes re-estimating one Steiner tree after each buffer. Gain buffering builds those
+# trees before placement, after which each pass takes about five minutes.
+repair_design -pre_placement -buffer_gain 4.0
 
 global_placement -density $place_density -timing_driven
 

@@ -66,20 +66,37 @@ foreach corner $corners {
   puts $summary [format "%-14s setup WNS %8.3f ns  TNS %10.3f ns  hold WNS %8.3f ns" $corner \
     [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
     [sta::worst_slack -corner $corner -min]]
-  report_checks -scenes $corner -path_delay max -group_path_count 5 -endpoint_path_count 1 \
+  report_checks -scenes $corner -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
     -fields {slew capacitance input_pin fanout} -digits 3 > [report_file report_place setup_$corner.txt]
-  report_checks -scenes $corner -path_delay min -group_path_count 5 -endpoint_path_count 1 \
+  report_checks -scenes $corner -path_delay min -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
     -fields {slew capacitance input_pin fanout} -digits 3 > [report_file report_place hold_$corner.txt]
 }
 
 # Worst setup endpoints at the slow corner, by unit
 puts $summary ""
+# The path search returns the worst paths of every group, so they are sorted again across groups.
 puts $summary [format "%8s  %-18s %-18s %s" slack from_unit to_unit endpoint]
-foreach path [find_timing_paths -scenes $slow_corner -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_by_slack] {
-  set start [get_full_name [get_property $path startpoint]]
-  set end [get_full_name [get_property $path endpoint]]
-  puts $summary [format "%8.3f  %-18s %-18s %s" [get_property $path slack] \
+set worst {}
+foreach path [find_timing_paths -scenes $slow_corner -path_delay max -group_path_count 40 -endpoint_path_count 1] {
+  lappend worst [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+    [get_full_name [get_property $path endpoint]]]
+}
+foreach row [lrange [lsort -real -index 0 $worst] 0 39] {
+  lassign $row slack start end
+  puts $summary [format "%8.3f  %-18s %-18s %s" $slack \
     [unit_of_instance $units $start] [unit_of_instance $units $end] $end]
+}
+
+# Failing endpoints by unit pair
+set pairs {}
+foreach path [find_timing_paths -scenes $slow_corner -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+  set key "[unit_of_instance $units [get_full_name [get_property $path startpoint]]] -> [unit_of_instance $units [get_full_name [get_property $path endpoint]]]"
+  dict incr pairs $key
+}
+puts $summary ""
+puts $summary "failing setup endpoints at $slow_corner by unit pair"
+foreach {key count} [lsort -stride 2 -index 1 -integer -decreasing $pairs] {
+  puts $summary [format "%6d  %s" $count $key]
 }
 close $summary
 
