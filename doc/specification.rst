@@ -622,6 +622,6 @@ wf_sched registers adv = 1 when the output buffer holds at most four
 entries. pipe_en is adv delayed by two registers and ANDed with busy, a
 count that reloads to 96 at every issued read (rd_issued) and counts down
 at every clk_pipe edge; 96 exceeds the deepest path from the last read of
-an ensemble to its last output (2N + 24 at N = 16 is 56). pipe_en is a
+an ensemble to its last output (2N + 25 at N = 16 is 57). pipe_en is a
 register output, so the gate sees no glitch. status_idle = ct_idle, busy
 at zero and the output buffer empty.

@@ -87,6 +87,7 @@ module satun_wf #(
   // ens stream
   logic        ens_valid;
   logic [31:0] ens_data;
+  logic [31:0] est_data;
   logic        ens_first;
   logic        ens_last;
   logic        ens_sof;
@@ -253,6 +254,7 @@ module satun_wf #(
     .rd_issued (rd_issued),
     .ens_valid (ens_valid),
     .ens_data  (ens_data),
+    .est_data  (est_data),
     .ens_first (ens_first),
     .ens_last  (ens_last),
     .ens_sof   (ens_sof)
@@ -263,7 +265,7 @@ module satun_wf #(
     .clk       (clk_pipe),
     .rst_n     (rst_core_n),
     .ens_valid (ens_valid),
-    .ens_data  (ens_data),
+    .ens_data  (est_data),
     .ens_first (ens_first),
     .ens_last  (ens_last),
     .ens_sof   (ens_sof),

@@ -28,6 +28,7 @@ module wf_corner_turn (
   output logic        rd_issued,
   output logic        ens_valid,
   output logic [31:0] ens_data,
+  output logic [31:0] est_data,
   output logic        ens_first,
   output logic        ens_last,
   output logic        ens_sof
@@ -157,6 +158,13 @@ module wf_corner_turn (
   always_ff @(posedge clk_pipe) begin
     mux_data <= bank_data;
     ens_data <= mux_data;
+  end
+
+  // The estimator's multipliers get a copy of their own, which halves the
+  // load on each stream bit.
+  (* keep *)
+  always_ff @(posedge clk_pipe) begin
+    est_data <= mux_data;
   end
 
 endmodule
