@@ -1,6 +1,6 @@
 // Satun-WF clutter wall filter, top level
 module satun_wf #(
-  parameter int NUM_BASIS = 3
+  parameter int NUM_BASIS = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -961,7 +961,8 @@ module satun_wf_tb;
         write_reg(CONTROL, 32'h0, OKAY, "clearing ENABLE between frames");
         wait_idle("frame gap");
         write_reg(THRESHOLD, reloaded ? 32'(case_aux(81)) : case_mem[8][31:0], OKAY, "THRESHOLD 1 between frames");
-        write_reg(THRESHOLD + 12'h4, reloaded ? 32'(case_aux(82)) : case_mem[9][31:0], OKAY, "THRESHOLD 2 between frames");
+        if (num_basis > 2)
+          write_reg(THRESHOLD + 12'h4, reloaded ? 32'(case_aux(82)) : case_mem[9][31:0], OKAY, "THRESHOLD 2 between frames");
         check_reg(THRESHOLD, reloaded ? 32'(case_aux(81)) : case_mem[8][31:0], "THRESHOLD 1 between frames");
         write_reg(CONTROL, 32'h1, OKAY, "setting ENABLE between frames");
         was_reloaded = reloaded;
@@ -1045,7 +1046,7 @@ module satun_wf_tb;
     // refused while enabled
     write_reg(SHAPE, 32'h0509, SLVERR, "SHAPE while enabled");
     write_reg(THRESHOLD, 32'h12345678, SLVERR, "THRESHOLD 1 while enabled");
-    write_reg(THRESHOLD + 12'h4, 32'h0, SLVERR, "THRESHOLD 2 while enabled");
+    write_reg(basis_addr(num_basis - 1, 0), 32'h0, SLVERR, "last BASIS vector while enabled");
     write_reg(basis_addr(0, 0), 32'h1111, SLVERR, "BASIS while enabled");
     write_reg(basis_addr(num_basis - 1, 15), 32'h2222, SLVERR, "BASIS while enabled");
     check_reg(SHAPE, 32'(case_gates << 8 | case_pulses), "SHAPE after a refused write");
@@ -1143,12 +1144,12 @@ module satun_wf_tb;
     write_reg(THRESHOLD, 32'h00000777, OKAY, "data ahead of address");
     wr_aw_delay = 0;
     wr_w_delay = 3;
-    write_reg(THRESHOLD + 12'h4, 32'h00000888, OKAY, "address ahead of data");
+    write_reg(basis_addr(1, 3), 32'h00000888, OKAY, "address ahead of data");
     wr_w_delay = 0;
     wr_b_delay = 4;
     rd_r_delay = 3;
     check_reg(THRESHOLD, 32'h00000777, "THRESHOLD 1 with slow ready");
-    check_reg(THRESHOLD + 12'h4, 32'h00000888, "THRESHOLD 2 with slow ready");
+    check_reg(basis_addr(1, 3), 32'h00000888, "BASIS 1 3 with slow ready");
     write_reg(THRESHOLD, 32'h00000999, OKAY, "write with a slow bready");
     wr_b_delay = 0;
     rd_r_delay = 0;
@@ -1280,7 +1281,7 @@ module satun_wf_tb;
           rd_done = 1'b0;
           rd_start = 1'b1;
         end else begin
-          wr_addr = THRESHOLD + 12'h4;
+          wr_addr = basis_addr(1, 0);
           wr_data = new_value;
           wr_strb = 4'hf;
           wr_done = 1'b0;
@@ -1326,7 +1327,7 @@ module satun_wf_tb;
       end
       finish_write({what, ": write in the first cycle after release"});
       if (wr_lost || wr_resp != OKAY) fail($sformatf("%s: write after release answered %b", what, wr_resp));
-      check_reg(THRESHOLD + 12'h4, new_value, {what, ": the write after release"});
+      check_reg(basis_addr(1, 0), {16'h0, new_value[15:0]}, {what, ": the write after release"});
       check_reg(THRESHOLD, core ? 32'hffffffff : old_value, {what, ": THRESHOLD 1"});
     end
 

@@ -21,6 +21,9 @@ MAX_PAUSES = 512
 MAX_WORDS = 32768
 MAX_BASIS = 4
 
+# the top's default NUM_BASIS, which the bench reads back from INFO
+NUM_BASIS = 2
+
 
 # samples and frames
 
@@ -179,7 +182,13 @@ def write_case(name, description, cfg, inputs, outputs=None, pauses=(), aux=None
 
 
 def config(pulses, gates, thresholds=None, basis=None):
-    return model.Config(pulses=pulses, gates=gates, thresholds=thresholds, basis=basis)
+    # cases are written for up to three basis vectors and cut to NUM_BASIS
+    if thresholds is not None:
+        thresholds = list(thresholds)[:NUM_BASIS - 1]
+    if basis is not None:
+        basis = [list(row) for row in basis[:NUM_BASIS]]
+    return model.Config(pulses=pulses, gates=gates, thresholds=thresholds, basis=basis,
+                        num_basis=NUM_BASIS)
 
 
 # workload and full-rate cases
@@ -338,7 +347,7 @@ def framing_cases(rng):
     pulses, gates = 8, 3
     m, length = 2 * gates, 2 * pulses * gates
     cfg = config(pulses, gates)
-    cfg.thresholds = spread_thresholds(echo_groups(rng, pulses, gates, 4), pulses)
+    cfg.thresholds = spread_thresholds(echo_groups(rng, pulses, gates, 4), pulses)[:NUM_BASIS - 1]
 
     def good(count):
         return frame_samples(echo_groups(rng, pulses, gates, count), pulses, gates)
