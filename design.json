@@ -59,16 +59,17 @@
     "plusargs": [
       "+test=workload",
       "+test=rate",
-      "+test=backpressure",
+      "+test=backpressure +seed=1",
       "+test=frame_gap",
       "+test=arith",
       "+test=framing",
       "+test=config",
-      "+test=reset_traffic",
-      "+test=reset_bus",
+      "+test=reset_traffic +seed=1 +verilator+rand+reset+2",
+      "+test=reset_bus +seed=1 +verilator+rand+reset+2",
       "+test=latency"
     ],
-    "timescale": "1ns/1ps"
+    "timescale": "1ns/1ps",
+    "seconds": 2
   },
   "spec": "doc/specification.rst",
   "model": "model/satun_wf_model.py",

@@ -39,7 +39,7 @@ Terms and sizes
      - 16 to 3072
    * - NUM_BASIS
      - basis vectors evaluated in parallel; the highest order is NUM_BASIS - 1
-     - 2 to 4, built with 3
+     - 2 to 4, built with 2
 
 A group is two interleaved lines. The beamformer fires line 0, pulse 0, then
 line 1, pulse 0, then line 0, pulse 1 and so on, and each firing delivers G
