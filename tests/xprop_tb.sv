@@ -105,9 +105,17 @@ module xprop_tb;
 
   // verdict
 
+  // Each signal is reported at its first failure, and the run goes on so that the others are seen as well.
+  string failed[$];
+
   task automatic fail(input string signal);
+    foreach (failed[i]) begin
+      if (failed[i] == signal) begin
+        return;
+      end
+    end
+    failed.push_back(signal);
     $display("XPROP FAIL %s %t", signal, $realtime);
-    $finish;
   endtask
 
   // Each signal is tested alone, because $isunknown of a concatenation can return 1 for known bits in Icarus.
@@ -133,6 +141,7 @@ module xprop_tb;
     #WATCHDOG_NS;
     $display("xprop: watchdog during %s, %0d samples in, %0d out", stage, sent, received);
     fail("watchdog");
+    $finish;
   end
 
   // checks on every edge once reset is asserted
@@ -320,7 +329,9 @@ module xprop_tb;
       $display("xprop: %0d samples out after the frame, expected %0d", received, SAMPLES);
       fail("m_axis_tvalid");
     end
-    $display("XPROP PASS");
+    if (failed.size() == 0) begin
+      $display("XPROP PASS");
+    end
     $finish;
   end
 

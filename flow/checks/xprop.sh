@@ -85,17 +85,18 @@ vvp -n "$out/xprop.vvp" > "$out/simulation.log" 2>&1
 status=$?
 echo "xprop: simulated in $((SECONDS - start)) s"
 grep -E '^(xprop:|XPROP) ' "$out/simulation.log"
-verdict=$(grep -E '^XPROP (PASS|FAIL)' "$out/simulation.log" | tail -1)
+first_failure=$(grep -m1 '^XPROP FAIL ' "$out/simulation.log")
 
-# The fault run passes when the check fails on m_axis_tvalid.
+# The fault run passes when the check fails first on m_axis_tvalid.
 if [[ $fault -eq 1 ]]; then
-  if [[ $verdict == "XPROP FAIL m_axis_tvalid "* ]]; then
+  if [[ $first_failure == "XPROP FAIL m_axis_tvalid "* ]]; then
     echo "xprop: the copy without the m_axis_tvalid reset failed as it must"
     echo "XPROP PASS"
     exit 0
   fi
-  fail "the copy without the m_axis_tvalid reset gave '${verdict:-no verdict}'"
+  fail "the copy without the m_axis_tvalid reset gave '${first_failure:-no failure}'"
 fi
 
 [[ $status -eq 0 ]] || { tail -20 "$out/simulation.log"; fail "vvp returned $status"; }
-[[ $verdict == "XPROP PASS" ]] || { [[ -n $verdict ]] || fail "the run ended without a verdict"; exit 1; }
+[[ -z $first_failure ]] || exit 1
+grep -qx 'XPROP PASS' "$out/simulation.log" || fail "the run ended without a verdict"
