@@ -61,6 +61,11 @@ proc box_um {box} {
   return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
 
+proc pin_centre {box} {
+  lassign $box x0 y0 x1 y1
+  return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+
 proc overlap_area {a b} {
   lassign $a ax0 ay0 ax1 ay1
   lassign $b bx0 by0 bx1 by1
@@ -467,18 +472,45 @@ measure blockage_soft {
     [concat [list "count:matched, over [join [dict keys $expected] {, }]"] $details]
   judge blockage_hard [llength $hard] 0 [expr {[llength $hard] == 0}]
 
-  # No standard cell in a hard keep-out: the hard blockages and the SRAMs themselves
+  # No standard cell in a hard keep-out: the hard blockages and the SRAMs themselves.
+  # Global placement lets cells spread into the SRAMs and only legalization moves them out, so the
+  # item is judged on a legal placement alone, one with every cell on a row site.
+  set rows {}
+  foreach row [$chip getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth]]
+  }
+  set off_site 0
+  foreach inst $standard_cells {
+    set box [$inst getBBox]
+    set on_site 0
+    if {[dict exists $rows [$box yMin]]} {
+      foreach span [dict get $rows [$box yMin]] {
+        lassign $span x0 x1 site
+        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && ([$box xMin] - $x0) % $site == 0} {
+          set on_site 1
+          break
+        }
+      }
+    }
+    if {!$on_site} {
+      incr off_site
+    }
+  }
+
   set keep_outs [concat $hard [dict values $boxes]]
   set inside 0
+  set deepest 0.0
   set details {}
   foreach inst $standard_cells {
-    if {![$inst isPlaced]} {
-      continue
-    }
     set cell [box_um [$inst getBBox]]
+    lassign [pin_centre $cell] x y
     foreach box $keep_outs {
       if {[overlap_area $cell $box] > 0} {
         incr inside
+        lassign $box x0 y0 x1 y1
+        set depth [expr {max(0.0, min($x - $x0, $x1 - $x, $y - $y0, $y1 - $y))}]
+        set deepest [expr {max($deepest, $depth)}]
         if {[llength $details] < 10} {
           lappend details "[$inst getName] at $cell overlaps $box"
         }
@@ -486,7 +518,13 @@ measure blockage_soft {
       }
     }
   }
-  judge cells_in_hard_keepouts $inside 0 [expr {$inside == 0}] $details
+  if {$off_site == 0} {
+    judge cells_in_hard_keepouts $inside 0 [expr {$inside == 0}] $details
+  } else {
+    report cells_in_hard_keepouts N/A 0 N/A [list [format \
+      "not legalized (%d of %d cells off the row sites), so not judged: %d cells overlap an SRAM or hard blockage, centres up to %.1f um inside" \
+      $off_site [llength $standard_cells] $inside $deepest]]
+  }
 }
 
 # Pins
@@ -581,11 +619,6 @@ if {[llength $unclassified] > 0} {
 judge pins_assigned [llength $unclassified] 0 [expr {[llength $unclassified] == 0}] $details
 
 # Corner clock
-proc pin_centre {box} {
-  lassign $box x0 y0 x1 y1
-  return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
-}
-
 # clk must stand on the south or west edge within corner_distance_limit of the southwest corner,
 # measured along the edge, and rst_n on the same edge as its nearest neighbour.
 measure clk_corner {
