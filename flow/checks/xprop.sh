@@ -7,8 +7,6 @@ usage() {
   exit 2
 }
 
-root="$(realpath "$(dirname "$(realpath "$0")")/../..")"
-cd "$root" || exit 2
 out=build/xcheck
 netlist=
 fault=0
@@ -16,11 +14,14 @@ while [[ $# -gt 0 ]]; do
   case $1 in
     --netlist) netlist=$(realpath "$2"); shift 2 ;;
     --fault) fault=1; shift ;;
-    --out) out=$2; shift 2 ;;
+    --out) out=$(realpath -m "$2"); shift 2 ;;
     *) usage ;;
   esac
 done
 [[ -z $netlist || $fault -eq 0 ]] || usage
+
+# design.json and the testbench are read from the checkout
+cd "$(dirname "$(realpath "$0")")/../.." || exit 2
 
 fail() {
   echo "xprop: $1"
