@@ -125,7 +125,8 @@ Ports
      - in, out
      - 8
      -
-     - scan chains; scan_out is 0 until chains are stitched
+     - scan chains; scan_out is 0 until chains are stitched, and in functional
+       use it shows the last flop of each chain, which has no reset
 
 Input stream
 ============

@@ -125,14 +125,6 @@ module xprop_tb;
     end
   endtask
 
-  task automatic check_scan_out;
-    for (int i = 0; i < 8; i++) begin
-      if (scan_out[i] !== 1'b0 && scan_out[i] !== 1'b1) begin
-        fail($sformatf("scan_out[%0d]", i));
-      end
-    end
-  endtask
-
   string stage = "reset";
   int    sent = 0;
   int    received = 0;
@@ -157,10 +149,11 @@ module xprop_tb;
         check("m_axis_tdata", m_axis_tdata);
         check("m_axis_tuser", m_axis_tuser);
       end
-      check_scan_out();
     end
   end
 
+  // scan_out is left out: in functional mode it shows the last flop of each
+  // chain, a datapath register without reset, and it is no control output.
   always @(posedge s_axil_aclk) begin
     if (checking) begin
       check("s_axil_awready", s_axil_awready);
@@ -175,7 +168,6 @@ module xprop_tb;
         check("s_axil_rdata", s_axil_rdata);
         check("s_axil_rresp", s_axil_rresp);
       end
-      check_scan_out();
     end
   end
 
