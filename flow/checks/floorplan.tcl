@@ -298,7 +298,7 @@ measure macro_grid {
   judge macro_grid $on_grid/[llength $srams] $sram_count/$sram_count [expr {$on_grid == $sram_count}] $details
 }
 
-measure macro_overlap {
+measure macro_spacing {
   set overlaps 0
   set details {}
   set gaps {}
@@ -317,7 +317,7 @@ measure macro_overlap {
       lappend gaps [list [expr {max($x_gap, $y_gap)}] [lindex $names $i] [lindex $names $j]]
     }
   }
-  judge macro_overlap $overlaps 0 [expr {$overlaps == 0}] $details
+  judge macro_overlap $overlaps 0 [expr {$overlaps == 0 && [llength $srams] == $sram_count}] $details
 
   if {[llength $gaps] == 0} {
     error "no pair of SRAMs to measure"
@@ -337,6 +337,8 @@ proc aligned_top {limit} {
   return [expr {floor(($limit - $flow(macro_top_offset)) / $flow(gcell_pitch)) * $flow(gcell_pitch) + $flow(macro_top_offset)}]
 }
 
+set row_y {}
+set column_x {}
 measure macro_orientation {
   set bank_of {}
   foreach inst $srams {
@@ -347,15 +349,16 @@ measure macro_orientation {
   }
 
   set left_x [expr {$core_x0 + $flow(west_strip)}]
-  set column_x [list $left_x [expr {$left_x + $sram_width + $flow(macro_spacing)}]]
   set rows [dict keys $flow(stack_rows)]
   if {[llength $rows] != 3} {
     error "stack_rows has [llength $rows] rows, the derivation knows three (bottom, middle, top)"
   }
   lassign $rows bottom middle top
-  set row_y($bottom) $core_y0
-  set row_y($top) [expr {[aligned_top $core_y1] - $sram_height}]
-  set row_y($middle) [expr {[aligned_top [expr {$row_y($top) - $flow(macro_spacing)}]] - $sram_height}]
+  set top_y [expr {[aligned_top $core_y1] - $sram_height}]
+  dict set row_y $bottom $core_y0
+  dict set row_y $middle [expr {[aligned_top [expr {$top_y - $flow(macro_spacing)}]] - $sram_height}]
+  dict set row_y $top $top_y
+  set column_x [list $left_x [expr {$left_x + $sram_width + $flow(macro_spacing)}]]
 
   set oriented 0
   set worst 0.0
@@ -380,11 +383,12 @@ measure macro_orientation {
         lappend orientation_details "bank $bank is $orientation, row $row is [dict get $settings orient]"
       }
       lassign [dict get $boxes $inst] x0 y0
-      set deviation [expr {max(abs($x0 - $x), abs($y0 - $row_y($row)))}]
+      set y [dict get $row_y $row]
+      set deviation [expr {max(abs($x0 - $x), abs($y0 - $y))}]
       set worst [expr {max($worst, $deviation)}]
       if {$deviation > $grid_um} {
         lappend position_details [format "bank %d at (%.3f, %.3f), intended (%.3f, %.3f)" \
-          $bank $x0 $y0 $x $row_y($row)]
+          $bank $x0 $y0 $x $y]
       }
     }
   }
@@ -405,47 +409,34 @@ measure macro_halo {
       lappend details "[$inst getName] has a halo the flow does not set"
     }
   }
-  judge macro_halo $halos 0 [expr {$halos == 0}] $details
+  judge macro_halo $halos 0 [expr {$halos == 0 && [llength $srams] == $sram_count}] $details
 }
 
 # Keep-outs
 # The floorplan puts a soft blockage over the west strip and over the column gap of every SRAM row,
-# and no hard one. Their places are found again from the placed SRAMs.
-measure blockage_soft {
-  set left [lindex [lsort -real -index 0 [dict values $boxes]] 0]
-  set left_x0 [lindex $left 0]
-  set left_x1 [lindex $left 2]
-  set right_x0 inf
-  dict for {inst box} $boxes {
-    if {[lindex $box 0] > $left_x1} {
-      set right_x0 [expr {min($right_x0, [lindex $box 0])}]
-    }
+# and no hard one. Their places follow from the intended stack above.
+set soft {}
+set hard {}
+foreach blockage [$chip getBlockages] {
+  if {[$blockage getInstance] ne "NULL"} {
+    continue
   }
-  set expected [list west_strip [list $core_x0 $core_y0 $left_x0 $core_y1]]
-  set row_spans {}
-  dict for {inst box} $boxes {
-    lappend row_spans [list [lindex $box 1] [lindex $box 3]]
+  if {[$blockage isSoft]} {
+    lappend soft [box_um [$blockage getBBox]]
+  } else {
+    lappend hard [box_um [$blockage getBBox]]
   }
-  set row_spans [lsort -unique -real -index 0 $row_spans]
-  set rows [dict keys $flow(stack_rows)]
-  if {[llength $row_spans] != [llength $rows]} {
-    error "SRAMs stand in [llength $row_spans] rows, stack_rows has [llength $rows]"
-  }
-  foreach span $row_spans row $rows {
-    lappend expected column_gap_$row [list $left_x1 [lindex $span 0] $right_x0 [lindex $span 1]]
-  }
+}
 
-  set soft {}
-  set hard {}
-  foreach blockage [$chip getBlockages] {
-    if {[$blockage getInstance] ne "NULL"} {
-      continue
-    }
-    if {[$blockage isSoft]} {
-      lappend soft [box_um [$blockage getBBox]]
-    } else {
-      lappend hard [box_um [$blockage getBBox]]
-    }
+measure blockage_soft {
+  if {[llength $column_x] != 2} {
+    error "no intended stack to place the keep-outs against"
+  }
+  lassign $column_x left_x0 right_x0
+  set left_x1 [expr {$left_x0 + $sram_width}]
+  set expected [list west_strip [list $core_x0 $core_y0 $left_x0 $core_y1]]
+  dict for {row y} $row_y {
+    lappend expected column_gap_$row [list $left_x1 $y $right_x0 [expr {$y + $sram_height}]]
   }
 
   set matched 0
@@ -470,6 +461,9 @@ measure blockage_soft {
   judge blockage_soft [llength $soft]:$matched [dict size $expected]:[dict size $expected] \
     [expr {[llength $soft] == [dict size $expected] && $matched == [dict size $expected]}] \
     [concat [list "count:matched, over [join [dict keys $expected] {, }]"] $details]
+}
+
+measure blockage_hard {
   judge blockage_hard [llength $hard] 0 [expr {[llength $hard] == 0}]
 
   # No standard cell in a hard keep-out: the hard blockages and the SRAMs themselves.
