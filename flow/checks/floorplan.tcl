@@ -231,7 +231,7 @@ measure die_aspect_ratio {
 
   # The core is the die less the margins of config.tcl, its width cut to whole sites, so its ratio
   # follows from the die's and is not itself 1.4.
-  set site_width 0.46
+  set site_width [um [[[lindex [$chip getRows] 0] getSite] getWidth]]
   set core_ratio [expr {($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]
   set offsets [list \
     [expr {$core_x0 - $die_x0 - $flow(margin_west)}] \
@@ -783,9 +783,15 @@ proc liberty_cell {master} {
   return $liberty_cells($name)
 }
 
-proc is_buffer {master} {
+# Buffers and inverters
+proc is_repeater {master} {
   set cell [liberty_cell $master]
   return [expr {$cell ne "" && ([$cell is_buffer] || [$cell is_inverter])}]
+}
+
+proc is_inverter {master} {
+  set cell [liberty_cell $master]
+  return [expr {$cell ne "" && [$cell is_inverter]}]
 }
 
 proc is_clock_gate {master} {
@@ -810,7 +816,8 @@ proc input_of {inst} {
   return NULL
 }
 
-# Clock port behind a clock pin, back through buffers, inverters and clock gates
+# Clock port behind a clock pin, back through buffers, inverters and clock gates, with a ! for a
+# falling edge
 proc clock_source {net} {
   global clock_of
   set start $net
@@ -818,10 +825,11 @@ proc clock_source {net} {
     return $clock_of($start)
   }
   set result ""
+  set inversions 0
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     set ports [$net getBTerms]
     if {[llength $ports] > 0} {
-      set result [[lindex $ports 0] getName]
+      set result [expr {$inversions % 2 ? "!" : ""}][[lindex $ports 0] getName]
       break
     }
     set driver NULL
@@ -836,7 +844,8 @@ proc clock_source {net} {
     set inst [$driver getInst]
     if {[is_clock_gate [$inst getMaster]]} {
       set net [[$inst findITerm CLK] getNet]
-    } elseif {[is_buffer [$inst getMaster]]} {
+    } elseif {[is_repeater [$inst getMaster]]} {
+      incr inversions [is_inverter [$inst getMaster]]
       set net [[input_of $inst] getNet]
     } else {
       break
@@ -870,7 +879,7 @@ proc scan_loads {net} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SCD"} {
         lappend loads [list flop $inst]
-      } elseif {[is_buffer [$inst getMaster]]} {
+      } elseif {[is_repeater [$inst getMaster]]} {
         set out [output_of $inst]
         if {$out ne "NULL"} {
           lappend front [$out getNet]
