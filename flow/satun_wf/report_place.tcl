@@ -36,6 +36,7 @@ puts $summary [format "placed: %d logic cells, %.0f um2, %.2f%% of the free area
 # Density by region, every standard cell counted at its centre
 set regions [stack_regions]
 set occupied {}
+set placed {}
 foreach inst [$chip getInsts] {
   if {![string match CORE* [[$inst getMaster] getType]]} {
     continue
@@ -47,6 +48,10 @@ foreach inst [$chip getInsts] {
     if {[box_contains $box $x $y]} {
       set sum [expr {[dict exists $occupied $region] ? [dict get $occupied $region] : 0.0}]
       dict set occupied $region [expr {$sum + [cell_area_of $inst]}]
+      set unit [unit_of_instance $units [$inst getName]]
+      set key [list $unit $region]
+      set sum [expr {[dict exists $placed $key] ? [dict get $placed $key] : 0.0}]
+      dict set placed $key [expr {$sum + [cell_area_of $inst]}]
       break
     }
   }
@@ -58,6 +63,28 @@ dict for {region box} $regions {
   set cells [expr {[dict exists $occupied $region] ? [dict get $occupied $region] : 0.0}]
   puts $summary [format "%-14s %10.0f %10.0f %7.1f%%" $region $free $cells \
     [expr {$free > 0 ? 100 * $cells / $free : 0.0}]]
+}
+
+# Where each unit landed, in square microns by region
+set main_regions {read_gap write_channel east_strip}
+puts $summary ""
+puts $summary [format "%-18s %14s %14s %14s %10s" unit {*}$main_regions elsewhere]
+foreach unit [lsort -unique [lmap key [dict keys $placed] {lindex $key 0}]] {
+  set row {}
+  set rest 0.0
+  dict for {key area} $placed {
+    lassign $key owner region
+    if {$owner ne $unit} {
+      continue
+    }
+    if {$region in $main_regions} {
+      dict set row $region $area
+    } else {
+      set rest [expr {$rest + $area}]
+    }
+  }
+  puts $summary [format "%-18s %14.0f %14.0f %14.0f %10.0f" $unit \
+    {*}[lmap region $main_regions {expr {[dict exists $row $region] ? [dict get $row $region] : 0.0}}] $rest]
 }
 
 # Timing
