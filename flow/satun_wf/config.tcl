@@ -58,8 +58,12 @@ set pin_layer_horizontal met3
 set pin_layer_vertical met2
 
 # Power grid
-# Derivation in the flow's documentation: met5 at its minimum width meets the drop limit, and both
-# pitches are set so that every channel and strip gets a strap of each net.
+# About 110 mW (six SRAMs at 5 mW, up to 80 mW of logic) is 61 mA a net at 1.8 V, fed at both ends
+# of straps 2.08 mm long. With 27 met5 straps a net at the minimum width of 1.6 um (0.0285 ohm/sq),
+# a uniform load drops I R / 8 = 10.5 mV (0.6%) and the whole current at mid-die I R / 4 = 21 mV
+# (1.2%), against 54 mV for 3%. The pitches are set by coverage instead: 54.4 um alternates VDD and
+# VSS every 27.2 um, so the 66 um write channel crosses two of each, and the met4 pairs land in the
+# west strip and the column gap. Rails between met4 pairs 90 um apart drop well under 1 mV.
 set rail_width 0.48
 set met4_width 1.6
 set met4_pair_spacing 4.0
@@ -67,4 +71,6 @@ set met5_width 1.6
 set met5_pitch 54.4
 
 # Placement
+# The target sits above the 55% starting ceiling, so that a region at its budget is not spread
+# into the channels, and well under the 74% that did not route.
 set place_density 0.60

@@ -27,19 +27,31 @@ set linear [expr {$aspect_ratio * $margins_y - $margins_x}]
 set height_target [expr {(-$linear + sqrt($linear * $linear + 4 * $aspect_ratio * $core_target)) / (2 * $aspect_ratio)}]
 
 # Row C is flush with the core top only when its top edge, 0.8 um above a GCell line, falls within
-# a row of the core top, so the row count is the nearest one with that property.
+# a row of the core top. Of the row counts near the target that allow it, the one whose
+# utilization comes closest to the target is taken.
 proc aligned_top {limit} {
   return [expr {floor(($limit - $::macro_top_offset) / $::gcell_pitch) * $::gcell_pitch + $::macro_top_offset}]
 }
 
+proc core_width_for {rows} {
+  set die_height [expr {$rows * $::row_height + $::margins_y}]
+  set die_width [expr {round($::aspect_ratio * $die_height * 200) / 200.0}]
+  return [expr {floor(($die_width - $::margins_x) / $::site_width) * $::site_width}]
+}
+
 set rows_target [expr {round($height_target / $row_height)}]
 set rows ""
-foreach step {0 1 -1 2 -2 3 -3 4 -4} {
-  set candidate [expr {$rows_target + $step}]
+set best_error 1.0
+for {set candidate [expr {$rows_target - 6}]} {$candidate <= $rows_target + 6} {incr candidate} {
   set core_top [expr {$margin_south + $candidate * $row_height}]
-  if {$core_top - [aligned_top $core_top] < $row_height} {
+  if {$core_top - [aligned_top $core_top] >= $row_height} {
+    continue
+  }
+  set free [expr {[core_width_for $candidate] * $candidate * $row_height - $sram_area}]
+  set error [expr {abs($cell_area / $free - $starting_utilization)}]
+  if {$error < $best_error} {
     set rows $candidate
-    break
+    set best_error $error
   }
 }
 if {$rows eq ""} {
@@ -49,7 +61,7 @@ if {$rows eq ""} {
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + $margins_y}]
 set die_width [expr {round($aspect_ratio * $die_height * 200) / 200.0}]
-set core_width [expr {floor(($die_width - $margins_x) / $site_width) * $site_width}]
+set core_width [core_width_for $rows]
 set core_x0 $margin_west
 set core_y0 $margin_south
 set core_x1 [expr {$core_x0 + $core_width}]
