@@ -1,0 +1,52 @@
+====
+Runs
+====
+
+Every run that decided something, with its own record beside this table.
+Timing is at ss_100C_1v60 with 5% OCV and 0.4 ns setup uncertainty, hold
+at ff_n40C_1v95 with 50 ps, and clocks are ideal until a tree is built.
+Area is standard-cell area after repair, without taps and SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - s1
+     - NUM_BASIS 3, before 17e0325
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 570,000 (74,412 cells)
+     - cell_counts.rst
+   * - p1
+     - before a6afc50, NUM_BASIS 3
+     - detailed placement
+     - -2.594
+     - -251.7
+     - +0.132
+     - not routed
+     - not routed
+     - 801,569
+     - p1_first_placement.rst
+   * - p2
+     - 17e0325, NUM_BASIS 3
+     - detailed placement
+     - +0.462
+     - 0
+     - +0.080
+     - not routed
+     - not routed
+     - 692,279
+     - p1_first_placement.rst
