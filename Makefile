@@ -31,6 +31,7 @@ BLOCK_FLOW := flow/$(BLOCK)
 
 .PHONY: all views synth scan floorplan pdn place_global place_repair place_detail place report
 .PHONY: cts route finish views_out signoff eco FORCE
+.PHONY: scan_stitch scan_shift scan_shift_fault xprop floorplan_check kit_update ci
 
 all: place
 
@@ -112,6 +113,47 @@ $(BUILD)/report_place/done: $(BUILD)/report_place/inputs.sha | $(BUILD)/place_de
 report: $(BUILD)/report_place/done
 
 place: report
+
+# Scan chains stitched by location on the legal placement
+$(BUILD)/scan_stitch/inputs.sha: $(BLOCK_FLOW)/scan_stitch.tcl $(LIBRARY) $(BUILD)/place_detail/inputs.sha FORCE ; $(stamp)
+$(BUILD)/scan_stitch/$(BLOCK).odb: $(BUILD)/scan_stitch/inputs.sha | $(BUILD)/place_detail/$(BLOCK).odb
+	$(call openroad_stage,scan_stitch)
+scan_stitch: $(BUILD)/scan_stitch/$(BLOCK).odb
+
+# Own checks
+SCAN_NETLIST ?= $(BUILD)/scan_stitch/$(BLOCK).v
+SCAN_REPORTS := $(BUILD)/scan_stitch/reports
+scan_shift: $(BUILD)/scan_stitch/$(BLOCK).odb
+	flow/checks/scan_shift.sh --netlist $(SCAN_NETLIST) --chains $(SCAN_REPORTS)/chains.txt \
+	  --order $(SCAN_REPORTS)/order.txt --out $(BUILD)/scan_shift
+scan_shift_fault: $(BUILD)/scan_stitch/$(BLOCK).odb
+	flow/checks/scan_shift_fault.sh --netlist $(SCAN_NETLIST) --chains $(SCAN_REPORTS)/chains.txt \
+	  --order $(SCAN_REPORTS)/order.txt --out $(BUILD)/scan_shift_fault
+xprop:
+	flow/checks/xprop.sh --out $(BUILD)/xprop
+floorplan_check: $(BUILD)/place_global/$(BLOCK).odb
+	flow/checks/floorplan.sh --odb $(BUILD)/place_global/$(BLOCK).odb --scan unstitched
+
+# Kit update for the ECO: don't-use list and met1 to met3 capacitance raised 12%
+KIT_UPDATE := $(BUILD)/kit_update
+kit_update:
+	eco/kit_update.tcl $(KIT_UPDATE)
+
+# CI: sources, bench, mutants and coverage, the flow through global placement and its checks
+CI_OUT := $(BUILD)/ci
+FRONT_CHECKS := lock,design,bench,coverage,mutants
+define ci_step
+	@if $(2); then echo "ci: PASS $(1)"; else echo "ci: FAIL $(1)"; touch $(CI_OUT)/failed; fi
+endef
+ci:
+	@rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)
+	$(call ci_step,model,python3 -m pytest -q -p no:cacheprovider model > $(CI_OUT)/model.log 2>&1; s=$$?; tail -3 $(CI_OUT)/model.log; exit $$s)
+	$(call ci_step,signoff-front,signoff run signoff/$(BLOCK).toml --only $(FRONT_CHECKS) --out $(CI_OUT)/front -j 4)
+	$(call ci_step,xprop,flow/checks/xprop.sh --out $(CI_OUT)/xprop > $(CI_OUT)/xprop.log 2>&1; s=$$?; tail -1 $(CI_OUT)/xprop.log; exit $$s)
+	$(call ci_step,place-global,$(MAKE) --no-print-directory place_global)
+	$(call ci_step,signoff-early,signoff run signoff/$(BLOCK).toml --early $(BUILD)/place_global/$(BLOCK).odb --out $(CI_OUT)/early -j 4)
+	$(call ci_step,floorplan-check,flow/checks/floorplan.sh --odb $(BUILD)/place_global/$(BLOCK).odb --scan unstitched)
+	@test ! -e $(CI_OUT)/failed
 
 # Later stages
 cts route finish views_out signoff eco:

@@ -31,14 +31,15 @@ set stack_rows {
 # Each unit's scan-inserted cell area is charged to the regions below, in the shares given. The
 # floorplan stops if a region starts above the ceiling, because taps, the tree and repair add 7
 # to 10 points and 74% did not route on met1 to met4.
-# The vectoring CORDIC is charged half to each side, because it sits where the read gap opens
-# into the east strip, between the estimator and the rotator.
+# The estimator and the vectoring CORDIC sit where the read gap opens into the east strip, and
+# the stream register lets them straddle it, so each is charged to both sides. At NUM_BASIS 2 the
+# smaller outline leaves the read gap 124,000 um2, which held the whole estimator only at 76%.
 set region_ceiling 0.55
 set unit_regions {
   wf_in_stage      {write_channel 1.0}
   wf_ct_addr       {write_channel 1.0}
   wf_corner_turn   {read_gap 0.67 write_channel 0.33}
-  wf_estimator     {read_gap 1.0}
+  wf_estimator     {read_gap 0.6 east_strip 0.4}
   wf_cordic_vec    {read_gap 0.5 east_strip 0.5}
   wf_order_sel     {read_gap 1.0}
   wf_hold          {east_strip 1.0}
