@@ -5,7 +5,7 @@ Satun-WF interface
 Satun-WF has an AXI4-Stream slave for beamformed samples, an AXI4-Stream
 master for filtered samples, an AXI4-Lite slave for its registers and the
 scan ports. Everything below is what can be seen at these ports. The
-arithmetic is in the specification (doc/specification.rst).
+arithmetic is in the specification.
 
 Ports
 =====
@@ -132,9 +132,9 @@ Input stream
 ============
 
 A transfer takes place on a rising edge of clk with s_axis_tvalid and
-s_axis_tready both 1. Samples come in firing order (specification, terms and
-sizes): a group of two interleaved lines, 2N firings of G gates each, the
-firings alternating between line 0 and line 1. s_axis_tlast is 1 on the last
+s_axis_tready both 1. Samples come in firing order (the specification,
+section Terms and sizes): a group of two interleaved lines, 2N firings of G
+gates each, the firings alternating between line 0 and line 1. s_axis_tlast is 1 on the last
 gate of every firing. s_axis_tuser[0] is 1 on the first sample of a frame.
 A frame is a whole number of groups.
 
@@ -219,10 +219,12 @@ Register map
      - 0
      - 15:0 b[k][n], Q1.15, for k below NUM_BASIS and n below 16
 
-Unused bits read 0. An address outside the map, a read-only field, a
-THRESHOLD or BASIS beyond NUM_BASIS, or bits 1:0 of an address are handled
-so: an access to an address not in the map returns SLVERR and reads 0, and
-writes to read-only fields have no effect.
+Unused bits read 0, and bits 1:0 of an address are ignored. An access to
+an address outside the map returns SLVERR. This includes THRESHOLD k and
+BASIS k for k of NUM_BASIS and above. Such a read returns 0, and such a
+write changes nothing and does not set STATUS.CONFIG_ERROR. A write to a
+read-only register or field (INFO, STATUS.IDLE) returns OKAY and has no
+effect.
 
 Writes honor s_axil_wstrb byte by byte. A write to SHAPE, THRESHOLD or
 BASIS is carried out only while CONTROL.ENABLE is 0 and STATUS.IDLE is 1,
@@ -245,9 +247,10 @@ may come in either order or together; the slave holds the first until the
 second arrives. When a read address and a write are offered in the same
 cycle with the slave free, the write goes first, and a read of the same
 address then returns the new value. Responses come in the order of the
-accesses. An access to the core takes between 4 and 10 cycles of
-s_axil_aclk, because it crosses to clk and back with a four-phase
-handshake.
+accesses. Every access crosses to clk and back with a four-phase
+handshake, and its response (s_axil_bvalid or s_axil_rvalid) rises at most
+10 cycles of s_axil_aclk after the access was accepted, counted for a write
+from the later of its address and data.
 
 Resets
 ======

@@ -483,11 +483,264 @@ block then discards input and drains.
 Test and clocking
 =================
 
-Full scan with eight chains, chains 0 to 6 in clk and chain 7 in
-s_axil_aclk, stitched by location after placement. scan_mode bypasses the
-reset synchronizers and holds every SRAM deselected. scan_en opens every
-clock gate through its test enable. No chain ends on a synchronizer's first
+The core runs on clk at 75 MHz (13.333 ns) and the register bus on
+s_axil_aclk at 37.5 MHz (26.666 ns). The two clocks have no phase relation
+and meet only in the register crossing and the reset synchronizers. Two
+modes are timed: func, and shift, in which scan_en and scan_mode are 1 and
+both clocks run at 40 ns.
+
+The block has seven clock gates, all wf_clock_gate: the pipe gate, which
+gives clk_pipe, and one gate in front of the capture registers of each SRAM
+bank. The SRAM clock pins clk0 and clk1 are on the ungated clk.
+
+Scan is full, with eight chains stitched by location after placement.
+Chains 0 to 6 are in clk and chain 7 in s_axil_aclk, so no chain crosses a
+clock and none needs a lockup latch. scan_mode bypasses the reset
+synchronizers and holds every SRAM deselected. scan_en opens every clock
+gate through its test enable. No chain ends on a synchronizer's first
 stage.
+
+Floorplan and physical plan
+===========================
+
+The six SRAMs stand in a stack of two columns and three rows in the west
+part of the core, and the filter pipeline fills a strip along the east edge.
+The read data leave the stack through a wide gap between the lower two rows,
+which also carries the clock trunk to the east strip. The floorplan script
+(flow/satun_wf/floorplan.tcl) derives every size below from the
+scan-inserted netlist and the block settings (flow/satun_wf/config.tcl),
+and finds the SRAMs and ports by query. Figures are for the current netlist
+at NUM_BASIS 2, in um from the die's southwest corner.
+
+Outline
+-------
+
+Starting utilization is the standard-cell area of the scan-inserted netlist,
+before taps, clock tree and repair, over the core area that the SRAMs leave
+free. The SRAMs are not counted, because 46% of a core that includes them
+puts registers too far from the clock pin (design review, R1). The script
+solves for the core that gives 46% with the die at 1.4:1, then takes the row
+count nearest 46% among those that leave row C flush with the core top.
+
+=======================  ====================  ===============================
+quantity                 value                 derivation
+=======================  ====================  ===============================
+cell area, scan netlist  513,292 um2           measured, NUM_BASIS 2
+SRAM area                1,707,231 um2         6 x 683.10 x 416.54
+core target              2,823,083 um2         513,292 / 0.46 + 1,707,231
+core                     2008.82 x 1403.52 um  516 rows of 2.72, 4367 sites
+die                      2018.24 x 1441.60 um  core and margins, 1441.60 x 1.4
+free area                1,112,188 um2         2,819,419 - 1,707,231
+starting utilization     46.15%                513,292 / 1,112,188
+=======================  ====================  ===============================
+
+The south and north margins are 19.04 um (seven rows). Rows A and C sit
+flush with the core, and their write pins are reached through these
+margins, which hold no rows. Seven rows keep the core on the track grid and
+put row A's top edge 0.88 um above a GCell line. The west and east margins
+are 4.6 um (ten sites) and only keep the core on the site grid.
+
+The outline is fixed at RTL freeze, which has not been declared. Until then
+each netlist gives its own outline, and the figures here move with it.
+
+SRAM stack and channels
+-----------------------
+
+The left column starts 20.24 um east of the core edge and the columns are
+60 um apart, so the stack is 1426.20 um wide. Row A (banks 0 and 1) sits on
+the core bottom and row C (banks 4 and 5) under the core top. Row B (banks 2
+and 3) sits as high as a 60 um channel under row C allows, so that the rest
+of the spare height, 1403.52 - 3 x 416.54 = 153.90 um, gathers in one read
+gap.
+
+The orientations follow the pin faces (architecture, Memories). In R0 the
+read data, clk1 and addr1[1:0] are on the top edge, and the write pins and
+addr1[8:7] on the bottom edge and at the bottom of the west edge. Row A
+reads north and row B, mirrored, reads south, so the capture registers of
+four banks and the bank mux share the read gap. Row C is mirrored too and
+reads south into the write channel, which row B's write pins also face. The
+write pins of rows A and C face the die margins, and the west-edge write
+pins face the west strip or the column gap. csb1 and addr1[6:2] stay on the
+east edge in every row, so the left column's read address registers drive
+them down the column gap.
+
+===  =====  ===========  =========================  ==========================
+row  banks  orientation  south face                 north face
+===  =====  ===========  =========================  ==========================
+A    0, 1   R0           write pins, margin         read pins, read gap
+B    2, 3   MX           read pins, read gap        write pins, write channel
+C    4, 5   MX           read pins, write channel   write pins, margin
+===  =====  ===========  =========================  ==========================
+
+=============  =================================  ===============
+channel        extent                             size
+=============  =================================  ===============
+read gap       y 435.58 to 522.66, stack width    87.08 um high
+write channel  y 939.20 to 1005.66, stack width   66.46 um high
+column gap     x 707.94 to 767.94, beside rows    60.00 um wide
+west strip     x 4.60 to 24.84, full height       20.24 um wide
+=============  =================================  ===============
+
+The top edges of rows B and C sit 0.80 um above a line of the 6.9 um
+global-routing grid, and row A's 0.88 um. The pins on an SRAM edge reach
+1.06 um into the macro, so most of each pin lies in a GCell that the macro
+covers for less than 1 um. The bottom edges then fall 5.16 um above a grid
+line, which does the same for the read pins of rows B and C. Rounding row
+B's top down to this grid widens the 60 um write channel to 66.46 um.
+
+Regions
+-------
+
+Each unit's cell area in the scan netlist is charged to the regions where it
+is meant to sit, and the floorplan stops if a region starts above 55%.
+Taps, the clock tree and repair add 7 to 10 points, and the first plan's
+east strip, at 74%, did not route on met1 to met4. The regions budget area
+and are not fences. Soft blockages keep logic out of the west strip and the
+column gaps, which carry routing, straps and clock buffers.
+
+The input stage and the write controller are charged to the write channel,
+where the input pins land, instead of the west strip of the architecture,
+which at 20.24 um holds only a strap pair and the clock trunk. The corner
+turn is charged two thirds to the read gap (four banks of capture registers
+and the bank mux) and one third to the write channel (row C's capture
+registers). The estimator and the vectoring CORDIC straddle the mouth of the
+read gap, where the stream register enters the east strip. The gap held the
+whole estimator only at 76%, so it takes 60% of the estimator and half of
+the CORDIC. Everything else is charged to the east strip.
+
+==============  =========  =========  ========  ========
+region          free       charged    start     placed
+==============  =========  =========  ========  ========
+read gap        124,193    68,002     54.8%     59.6%
+write channel   94,785     32,313     34.1%     52.6%
+east strip      789,312    412,977    52.3%     62.0%
+==============  =========  =========  ========  ========
+
+Areas are in um2. The placed density counts every standard cell, taps and
+repair buffers included, at its centre (placed report). The west strip ends
+at 4.0% and the column gaps at 1.7 to 5.7%.
+
+The second design review (S5) found the first plan's east strip,
+490 x 1440 um, starting at 74% with about 0.52 mm2 of cells. The east strip
+is now 562.38 x 1403.52 um and starts at 52.3% with 0.413 mm2, because the
+read gap and the write channel take 0.100 mm2, a fifth of the cells. After
+placement and repair the cells fill 53.80% of the free area, 55.44% with
+taps. That is 9.3 points over the start before any tree, at the top of the
+range that the ceiling allows for, and the east strip is at 62.0%. Whether
+it routes on met1 to met4 is not known until global routing runs.
+
+Pins
+----
+
+The pin placer spreads each group over its span, and clk and rst_n are set
+after it at fixed points. Supply pins are described under Power grid.
+
+==================  =====  ==========================================  =====
+ports               edge   span                                        layer
+==================  =====  ==========================================  =====
+clk, rst_n          west   southwest corner, clk at y = 20.06 (1.02    met3
+                           um above the core), rst_n 3.4 um above it
+s_axis_*            west   beside the write channel, y 939.20-1005.66  met3
+m_axis_*            east   mid-height, y 600.80 to 840.80              met3
+s_axil_*            south  along the east strip, x 1471.04 to 1993.42  met2
+scan_*              north  along the east strip, x 1471.04 to 1993.42  met2
+==================  =====  ==========================================  =====
+
+Clock
+-----
+
+No tree has been built yet, so every figure in this subsection is a plan
+estimate. The clk trunk runs north on met4 in the west strip to the read
+gap, east on met3 along the gap to its mouth at x = 1451, and on to a root
+near the centroid of the east strip's registers, from which a balanced tree
+covers the strip. The capture registers, the twelve SRAM clock pins and the
+write-side registers hang from the trunk at matched depths. Horizontal runs
+are met3 and vertical runs met4, both at double spacing, because met4 is
+the vertical layer and its straps cross every channel (design review, R2).
+The s_axil_aclk tree stays local to the register-bus logic by the south
+edge.
+
+The farthest sinks lie at the east strip's northeast corner,
+(2013.42, 1422.56), and the clk pin is at (0.6, 20.06). That is
+2012.8 + 1402.5 = 3415 um of Manhattan routing, which a balanced tree then
+gives to every sink. In the placed database the farthest register, in the
+rotator, lies 3375 um from the pin. The architecture's 3.1 mm came before
+the outline, so the budget takes 3.4 mm.
+
+=====================  ===============================================  =======
+part (plan estimate)   basis                                            delay
+=====================  ===============================================  =======
+trunk and tree         3.4 mm in five clkbuf_16 stages of about 680 um  2.25 ns
+clock gate             sdlclkp, pipe or capture gate                    0.50 ns
+leaf                                                                    0.40 ns
+with 5% OCV            3.15 x 1.05                                      3.31 ns
+kept for the ECO       12% more capacitance on the met3 runs            0.30 ns
+insertion              against the limit of 4.0 ns                      3.61 ns
+=====================  ===============================================  =======
+
+Stages must stay near the long end of the 600 to 800 um range, because six
+stages of 600 um give 3.78 ns with OCV and leave nothing for the ECO. We aim
+at 0.35 ns of skew against 0.7 ns, which leaves room for the tree builder's
+coarse balance of gated against free branches and for the ECO.
+
+Each SRAM's capture register loads on the same edge at which dout1 goes
+unknown (design review, S2). If its clock arrives later than clk1 by more
+than its hold time, it loads the unknown word, and STA misses it because
+the read arc starts at the falling edge and shows half a cycle of hold
+slack. The capture clock passes the bank's capture gate and clk1 does not,
+so the tree must delay clk1 to match. At every macro, corner and mode the
+earliest arrival at clk1 must follow the latest arrival at the capture
+registers by their hold time plus the 50 ps hold uncertainty, with no
+clock-to-output delay of the macro counted. That offset comes out of the
+2 ns planned on the half-cycle read path.
+
+Our own check (flow/checks/clock_tree.sh) measures insertion from the clk
+pin to every register and SRAM clock pin, skew, the slew at every pin of the
+tree and this capture margin, at every corner and mode on extracted
+parasitics. It has not run on a built tree yet.
+
+Power grid
+----------
+
+The grid has met1 rails (0.48 um) on every row, met4 straps upright and
+met5 straps across. The met4 straps come in pairs, VSS and then VDD 4.0 um
+to its east, each 1.6 um wide. One pair stands in the middle of the west
+strip and one in the column gap, and their distance in eight steps gives a
+pitch of 90.62 um, with seven pairs in the east strip. The SRAMs block met4,
+so over the stack met4 exists only in short pieces in the read gap and the
+write channel. The met5 straps, 1.6 um wide, run from edge to edge with VDD
+every 54.4 um and VSS 27.2 um from it, 26 of each. They cross every SRAM
+and land on its met4 ring through a macro grid.
+
+The chip feeds the block at both ends of the met5 straps, so each end has a
+1.6 um met5 supply pin on the west or east edge, 104 in all, and the IR
+analysis is fed there and nowhere else. Width and pitch follow from the 3%
+limit with 5 mW in each SRAM. The logic power is a plan estimate.
+
+====================================  ===============  =============================
+quantity                              value            derivation
+====================================  ===============  =============================
+power                                 110 mW           6 x 5 mW of SRAM, up to 80 mW
+                                                       of logic
+current of a net                      61 mA            110 mW / 1.8 V
+met5 strap resistance                 35.9 ohm         0.0285 ohm/sq x 2018.24 / 1.6
+current of a strap                    2.35 mA          61 mA / 26
+drop, uniform load, fed at both ends  10.6 mV (0.59%)  2.35 mA x 35.9 ohm / 8
+drop, strap current at mid-die        21.1 mV (1.2%)   2.35 mA x 35.9 ohm / 4
+limit                                 54 mV            3% of 1.8 V
+====================================  ===============  =============================
+
+The minimum met5 width therefore meets the limit, and the pitch is set for
+coverage. Every channel gets at least one met5 strap of each net: VDD at
+y = 439.84 and 494.24 and VSS at 467.04 in the read gap, VSS at 956.64 and
+VDD at 983.84 in the write channel. The met1 rails span at most 90.62 um
+between met4 pairs and drop well under 1 mV. The VSS strap at y = 521.44
+lies across row B's bottom edge and gets no via to the read gap's met4
+(PDN-0110), so that met4 hangs from the VSS strap at 467.04 alone.
+
+The static drop has not been measured. The sign-off IR check needs a routed
+database and the workload's activity, and the flow stops at detailed
+placement so far.
 
 Unit interfaces
 ===============
