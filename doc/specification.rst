@@ -11,7 +11,7 @@ down by its tissue phase. It sustains one complex sample per cycle of the
 75 MHz core clock.
 
 The ports, the register map and the reset behavior are given in the
-interface description (doc/interface.rst). This document gives the function,
+interface description, Satun-WF interface. This document gives the function,
 the arithmetic to the bit, the schedule, the unit partition and the physical
 plan. The reference model in model/ implements the arithmetic of this
 document exactly.
