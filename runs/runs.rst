@@ -20,6 +20,16 @@ Area is standard-cell area after repair, without taps and SRAMs.
      - DRC
      - cell area (um2)
      - record
+   * - s2
+     - 6e9da5a, NUM_BASIS 2
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 64,311 cells
+     - cell_counts.rst
    * - s1
      - NUM_BASIS 3, before 17e0325
      - synthesis
@@ -50,3 +60,13 @@ Area is standard-cell area after repair, without taps and SRAMs.
      - not routed
      - 692,279
      - p1_first_placement.rst
+   * - p3
+     - 6e9da5a, NUM_BASIS 2
+     - detailed placement
+     - +0.689
+     - 0
+     - +0.074
+     - not routed
+     - not routed
+     - 598,409 (74,650 cells)
+     - p3_num_basis_2.rst
