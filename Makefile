@@ -120,6 +120,16 @@ $(BUILD)/scan_stitch/$(BLOCK).odb: $(BUILD)/scan_stitch/inputs.sha | $(BUILD)/pl
 	$(call openroad_stage,scan_stitch)
 scan_stitch: $(BUILD)/scan_stitch/$(BLOCK).odb
 
+# Clock trees and repair against the propagated clocks, then insertion and skew on estimated parasitics
+CLOCK_CHECK_SDC := --sdc func=$(abspath $(SDC)) --sdc shift=$(abspath constraints/$(BLOCK)_shift.sdc)
+$(BUILD)/cts/inputs.sha: $(BLOCK_FLOW)/cts.tcl $(LIBRARY) $(SDC) $(BUILD)/scan_stitch/inputs.sha FORCE ; $(stamp)
+$(BUILD)/cts/$(BLOCK).odb: $(BUILD)/cts/inputs.sha | $(BUILD)/scan_stitch/$(BLOCK).odb
+	$(call openroad_stage,cts)
+	-@flow/checks/clock_tree.sh --odb $(BUILD)/cts/$(BLOCK).odb $(CLOCK_CHECK_SDC) --estimate \
+	  --out $(BUILD)/cts/clock_tree --threads $(THREADS) > $(BUILD)/cts/clock_tree.txt 2>&1; \
+	  grep -E "^CHECK (insertion|skew|hazard)|^clock tree:" $(BUILD)/cts/clock_tree.txt
+cts: $(BUILD)/cts/$(BLOCK).odb
+
 # Own checks
 SCAN_NETLIST ?= $(BUILD)/scan_stitch/$(BLOCK).v
 SCAN_REPORTS := $(BUILD)/scan_stitch/reports
@@ -156,7 +166,7 @@ ci:
 	@test ! -e $(CI_OUT)/failed
 
 # Later stages
-cts route finish views_out signoff eco:
+route finish views_out signoff eco:
 	@echo "make $@: this stage is not written yet; the flow ends at placement (make place)" >&2
 	@exit 1
 
