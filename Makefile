@@ -157,9 +157,9 @@ define ci_step
 endef
 ci:
 	@rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)
-	$(call ci_step,model,python3 -m pytest -q -p no:cacheprovider model > $(CI_OUT)/model.log 2>&1; s=$$?; tail -3 $(CI_OUT)/model.log; exit $$s)
+	$(call ci_step,model,(python3 -m pytest -q -p no:cacheprovider model > $(CI_OUT)/model.log 2>&1; s=$$?; tail -3 $(CI_OUT)/model.log; exit $$s))
 	$(call ci_step,signoff-front,signoff run signoff/$(BLOCK).toml --only $(FRONT_CHECKS) --out $(CI_OUT)/front -j 4)
-	$(call ci_step,xprop,flow/checks/xprop.sh --out $(CI_OUT)/xprop > $(CI_OUT)/xprop.log 2>&1; s=$$?; tail -1 $(CI_OUT)/xprop.log; exit $$s)
+	$(call ci_step,xprop,(flow/checks/xprop.sh --out $(CI_OUT)/xprop > $(CI_OUT)/xprop.log 2>&1; s=$$?; tail -1 $(CI_OUT)/xprop.log; exit $$s))
 	$(call ci_step,place-global,$(MAKE) --no-print-directory place_global)
 	$(call ci_step,signoff-early,signoff run signoff/$(BLOCK).toml --early $(BUILD)/place_global/$(BLOCK).odb --out $(CI_OUT)/early -j 4)
 	$(call ci_step,floorplan-check,flow/checks/floorplan.sh --odb $(BUILD)/place_global/$(BLOCK).odb --scan unstitched)
