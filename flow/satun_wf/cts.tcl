@@ -19,9 +19,9 @@ proc report_corners {stage label} {
 }
 
 # Tree
-# The root buffer sits at each clock pin, and the tree uses clkbuf_8 and clkbuf_16 only, so that the
-# kit update, which bans the clkdlybuf4s cells, leaves it untouched. The tree builder's own rules are
-# left off because repair after the tree stops on them (ODB-0445).
+# The tree uses clkbuf_8 and clkbuf_16 only, so that the kit update, which bans the clkdlybuf4s cells,
+# leaves it untouched. The tree builder's own rules are left off because repair after the tree stops
+# on them (ODB-0445).
 file delete [report_file cts summary.txt]
 estimate_parasitics -placement
 clock_tree_synthesis \
@@ -34,6 +34,18 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -apply_ndr none
 report_cts -out_file [report_file cts cts.txt]
+
+# Port buffers
+# The tree builder puts each root buffer at the centre of its sinks, so the port, modelled as a buf_2,
+# would drive over a millimetre of wire at 2.4 ns of slew. A clkbuf_16 beside each clock pin takes it.
+lassign [box_microns [[ord::get_db_block] getCoreArea]] core_x0 core_y0 core_x1 core_y1
+foreach port {clk s_axil_aclk} {
+  lassign [box_microns [[[ord::get_db_block] findBTerm $port] getBBox]] x0 y0 x1 y1
+  set x [expr {min(max(($x0 + $x1) / 2, $core_x0 + 2.0), $core_x1 - 2.0)}]
+  set y [expr {min(max(($y0 + $y1) / 2, $core_y0 + 1.0), $core_y1 - 1.0)}]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets $port] -location [list $x $y] \
+    -buffer_name ${port}_port_buffer -net_name ${port}_port_buffer
+}
 
 detailed_placement
 
