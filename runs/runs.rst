@@ -70,3 +70,13 @@ Area is standard-cell area after repair, without taps and SRAMs.
      - not routed
      - 598,409 (74,650 cells)
      - p3_num_basis_2.rst
+   * - c1
+     - 6e9da5a, NUM_BASIS 2
+     - clock tree, repaired
+     - +0.009
+     - 0
+     - +0.09
+     - not routed
+     - not routed
+     - not recorded
+     - c1_first_clock_tree.rst
