@@ -57,6 +57,111 @@ source $::env(FLOW_SDC)
 estimate_parasitics -placement
 report_corners cts tree
 
+# Delay chains
+# The tree builder pads the free-running registers and the SRAM branches to its own estimate of the
+# pipe gate's subtree, and overshoots by about 1 ns at the slow corner. Each chain of its delay buffers
+# loses as many buffers as its latest sink arrives after the latest sink that no delay buffer feeds,
+# counted at the chain's own delay per buffer. Chains are taken from the root down, so that a chain
+# below one that was shortened sees the new arrivals.
+proc tree_output {inst} {
+  set master [$inst getMaster]
+  if {[$master findMTerm GCLK] ne "NULL"} {
+    return [$inst findITerm GCLK]
+  }
+  if {[string match sky130_fd_sc_hd__clkbuf_* [$master getName]]} {
+    return [$inst findITerm X]
+  }
+  return NULL
+}
+
+# Clock sinks below a net, each as {pin padded}, padded when a delay buffer lies on the way
+proc clock_sinks {net {padded 0}} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [tree_output $inst]
+    if {$output ne "NULL"} {
+      lappend found {*}[clock_sinks [$output getNet] [expr {$padded || [string match delaybuf_* [$inst getName]]}]]
+    } else {
+      lappend found [list "[$inst getName]/[[$iterm getMTerm] getName]" $padded]
+    }
+  }
+  return $found
+}
+
+proc late_arrival {pin_name} {
+  return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+proc delay_chains {} {
+  set chains {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} {
+      continue
+    }
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match delaybuf_* [[$driver getInst] getName]]} {
+      continue
+    }
+    set chain [list $inst]
+    while {1} {
+      set output [[lindex $chain end] findITerm X]
+      set loads [lsearch -all -inline -not [[$output getNet] getITerms] $output]
+      if {[llength $loads] != 1 || ![string match delaybuf_* [[[lindex $loads 0] getInst] getName]]} {
+        break
+      }
+      lappend chain [[lindex $loads 0] getInst]
+    }
+    lappend chains [list [late_arrival "[[lindex $chain 0] getName]/A"] $chain]
+  }
+  return [lsort -real -index 0 $chains]
+}
+
+proc remove_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+set port_buffer [[lindex [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] 0] getInst]
+set target 0.0
+foreach sink [clock_sinks [[$port_buffer findITerm X] getNet]] {
+  lassign $sink pin padded
+  if {!$padded} {
+    set target [expr {max($target, [late_arrival $pin])}]
+  }
+}
+set removed 0
+foreach entry [delay_chains] {
+  set chain [lindex $entry 1]
+  set sinks [clock_sinks [[[lindex $chain end] findITerm X] getNet]]
+  set late [tcl::mathfunc::max {*}[lmap sink $sinks {late_arrival [lindex $sink 0]}]]
+  set per_buffer [expr {([late_arrival "[[lindex $chain end] getName]/X"] \
+    - [late_arrival "[[lindex $chain 0] getName]/A"]) / [llength $chain]}]
+  set count [expr {min([llength $chain], max(0, int(($late - $target) / $per_buffer)))}]
+  if {$count > 0} {
+    foreach inst [lrange $chain end-[expr {$count - 1}] end] {
+      remove_buffer $inst
+      incr removed
+    }
+  }
+  puts [format "delay chain at %s: %d buffers, latest sink %.3f ns against %.3f, %d removed" \
+    [[lindex $chain 0] getName] [llength $chain] $late $target $count]
+}
+puts "delay chains: $removed buffers removed"
+estimate_parasitics -placement
+report_corners cts trimmed
+
 # Repair at both corners
 # Hold is repaired with 0.1 ns to spare, because estimated parasitics read hold optimistically against
 # the extracted layout.
