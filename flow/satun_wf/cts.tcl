@@ -61,8 +61,8 @@ report_corners cts tree
 # The tree builder pads the free-running registers and the SRAM branches to its own estimate of the
 # pipe gate's subtree, and overshoots by about 1 ns at the slow corner. Each chain of its delay buffers
 # loses as many buffers as its latest sink arrives after the latest sink that no delay buffer feeds,
-# counted at the chain's own delay per buffer. Chains are taken from the root down, so that a chain
-# below one that was shortened sees the new arrivals.
+# counted at the chain's own delay per buffer and rounded up. Chains are taken from the root down, so
+# that a chain below one that was shortened sees the new arrivals.
 proc tree_output {inst} {
   set master [$inst getMaster]
   if {[$master findMTerm GCLK] ne "NULL"} {
@@ -148,7 +148,7 @@ foreach entry [delay_chains] {
   set late [tcl::mathfunc::max {*}[lmap sink $sinks {late_arrival [lindex $sink 0]}]]
   set per_buffer [expr {([late_arrival "[[lindex $chain end] getName]/X"] \
     - [late_arrival "[[lindex $chain 0] getName]/A"]) / [llength $chain]}]
-  set count [expr {min([llength $chain], max(0, int(($late - $target) / $per_buffer)))}]
+  set count [expr {min([llength $chain], max(0, int(ceil(($late - $target) / $per_buffer))))}]
   if {$count > 0} {
     foreach inst [lrange $chain end-[expr {$count - 1}] end] {
       remove_buffer $inst
