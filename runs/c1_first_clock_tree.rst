@@ -28,27 +28,35 @@ ss. A clkbuf_16 beside each clock pin fixed the port and cut the insertion.
    * - figure (ss_100C_1v60)
      - first tree
      - root buffer at the pin
+     - delay chains shortened
    * - clk insertion
      - 7.58 ns
      - 5.97 ns
+     - 5.26 ns
    * - clk skew
      - 1.88 ns
      - 1.91 ns
+     - 1.19 ns
    * - clock slew
      - 2.45 ns
      - 0.67 ns
+     - not recorded
    * - setup WNS after repair
      - -1.15 ns
      - +0.009 ns
+     - +0.004 ns
    * - hold WNS after repair, ss and ff
      - +0.21, +0.10 ns
      - +0.21, +0.09 ns
+     - +0.37, +0.10 ns
 
 The skew comes from the tree builder balancing the free-running branches
 (input stage, write controller, output stage, registers and the twelve SRAM
 clock pins) against the subtree behind the pipe clock gate, which holds most
 of the registers. It padded those branches with 61 delay buffers and
-overshot by about 1 ns. The same imbalance leaves four of the six SRAMs'
+overshot by about 1 ns. Shortening each padded chain by its measured
+overshot (11 of the 61 buffers) brought the skew to 1.19 ns at ss and
+0.51 ns at ff, and the insertion at ss to 5.26 ns. The same imbalance leaves four of the six SRAMs'
 capture registers clocked after clk1 by more than their hold time, which is
 the hazard of design-review case S2.
 
