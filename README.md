@@ -8,8 +8,8 @@ sample per cycle of its 75 MHz clock on sky130hd. It is built with NUM_BASIS = 2
 ![Placed layout, run p3](runs/placed_layout.png)
 
 The placed design of run p3: six SRAMs in the west, the read gap between the lower rows, the write channel between
-the upper rows, and the filter pipeline in the east strip. The design is **not signed off**: it has been placed but
-not yet given a clock tree or routed, and no whole `signoff run` has been made.
+the upper rows, and the filter pipeline in the east strip. The design is **not signed off**: it has been placed and
+given a first clock tree that misses insertion and skew, it is not routed, and no whole `signoff run` has been made.
 
 The specification (doc/specification.rst) gives the function, the arithmetic, the schedule and the physical plan.
 The interface description (doc/interface.rst) gives what is seen at the ports and registers, and the design review
@@ -26,8 +26,8 @@ and the floorplan check. `.ci/run` installs what it needs and calls `make ci`.
 
 Other targets: `make place` (through detailed placement and its reports), `make scan_stitch`, `make scan_shift`
 (shift simulation through every chain), `make xprop`, `make floorplan_check`, `make kit_update` (the late kit
-release: don't-use list and met1 to met3 capacitance raised 12%). The clock tree, routing, the hand-off views and
-`make signoff` are not written yet and stop with a message.
+release: don't-use list and met1 to met3 capacitance raised 12%). `make cts` builds a first clock tree and runs the clock tree check. Routing, the hand-off views and `make signoff`
+are not written yet and stop with a message.
 
 ## Tools
 
@@ -53,8 +53,8 @@ Placed timing uses estimated parasitics and ideal clocks.
 | output stream budget | 6.0 ns both ways | in the SDC; `--early` passes | CI |
 | register bus budget | 13.3 ns both ways | in the SDC; `--early` passes | CI |
 | modes | functional and scan shift, full scan | both SDCs; eight chains stitched, shift simulation passed on an earlier placement (NUM_BASIS 3) | scan_stitch |
-| clock insertion delay | at most 4.0 ns from the corner pin | no tree yet; plan estimate 3.6 ns | |
-| clock skew | at most 0.7 ns | no tree yet | |
+| clock insertion delay | at most 4.0 ns from the corner pin | first stock tree: 5.26 ns at ss, 2.12 ns at ff (miss) | c1 |
+| clock skew | at most 0.7 ns | first stock tree: 1.19 ns at ss (miss), 0.51 ns at ff | c1 |
 | outline | 1.4:1 rectangle, 46% starting utilization | die 2018.24 x 1441.60 um (1.400:1), 46.15% | p3 |
 | pin edges | input west, output east, register bus south, `clk` southwest | floorplan check passes | p3 |
 | routing layers | signals met1 to met4, power met4 and met5 | set in the flow; not routed yet | |
@@ -75,7 +75,7 @@ and mutants, the constraints of both modes, the flow through detailed placement 
 placed slow-corner timing met, scan stitching with its shift simulation, the four-state check, the floorplan check
 and the kit-update script.
 
-Open: RTL freeze is not declared yet. The clock tree, routing, GDS, the hand-off views, `make signoff` and the whole
+Open: RTL freeze is not declared yet. A designed clock trunk that meets insertion, skew and the SRAM capture margin, routing, GDS, the hand-off views, `make signoff` and the whole
 sign-off run, the clock insertion and skew measurement, static IR drop, and the ECO. The two mutants that survive
 (adv stuck at 1 in the read-issue flag, and a lost reset of the hold's write counter) were analysed as having no
 effect at any port: the first changes only the busy count while reads are held off, the second is realigned by the
