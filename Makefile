@@ -30,7 +30,7 @@ LIBRARY := flow/lib/setup.tcl
 BLOCK_FLOW := flow/$(BLOCK)
 
 .PHONY: all views synth scan floorplan pdn place_global place_repair place_detail place report
-.PHONY: cts route finish views_out signoff eco FORCE
+.PHONY: cts route_global route finish views_out signoff eco FORCE
 .PHONY: scan_stitch scan_shift scan_shift_fault xprop floorplan_check kit_update ci
 
 all: place
@@ -129,6 +129,18 @@ $(BUILD)/cts/$(BLOCK).odb: $(BUILD)/cts/inputs.sha | $(BUILD)/scan_stitch/$(BLOC
 	  --out $(BUILD)/cts/clock_tree --threads $(THREADS) > $(BUILD)/cts/clock_tree.txt 2>&1; \
 	  grep -E "^CHECK (insertion|skew|hazard)|^clock tree:" $(BUILD)/cts/clock_tree.txt
 cts: $(BUILD)/cts/$(BLOCK).odb
+
+# Global route under the offscreen GUI, which draws the congestion map, then antenna repair
+$(BUILD)/route_global/inputs.sha: $(BLOCK_FLOW)/route_global.tcl $(LIBRARY) $(SDC) $(BUILD)/cts/inputs.sha FORCE ; $(stamp)
+$(BUILD)/route_global/$(BLOCK).odb: $(BUILD)/route_global/inputs.sha | $(BUILD)/cts/$(BLOCK).odb
+	@mkdir -p $(BUILD)/route_global
+	@echo "== route_global"
+	@QT_QPA_PLATFORM=offscreen $(TIMED) openroad -no_init -no_splash -gui -exit $(BLOCK_FLOW)/route_global.tcl \
+	  > $(BUILD)/route_global/log.txt 2>&1 \
+	  || { tail -30 $(BUILD)/route_global/log.txt; exit 1; }
+	@test -e $@ || { tail -30 $(BUILD)/route_global/log.txt; exit 1; }
+	@tail -1 $(BUILD)/route_global/log.txt
+route_global: $(BUILD)/route_global/$(BLOCK).odb
 
 # Own checks
 SCAN_NETLIST ?= $(BUILD)/scan_stitch/$(BLOCK).v

@@ -1,0 +1,81 @@
+# Global route, congestion picture and antenna repair, run under the offscreen GUI so that the
+# congestion heat map can be saved
+
+source flow/lib/setup.tcl
+
+load_stage cts
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+proc report_corners {stage label} {
+  set summary [open [report_file $stage summary.txt] a]
+  foreach corner $::corners {
+    set line [format "%-12s %-14s setup WNS %8.3f ns  TNS %10.3f ns  hold WNS %8.3f ns  TNS %9.3f ns" $label $corner \
+      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+    puts $summary $line
+    puts $line
+  }
+  close $summary
+}
+file delete [report_file route_global summary.txt]
+
+# Layer adjustments
+# Set here and not before placement, because the placer reads them too and packs cells to make room.
+# The lower layers carry the pin access, so they lose the most.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+
+
+# The route is kept when overflow remains, so that the map and the report show where, and the stage
+# then stops.
+global_route -congestion_iterations 30 -congestion_report_file [report_file route_global congestion.rpt] \
+  -allow_congestion -verbose
+set overflow 0
+if {[file exists [report_file route_global congestion.rpt]]} {
+  set channel [open [report_file route_global congestion.rpt] r]
+  while {[gets $channel line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr overflow
+    }
+  }
+  close $channel
+}
+puts "route_global: $overflow congested GCells"
+
+# Congestion picture
+if {[gui::enabled]} {
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Instances/*" visible false
+  gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+  lassign [box_microns [[ord::get_db_block] getDieArea]] x0 y0 x1 y1
+  save_image -resolution 2.0 -area [list $x0 $y0 $x1 $y1] [report_file route_global congestion.png]
+  gui::set_display_controls "Heat Maps/Routing Congestion" visible false
+}
+
+estimate_parasitics -global_routing
+report_corners route_global routed
+foreach corner $corners {
+  report_checks -scenes $corner -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew capacitance input_pin fanout} -digits 3 > [report_file route_global setup_$corner.txt]
+  report_checks -scenes $corner -path_delay min -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew capacitance input_pin fanout} -digits 3 > [report_file route_global hold_$corner.txt]
+}
+if {$overflow > 0} {
+  error "route_global: overflow in $overflow GCells, listed in [report_file route_global congestion.rpt]"
+}
+
+# Antennas
+# The margin leaves room for the extra length that detailed routing adds to a net.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement
+
+estimate_parasitics -global_routing
+report_corners route_global antennas
+
+save_stage route_global
+exit
