@@ -80,3 +80,13 @@ Area is standard-cell area after repair, without taps and SRAMs.
      - not routed
      - not recorded
      - c1_first_clock_tree.rst
+   * - g1
+     - 6e9da5a, NUM_BASIS 2
+     - global route (stopped)
+     - -2.42
+     - not recorded
+     - -0.76
+     - 25,817
+     - not routed
+     - not recorded
+     - g1_first_global_route.rst
