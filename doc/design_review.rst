@@ -132,7 +132,9 @@ it. A second reading of the plan added the cases S1 to S5.
      - Cell area and met3 tracks are budgeted by region before the outline
        freezes, and the macro rows are arranged so that the spare height
        forms one wide gap for named units.
-     - Placement report of density by region.
+     - Placement report of density by region, and global route. The first
+       global route still overflowed in the east strip, so this case is
+       open.
 
 Not taken
 =========
