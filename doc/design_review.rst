@@ -133,8 +133,8 @@ it. A second reading of the plan added the cases S1 to S5.
        freezes, and the macro rows are arranged so that the spare height
        forms one wide gap for named units.
      - Placement report of density by region, and global route. The first
-       global route still overflowed in the east strip, so this case is
-       open.
+       global route overflowed in the gaps between the SRAMs and over
+       them, so this case is open.
 
 Not taken
 =========

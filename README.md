@@ -57,7 +57,7 @@ Placed timing uses estimated parasitics and ideal clocks.
 | clock skew | at most 0.7 ns | first stock tree: 1.19 ns at ss (miss), 0.51 ns at ff | c1 |
 | outline | 1.4:1 rectangle, 46% starting utilization | die 2018.24 x 1441.60 um (1.400:1), 46.15% | p3 |
 | pin edges | input west, output east, register bus south, `clk` southwest | floorplan check passes | p3 |
-| routing layers | signals met1 to met4, power met4 and met5 | first global route overflows (25,817), east strip too dense | g1 |
+| routing layers | signals met1 to met4, power met4 and met5 | first global route overflows (25,817), nets crossing the SRAMs and the full channels | g1 |
 | static IR drop | within 3% per rail, 5 mW per SRAM | not measured; grid sized for 1.2% by hand | |
 | latency | at most 2N + 41 cycles | 2N + 25 by the schedule; bench latency run passes | bench |
 | throughput | at least 990 samples per 1000 cycles | 1000 on the RTL workload run | bench |
