@@ -105,7 +105,7 @@ if {[catch {$config eval $config_text} message]} {
 }
 set config_names {
   starting_utilization aspect_ratio margin_south margin_north margin_west margin_east
-  west_strip macro_spacing gcell_pitch macro_top_offset stack_rows
+  west_strip east_strip macro_spacing gcell_pitch macro_top_offset stack_rows
   pin_layer_horizontal pin_layer_vertical rail_width met4_width met5_width
 }
 foreach name $config_names {
@@ -329,9 +329,10 @@ measure macro_spacing {
 }
 
 # Intended stack
-# Re-derived from config.tcl as the floorplan places it: columns west_strip and then macro_spacing
-# apart from the core's west edge, row A on the core bottom, row C under the core top with its top
-# edge macro_top_offset above a GCell line, row B macro_spacing or more below row C on the same rule.
+# Re-derived from config.tcl as the floorplan places it: one column west_strip from the core's west
+# edge and one east_strip from its east edge, row A on the core bottom, row C under the core top
+# with its top edge macro_top_offset above a GCell line, row B macro_spacing or more below row C on
+# the same rule. Each row's orient list is {west east}.
 proc aligned_top {limit} {
   global flow
   return [expr {floor(($limit - $flow(macro_top_offset)) / $flow(gcell_pitch)) * $flow(gcell_pitch) + $flow(macro_top_offset)}]
@@ -358,7 +359,7 @@ measure macro_orientation {
   dict set row_y $bottom $core_y0
   dict set row_y $middle [expr {[aligned_top [expr {$top_y - $flow(macro_spacing)}]] - $sram_height}]
   dict set row_y $top $top_y
-  set column_x [list $left_x [expr {$left_x + $sram_width + $flow(macro_spacing)}]]
+  set column_x [list $left_x [expr {$core_x1 - $flow(east_strip) - $sram_width}]]
 
   set oriented 0
   set worst 0.0
@@ -367,7 +368,7 @@ measure macro_orientation {
   set expected_banks 0
   foreach row $rows {
     set settings [dict get $flow(stack_rows) $row]
-    foreach bank [dict get $settings banks] x $column_x {
+    foreach bank [dict get $settings banks] x $column_x intended [dict get $settings orient] {
       incr expected_banks
       if {![dict exists $bank_of $bank]} {
         lappend orientation_details "bank $bank of row $row not found"
@@ -377,10 +378,10 @@ measure macro_orientation {
       }
       set inst [dict get $bank_of $bank]
       set orientation [$inst getOrient]
-      if {$orientation eq [dict get $settings orient]} {
+      if {$orientation eq $intended} {
         incr oriented
       } else {
-        lappend orientation_details "bank $bank is $orientation, row $row is [dict get $settings orient]"
+        lappend orientation_details "bank $bank is $orientation, intended $intended in row $row"
       }
       lassign [dict get $boxes $inst] x0 y0
       set y [dict get $row_y $row]
@@ -413,8 +414,8 @@ measure macro_halo {
 }
 
 # Keep-outs
-# The floorplan puts a soft blockage over the west strip and over the column gap of every SRAM row,
-# and no hard one. Their places follow from the intended stack above.
+# The floorplan puts a soft blockage over the west strip and over the east strip, and no hard one.
+# Their places follow from the intended stack above.
 set soft {}
 set hard {}
 foreach blockage [$chip getBlockages] {
@@ -433,11 +434,10 @@ measure blockage_soft {
     error "no intended stack to place the keep-outs against"
   }
   lassign $column_x left_x0 right_x0
-  set left_x1 [expr {$left_x0 + $sram_width}]
-  set expected [list west_strip [list $core_x0 $core_y0 $left_x0 $core_y1]]
-  dict for {row y} $row_y {
-    lappend expected column_gap_$row [list $left_x1 $y $right_x0 [expr {$y + $sram_height}]]
-  }
+  set right_x1 [expr {$right_x0 + $sram_width}]
+  set expected [list \
+    west_strip [list $core_x0 $core_y0 $left_x0 $core_y1] \
+    east_strip [list $right_x1 $core_y0 $core_x1 $core_y1]]
 
   set matched 0
   set details {}

@@ -14,44 +14,48 @@ set margin_west 4.6
 set margin_east 4.6
 
 # SRAM stack
-# Two columns of three rows in the west. Row A (banks 0 and 1) reads north into the read gap, row B
-# (banks 2 and 3) is mirrored so that it reads south into the same gap, and row C (banks 4 and 5)
-# is mirrored and reads south into the write channel, where row B's write pins also face.
+# Two columns of three rows, one against the west strip and one against the east strip, with the
+# pipeline in the centre strip between them. The east column is the west one mirrored, so every
+# SRAM turns its read port (addr1, clk1 and the dout1 end nearest to them) to the centre strip and
+# its write controls to an outer strip. Row A reads north into the read gap, row B is mirrored so
+# that it reads south into the same gap, and row C is mirrored and reads south into the write
+# channel, where row B's write pins also face. Each orient list is {west east}.
 set west_strip 20.24
+set east_strip 20.24
 set macro_spacing 60.0
 set gcell_pitch 6.9
 set macro_top_offset 0.8
 set stack_rows {
-  A {banks {0 1} orient R0}
-  B {banks {2 3} orient MX}
-  C {banks {4 5} orient MX}
+  A {banks {0 1} orient {R0 MY}}
+  B {banks {2 3} orient {MX R180}}
+  C {banks {4 5} orient {MX R180}}
 }
 
 # Region budget
 # Each unit's scan-inserted cell area is charged to the regions below, in the shares given. The
 # floorplan stops if a region starts above the ceiling, because taps, the tree and repair add 7
 # to 10 points and 74% did not route on met1 to met4.
-# The estimator and the vectoring CORDIC sit where the read gap opens into the east strip, and
-# the stream register lets them straddle it, so each is charged to both sides. At NUM_BASIS 2 the
-# smaller outline leaves the read gap 124,000 um2, which held the whole estimator only at 76%.
+# The capture registers sit in the gaps beside each macro's dout1 pins, and the input stage and
+# the write generator beside the input pins in the west write channel. Everything else is the
+# centre strip's, with the estimator's front end where the read gaps open into it.
 set region_ceiling 0.55
 set unit_regions {
-  wf_in_stage      {write_channel 1.0}
-  wf_ct_addr       {write_channel 1.0}
-  wf_corner_turn   {read_gap 0.67 write_channel 0.33}
-  wf_estimator     {read_gap 0.6 east_strip 0.4}
-  wf_cordic_vec    {read_gap 0.5 east_strip 0.5}
-  wf_order_sel     {read_gap 1.0}
-  wf_hold          {east_strip 1.0}
-  wf_rotator       {east_strip 1.0}
-  wf_projector     {east_strip 1.0}
-  wf_reconstructor {east_strip 1.0}
-  wf_out_stage     {east_strip 1.0}
-  wf_sched         {east_strip 1.0}
-  wf_regs          {east_strip 1.0}
-  wf_axil_slave    {east_strip 1.0}
-  wf_reg_cdc       {east_strip 1.0}
-  top              {east_strip 1.0}
+  wf_in_stage      {write_channel_west 1.0}
+  wf_ct_addr       {write_channel_west 0.5 centre_strip 0.5}
+  wf_corner_turn   {read_gap_west 0.33 read_gap_east 0.33 write_channel_west 0.17 write_channel_east 0.17}
+  wf_estimator     {read_gap_west 0.25 read_gap_east 0.25 centre_strip 0.5}
+  wf_cordic_vec    {centre_strip 1.0}
+  wf_order_sel     {centre_strip 1.0}
+  wf_hold          {centre_strip 1.0}
+  wf_rotator       {centre_strip 1.0}
+  wf_projector     {centre_strip 1.0}
+  wf_reconstructor {centre_strip 1.0}
+  wf_out_stage     {centre_strip 1.0}
+  wf_sched         {centre_strip 1.0}
+  wf_regs          {centre_strip 1.0}
+  wf_axil_slave    {centre_strip 1.0}
+  wf_reg_cdc       {centre_strip 1.0}
+  top              {centre_strip 1.0}
 }
 
 # Pins
@@ -63,8 +67,8 @@ set pin_layer_vertical met2
 # of straps 2.08 mm long. With 27 met5 straps a net at the minimum width of 1.6 um (0.0285 ohm/sq),
 # a uniform load drops I R / 8 = 10.5 mV (0.6%) and the whole current at mid-die I R / 4 = 21 mV
 # (1.2%), against 54 mV for 3%. The pitches are set by coverage instead: 54.4 um alternates VDD and
-# VSS every 27.2 um, so the 66 um write channel crosses two of each, and the met4 pairs land in the
-# west strip and the column gap. Rails between met4 pairs 90 um apart drop well under 1 mV.
+# VSS every 27.2 um, so the 66 um write channel is crossed by at least one of each, and the met4
+# pairs land in the west and east strips. Rails between met4 pairs 90 um apart drop well under 1 mV.
 set rail_width 0.48
 set met4_width 1.6
 set met4_pair_spacing 4.0

@@ -83,25 +83,25 @@ puts [exec cat [report_file floorplan outline.txt]]
 
 # SRAM stack
 # Row A sits on the core bottom, row C under the core top, and row B as high as the 60 um channel
-# under row C allows, so that the spare height gathers in the read gap between rows A and B.
-set left_x [expr {$core_x0 + $west_strip}]
-set right_x [expr {$left_x + $sram_width + $macro_spacing}]
+# under row C allows, so that the spare height gathers in the read gap between rows A and B. The
+# west column stands against the west strip and the east column against the east strip.
+set west_x [expr {$core_x0 + $west_strip}]
+set east_x [expr {$core_x1 - $east_strip - $sram_width}]
 set row_bottom(A) $core_y0
 set row_bottom(C) [expr {[aligned_top $core_y1] - $sram_height}]
 set row_bottom(B) [expr {[aligned_top [expr {$row_bottom(C) - $macro_spacing}]] - $sram_height}]
 
 set srams [srams_by_bank]
 foreach {row settings} $stack_rows {
-  set column_x [list $left_x $right_x]
-  foreach bank [dict get $settings banks] x $column_x {
+  foreach bank [dict get $settings banks] x [list $west_x $east_x] orient [dict get $settings orient] {
     set inst [lindex $srams $bank]
     place_macro -macro_name [$inst getName] -location [list $x $row_bottom($row)] \
-      -orientation [dict get $settings orient] -exact
+      -orientation $orient -exact
     $inst setPlacementStatus FIRM
     lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
     set residue [expr {fmod($y1, $gcell_pitch)}]
     puts [format "floorplan: bank %d row %s %s at (%.2f, %.2f), top edge %.2f um above a GCell line" \
-      $bank $row [dict get $settings orient] $x0 $y0 $residue]
+      $bank $row $orient $x0 $y0 $residue]
   }
 }
 
@@ -123,13 +123,13 @@ dict for {unit area} $areas {
 }
 
 set budget [open [report_file floorplan region_budget.txt] w]
-puts $budget [format "%-14s %10s %10s %8s" region free_um2 cells_um2 density]
+puts $budget [format "%-18s %10s %10s %8s" region free_um2 cells_um2 density]
 set over {}
 dict for {region box} $regions {
   set free [box_area $box]
   set cells [expr {[dict exists $charged $region] ? [dict get $charged $region] : 0.0}]
   set density [expr {$free > 0 ? $cells / $free : 0.0}]
-  puts $budget [format "%-14s %10.0f %10.0f %7.1f%%" $region $free $cells [expr {100 * $density}]]
+  puts $budget [format "%-18s %10.0f %10.0f %7.1f%%" $region $free $cells [expr {100 * $density}]]
   if {$density > $region_ceiling} {
     lappend over $region
   }
@@ -146,9 +146,9 @@ if {[llength $over] > 0} {
 }
 
 # Pins
-# The input stream enters beside the write channel, where the input stage sits, the output stream
-# leaves at mid-height of the east edge, the register bus runs along the east strip's south edge,
-# and the scan ports along its north edge. clk takes the southwest corner with rst_n beside it.
+# The input stream enters beside the west write channel, where the input stage sits, the output
+# stream leaves through the east read gap, the register bus runs along the centre strip's south
+# edge, and the scan ports along its north edge. clk takes the southwest corner with rst_n beside it.
 proc ports_named {patterns} {
   set names {}
   foreach pattern $patterns {
@@ -161,18 +161,18 @@ proc ports_named {patterns} {
   return [lsort -dictionary -unique $names]
 }
 
-set write_channel [dict get $regions write_channel]
-set east_strip [dict get $regions east_strip]
-set core_middle [expr {($core_y0 + $core_y1) / 2}]
+set write_channel [dict get $regions write_channel_west]
+set read_gap [dict get $regions read_gap_east]
+set centre_strip [dict get $regions centre_strip]
 
 set_io_pin_constraint -pin_names [ports_named {s_axis_*}] \
   -region left:[lindex $write_channel 1]-[lindex $write_channel 3]
 set_io_pin_constraint -pin_names [ports_named {m_axis_*}] \
-  -region right:[expr {$core_middle - 120}]-[expr {$core_middle + 120}]
+  -region right:[expr {[lindex $read_gap 1] + 5}]-[expr {[lindex $read_gap 3] - 5}]
 set_io_pin_constraint -pin_names [ports_named {s_axil_*}] \
-  -region bottom:[expr {[lindex $east_strip 0] + 20}]-[expr {[lindex $east_strip 2] - 20}]
+  -region bottom:[expr {[lindex $centre_strip 0] + 20}]-[expr {[lindex $centre_strip 2] - 20}]
 set_io_pin_constraint -pin_names [ports_named {scan_*}] \
-  -region top:[expr {[lindex $east_strip 0] + 20}]-[expr {[lindex $east_strip 2] - 20}]
+  -region top:[expr {[lindex $centre_strip 0] + 20}]-[expr {[lindex $centre_strip 2] - 20}]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 1
 
 # place_pins moves every pin that is not fixed, so the corner pins are set after it
@@ -185,9 +185,9 @@ place_pin -pin_name rst_n -layer $pin_layer_horizontal -location [list 0 [expr {
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
 
 # Keep-outs
-# The column gap beside each SRAM row and the west strip are routing channels: soft blockages keep
-# logic out while the tree builder and repair may still drop buffers there.
-foreach region {west_strip column_gap_a column_gap_b column_gap_c} {
+# The west and east strips are routing channels to the write pins: soft blockages keep logic out
+# while the tree builder and repair may still drop buffers there.
+foreach region {west_strip east_strip} {
   lassign [dict get $regions $region] x0 y0 x1 y1
   set blockage [odb::dbBlockage_create $chip [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
   $blockage setSoft

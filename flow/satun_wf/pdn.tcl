@@ -20,17 +20,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Strap positions
 # A met4 pair (VDD, then VSS 4 um to its east) stands in the middle of the west strip and another in
-# the middle of the column gap, so the pitch is that distance divided into steps near 90 um. The
-# east strip then gets a pair every pitch.
+# the middle of the east strip, so the pitch is that distance divided into steps near 90 um, on the
+# site grid.
 set regions [stack_regions]
 lassign [box_microns [$chip getCoreArea]] core_x0 core_y0 core_x1 core_y1
 set pair_width [expr {2 * $met4_width + $met4_pair_spacing}]
 lassign [dict get $regions west_strip] x0 - x1 -
 set west_centre [expr {($x0 + $x1) / 2}]
-lassign [dict get $regions column_gap_a] x0 - x1 -
-set gap_centre [expr {($x0 + $x1) / 2}]
-set steps [expr {max(1, round(($gap_centre - $west_centre) / 90.0))}]
-set met4_pitch [expr {round(($gap_centre - $west_centre) / $steps / 0.46) * 0.46}]
+lassign [dict get $regions east_strip] x0 - x1 -
+set east_centre [expr {($x0 + $x1) / 2}]
+set steps [expr {max(1, round(($east_centre - $west_centre) / 90.0))}]
+set met4_pitch [expr {floor(($east_centre - $west_centre) / $steps / 0.46) * 0.46}]
 set met4_offset [expr {$west_centre - $pair_width / 2 - $core_x0}]
 puts [format "pdn: met4 pairs every %.2f um from %.2f um" $met4_pitch [expr {$core_x0 + $met4_offset}]]
 

@@ -29,24 +29,26 @@ proc stack_regions {} {
   }
 
   # Columns and rows
-  set left_x0 [lindex $boxes 0 0]
-  set left_x1 [lindex $boxes 0 2]
-  set right_x0 [lindex $boxes 1 0]
-  set right_x1 [lindex $boxes 1 2]
+  set west_x0 [lindex $boxes 0 0]
+  set west_x1 [lindex $boxes 0 2]
+  set east_x0 [lindex $boxes 1 0]
+  set east_x1 [lindex $boxes 1 2]
   lassign [list [lindex $boxes 0 1] [lindex $boxes 0 3]] a_y0 a_y1
   lassign [list [lindex $boxes 2 1] [lindex $boxes 2 3]] b_y0 b_y1
   lassign [list [lindex $boxes 4 1] [lindex $boxes 4 3]] c_y0 c_y1
 
   return [list \
-    west_strip    [list $core_x0 $core_y0 $left_x0 $core_y1] \
-    read_gap      [list $left_x0 $a_y1 $right_x1 $b_y0] \
-    write_channel [list $left_x0 $b_y1 $right_x1 $c_y0] \
-    east_strip    [list $right_x1 $core_y0 $core_x1 $core_y1] \
-    column_gap_a  [list $left_x1 $a_y0 $right_x0 $a_y1] \
-    column_gap_b  [list $left_x1 $b_y0 $right_x0 $b_y1] \
-    column_gap_c  [list $left_x1 $c_y0 $right_x0 $c_y1] \
-    south_sliver  [list $left_x0 $core_y0 $right_x1 $a_y0] \
-    north_sliver  [list $left_x0 $c_y1 $right_x1 $core_y1] \
+    west_strip         [list $core_x0 $core_y0 $west_x0 $core_y1] \
+    east_strip         [list $east_x1 $core_y0 $core_x1 $core_y1] \
+    centre_strip       [list $west_x1 $core_y0 $east_x0 $core_y1] \
+    read_gap_west      [list $west_x0 $a_y1 $west_x1 $b_y0] \
+    read_gap_east      [list $east_x0 $a_y1 $east_x1 $b_y0] \
+    write_channel_west [list $west_x0 $b_y1 $west_x1 $c_y0] \
+    write_channel_east [list $east_x0 $b_y1 $east_x1 $c_y0] \
+    south_sliver_west  [list $west_x0 $core_y0 $west_x1 $a_y0] \
+    south_sliver_east  [list $east_x0 $core_y0 $east_x1 $a_y0] \
+    north_sliver_west  [list $west_x0 $c_y1 $west_x1 $core_y1] \
+    north_sliver_east  [list $east_x0 $c_y1 $east_x1 $core_y1] \
   ]
 }
 

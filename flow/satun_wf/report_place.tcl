@@ -57,18 +57,18 @@ foreach inst [$chip getInsts] {
   }
 }
 puts $summary ""
-puts $summary [format "%-14s %10s %10s %8s" region free_um2 cells_um2 density]
+puts $summary [format "%-18s %10s %10s %8s" region free_um2 cells_um2 density]
 dict for {region box} $regions {
   set free [box_area $box]
   set cells [expr {[dict exists $occupied $region] ? [dict get $occupied $region] : 0.0}]
-  puts $summary [format "%-14s %10.0f %10.0f %7.1f%%" $region $free $cells \
+  puts $summary [format "%-18s %10.0f %10.0f %7.1f%%" $region $free $cells \
     [expr {$free > 0 ? 100 * $cells / $free : 0.0}]]
 }
 
 # Where each unit landed, in square microns by region
-set main_regions {read_gap write_channel east_strip}
+set main_regions {read_gap_west read_gap_east write_channel_west write_channel_east centre_strip}
 puts $summary ""
-puts $summary [format "%-18s %14s %14s %14s %10s" unit {*}$main_regions elsewhere]
+puts $summary [format "%-18s %18s %18s %18s %18s %18s %10s" unit {*}$main_regions elsewhere]
 foreach unit [lsort -unique [lmap key [dict keys $placed] {lindex $key 0}]] {
   set row {}
   set rest 0.0
@@ -83,7 +83,7 @@ foreach unit [lsort -unique [lmap key [dict keys $placed] {lindex $key 0}]] {
       set rest [expr {$rest + $area}]
     }
   }
-  puts $summary [format "%-18s %14.0f %14.0f %14.0f %10.0f" $unit \
+  puts $summary [format "%-18s %18.0f %18.0f %18.0f %18.0f %18.0f %10.0f" $unit \
     {*}[lmap region $main_regions {expr {[dict exists $row $region] ? [dict get $row $region] : 0.0}}] $rest]
 }
 
