@@ -31,7 +31,7 @@ BLOCK_FLOW := flow/$(BLOCK)
 
 .PHONY: all views synth scan floorplan pdn place_global place_repair place_detail place report
 .PHONY: cts route_global route finish views_out signoff eco FORCE
-.PHONY: scan_stitch scan_shift scan_shift_fault xprop floorplan_check kit_update ci
+.PHONY: scan_stitch scan_shift scan_shift_fault xprop floorplan_check kit_update kit_update_timing ci
 
 all: place
 
@@ -142,6 +142,17 @@ $(BUILD)/route_global/$(BLOCK).odb: $(BUILD)/route_global/inputs.sha | $(BUILD)/
 	@tail -1 $(BUILD)/route_global/log.txt
 route_global: $(BUILD)/route_global/$(BLOCK).odb
 
+# Detailed route with antenna repair, then fill, the final views and the GDS
+$(BUILD)/route_detail/inputs.sha: $(BLOCK_FLOW)/route_detail.tcl $(LIBRARY) $(BUILD)/route_global/inputs.sha FORCE ; $(stamp)
+$(BUILD)/route_detail/$(BLOCK).odb: $(BUILD)/route_detail/inputs.sha | $(BUILD)/route_global/$(BLOCK).odb
+	$(call openroad_stage,route_detail)
+route: $(BUILD)/route_detail/$(BLOCK).odb
+
+$(BUILD)/finish/inputs.sha: $(BLOCK_FLOW)/finish.tcl $(LIBRARY) $(BUILD)/route_detail/inputs.sha FORCE ; $(stamp)
+$(BUILD)/finish/$(BLOCK).odb: $(BUILD)/finish/inputs.sha | $(BUILD)/route_detail/$(BLOCK).odb
+	$(call openroad_stage,finish)
+finish: $(BUILD)/finish/$(BLOCK).odb
+
 # Own checks
 SCAN_NETLIST ?= $(BUILD)/scan_stitch/$(BLOCK).v
 SCAN_REPORTS := $(BUILD)/scan_stitch/reports
@@ -156,10 +167,21 @@ xprop:
 floorplan_check: $(BUILD)/place_global/$(BLOCK).odb
 	flow/checks/floorplan.sh --odb $(BUILD)/place_global/$(BLOCK).odb --scan unstitched
 
+# Sign-off: the signoff command with every check in both modes, then the own checks on the final views.
+# A miss passes only with its row in signoff/pending.
+signoff: $(BUILD)/finish/$(BLOCK).odb
+	THREADS=$(THREADS) flow/signoff.sh
+
 # Kit update for the ECO: don't-use list and met1 to met3 capacitance raised 12%
 KIT_UPDATE := $(BUILD)/kit_update
 kit_update:
 	eco/kit_update.tcl $(KIT_UPDATE)
+
+# Timing of the routed database at the kit update's RC against the kit's own
+KIT_UPDATE_TIMING := $(BUILD)/kit_update_timing
+kit_update_timing: kit_update | $(BUILD)/finish/$(BLOCK).odb
+	KIT_TIMING_ODB=$(abspath $(BUILD)/finish/$(BLOCK).odb) KIT_TIMING_KIT=$(abspath $(KIT_UPDATE)) \
+	  KIT_TIMING_OUT=$(abspath $(KIT_UPDATE_TIMING)) eco/kit_update_timing.sh
 
 # CI: sources, bench, mutants and coverage, the flow through global placement and its checks
 CI_OUT := $(BUILD)/ci
@@ -178,8 +200,8 @@ ci:
 	@test ! -e $(CI_OUT)/failed
 
 # Later stages
-route finish views_out signoff eco:
-	@echo "make $@: this stage is not written yet; the flow ends at placement (make place)" >&2
+views_out eco:
+	@echo "make $@: this stage is not written yet; the flow ends at the final database (make finish)" >&2
 	@exit 1
 
 FORCE:

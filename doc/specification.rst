@@ -503,14 +503,15 @@ stage.
 Floorplan and physical plan
 ===========================
 
-The six SRAMs stand in a stack of two columns and three rows in the west
-part of the core, and the filter pipeline fills a strip along the east edge.
-The read data leave the stack through a wide gap between the lower two rows,
-which also carries the clock trunk to the east strip. The floorplan script
-(flow/satun_wf/floorplan.tcl) derives every size below from the
-scan-inserted netlist and the block settings (flow/satun_wf/config.tcl),
-and finds the SRAMs and ports by query. Figures are for the current netlist
-at NUM_BASIS 2, in um from the die's southwest corner.
+The six SRAMs stand in two columns of three rows, one column against the
+west edge of the core and one against the east edge, and the filter
+pipeline fills a strip in the centre between them. The read data leave each
+column through gaps between its rows that open into the centre strip. The
+floorplan script (flow/satun_wf/floorplan.tcl) derives every size below
+from the scan-inserted netlist and the block settings
+(flow/satun_wf/config.tcl), and finds the SRAMs and ports by query. Figures
+are for the current netlist at NUM_BASIS 2, in um from the die's southwest
+corner.
 
 Outline
 -------
@@ -546,40 +547,51 @@ each netlist gives its own outline, and the figures here move with it.
 SRAM stack and channels
 -----------------------
 
-The left column starts 20.24 um east of the core edge and the columns are
-60 um apart, so the stack is 1426.20 um wide. Row A (banks 0 and 1) sits on
-the core bottom and row C (banks 4 and 5) under the core top. Row B (banks 2
-and 3) sits as high as a 60 um channel under row C allows, so that the rest
-of the spare height, 1403.52 - 3 x 416.54 = 153.90 um, gathers in one read
-gap.
+The west column starts 20.24 um east of the core edge and the east column
+ends 20.24 um west of it, which leaves a centre strip 2008.82 - 2 x 20.24 -
+2 x 683.10 = 602.14 um wide. Row A (banks 0 and 1) sits on the core bottom
+and row C (banks 4 and 5) under the core top. Row B (banks 2 and 3) sits as
+high as a 60 um channel under row C allows, so that the rest of the spare
+height, 1403.52 - 3 x 416.54 = 153.90 um, gathers in one read gap. Even
+banks are in the west column and odd banks in the east column.
+
+The architecture put both columns in the west, 60 um apart, with the
+pipeline in an east strip. On that stack the first global route (run g1)
+overflowed by 25,817, nearly all of it in the row gaps and over the
+macros, because each gap carried the read data of four banks and the write
+bus of two over the whole 1426 um stack. With a column on each side of the
+pipeline, each gap carries one column's traffic over 683 um, and no net
+has to cross a macro to reach the pipeline.
 
 The orientations follow the pin faces (architecture, Memories). In R0 the
-read data, clk1 and addr1[1:0] are on the top edge, and the write pins and
-addr1[8:7] on the bottom edge and at the bottom of the west edge. Row A
-reads north and row B, mirrored, reads south, so the capture registers of
-four banks and the bank mux share the read gap. Row C is mirrored too and
-reads south into the write channel, which row B's write pins also face. The
-write pins of rows A and C face the die margins, and the west-edge write
-pins face the west strip or the column gap. csb1 and addr1[6:2] stay on the
-east edge in every row, so the left column's read address registers drive
-them down the column gap.
+read data, clk1 and addr1[1:0] are on the top edge, csb1 and addr1[6:2] on
+the east edge, the write data, wmask0 and addr1[8:7] on the bottom edge,
+and clk0, csb0, web0 and addr0[8:2] on the west edge. Row A reads north and
+row B, mirrored, reads south, so the capture registers of both rows share
+the read gap. Row C is mirrored too and reads south into the write channel,
+which row B's write pins also face. The write pins of rows A and C face the
+die margins. The east column is the west column mirrored about a vertical
+axis, so every SRAM turns its read port to the centre strip, where the
+read address registers and the bank mux sit, and its west-edge write
+controls to an outer strip.
 
-===  =====  ===========  =========================  ==========================
-row  banks  orientation  south face                 north face
-===  =====  ===========  =========================  ==========================
-A    0, 1   R0           write pins, margin         read pins, read gap
-B    2, 3   MX           read pins, read gap        write pins, write channel
-C    4, 5   MX           read pins, write channel   write pins, margin
-===  =====  ===========  =========================  ==========================
+===  =====  ==============  =========================  ==========================
+row  banks  orientation     south face                 north face
+===  =====  ==============  =========================  ==========================
+A    0, 1   R0, MY          write pins, margin         read pins, read gap
+B    2, 3   MX, R180        read pins, read gap        write pins, write channel
+C    4, 5   MX, R180        read pins, write channel   write pins, margin
+===  =====  ==============  =========================  ==========================
 
-=============  =================================  ===============
-channel        extent                             size
-=============  =================================  ===============
-read gap       y 435.58 to 522.66, stack width    87.08 um high
-write channel  y 939.20 to 1005.66, stack width   66.46 um high
-column gap     x 707.94 to 767.94, beside rows    60.00 um wide
-west strip     x 4.60 to 24.84, full height       20.24 um wide
-=============  =================================  ===============
+=============  ==========================================  ===============
+channel        extent                                      size
+=============  ==========================================  ===============
+read gap       y 435.58 to 522.66, each column             87.08 um high
+write channel  y 939.20 to 1005.66, each column            66.46 um high
+centre strip   x 707.94 to 1310.08, full height            602.14 um wide
+west strip     x 4.60 to 24.84, full height                20.24 um wide
+east strip     x 1993.18 to 2013.42, full height           20.24 um wide
+=============  ==========================================  ===============
 
 The top edges of rows B and C sit 0.80 um above a line of the 6.9 um
 global-routing grid, and row A's 0.88 um. The pins on an SRAM edge reach
@@ -595,39 +607,31 @@ Each unit's cell area in the scan netlist is charged to the regions where it
 is meant to sit, and the floorplan stops if a region starts above 55%.
 Taps, the clock tree and repair add 7 to 10 points, and the first plan's
 east strip, at 74%, did not route on met1 to met4. The regions budget area
-and are not fences. Soft blockages keep logic out of the west strip and the
-column gaps, which carry routing, straps and clock buffers.
+and are not fences. Soft blockages keep logic out of the west and east
+strips, which carry the outer write pins, straps and clock buffers.
 
-The input stage and the write controller are charged to the write channel,
-where the input pins land, instead of the west strip of the architecture,
-which at 20.24 um holds only a strap pair and the clock trunk. The corner
-turn is charged two thirds to the read gap (four banks of capture registers
-and the bank mux) and one third to the write channel (row C's capture
-registers). The estimator and the vectoring CORDIC straddle the mouth of the
-read gap, where the stream register enters the east strip. The gap held the
-whole estimator only at 76%, so it takes 60% of the estimator and half of
-the CORDIC. Everything else is charged to the east strip.
+The input stage sits beside the input pins in the west write channel, with
+half of the write controller. The corner turn's capture registers are
+charged to the four gaps beside the dout1 pins, and a quarter of the
+estimator to each read gap, where the read data enter the centre strip.
+Everything else is charged to the centre strip.
 
-==============  =========  =========  ========  ========
-region          free       charged    start     placed
-==============  =========  =========  ========  ========
-read gap        124,193    68,002     54.8%     59.6%
-write channel   94,785     32,313     34.1%     52.6%
-east strip      789,312    412,977    52.3%     62.0%
-==============  =========  =========  ========  ========
+==================  =========  =========  ========  ========
+region              free       charged    start     placed
+==================  =========  =========  ========  ========
+centre strip        845,116    452,635    53.6%     59.4%
+read gap, west      59,484     19,916     33.5%     58.7%
+read gap, east      59,484     19,916     33.5%     54.7%
+write channel, west 45,399     19,177     42.2%     48.8%
+write channel, east 45,399     1,649      3.6%      44.4%
+==================  =========  =========  ========  ========
 
-Areas are in um2. The placed density counts every standard cell, taps and
-repair buffers included, at its centre (placed report). The west strip ends
-at 4.0% and the column gaps at 1.7 to 5.7%.
-
-The second design review (S5) found the first plan's east strip,
-490 x 1440 um, starting at 74% with about 0.52 mm2 of cells. The east strip
-is now 562.38 x 1403.52 um and starts at 52.3% with 0.413 mm2, because the
-read gap and the write channel take 0.100 mm2, a fifth of the cells. After
-placement and repair the cells fill 53.80% of the free area, 55.44% with
-taps. That is 9.3 points over the start before any tree, at the top of the
-range that the ceiling allows for, and the east strip is at 62.0%. Whether
-it routes on met1 to met4 is not known until global routing runs.
+Areas are in um2, from run p4. The placed density counts every standard
+cell, taps and repair buffers included, at its centre. The placer moved the
+output stage into the east read gap beside the output pins and part of the
+hold buffer into the east write channel, which the budget had not planned.
+The west and east strips end at 1.8% and 1.6%. After placement and repair
+the cells fill 53.50% of the free area, 55.13% with taps.
 
 Pins
 ----
@@ -640,37 +644,40 @@ ports               edge   span                                        layer
 ==================  =====  ==========================================  =====
 clk, rst_n          west   southwest corner, clk at y = 20.06 (1.02    met3
                            um above the core), rst_n 3.4 um above it
-s_axis_*            west   beside the write channel, y 939.20-1005.66  met3
-m_axis_*            east   mid-height, y 600.80 to 840.80              met3
-s_axil_*            south  along the east strip, x 1471.04 to 1993.42  met2
-scan_*              north  along the east strip, x 1471.04 to 1993.42  met2
+s_axis_*            west   beside the west write channel, y 939.20 to  met3
+                           1005.66
+m_axis_*            east   beside the east read gap, y 440.58 to       met3
+                           517.66
+s_axil_*            south  along the centre strip, x 727.94 to         met2
+                           1290.08
+scan_*              north  along the centre strip, x 727.94 to         met2
+                           1290.08
 ==================  =====  ==========================================  =====
 
 Clock
 -----
 
-No tree has been built yet, so every figure in this subsection is a plan
-estimate. The clk trunk runs north on met4 in the west strip to the read
-gap, east on met3 along the gap to its mouth at x = 1451, and on to a root
-near the centroid of the east strip's registers, from which a balanced tree
-covers the strip. The capture registers, the twelve SRAM clock pins and the
-write-side registers hang from the trunk at matched depths. Horizontal runs
-are met3 and vertical runs met4, both at double spacing, because met4 is
-the vertical layer and its straps cross every channel (design review, R2).
-The s_axil_aclk tree stays local to the register-bus logic by the south
-edge.
+The figures in this subsection are plan estimates. The clk trunk runs north
+on met4 in the west strip to the read gap, east on met3 along the west read
+gap to the centre strip, and on to a root near the centroid of the centre
+strip's registers, from which a balanced tree covers the strip. The capture
+registers, the twelve SRAM clock pins and the write-side registers hang from
+the trunk at matched depths. Horizontal runs are met3 and vertical runs
+met4, because met4 is the vertical layer and its straps cross every channel
+(design review, R2). The s_axil_aclk tree stays local to the register-bus
+logic by the south edge.
 
-The farthest sinks lie at the east strip's northeast corner,
-(2013.42, 1422.56), and the clk pin is at (0.6, 20.06). That is
-2012.8 + 1402.5 = 3415 um of Manhattan routing, which a balanced tree then
-gives to every sink. In the placed database the farthest register, in the
-rotator, lies 3375 um from the pin. The architecture's 3.1 mm came before
-the outline, so the budget takes 3.4 mm.
+The farthest registers lie at the centre strip's northeast corner,
+(1310.08, 1422.56), and the clk pin is at (0.6, 20.06), which is
+1309.5 + 1402.5 = 2712 um of Manhattan routing. The farthest clock pins are
+the write clocks (clk0) of the east column, on the east strip. Row C's is at
+about (1993.2, 1380.7), 3353 um from the pin, so the budget takes 3.35 mm
+for those three pins and the architecture's 3.1 mm covers every register.
 
 =====================  ===============================================  =======
 part (plan estimate)   basis                                            delay
 =====================  ===============================================  =======
-trunk and tree         3.4 mm in five clkbuf_16 stages of about 680 um  2.25 ns
+trunk and tree         3.35 mm in five clkbuf_16 stages of 670 um      2.25 ns
 clock gate             sdlclkp, pipe or capture gate                    0.50 ns
 leaf                                                                    0.40 ns
 with 5% OCV            3.15 x 1.05                                      3.31 ns
@@ -705,8 +712,9 @@ Power grid
 The grid has met1 rails (0.48 um) on every row, met4 straps upright and
 met5 straps across. The met4 straps come in pairs, VSS and then VDD 4.0 um
 to its east, each 1.6 um wide. One pair stands in the middle of the west
-strip and one in the column gap, and their distance in eight steps gives a
-pitch of 90.62 um, with seven pairs in the east strip. The SRAMs block met4,
+strip and one in the middle of the east strip, and their distance in 22
+steps, rounded down to the site grid, gives a pitch of 90.16 um, with seven
+pairs over the centre strip. The SRAMs block met4,
 so over the stack met4 exists only in short pieces in the read gap and the
 write channel. The met5 straps, 1.6 um wide, run from edge to edge with VDD
 every 54.4 um and VSS 27.2 um from it, 26 of each. They cross every SRAM
