@@ -1,10 +1,14 @@
-# Clock trees for clk and s_axil_aclk, then setup and hold repair against the propagated clocks
+# Clock trees: a placed clk trunk with taps, the tree builder below the taps, then setup and hold repair
 
 source flow/lib/setup.tcl
+source flow/satun_wf/regions.tcl
 
 load_stage scan_stitch
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set chip [ord::get_db_block]
+set trunk_cell sky130_fd_sc_hd__clkbuf_16
+set branch_cell sky130_fd_sc_hd__clkbuf_8
 
 proc report_corners {stage label} {
   set summary [open [report_file $stage summary.txt] a]
@@ -17,150 +21,473 @@ proc report_corners {stage label} {
   }
   close $summary
 }
-
-# Tree
-# The tree uses clkbuf_8 and clkbuf_16 only, so that the kit update, which bans the clkdlybuf4s cells,
-# leaves it untouched. The tree builder's own rules are left off because repair after the tree stops
-# on them (ODB-0445).
 file delete [report_file cts summary.txt]
-estimate_parasitics -placement
-clock_tree_synthesis \
-  -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -sink_clustering_enable \
-  -sink_clustering_size 20 \
-  -sink_clustering_max_diameter 60 \
-  -dont_use_dummy_load \
-  -repair_clock_nets \
-  -apply_ndr none
-report_cts -out_file [report_file cts cts.txt]
 
-# Port buffers
-# The tree builder puts each root buffer at the centre of its sinks, so the port, modelled as a buf_2,
-# would drive over a millimetre of wire at 2.4 ns of slew. A clkbuf_16 beside each clock pin takes it.
-lassign [box_microns [[ord::get_db_block] getCoreArea]] core_x0 core_y0 core_x1 core_y1
-foreach port {clk s_axil_aclk} {
-  lassign [box_microns [[[ord::get_db_block] findBTerm $port] getBBox]] x0 y0 x1 y1
-  set x [expr {min(max(($x0 + $x1) / 2, $core_x0 + 2.0), $core_x1 - 2.0)}]
-  set y [expr {min(max(($y0 + $y1) / 2, $core_y0 + 1.0), $core_y1 - 1.0)}]
-  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets $port] -location [list $x $y] \
-    -buffer_name ${port}_port_buffer -net_name ${port}_port_buffer
+# Geometry
+proc iterm_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list [microns $x] [microns $y]]
 }
 
-detailed_placement
-
-# Constraints against the built tree
-# The SDC propagates the clocks and moves the port budgets to the mean arrival once clock_tree_built is
-# set, so it is read again before any repair.
-set ::clock_tree_built 1
-source $::env(FLOW_SDC)
-estimate_parasitics -placement
-report_corners cts tree
-
-# Delay chains
-# The tree builder pads the free-running registers and the SRAM branches to its own estimate of the
-# pipe gate's subtree, and overshoots by about 1 ns at the slow corner. Each chain of its delay buffers
-# loses as many buffers as its latest sink arrives after the latest sink that no delay buffer feeds,
-# counted at the chain's own delay per buffer and rounded up. Chains are taken from the root down, so
-# that a chain below one that was shortened sees the new arrivals.
-proc tree_output {inst} {
-  set master [$inst getMaster]
-  if {[$master findMTerm GCLK] ne "NULL"} {
-    return [$inst findITerm GCLK]
+proc centroid {points} {
+  set sx 0.0
+  set sy 0.0
+  foreach point $points {
+    set sx [expr {$sx + [lindex $point 0]}]
+    set sy [expr {$sy + [lindex $point 1]}]
   }
-  if {[string match sky130_fd_sc_hd__clkbuf_* [$master getName]]} {
-    return [$inst findITerm X]
+  return [list [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc region_middle {name} {
+  lassign [dict get $::regions $name] x0 y0 x1 y1
+  return [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+
+proc region_of {point} {
+  dict for {name box} $::regions {
+    if {[box_contains $box {*}$point]} {
+      return $name
+    }
+  }
+  return centre_strip
+}
+
+# A buffer location inside an SRAM, or within 3 um of one, moves to the nearest point 3 um outside it, so
+# that legalization does not carry the buffer across the macro.
+proc clear_of_srams {point} {
+  lassign $point x y
+  foreach inst [instances_of $::sram_master] {
+    lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+    set x0 [expr {$x0 - 3.0}]
+    set y0 [expr {$y0 - 3.0}]
+    set x1 [expr {$x1 + 3.0}]
+    set y1 [expr {$y1 + 3.0}]
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                      [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+      lassign [lindex [lsort -real -index 0 $moves] 0] move x y
+    }
+  }
+  lassign [box_microns [$::chip getCoreArea]] x0 y0 x1 y1
+  return [list [expr {min(max($x, $x0 + 2.0), $x1 - 2.0)}] [expr {min(max($y, $y0 + 2.0), $y1 - 2.0)}]]
+}
+
+# Clock nets
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
   }
   return NULL
 }
 
-# Clock sinks below a net, each as {pin padded}, padded when a delay buffer lies on the way
-proc clock_sinks {net {padded 0}} {
+proc is_clock_gate {inst} {
+  return [expr {[[$inst getMaster] findMTerm GCLK] ne "NULL"}]
+}
+
+# The new buffer takes the loads off their net and drives them from a net of its own. insert_buffer may
+# number the names that it is given, so the buffer is found from its first load. It is marked as a netlist
+# cell, because the tree builder skips a listed net whose driver a timing repair inserted (CTS-0105).
+proc add_buffer {name loads location cell} {
+  set pins [lmap iterm $loads {get_pins [pin_name $iterm]}]
+  insert_buffer -buffer_cell $cell -load_pins $pins -location [clear_of_srams $location] \
+    -buffer_name $name -net_name $name
+  set buffer [[[[lindex $loads 0] getNet] getFirstOutput] getInst]
+  $buffer setSourceType NETLIST
+  return $buffer
+}
+
+# Sinks of a clock net, through buffers and clock gates
+proc clock_sinks {net} {
   set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
+  foreach iterm [clock_loads $net] {
     set inst [$iterm getInst]
-    set output [tree_output $inst]
-    if {$output ne "NULL"} {
-      lappend found {*}[clock_sinks [$output getNet] [expr {$padded || [string match delaybuf_* [$inst getName]]}]]
+    set next [output_net $inst]
+    set master [[$inst getMaster] getName]
+    if {$next ne "NULL" && ([is_clock_gate $inst] || [string match sky130_fd_sc_hd__clkbuf_* $master])} {
+      lappend found {*}[clock_sinks $next]
     } else {
-      lappend found [list "[$inst getName]/[[$iterm getMTerm] getName]" $padded]
+      lappend found $iterm
     }
   }
   return $found
 }
 
-proc late_arrival {pin_name} {
-  return [get_property [get_pins $pin_name] arrival_max_rise]
-}
-
-proc delay_chains {} {
-  set chains {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match delaybuf_* [$inst getName]]} {
-      continue
-    }
-    set driver [[[$inst findITerm A] getNet] getFirstOutput]
-    if {$driver ne "NULL" && [string match delaybuf_* [[$driver getInst] getName]]} {
-      continue
-    }
-    set chain [list $inst]
-    while {1} {
-      set output [[lindex $chain end] findITerm X]
-      set loads [lsearch -all -inline -not [[$output getNet] getITerms] $output]
-      if {[llength $loads] != 1 || ![string match delaybuf_* [[[lindex $loads 0] getInst] getName]]} {
-        break
+# Arrival of the rising clk edge at a pin in one corner, the latest (max) or earliest (min), in ns
+proc clock_arrival {iterm corner side} {
+  set best ""
+  foreach vertex [[get_pins [pin_name $iterm]] vertices] {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ clk \^ \(clock prop\)} [$path tag] -> scene] || $scene ne $corner} {
+        continue
       }
-      lappend chain [[lindex $loads 0] getInst]
+      set time [expr {[$path arrival] * 1e9}]
+      if {$best eq "" || ($side eq "max" && $time > $best) || ($side eq "min" && $time < $best)} {
+        set best $time
+      }
     }
-    lappend chains [list [late_arrival "[[lindex $chain 0] getName]/A"] $chain]
+    $paths finish
   }
-  return [lsort -real -index 0 $chains]
+  return $best
 }
 
-proc remove_buffer {inst} {
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm X] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      $iterm disconnect
-      $iterm connect $input
-    }
+proc latest_arrival {inst corner} {
+  set late 0.0
+  foreach iterm [clock_sinks [output_net $inst]] {
+    set late [expr {max($late, [clock_arrival $iterm $corner max])}]
   }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
+  return $late
 }
 
-set port_buffer [[lindex [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] 0] getInst]
-set target 0.0
-foreach sink [clock_sinks [[$port_buffer findITerm X] getNet]] {
-  lassign $sink pin padded
-  if {!$padded} {
-    set target [expr {max($target, [late_arrival $pin])}]
+# Sinks of clk
+set clk_net [[$chip findBTerm clk] getNet]
+set pipe_gate ""
+set capture_gates {}
+set sram_pins {}
+set registers {}
+foreach iterm [clock_loads $clk_net] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    lappend sram_pins $iterm
+  } elseif {[is_clock_gate $inst]} {
+    if {[regexp {g_bank\\?\[([0-9]+)\\?\]} [$inst getName] -> bank]} {
+      dict set capture_gates $bank $iterm
+    } else {
+      set pipe_gate $iterm
+    }
+  } else {
+    lappend registers $iterm
   }
 }
-set removed 0
-foreach entry [delay_chains] {
-  set chain [lindex $entry 1]
-  set sinks [clock_sinks [[[lindex $chain end] findITerm X] getNet]]
-  set late [tcl::mathfunc::max {*}[lmap sink $sinks {late_arrival [lindex $sink 0]}]]
-  set per_buffer [expr {([late_arrival "[[lindex $chain end] getName]/X"] \
-    - [late_arrival "[[lindex $chain 0] getName]/A"]) / [llength $chain]}]
-  set count [expr {min([llength $chain], max(0, int(ceil(($late - $target) / $per_buffer))))}]
-  if {$count > 0} {
-    foreach inst [lrange $chain end-[expr {$count - 1}] end] {
-      remove_buffer $inst
-      incr removed
+if {$pipe_gate eq "" || [dict size $capture_gates] != 6 || [llength $sram_pins] != 12} {
+  error "clk: expected the pipe gate, six capture gates and twelve SRAM clock pins"
+}
+
+# Register trees
+# Each group of registers gets a tree of its own by recursive bisection: the sinks are halved at the median
+# of their longer extent, a clkbuf_16 drives each cluster of about 40 registers or 150 x 150 um, and further clkbuf_16
+# stages sit three bisections above the leaves and then every second bisection up to the top. Every path
+# then has the same number of stages, each loaded with about 0.1 to 0.2 pF. The tree builder's own trees
+# measured 2.8 to 3.2 ns below the pipe gate at the slow corner, with 0.5 to 0.9 ns of skew among their own
+# sinks, because it puts a buffer at every level of its H-tree.
+set leaf_size 40
+set leaf_area 22500.0
+set regions [stack_regions]
+
+proc bisect {items} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
+# Items are {iterm x y}. Returns the items that the level above connects to.
+proc grow {name items depth leaf_depth stage_depths} {
+  set split [expr {[llength $items] > 1 && $depth < $leaf_depth}]
+  if {$split} {
+    set children {}
+    foreach part [bisect $items] suffix {0 1} {
+      lappend children {*}[grow $name$suffix $part [expr {$depth + 1}] $leaf_depth $stage_depths]
+    }
+    if {$depth ni $stage_depths} {
+      return $children
+    }
+  } else {
+    set children $items
+  }
+  set location [centroid [lmap item $children {lrange $item 1 2}]]
+  set buffer [add_buffer $name [lmap item $children {lindex $item 0}] $location $::trunk_cell]
+  return [list [list [$buffer findITerm A] {*}$location]]
+}
+
+# Returns the root buffer, the stage at depth 0.
+proc register_tree {name loads} {
+  set items [lmap iterm $loads {list $iterm {*}[iterm_location $iterm]}]
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set area [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) * ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  set leaves [expr {max(1.0, double([llength $loads]) / $::leaf_size, $area / $::leaf_area)}]
+  set leaf_depth [expr {int(round(log($leaves) / log(2)))}]
+  set stage_depths {0}
+  for {set depth [expr {$leaf_depth - 3}]} {$depth > 0} {incr depth -2} {
+    lappend stage_depths $depth
+  }
+  set top [grow ${name}_ $items 0 $leaf_depth $stage_depths]
+  return [[lindex $top 0 0] getInst]
+}
+
+set pipe_net [[[$pipe_gate getInst] findITerm GCLK] getNet]
+set pipe_root [register_tree clk_pipe_tree [clock_loads $pipe_net]]
+
+# The capture registers of a bank spread over up to 600 um of the gap, too far for the gate alone.
+dict for {bank gate} $capture_gates {
+  register_tree clk_capture_tree$bank [clock_loads [[[$gate getInst] findITerm GCLK] getNet]]
+}
+
+# Trunk
+# The clk pin sits at the southwest corner and the pipe gate, in front of the deepest tree, near the middle
+# of the centre strip, about 1.8 mm of routing away. Two clkbuf_16 stages of about 900 um each reach it: one
+# beside the pin drives north in the west strip and into the west read gap, where the second drives on east
+# to the gate and to the centre node beside it. Everything else hangs from branch nodes and is padded to the
+# pipe tree's arrival: one at the bend in the west read gap, one in the west strip for the write clocks of
+# the west column, one beside the pipe gate, and one in each write channel and in the east read gap.
+set pipe_location [iterm_location $pipe_gate]
+lassign [box_microns [[$chip findBTerm clk] getBBox]] x0 y0 x1 y1
+lassign [box_microns [$chip getCoreArea]] core_x0 core_y0 core_x1 core_y1
+set port_location [list [expr {$core_x0 + 2.0}] [expr {max(($y0 + $y1) / 2, $core_y0 + 1.0)}]]
+set west_y [lindex [region_middle read_gap_west] 1]
+set rise [expr {$west_y - [lindex $port_location 1]}]
+set route [expr {$rise + [distance [list [lindex $port_location 0] $west_y] $pipe_location]}]
+set west_location [list [expr {[lindex $port_location 0] + $route / 2 - $rise}] $west_y]
+
+# name {location parent}, parents first
+set nodes [dict create \
+  clk_port_buffer [list $port_location ""] \
+  clk_trunk_west [list $west_location clk_port_buffer] \
+  clk_branch_west [list $west_location clk_trunk_west] \
+  clk_branch_west_strip [list [list [expr {$core_x0 + 10.0}] $west_y] clk_branch_west] \
+  clk_branch_west_write [list [region_middle write_channel_west] clk_branch_west] \
+  clk_branch_centre [list $pipe_location clk_trunk_west] \
+  clk_branch_east [list [region_middle read_gap_east] clk_branch_centre] \
+  clk_branch_east_write [list [region_middle write_channel_east] clk_branch_east] \
+]
+set branch_nodes [lsearch -all -inline [dict keys $nodes] clk_branch_*]
+
+# Branches
+# Every SRAM clock pin and every capture gate gets a clkbuf_8 of its own, and the free-running registers of
+# each region a tree. Each joins the nearest branch node, and the balancing below pads it. A node that also
+# drives other nodes drives the SRAM clock pins through a local clkbuf_16, so that the long runs of the trunk
+# do not carry their load. The capture gates hang from the nodes in the read gaps and beside the pipe gate
+# themselves, because the capture rule wants their registers early, and the centre strip's free-running
+# tree hangs from the trunk beside the pipe gate, because it is the next deepest.
+set branches {}
+foreach iterm $sram_pins {
+  regexp {g_bank\\?\[([0-9]+)\\?\]} [[$iterm getInst] getName] -> bank
+  set name clk_sram${bank}_[[$iterm getMTerm] getName]
+  dict set branches $name [list [list $iterm] [iterm_location $iterm]]
+}
+dict for {bank iterm} $capture_gates {
+  dict set branches clk_capture$bank [list [list $iterm] [iterm_location $iterm]]
+}
+set register_groups {}
+foreach iterm $registers {
+  dict lappend register_groups [region_of [iterm_location $iterm]] $iterm
+}
+
+set node_loads [dict create clk_trunk_west [list $pipe_gate]]
+set local_loads {}
+set branch_buffers [dict create clk_pipe_tree $pipe_root]
+dict for {region loads} $register_groups {
+  set name clk_tree_$region
+  dict set branch_buffers $name [register_tree $name $loads]
+}
+dict for {name branch} $branches {
+  lassign $branch loads location
+  dict set branch_buffers $name [add_buffer $name $loads $location $branch_cell]
+}
+dict for {name buffer} $branch_buffers {
+  if {$name eq "clk_pipe_tree"} {
+    continue
+  }
+  set location [iterm_location [$buffer findITerm A]]
+  set nearest ""
+  set candidates [expr {[string match clk_capture* $name] ? {clk_branch_west clk_branch_centre clk_branch_east} : $branch_nodes}]
+  foreach node $candidates {
+    set gap [distance $location [lindex [dict get $nodes $node] 0]]
+    if {$nearest eq "" || $gap < [lindex $nearest 1]} {
+      set nearest [list $node $gap]
     }
   }
-  puts [format "delay chain at %s: %d buffers, latest sink %.3f ns against %.3f, %d removed" \
-    [[lindex $chain 0] getName] [llength $chain] $late $target $count]
+  if {$name eq "clk_tree_centre_strip"} {
+    dict lappend node_loads clk_trunk_west [$buffer findITerm A]
+  } elseif {[string match clk_sram* $name]} {
+    dict lappend local_loads [lindex $nearest 0] [$buffer findITerm A]
+  } else {
+    dict lappend node_loads [lindex $nearest 0] [$buffer findITerm A]
+  }
 }
-puts "delay chains: $removed buffers removed"
+
+# Nodes are built from the leaves up, each taking its branches and its child nodes off the clk net.
+set parents [lmap {node entry} $nodes {lindex $entry 1}]
+foreach node [lreverse [dict keys $nodes]] {
+  lassign [dict get $nodes $node] location parent
+  if {[dict exists $local_loads $node]} {
+    set loads [dict get $local_loads $node]
+    if {$node in $parents} {
+      set loads [list [[add_buffer ${node}_local $loads $location $trunk_cell] findITerm A]]
+    }
+    dict lappend node_loads $node {*}$loads
+  }
+  if {![dict exists $node_loads $node]} {
+    continue
+  }
+  set buffer [add_buffer $node [dict get $node_loads $node] $location $trunk_cell]
+  if {$parent ne ""} {
+    dict lappend node_loads $parent [$buffer findITerm A]
+  }
+}
+set loose [llength [clock_loads $clk_net]]
+if {$loose != 1} {
+  error "clk: $loose loads left on the port net"
+}
+
+# s_axil_aclk tree
+# The register-bus logic sits by its pins on the south edge, so its tree stays local: a clkbuf_16 beside
+# the pin, and the tree builder below it. Its own non-default rules are left off because repair after the
+# tree stops on them (ODB-0445).
+set bus_net [[$chip findBTerm s_axil_aclk] getNet]
+lassign [box_microns [[$chip findBTerm s_axil_aclk] getBBox]] x0 y0 x1 y1
+set bus_buffer [add_buffer s_axil_aclk_port_buffer [clock_loads $bus_net] \
+  [list [expr {($x0 + $x1) / 2}] [expr {$core_y0 + 1.0}]] $trunk_cell]
 estimate_parasitics -placement
-report_corners cts trimmed
+clock_tree_synthesis \
+  -clk_nets [[output_net $bus_buffer] getName] \
+  -root_buf $trunk_cell \
+  -buf_list [list $branch_cell $trunk_cell] \
+  -sink_clustering_enable \
+  -dont_use_dummy_load \
+  -apply_ndr none
+report_cts -out_file [report_file cts cts.txt]
+detailed_placement
+
+# Constraints against the built tree
+# The SDC propagates the clocks and moves the port budgets to the mean arrival once clock_tree_built is
+# set, so it is read again before any measurement or repair.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+report_corners cts tree
+
+# Balancing
+# Every branch is padded with clkbuf_8 stages at its top until its latest sink at the slow corner comes
+# within one stage of the latest register of any tree, overshooting by a fifth of a stage at most. The
+# capture gates are then padded as far as the capture rule allows: at both corners the earliest edge at the
+# macro's clk1 must follow the latest edge at its capture registers by their hold time and the 0.05 ns hold
+# uncertainty. Their hold time is -0.03 ns or less, and 0.03 ns is kept, so 0.05 ns is asked for. The
+# capture branches get one pad a round, because the corners take the pads differently. Where even an
+# unpadded capture branch breaks the rule, clk1 is padded instead.
+set pad_count 0
+proc add_pads {branch count} {
+  set buffer [dict get $::branch_buffers $branch]
+  set location [iterm_location [$buffer findITerm A]]
+  for {set i 0} {$i < $count} {incr i} {
+    set buffer [add_buffer ${branch}_pad$::pad_count [list [$buffer findITerm A]] $location $::branch_cell]
+    incr ::pad_count
+  }
+}
+
+proc pad_delay {corner} {
+  set pad [$::chip findInst [lindex [lsearch -all -inline [lmap inst [$::chip getInsts] {$inst getName}] *_pad*] 0]]
+  if {$pad eq "NULL"} {
+    return [dict get {ss_100C_1v60 0.2 ff_n40C_1v95 0.08} $corner]
+  }
+  return [expr {[clock_arrival [$pad findITerm X] $corner max] - [clock_arrival [$pad findITerm A] $corner max]}]
+}
+
+proc measure {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+}
+
+proc register_target {} {
+  set target 0.0
+  dict for {name buffer} $::branch_buffers {
+    if {[string match clk_*tree* $name]} {
+      set late [latest_arrival $buffer $::slow_corner]
+      puts $::balance [format "%-28s latest %.3f ns" $name $late]
+      set target [expr {max($target, $late)}]
+    }
+  }
+  return $target
+}
+
+set balance [open [report_file cts balance.txt] w]
+for {set round 1} {$round <= 3} {incr round} {
+  measure
+  set target [register_target]
+  set step [pad_delay $slow_corner]
+  set added 0
+  dict for {name buffer} $branch_buffers {
+    if {[string match clk_capture* $name] || $name eq "clk_pipe_tree"} {
+      continue
+    }
+    set late [latest_arrival $buffer $slow_corner]
+    set count [expr {int(floor(($target - $late) / $step + 0.2))}]
+    puts $balance [format "round %d %-28s latest %.3f ns against %.3f, %d pads of %.3f" $round $name $late $target \
+      [expr {max(0, $count)}] $step]
+    if {$count > 0} {
+      add_pads $name $count
+      incr added $count
+    }
+  }
+  if {!$added} {
+    break
+  }
+}
+
+for {set round 1} {$round <= 5} {incr round} {
+  measure
+  set steps [dict create]
+  foreach corner $corners {
+    dict set steps $corner [pad_delay $corner]
+  }
+  set added 0
+  dict for {bank gate} $capture_gates {
+    set capture [dict get $branch_buffers clk_capture$bank]
+    set read_clock [dict get $branch_buffers clk_sram${bank}_clk1]
+    set room ""
+    foreach corner $corners {
+      set early [clock_arrival [lindex [clock_sinks [output_net $read_clock]] 0] $corner min]
+      set late [latest_arrival $capture $corner]
+      set pads [expr {($early - $late - 0.05) / [dict get $steps $corner]}]
+      puts $balance [format "capture %d round %d %-14s clk1 earliest %.3f ns, capture latest %.3f ns, room %.2f pads" \
+        $bank $round $corner $early $late $pads]
+      set room [expr {$room eq "" ? $pads : min($room, $pads)}]
+    }
+    if {$room < 0 && $round == 1} {
+      add_pads clk_sram${bank}_clk1 [expr {int(ceil(-$room))}]
+      incr added
+    } elseif {$room >= 1.0} {
+      add_pads clk_capture$bank 1
+      incr added
+    }
+  }
+  if {!$added} {
+    break
+  }
+}
+close $balance
+puts "balancing: $pad_count pads"
+detailed_placement
+measure
+report_corners cts balanced
 
 # Repair at both corners
 # Hold is repaired with 0.1 ns to spare, because estimated parasitics read hold optimistically against
