@@ -254,8 +254,9 @@ dict for {bank gate} $capture_gates {
 # of the centre strip, about 1.8 mm of routing away. Two clkbuf_16 stages of about 900 um each reach it: one
 # beside the pin drives north in the west strip and into the west read gap, where the second drives on east
 # to the gate and to the centre node beside it. Everything else hangs from branch nodes and is padded to the
-# pipe tree's arrival: one at the bend in the west read gap, one in the west strip for the write clocks of
-# the west column, one beside the pipe gate, and one in each write channel and in the east read gap.
+# pipe tree's arrival: one at the bend in the west read gap, driven from the pin's buffer beside the second
+# trunk stage, one in the west strip for the write clocks of the west column, one beside the pipe gate, and
+# one in each write channel and in the east read gap.
 set pipe_location [iterm_location $pipe_gate]
 lassign [box_microns [[$chip findBTerm clk] getBBox]] x0 y0 x1 y1
 lassign [box_microns [$chip getCoreArea]] core_x0 core_y0 core_x1 core_y1
@@ -269,7 +270,7 @@ set west_location [list [expr {[lindex $port_location 0] + $route / 2 - $rise}] 
 set nodes [dict create \
   clk_port_buffer [list $port_location ""] \
   clk_trunk_west [list $west_location clk_port_buffer] \
-  clk_branch_west [list $west_location clk_trunk_west] \
+  clk_branch_west [list $west_location clk_port_buffer] \
   clk_branch_west_strip [list [list [expr {$core_x0 + 10.0}] $west_y] clk_branch_west] \
   clk_branch_west_write [list [region_middle write_channel_west] clk_branch_west] \
   clk_branch_centre [list $pipe_location clk_trunk_west] \
@@ -452,7 +453,7 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 
-for {set round 1} {$round <= 5} {incr round} {
+for {set round 1} {$round <= 8} {incr round} {
   measure
   set steps [dict create]
   foreach corner $corners {
