@@ -256,7 +256,10 @@ dict for {bank gate} $capture_gates {
 # to the gate and to the centre node beside it. Everything else hangs from branch nodes and is padded to the
 # pipe tree's arrival: one at the bend in the west read gap, driven from the pin's buffer beside the second
 # trunk stage, one in the west strip for the write clocks of the west column, one beside the pipe gate, and
-# one in each write channel and in the east read gap.
+# one in each write channel and in the east read gap. The read clocks (clk1) of each column hang from a node
+# of their own below the centre node, so that they need few pads: a chain of lightly loaded pads is slower
+# against the trunk at ss than at ff, and a clk1 made mostly of pads arrives early at ff, where the capture
+# rule binds, and late at ss, where it widens the skew.
 set pipe_location [iterm_location $pipe_gate]
 lassign [box_microns [[$chip findBTerm clk] getBBox]] x0 y0 x1 y1
 lassign [box_microns [$chip getCoreArea]] core_x0 core_y0 core_x1 core_y1
@@ -275,6 +278,8 @@ set nodes [dict create \
   clk_branch_west_write [list [region_middle write_channel_west] clk_branch_west] \
   clk_branch_centre [list $pipe_location clk_trunk_west] \
   clk_branch_east [list [region_middle read_gap_east] clk_branch_centre] \
+  clk_branch_read_west [list [list [lindex [dict get $regions read_gap_west] 2] $west_y] clk_branch_centre] \
+  clk_branch_read_east [list [list [lindex [dict get $regions read_gap_east] 0] $west_y] clk_branch_centre] \
   clk_branch_east_write [list [region_middle write_channel_east] clk_branch_east] \
 ]
 set branch_nodes [lsearch -all -inline [dict keys $nodes] clk_branch_*]
@@ -326,6 +331,9 @@ dict for {name buffer} $branch_buffers {
   }
   if {$name eq "clk_tree_centre_strip"} {
     dict lappend node_loads clk_trunk_west [$buffer findITerm A]
+  } elseif {[string match clk_sram*_clk1 $name]} {
+    set side [expr {[lindex $location 0] < [lindex $pipe_location 0] ? "west" : "east"}]
+    dict lappend local_loads clk_branch_read_$side [$buffer findITerm A]
   } elseif {[string match clk_sram* $name]} {
     dict lappend local_loads [lindex $nearest 0] [$buffer findITerm A]
   } else {
