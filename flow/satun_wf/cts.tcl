@@ -7,8 +7,14 @@ load_stage scan_stitch
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set chip [ord::get_db_block]
-set trunk_cell sky130_fd_sc_hd__clkbuf_16
 set branch_cell sky130_fd_sc_hd__clkbuf_8
+
+# Stages are buf_16, not clkbuf_16: at the slow corner it is 0.06 to 0.08 ns faster on the same load, with
+# the same rising slew and a sharper falling one, and the clk path to the pipe registers has seven stages.
+set trunk_cell sky130_fd_sc_hd__buf_16
+
+# Repair drops buffers in the rowless write channels, so the legalizer may move a cell that far.
+set max_displacement {700 300}
 
 proc report_corners {stage label} {
   set summary [open [report_file $stage summary.txt] a]
@@ -124,7 +130,7 @@ proc clock_sinks {net} {
     set inst [$iterm getInst]
     set next [output_net $inst]
     set master [[$inst getMaster] getName]
-    if {$next ne "NULL" && ([is_clock_gate $inst] || [string match sky130_fd_sc_hd__clkbuf_* $master])} {
+    if {$next ne "NULL" && ([is_clock_gate $inst] || [regexp {^sky130_fd_sc_hd__(clk)?buf_[0-9]+$} $master])} {
       lappend found {*}[clock_sinks $next]
     } else {
       lappend found $iterm
@@ -187,7 +193,7 @@ if {$pipe_gate eq "" || [dict size $capture_gates] != 6 || [llength $sram_pins] 
 
 # Register trees
 # Each group of registers gets a tree of its own by recursive bisection: the sinks are halved at the median
-# of their longer extent, a clkbuf_16 drives each cluster of about 40 registers or 150 x 150 um, and further clkbuf_16
+# of their longer extent, a stage drives each cluster of about 40 registers or 150 x 150 um, and further
 # stages sit three bisections above the leaves and then every second bisection up to the top. Every path
 # then has the same number of stages, each loaded with about 0.1 to 0.2 pF. The tree builder's own trees
 # measured 2.8 to 3.2 ns below the pipe gate at the slow corner, with 0.5 to 0.9 ns of skew among their own
@@ -221,12 +227,30 @@ proc grow {name items depth leaf_depth stage_depths} {
     set children $items
   }
   set location [centroid [lmap item $children {lrange $item 1 2}]]
+  set reach 0.0
+  foreach item $children {
+    set reach [expr {$reach + [distance $location [lrange $item 1 2]]}]
+  }
+  if {$split && $reach > $::stage_reach && [llength $children] > 1 && ($depth > 0 || $::split_root)} {
+    set drivers {}
+    foreach part [bisect $children] suffix {a b} {
+      set buffer [add_buffer $name$suffix [lmap item $part {lindex $item 0}] $location $::trunk_cell]
+      lappend drivers [list [$buffer findITerm A] {*}$location]
+    }
+    return $drivers
+  }
   set buffer [add_buffer $name [lmap item $children {lindex $item 0}] $location $::trunk_cell]
   return [list [list [$buffer findITerm A] {*}$location]]
 }
 
+# A stage whose children lie more than 1200 um from it in sum (about 0.25 pF of wire) is built as two
+# stages side by side, each driving one half, because one stage of that load leaves a slew that slows
+# the next stage as well. The root is split so only where nothing pads the tree at its top.
+set stage_reach 1200.0
+
 # Returns the root buffer, the stage at depth 0.
-proc register_tree {name loads} {
+proc register_tree {name loads {split_root 0}} {
+  set ::split_root $split_root
   set items [lmap iterm $loads {list $iterm {*}[iterm_location $iterm]}]
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
@@ -241,26 +265,32 @@ proc register_tree {name loads} {
   return [[lindex $top 0 0] getInst]
 }
 
-set pipe_net [[[$pipe_gate getInst] findITerm GCLK] getNet]
-set pipe_root [register_tree clk_pipe_tree [clock_loads $pipe_net]]
+# Every clock gate goes to the centroid of its registers, where its tree's root stands. The placer leaves
+# a gate beside its enable logic, up to 450 um from there, and the gate would drive that wire itself,
+# which is slower than a stage of the trunk over the same distance.
+proc gate_tree {name gate} {
+  set loads [clock_loads [[[$gate getInst] findITerm GCLK] getNet]]
+  set location [centroid [lmap iterm $loads {iterm_location $iterm}]]
+  [$gate getInst] setLocation [dbu [lindex $location 0]] [dbu [lindex $location 1]]
+  [$gate getInst] setPlacementStatus PLACED
+  register_tree $name $loads 1
+  return $location
+}
 
-# The capture registers of a bank spread over up to 600 um of the gap, too far for the gate alone.
+set pipe_location [gate_tree clk_pipe_tree $pipe_gate]
 dict for {bank gate} $capture_gates {
-  register_tree clk_capture_tree$bank [clock_loads [[[$gate getInst] findITerm GCLK] getNet]]
+  gate_tree clk_capture_tree$bank $gate
 }
 
 # Trunk
-# The clk pin sits at the southwest corner and the pipe gate, in front of the deepest tree, near the middle
-# of the centre strip, about 1.8 mm of routing away. Two clkbuf_16 stages of about 900 um each reach it: one
-# beside the pin drives north in the west strip and into the west read gap, where the second drives on east
-# to the gate and to the centre node beside it. Everything else hangs from branch nodes and is padded to the
-# pipe tree's arrival: one at the bend in the west read gap, driven from the pin's buffer beside the second
-# trunk stage, one in the west strip for the write clocks of the west column, one beside the pipe gate, and
-# one in each write channel and in the east read gap. The read clocks (clk1) of each column hang from a node
-# of their own below the centre node, so that they need few pads: a chain of lightly loaded pads is slower
-# against the trunk at ss than at ff, and a clk1 made mostly of pads arrives early at ff, where the capture
-# rule binds, and late at ss, where it widens the skew.
-set pipe_location [iterm_location $pipe_gate]
+# The clk pin sits at the southwest corner and the pipe gate in the middle of the centre strip, about 1.7 mm
+# of routing away. Two stages of about 850 um reach it: one beside the pin drives north in the west strip and
+# into the west read gap, where the second drives on east to the gate and to the centre node and the feeders
+# of the far read nodes beside it. Everything else hangs from branch nodes and is padded to the pipe tree's
+# arrival: one in the west read gap, driven from the pin's buffer beside the second trunk stage, one in each
+# outer strip for the write clocks (clk0), one beside the pipe gate, and one in the east read gap, reached
+# through a feeder beside the gate. Each SRAM row has a read node beside the gate, on the second trunk stage,
+# which drives the row's two capture gates, so that a capture branch has as many stages as the pipe tree.
 lassign [box_microns [[$chip findBTerm clk] getBBox]] x0 y0 x1 y1
 lassign [box_microns [$chip getCoreArea]] core_x0 core_y0 core_x1 core_y1
 set port_location [list [expr {$core_x0 + 2.0}] [expr {max(($y0 + $y1) / 2, $core_y0 + 1.0)}]]
@@ -269,33 +299,53 @@ set rise [expr {$west_y - [lindex $port_location 1]}]
 set route [expr {$rise + [distance [list [lindex $port_location 0] $west_y] $pipe_location]}]
 set west_location [list [expr {[lindex $port_location 0] + $route / 2 - $rise}] $west_y]
 
+# Read faces
+# Row A reads out on its bottom edge in the south margin, row B on its top edge into the write channel and row C
+# on its top edge in the north margin. None of these has rows, so the clk1 buffers of a row stand in the
+# centre strip at the level of its clk1 pins.
+lassign [dict get $regions centre_strip] centre_x0 centre_y0 centre_x1 centre_y1
+set centre_x [expr {($centre_x0 + $centre_x1) / 2}]
+set read_levels {}
+foreach inst [srams_by_bank] bank {0 1 2 3 4 5} {
+  lassign [iterm_location [$inst findITerm clk1]] x y
+  dict set read_levels [expr {$bank / 2}] [expr {min(max($y, $core_y0 + 4.0), $core_y1 - 4.0)}]
+}
+set read_rows {south middle north}
+
 # name {location parent}, parents first
 set nodes [dict create \
   clk_port_buffer [list $port_location ""] \
   clk_trunk_west [list $west_location clk_port_buffer] \
   clk_branch_west [list $west_location clk_port_buffer] \
   clk_branch_west_strip [list [list [expr {$core_x0 + 10.0}] $west_y] clk_branch_west] \
-  clk_branch_west_write [list [region_middle write_channel_west] clk_branch_west] \
   clk_branch_centre [list $pipe_location clk_trunk_west] \
-  clk_branch_east [list [region_middle read_gap_east] clk_branch_centre] \
-  clk_branch_read_west [list [list [lindex [dict get $regions read_gap_west] 2] $west_y] clk_branch_centre] \
-  clk_branch_read_east [list [list [lindex [dict get $regions read_gap_east] 0] $west_y] clk_branch_centre] \
-  clk_branch_east_write [list [region_middle write_channel_east] clk_branch_east] \
+  clk_read_south [list $pipe_location clk_trunk_west] \
+  clk_read_middle [list $pipe_location clk_trunk_west] \
+  clk_read_north [list $pipe_location clk_trunk_west] \
+  clk_feed_east [list $pipe_location clk_branch_centre] \
+  clk_branch_east [list [region_middle read_gap_east] clk_feed_east] \
+  clk_branch_east_strip [list [list [expr {$core_x1 - 10.0}] $west_y] clk_branch_east] \
 ]
 set branch_nodes [lsearch -all -inline [dict keys $nodes] clk_branch_*]
 
 # Branches
-# Every SRAM clock pin and every capture gate gets a clkbuf_8 of its own, and the free-running registers of
-# each region a tree. Each joins the nearest branch node, and the balancing below pads it. A node that also
-# drives other nodes drives the SRAM clock pins through a local clkbuf_16, so that the long runs of the trunk
-# do not carry their load. The capture gates hang from the nodes in the read gaps and beside the pipe gate
-# themselves, because the capture rule wants their registers early, and the centre strip's free-running
-# tree hangs from the trunk beside the pipe gate, because it is the next deepest.
+# Every SRAM clock pin gets a clkbuf_8 of its own, every capture gate a stage, and the free-running registers
+# of each region a tree. Each joins the nearest branch node, and the balancing below pads it. A node that
+# also drives other nodes drives the SRAM clock pins through a local stage, so that the long runs of the
+# trunk do not carry their load. A bank's capture gate hangs from the read node of its row, and its clk1
+# from the capture gate's own stage, so that the two share every stage down to that one. The capture rule,
+# judged with the common path counted once, then depends only on the gate and its tree against the clk1
+# pads, and the 10% between early and late delays is lost on those alone.
 set branches {}
 foreach iterm $sram_pins {
   regexp {g_bank\\?\[([0-9]+)\\?\]} [[$iterm getInst] getName] -> bank
-  set name clk_sram${bank}_[[$iterm getMTerm] getName]
-  dict set branches $name [list [list $iterm] [iterm_location $iterm]]
+  set pin [[$iterm getMTerm] getName]
+  set location [iterm_location $iterm]
+  if {$pin eq "clk1"} {
+    set edge [expr {[lindex $location 0] < $centre_x ? $centre_x0 + 4.0 : $centre_x1 - 4.0}]
+    set location [list $edge [dict get $read_levels [expr {$bank / 2}]]]
+  }
+  dict set branches clk_sram${bank}_$pin [list [list $iterm] $location]
 }
 dict for {bank iterm} $capture_gates {
   dict set branches clk_capture$bank [list [list $iterm] [iterm_location $iterm]]
@@ -307,14 +357,20 @@ foreach iterm $registers {
 
 set node_loads [dict create clk_trunk_west [list $pipe_gate]]
 set local_loads {}
-set branch_buffers [dict create clk_pipe_tree $pipe_root]
+set branch_buffers [dict create clk_pipe_tree [$pipe_gate getInst]]
 dict for {region loads} $register_groups {
   set name clk_tree_$region
   dict set branch_buffers $name [register_tree $name $loads]
 }
 dict for {name branch} $branches {
   lassign $branch loads location
-  dict set branch_buffers $name [add_buffer $name $loads $location $branch_cell]
+  set cell [expr {[string match clk_capture* $name] ? $trunk_cell : $branch_cell}]
+  dict set branch_buffers $name [add_buffer $name $loads $location $cell]
+}
+dict for {bank gate} $capture_gates {
+  set input [[dict get $branch_buffers clk_sram${bank}_clk1] findITerm A]
+  $input disconnect
+  $input connect [output_net [dict get $branch_buffers clk_capture$bank]]
 }
 dict for {name buffer} $branch_buffers {
   if {$name eq "clk_pipe_tree"} {
@@ -322,18 +378,18 @@ dict for {name buffer} $branch_buffers {
   }
   set location [iterm_location [$buffer findITerm A]]
   set nearest ""
-  set candidates [expr {[string match clk_capture* $name] ? {clk_branch_west clk_branch_centre clk_branch_east} : $branch_nodes}]
-  foreach node $candidates {
+  foreach node $branch_nodes {
     set gap [distance $location [lindex [dict get $nodes $node] 0]]
     if {$nearest eq "" || $gap < [lindex $nearest 1]} {
       set nearest [list $node $gap]
     }
   }
-  if {$name eq "clk_tree_centre_strip"} {
-    dict lappend node_loads clk_trunk_west [$buffer findITerm A]
-  } elseif {[string match clk_sram*_clk1 $name]} {
-    set side [expr {[lindex $location 0] < [lindex $pipe_location 0] ? "west" : "east"}]
-    dict lappend local_loads clk_branch_read_$side [$buffer findITerm A]
+  if {[string match clk_sram*_clk1 $name]} {
+    continue
+  } elseif {[regexp {^clk_capture([0-9])$} $name -> bank]} {
+    dict lappend local_loads clk_read_[lindex $read_rows [expr {$bank / 2}]] [$buffer findITerm A]
+  } elseif {$name eq "clk_tree_centre_strip"} {
+    dict lappend node_loads clk_branch_centre [$buffer findITerm A]
   } elseif {[string match clk_sram* $name]} {
     dict lappend local_loads [lindex $nearest 0] [$buffer findITerm A]
   } else {
@@ -342,6 +398,7 @@ dict for {name buffer} $branch_buffers {
 }
 
 # Nodes are built from the leaves up, each taking its branches and its child nodes off the clk net.
+set node_buffers [dict create]
 set parents [lmap {node entry} $nodes {lindex $entry 1}]
 foreach node [lreverse [dict keys $nodes]] {
   lassign [dict get $nodes $node] location parent
@@ -356,6 +413,7 @@ foreach node [lreverse [dict keys $nodes]] {
     continue
   }
   set buffer [add_buffer $node [dict get $node_loads $node] $location $trunk_cell]
+  dict set node_buffers $node $buffer
   if {$parent ne ""} {
     dict lappend node_loads $parent [$buffer findITerm A]
   }
@@ -382,7 +440,7 @@ clock_tree_synthesis \
   -dont_use_dummy_load \
   -apply_ndr none
 report_cts -out_file [report_file cts cts.txt]
-detailed_placement
+detailed_placement -max_displacement $max_displacement
 
 # Constraints against the built tree
 # The SDC propagates the clocks and moves the port budgets to the mean arrival once clock_tree_built is
@@ -394,13 +452,13 @@ sta::worst_slack_cmd max
 report_corners cts tree
 
 # Balancing
-# Every branch is padded with clkbuf_8 stages at its top until its latest sink at the slow corner comes
-# within one stage of the latest register of any tree, overshooting by a fifth of a stage at most. The
-# capture gates are then padded as far as the capture rule allows: at both corners the earliest edge at the
-# macro's clk1 must follow the latest edge at its capture registers by their hold time and the 0.05 ns hold
-# uncertainty. Their hold time is -0.03 ns or less, and 0.03 ns is kept, so 0.05 ns is asked for. The
-# capture branches get one pad a round, because the corners take the pads differently. Where even an
-# unpadded capture branch breaks the rule, clk1 is padded instead.
+# Every branch but the read clocks is padded with clkbuf_8 stages at its top until its latest sink at the
+# slow corner comes within one stage of the latest register of any tree, overshooting by a fifth of a stage at
+# most. The capture branches are padded to 0.4 ns short of that, because their clk1 must follow them and
+# ends 0.2 to 0.5 ns later. Each bank's clk1 is then padded until the capture rule
+# holds at both corners: the earliest edge at clk1 must follow the latest edge at the capture registers by their
+# hold time and the 0.05 ns hold uncertainty, with the early and late arrivals at the capture gate's stage
+# counted as one, and 0.01 ns kept. The hold time is the largest over both corners, the fast one's.
 set pad_count 0
 proc add_pads {branch count} {
   set buffer [dict get $::branch_buffers $branch]
@@ -414,7 +472,7 @@ proc add_pads {branch count} {
 proc pad_delay {corner} {
   set pad [$::chip findInst [lindex [lsearch -all -inline [lmap inst [$::chip getInsts] {$inst getName}] *_pad*] 0]]
   if {$pad eq "NULL"} {
-    return [dict get {ss_100C_1v60 0.2 ff_n40C_1v95 0.08} $corner]
+    return [dict get {ss_100C_1v60 0.22 ff_n40C_1v95 0.085} $corner]
   }
   return [expr {[clock_arrival [$pad findITerm X] $corner max] - [clock_arrival [$pad findITerm A] $corner max]}]
 }
@@ -425,11 +483,44 @@ proc measure {} {
   sta::worst_slack_cmd min
 }
 
+# Capture branches are measured at the gate, because their stage also drives the clk1 chain.
+proc branch_latest {name corner} {
+  if {[regexp {^clk_capture([0-9])$} $name -> bank]} {
+    return [latest_arrival [[dict get $::capture_gates $bank] getInst] $corner]
+  }
+  return [latest_arrival [dict get $::branch_buffers $name] $corner]
+}
+
+# Largest hold time of the capture registers behind a gate, over every corner loaded, in ns
+proc capture_hold {gate} {
+  set worst ""
+  foreach iterm [clock_sinks [output_net [$gate getInst]]] {
+    foreach vertex [[get_pins "[[$iterm getInst] getName]/D"] vertices] {
+      set edges [$vertex in_edge_iterator]
+      while {[$edges has_next]} {
+        set edge [$edges next]
+        if {[$edge role] ne "hold"} {
+          continue
+        }
+        foreach arc [$edge timing_arcs] {
+          foreach delay [$edge arc_delays $arc] {
+            if {$worst eq "" || $delay > $worst} {
+              set worst $delay
+            }
+          }
+        }
+      }
+      $edges finish
+    }
+  }
+  return [expr {$worst eq "" ? 0.0 : $worst * 1e9}]
+}
+
 proc register_target {} {
   set target 0.0
   dict for {name buffer} $::branch_buffers {
     if {[string match clk_*tree* $name]} {
-      set late [latest_arrival $buffer $::slow_corner]
+      set late [branch_latest $name $::slow_corner]
       puts $::balance [format "%-28s latest %.3f ns" $name $late]
       set target [expr {max($target, $late)}]
     }
@@ -438,18 +529,20 @@ proc register_target {} {
 }
 
 set balance [open [report_file cts balance.txt] w]
+set capture_lead 0.4
 for {set round 1} {$round <= 3} {incr round} {
   measure
   set target [register_target]
   set step [pad_delay $slow_corner]
   set added 0
   dict for {name buffer} $branch_buffers {
-    if {[string match clk_capture* $name] || $name eq "clk_pipe_tree"} {
+    if {[string match clk_sram*_clk1 $name] || $name eq "clk_pipe_tree"} {
       continue
     }
-    set late [latest_arrival $buffer $slow_corner]
-    set count [expr {int(floor(($target - $late) / $step + 0.2))}]
-    puts $balance [format "round %d %-28s latest %.3f ns against %.3f, %d pads of %.3f" $round $name $late $target \
+    set late [branch_latest $name $slow_corner]
+    set goal [expr {[string match clk_capture* $name] ? $target - $capture_lead : $target}]
+    set count [expr {int(floor(($goal - $late) / $step + 0.2))}]
+    puts $balance [format "round %d %-28s latest %.3f ns against %.3f, %d pads of %.3f" $round $name $late $goal \
       [expr {max(0, $count)}] $step]
     if {$count > 0} {
       add_pads $name $count
@@ -461,30 +554,76 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 
-for {set round 1} {$round <= 8} {incr round} {
-  measure
-  set steps [dict create]
-  foreach corner $corners {
-    dict set steps $corner [pad_delay $corner]
+# Leaves
+# The bisection gives every leaf the same number of stages but not the same wire, and a leaf over a dense
+# cluster (the register file's coefficients) arrives up to 0.45 ns before the latest. Each leaf of the
+# register trees is padded like a branch.
+proc tree_leaves {} {
+  set leaves {}
+  foreach inst [$::chip getInsts] {
+    if {![regexp {^clk_(pipe_)?tree_} [$inst getName]] || [string match *_pad* [$inst getName]]} {
+      continue
+    }
+    set net [output_net $inst]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set leaf 1
+    foreach iterm [clock_loads $net] {
+      if {[[[$iterm getInst] getMaster] getName] eq $::trunk_cell} {
+        set leaf 0
+        break
+      }
+    }
+    if {$leaf} {
+      lappend leaves $inst
+    }
   }
+  return $leaves
+}
+
+measure
+set target [register_target]
+set step [pad_delay $slow_corner]
+foreach leaf [tree_leaves] {
+  set late [latest_arrival $leaf $slow_corner]
+  set count [expr {int(floor(($target - $late) / $step + 0.2))}]
+  if {$count > 0} {
+    puts $balance [format "leaf %-32s latest %.3f ns against %.3f, %d pads" [$leaf getName] $late $target $count]
+    set location [iterm_location [$leaf findITerm A]]
+    set top $leaf
+    for {set i 0} {$i < $count} {incr i} {
+      set top [add_buffer [$leaf getName]_pad$pad_count [list [$top findITerm A]] $location $branch_cell]
+      incr pad_count
+    }
+  }
+}
+
+# Read clocks against the capture rule
+set holds [dict create]
+dict for {bank gate} $capture_gates {
+  dict set holds $bank [capture_hold $gate]
+}
+for {set round 1} {$round <= 6} {incr round} {
+  measure
   set added 0
   dict for {bank gate} $capture_gates {
     set capture [dict get $branch_buffers clk_capture$bank]
     set read_clock [dict get $branch_buffers clk_sram${bank}_clk1]
-    set room ""
+    set common [$capture findITerm X]
+    set need 0.0
     foreach corner $corners {
       set early [clock_arrival [lindex [clock_sinks [output_net $read_clock]] 0] $corner min]
-      set late [latest_arrival $capture $corner]
-      set pads [expr {($early - $late - 0.05) / [dict get $steps $corner]}]
-      puts $balance [format "capture %d round %d %-14s clk1 earliest %.3f ns, capture latest %.3f ns, room %.2f pads" \
-        $bank $round $corner $early $late $pads]
-      set room [expr {$room eq "" ? $pads : min($room, $pads)}]
+      set late [latest_arrival [$gate getInst] $corner]
+      set credit [expr {[clock_arrival $common $corner max] - [clock_arrival $common $corner min]}]
+      set margin [expr {$early - $late - [dict get $holds $bank] - 0.05 + $credit - 0.01}]
+      set pads [expr {-$margin / [pad_delay $corner]}]
+      puts $balance [format "capture %d round %d %-14s clk1 earliest %.3f ns, capture latest %.3f ns, hold %.3f, credit %.3f, margin %.3f ns, %.2f pads short" \
+        $bank $round $corner $early $late [dict get $holds $bank] $credit $margin $pads]
+      set need [expr {max($need, $pads)}]
     }
-    if {$room < 0 && $round == 1} {
-      add_pads clk_sram${bank}_clk1 [expr {int(ceil(-$room))}]
-      incr added
-    } elseif {$room >= 1.0} {
-      add_pads clk_capture$bank 1
+    if {$need > 0.0} {
+      add_pads clk_sram${bank}_clk1 [expr {int(ceil($need))}]
       incr added
     }
   }
@@ -494,16 +633,18 @@ for {set round 1} {$round <= 8} {incr round} {
 }
 close $balance
 puts "balancing: $pad_count pads"
-detailed_placement
+detailed_placement -max_displacement $max_displacement
 measure
 report_corners cts balanced
 
 # Repair at both corners
 # Hold is repaired with 0.1 ns to spare, because estimated parasitics read hold optimistically against
-# the extracted layout.
-repair_timing -setup -skip_last_gasp -max_passes 10
+# the extracted layout. Setup is repaired with 0.2 ns to spare, because legalizing and mirroring afterwards
+# move pins on the longest CORDIC paths by enough to lose that much. The legalizer sets every cell back to
+# its row's orientation, so mirroring comes last.
+repair_timing -setup -setup_margin 0.2 -skip_last_gasp -max_passes 10
 repair_timing -hold -hold_margin 0.1
-detailed_placement
+detailed_placement -max_displacement $max_displacement
 optimize_mirroring
 check_placement -verbose
 
