@@ -335,7 +335,10 @@ set branch_nodes [lsearch -all -inline [dict keys $nodes] clk_branch_*]
 # trunk do not carry their load. A bank's capture gate hangs from the read node of its row, and its clk1
 # from the capture gate's own stage, so that the two share every stage down to that one. The capture rule,
 # judged with the common path counted once, then depends only on the gate and its tree against the clk1
-# pads, and the 10% between early and late delays is lost on those alone.
+# pads, and the 10% between early and late delays is lost on those alone. A capture gate whose registers
+# spread far enough to need two stages hangs from a feeder beside the west branch node instead, a stage
+# earlier, because from the read node it would arrive after the pipe registers and take its clk1 further
+# still.
 set branches {}
 foreach iterm $sram_pins {
   regexp {g_bank\\?\[([0-9]+)\\?\]} [[$iterm getInst] getName] -> bank
@@ -353,6 +356,20 @@ dict for {bank iterm} $capture_gates {
 set register_groups {}
 foreach iterm $registers {
   dict lappend register_groups [region_of [iterm_location $iterm]] $iterm
+}
+
+# Stages from a gate to its registers
+proc tree_levels {gate} {
+  set levels 0
+  set net [output_net $gate]
+  while {1} {
+    set first [[lindex [clock_loads $net] 0] getInst]
+    if {[[$first getMaster] getName] ne $::trunk_cell} {
+      return $levels
+    }
+    incr levels
+    set net [output_net $first]
+  }
 }
 
 set node_loads [dict create clk_trunk_west [list $pipe_gate]]
@@ -387,7 +404,12 @@ dict for {name buffer} $branch_buffers {
   if {[string match clk_sram*_clk1 $name]} {
     continue
   } elseif {[regexp {^clk_capture([0-9])$} $name -> bank]} {
-    dict lappend local_loads clk_read_[lindex $read_rows [expr {$bank / 2}]] [$buffer findITerm A]
+    if {[tree_levels [[dict get $capture_gates $bank] getInst]] > 1} {
+      dict set nodes clk_feed_capture$bank [list $west_location clk_branch_west]
+      dict lappend node_loads clk_feed_capture$bank [$buffer findITerm A]
+    } else {
+      dict lappend local_loads clk_read_[lindex $read_rows [expr {$bank / 2}]] [$buffer findITerm A]
+    }
   } elseif {$name eq "clk_tree_centre_strip"} {
     dict lappend node_loads clk_branch_centre [$buffer findITerm A]
   } elseif {[string match clk_sram* $name]} {
@@ -454,8 +476,8 @@ report_corners cts tree
 # Balancing
 # Every branch but the read clocks is padded with clkbuf_8 stages at its top until its latest sink at the
 # slow corner comes within one stage of the latest register of any tree, overshooting by a fifth of a stage at
-# most. The capture branches are padded to 0.4 ns short of that, because their clk1 must follow them and
-# ends 0.2 to 0.5 ns later. Each bank's clk1 is then padded until the capture rule
+# most. The capture branches are padded to the nearest stage to 0.4 ns short of that, because their clk1
+# must follow them and ends 0.2 to 0.5 ns later. Each bank's clk1 is then padded until the capture rule
 # holds at both corners: the earliest edge at clk1 must follow the latest edge at the capture registers by their
 # hold time and the 0.05 ns hold uncertainty, with the early and late arrivals at the capture gate's stage
 # counted as one, and 0.01 ns kept. The hold time is the largest over both corners, the fast one's.
@@ -541,7 +563,7 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     set late [branch_latest $name $slow_corner]
     set goal [expr {[string match clk_capture* $name] ? $target - $capture_lead : $target}]
-    set count [expr {int(floor(($goal - $late) / $step + 0.2))}]
+    set count [expr {int(floor(($goal - $late) / $step + ($goal < $target ? 0.5 : 0.2)))}]
     puts $balance [format "round %d %-28s latest %.3f ns against %.3f, %d pads of %.3f" $round $name $late $goal \
       [expr {max(0, $count)}] $step]
     if {$count > 0} {
@@ -639,10 +661,10 @@ report_corners cts balanced
 
 # Repair at both corners
 # Hold is repaired with 0.1 ns to spare, because estimated parasitics read hold optimistically against
-# the extracted layout. Setup is repaired with 0.2 ns to spare, because legalizing and mirroring afterwards
-# move pins on the longest CORDIC paths by enough to lose that much. The legalizer sets every cell back to
+# the extracted layout. Setup is repaired with 0.4 ns to spare, because hold repair, legalizing and mirroring
+# afterwards cost the longest CORDIC paths up to 0.3 ns. The legalizer sets every cell back to
 # its row's orientation, so mirroring comes last.
-repair_timing -setup -setup_margin 0.2 -skip_last_gasp -max_passes 10
+repair_timing -setup -setup_margin 0.4 -skip_last_gasp -max_passes 10
 repair_timing -hold -hold_margin 0.1
 detailed_placement -max_displacement $max_displacement
 optimize_mirroring
