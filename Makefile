@@ -122,10 +122,10 @@ scan_stitch: $(BUILD)/scan_stitch/$(BLOCK).odb
 
 # Clock trees and repair against the propagated clocks, then insertion and skew on estimated parasitics
 CLOCK_CHECK_SDC := --sdc func=$(abspath $(SDC)) --sdc shift=$(abspath constraints/$(BLOCK)_shift.sdc)
-$(BUILD)/cts/inputs.sha: $(BLOCK_FLOW)/cts.tcl $(LIBRARY) $(SDC) $(BUILD)/scan_stitch/inputs.sha FORCE ; $(stamp)
+$(BUILD)/cts/inputs.sha: $(BLOCK_FLOW)/cts.tcl $(BLOCK_FLOW)/regions.tcl $(LIBRARY) $(SDC) $(BUILD)/scan_stitch/inputs.sha FORCE ; $(stamp)
 $(BUILD)/cts/$(BLOCK).odb: $(BUILD)/cts/inputs.sha | $(BUILD)/scan_stitch/$(BLOCK).odb
 	$(call openroad_stage,cts)
-	-@flow/checks/clock_tree.sh --odb $(BUILD)/cts/$(BLOCK).odb $(CLOCK_CHECK_SDC) --estimate \
+	-@flow/checks/clock_tree.sh --odb $(BUILD)/cts/$(BLOCK).odb $(CLOCK_CHECK_SDC) --estimate --hazard-crpr \
 	  --out $(BUILD)/cts/clock_tree --threads $(THREADS) > $(BUILD)/cts/clock_tree.txt 2>&1; \
 	  grep -E "^CHECK (insertion|skew|hazard)|^clock tree:" $(BUILD)/cts/clock_tree.txt
 cts: $(BUILD)/cts/$(BLOCK).odb
@@ -143,15 +143,16 @@ $(BUILD)/route_global/$(BLOCK).odb: $(BUILD)/route_global/inputs.sha | $(BUILD)/
 route_global: $(BUILD)/route_global/$(BLOCK).odb
 
 # Detailed route with antenna repair, then fill, the final views and the GDS
-$(BUILD)/route_detail/inputs.sha: $(BLOCK_FLOW)/route_detail.tcl $(LIBRARY) $(BUILD)/route_global/inputs.sha FORCE ; $(stamp)
+$(BUILD)/route_detail/inputs.sha: $(BLOCK_FLOW)/route_detail.tcl $(LIBRARY) $(SDC) $(BUILD)/route_global/inputs.sha FORCE ; $(stamp)
 $(BUILD)/route_detail/$(BLOCK).odb: $(BUILD)/route_detail/inputs.sha | $(BUILD)/route_global/$(BLOCK).odb
 	$(call openroad_stage,route_detail)
 route: $(BUILD)/route_detail/$(BLOCK).odb
 
-$(BUILD)/finish/inputs.sha: $(BLOCK_FLOW)/finish.tcl $(LIBRARY) $(BUILD)/route_detail/inputs.sha FORCE ; $(stamp)
-$(BUILD)/finish/$(BLOCK).odb: $(BUILD)/finish/inputs.sha | $(BUILD)/route_detail/$(BLOCK).odb
+# The GDS is kept only once flow/checks/gds.py finds its vias, labels and cells, so it is the target.
+$(BUILD)/finish/inputs.sha: $(BLOCK_FLOW)/finish.tcl flow/checks/gds.py $(LIBRARY) $(BUILD)/route_detail/inputs.sha FORCE ; $(stamp)
+$(BUILD)/finish/$(BLOCK).gds: $(BUILD)/finish/inputs.sha | $(BUILD)/route_detail/$(BLOCK).odb
 	$(call openroad_stage,finish)
-finish: $(BUILD)/finish/$(BLOCK).odb
+finish: $(BUILD)/finish/$(BLOCK).gds
 
 # Own checks
 SCAN_NETLIST ?= $(BUILD)/scan_stitch/$(BLOCK).v
@@ -169,7 +170,7 @@ floorplan_check: $(BUILD)/place_global/$(BLOCK).odb
 
 # Sign-off: the signoff command with every check in both modes, then the own checks on the final views.
 # A miss passes only with its row in signoff/pending.
-signoff: $(BUILD)/finish/$(BLOCK).odb
+signoff: $(BUILD)/finish/$(BLOCK).gds
 	THREADS=$(THREADS) flow/signoff.sh
 
 # Kit update for the ECO: don't-use list and met1 to met3 capacitance raised 12%
@@ -179,7 +180,7 @@ kit_update:
 
 # Timing of the routed database at the kit update's RC against the kit's own
 KIT_UPDATE_TIMING := $(BUILD)/kit_update_timing
-kit_update_timing: kit_update | $(BUILD)/finish/$(BLOCK).odb
+kit_update_timing: kit_update | $(BUILD)/finish/$(BLOCK).gds
 	KIT_TIMING_ODB=$(abspath $(BUILD)/finish/$(BLOCK).odb) KIT_TIMING_KIT=$(abspath $(KIT_UPDATE)) \
 	  KIT_TIMING_OUT=$(abspath $(KIT_UPDATE_TIMING)) eco/kit_update_timing.sh
 

@@ -566,21 +566,25 @@ has to cross a macro to reach the pipeline.
 The orientations follow the pin faces (architecture, Memories). In R0 the
 read data, clk1 and addr1[1:0] are on the top edge, csb1 and addr1[6:2] on
 the east edge, the write data, wmask0 and addr1[8:7] on the bottom edge,
-and clk0, csb0, web0 and addr0[8:2] on the west edge. Row A reads north and
-row B, mirrored, reads south, so the capture registers of both rows share
-the read gap. Row C is mirrored too and reads south into the write channel,
-which row B's write pins also face. The write pins of rows A and C face the
-die margins. The east column is the west column mirrored about a vertical
-axis, so every SRAM turns its read port to the centre strip, where the
-read address registers and the bank mux sit, and its west-edge write
-controls to an outer strip.
+and clk0, csb0, web0 and addr0[8:2] on the west edge. Every row turns its
+write face to a gap, because the write bus is buffered and a buffer that
+serves pins on a margin face can only stand in the gap on the far side of
+the macro, from where its net crosses the macro. Row A is mirrored and
+writes north into the read gap, row B writes south into the same gap, and
+row C writes south into the write channel, which row B reads into. Rows A
+and C read out into the die margins, and their read data, single nets from
+the macro to a capture register, run along the margins to the centre
+strip. The east column is the west column mirrored about a vertical axis,
+so every SRAM turns its read port (addr1, clk1 and the dout1 end nearest
+to them) to the centre strip, where the read address registers and the
+capture registers sit, and its west-edge write controls to an outer strip.
 
 ===  =====  ==============  =========================  ==========================
 row  banks  orientation     south face                 north face
 ===  =====  ==============  =========================  ==========================
-A    0, 1   R0, MY          write pins, margin         read pins, read gap
-B    2, 3   MX, R180        read pins, read gap        write pins, write channel
-C    4, 5   MX, R180        read pins, write channel   write pins, margin
+A    0, 1   MX, R180        read pins, margin          write pins, read gap
+B    2, 3   R0, MY          write pins, read gap       read pins, write channel
+C    4, 5   R0, MY          write pins, write channel  read pins, margin
 ===  =====  ==============  =========================  ==========================
 
 =============  ==========================================  ===============
@@ -698,7 +702,9 @@ slack. The capture clock passes the bank's capture gate and clk1 does not,
 so the tree must delay clk1 to match. At every macro, corner and mode the
 earliest arrival at clk1 must follow the latest arrival at the capture
 registers by their hold time plus the 50 ps hold uncertainty, with no
-clock-to-output delay of the macro counted. That offset comes out of the
+clock-to-output delay of the macro counted. The path that both clocks share
+is counted once, as the timer does for a hold check, so its early and late
+derates do not add up to a skew that no edge can have. That offset comes out of the
 2 ns planned on the half-cycle read path.
 
 Our own check (flow/checks/clock_tree.sh) measures insertion from the clk

@@ -41,7 +41,7 @@ estimate=()
 [[ $parasitics == estimate ]] && estimate=(--estimate)
 timeout -k 60 180m flow/checks/clock_tree.sh --odb "$odb" \
   --sdc func=constraints/satun_wf_func.sdc --sdc shift=constraints/satun_wf_shift.sdc \
-  --corners "ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95" "${estimate[@]}" \
+  --corners "ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95" --hazard-crpr "${estimate[@]}" \
   --out "$own/clock_tree" --threads "$threads" > "$own/clock_tree/log.txt" 2>&1
 status=$?
 echo "clock_tree: exit $status, log $own/clock_tree/log.txt"

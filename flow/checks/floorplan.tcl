@@ -105,7 +105,7 @@ if {[catch {$config eval $config_text} message]} {
 }
 set config_names {
   starting_utilization aspect_ratio margin_south margin_north margin_west margin_east
-  west_strip east_strip macro_spacing gcell_pitch macro_top_offset stack_rows
+  west_strip east_strip macro_spacing gcell_pitch macro_top_offset stack_rows keepout_regions
   pin_layer_horizontal pin_layer_vertical rail_width met4_width met5_width
 }
 foreach name $config_names {
@@ -414,8 +414,8 @@ measure macro_halo {
 }
 
 # Keep-outs
-# The floorplan puts a soft blockage over the west strip and over the east strip, and no hard one.
-# Their places follow from the intended stack above.
+# The floorplan puts a soft blockage over each of its keep-out regions, and no hard one. Their places
+# follow from the intended stack above.
 set soft {}
 set hard {}
 foreach blockage [$chip getBlockages] {
@@ -435,9 +435,22 @@ measure blockage_soft {
   }
   lassign $column_x left_x0 right_x0
   set right_x1 [expr {$right_x0 + $sram_width}]
-  set expected [list \
+  set left_x1 [expr {$left_x0 + $sram_width}]
+  lassign [dict keys $row_y] - middle top
+  set channel_y0 [expr {[dict get $row_y $middle] + $sram_height}]
+  set channel_y1 [dict get $row_y $top]
+  set boxes [list \
     west_strip [list $core_x0 $core_y0 $left_x0 $core_y1] \
-    east_strip [list $right_x1 $core_y0 $core_x1 $core_y1]]
+    east_strip [list $right_x1 $core_y0 $core_x1 $core_y1] \
+    write_channel_west [list $left_x0 $channel_y0 $left_x1 $channel_y1] \
+    write_channel_east [list $right_x0 $channel_y0 $right_x1 $channel_y1]]
+  set expected {}
+  foreach region $flow(keepout_regions) {
+    if {![dict exists $boxes $region]} {
+      error "keep-out region $region is not one the check derives"
+    }
+    dict set expected $region [dict get $boxes $region]
+  }
 
   set matched 0
   set details {}
@@ -460,7 +473,7 @@ measure blockage_soft {
   }
   judge blockage_soft [llength $soft]:$matched [dict size $expected]:[dict size $expected] \
     [expr {[llength $soft] == [dict size $expected] && $matched == [dict size $expected]}] \
-    [concat [list "count:matched, over [join [dict keys $expected] {, }]"] $details]
+    [concat [list "count:matched, over {[join [dict keys $expected] {, }]}"] $details]
 }
 
 measure blockage_hard {

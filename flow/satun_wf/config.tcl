@@ -17,46 +17,61 @@ set margin_east 4.6
 # Two columns of three rows, one against the west strip and one against the east strip, with the
 # pipeline in the centre strip between them. The east column is the west one mirrored, so every
 # SRAM turns its read port (addr1, clk1 and the dout1 end nearest to them) to the centre strip and
-# its write controls to an outer strip. Row A reads north into the read gap, row B is mirrored so
-# that it reads south into the same gap, and row C is mirrored and reads south into the write
-# channel, where row B's write pins also face. Each orient list is {west east}.
+# its write controls to an outer strip. Every row turns its write face (din0, wmask0) to a gap, so
+# that repair buffers on the write bus land beside their pins: row A, mirrored, and row B write
+# into the read gap, and row C writes into the write channel, which row B reads into. Rows A and C
+# read out into the die margins, and their read data run along the margins to the centre strip.
+# Each orient list is {west east}.
 set west_strip 20.24
 set east_strip 20.24
 set macro_spacing 60.0
 set gcell_pitch 6.9
 set macro_top_offset 0.8
 set stack_rows {
-  A {banks {0 1} orient {R0 MY}}
-  B {banks {2 3} orient {MX R180}}
-  C {banks {4 5} orient {MX R180}}
+  A {banks {0 1} orient {MX R180}}
+  B {banks {2 3} orient {R0 MY}}
+  C {banks {4 5} orient {R0 MY}}
 }
 
 # Region budget
 # Each unit's scan-inserted cell area is charged to the regions below, in the shares given. The
-# floorplan stops if a region starts above the ceiling, because taps, the tree and repair add 7
-# to 10 points and 74% did not route on met1 to met4.
-# The capture registers sit in the gaps beside each macro's dout1 pins, and the input stage and
-# the write generator beside the input pins in the west write channel. Everything else is the
-# centre strip's, with the estimator's front end where the read gaps open into it.
-set region_ceiling 0.55
+# floorplan stops if a region starts above the ceiling. Taps, the tree and repair add 7 to 10
+# points, and a final 68% routed on met1 to met4 where 74% did not, so a region may start at 58%.
+# Units that share a gap with through traffic are fenced into it whole: a unit split between a gap
+# and the centre strip sends its inner nets through the gap's mouth, and on the first split stack
+# (run g2) those nets overflowed the mouth and were routed across the SRAMs. The input stage and
+# the write address generator sit together in the west read gap beside the input pins and the
+# write faces of rows A and B, and the output stage beside the output pins in the east read gap.
+# The write channels carry routing and buffers only, because cells there on the first fenced run
+# (g3) talked to the read gaps across row B. Their rows are hidden from global placement and come
+# back for repair and the clock tree, so that buffers on the write faces of rows B and C stand
+# beside their pins (run g4 had no rows there and put them in the west strip, across row B). Soft blockages are not used, because the placer
+# charges every fence with the area of every blockage on the die and then diverges.
+set region_ceiling 0.58
 set unit_regions {
-  wf_in_stage      {write_channel_west 1.0}
-  wf_ct_addr       {write_channel_west 0.5 centre_strip 0.5}
-  wf_corner_turn   {read_gap_west 0.33 read_gap_east 0.33 write_channel_west 0.17 write_channel_east 0.17}
-  wf_estimator     {read_gap_west 0.25 read_gap_east 0.25 centre_strip 0.5}
+  wf_in_stage      {read_gap_west 1.0}
+  wf_ct_addr       {read_gap_west 1.0}
+  wf_corner_turn   {centre_strip 1.0}
+  wf_estimator     {centre_strip 1.0}
   wf_cordic_vec    {centre_strip 1.0}
   wf_order_sel     {centre_strip 1.0}
   wf_hold          {centre_strip 1.0}
   wf_rotator       {centre_strip 1.0}
   wf_projector     {centre_strip 1.0}
   wf_reconstructor {centre_strip 1.0}
-  wf_out_stage     {centre_strip 1.0}
+  wf_out_stage     {read_gap_east 1.0}
   wf_sched         {centre_strip 1.0}
   wf_regs          {centre_strip 1.0}
   wf_axil_slave    {centre_strip 1.0}
   wf_reg_cdc       {centre_strip 1.0}
   top              {centre_strip 1.0}
 }
+set fences {
+  read_gap_west {wf_in_stage wf_ct_addr}
+  read_gap_east {wf_out_stage}
+}
+set channel_regions {write_channel_west write_channel_east}
+set keepout_regions {}
 
 # Pins
 set pin_layer_horizontal met3
@@ -76,6 +91,6 @@ set met5_width 1.6
 set met5_pitch 54.4
 
 # Placement
-# The target sits above the 55% starting ceiling, so that a region at its budget is not spread
-# into the channels, and well under the 74% that did not route.
-set place_density 0.60
+# The centre strip starts near 56% with every unfenced cell, so the target sits above that, and
+# well under the 74% that did not route.
+set place_density 0.65

@@ -107,6 +107,46 @@ foreach {row settings} $stack_rows {
 
 cut_rows
 
+# Channel rows
+# Every row that crosses a write channel is split at the channel's edges, and the part over the
+# channel is named so that global placement can hide it (flow/satun_wf/place_global.tcl).
+proc split_rows_at {box} {
+  lassign [lmap value $box {dbu $value}] x0 y0 x1 y1
+  foreach row [$::chip getRows] {
+    set bbox [$row getBBox]
+    if {[$bbox yMax] <= $y0 || [$bbox yMin] >= $y1 || [$bbox xMax] <= $x0 || [$bbox xMin] >= $x1} {
+      continue
+    }
+    set site [$row getSite]
+    set pitch [$row getSpacing]
+    lassign [$row getOrigin] origin_x origin_y
+    set orient [$row getOrient]
+    set name [$row getName]
+    set end [$bbox xMax]
+    odb::dbRow_destroy $row
+    set inner_x [expr {$origin_x + (($x0 - $origin_x + $pitch - 1) / $pitch) * $pitch}]
+    if {$inner_x < $origin_x} {
+      set inner_x $origin_x
+    }
+    set outer_x [expr {$origin_x + (($x1 - $origin_x) / $pitch) * $pitch}]
+    if {$outer_x > $end} {
+      set outer_x $end
+    }
+    foreach {suffix from to} [list _w $origin_x $inner_x _channel $inner_x $outer_x _e $outer_x $end] {
+      set sites [expr {($to - $from) / $pitch}]
+      if {$sites > 0} {
+        odb::dbRow_create $::chip $name$suffix $site $from $origin_y $orient HORIZONTAL $sites $pitch
+      }
+    }
+  }
+}
+
+dict for {region box} [stack_regions] {
+  if {$region in $channel_regions} {
+    split_rows_at $box
+  }
+}
+
 # Regions and their budget
 set regions [stack_regions]
 set units [read_units $build/synth/units.txt]
@@ -146,7 +186,7 @@ if {[llength $over] > 0} {
 }
 
 # Pins
-# The input stream enters beside the west write channel, where the input stage sits, the output
+# The input stream enters beside the west read gap, where the input stage sits, the output
 # stream leaves through the east read gap, the register bus runs along the centre strip's south
 # edge, and the scan ports along its north edge. clk takes the southwest corner with rst_n beside it.
 proc ports_named {patterns} {
@@ -161,12 +201,12 @@ proc ports_named {patterns} {
   return [lsort -dictionary -unique $names]
 }
 
-set write_channel [dict get $regions write_channel_west]
+set input_gap [dict get $regions read_gap_west]
 set read_gap [dict get $regions read_gap_east]
 set centre_strip [dict get $regions centre_strip]
 
 set_io_pin_constraint -pin_names [ports_named {s_axis_*}] \
-  -region left:[lindex $write_channel 1]-[lindex $write_channel 3]
+  -region left:[expr {[lindex $input_gap 1] + 5}]-[expr {[lindex $input_gap 3] - 5}]
 set_io_pin_constraint -pin_names [ports_named {m_axis_*}] \
   -region right:[expr {[lindex $read_gap 1] + 5}]-[expr {[lindex $read_gap 3] - 5}]
 set_io_pin_constraint -pin_names [ports_named {s_axil_*}] \
@@ -185,12 +225,36 @@ place_pin -pin_name rst_n -layer $pin_layer_horizontal -location [list 0 [expr {
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1
 
 # Keep-outs
-# The west and east strips are routing channels to the write pins: soft blockages keep logic out
-# while the tree builder and repair may still drop buffers there.
-foreach region {west_strip east_strip} {
+# The outer strips and the write channels are routing channels: soft blockages keep logic out while
+# the tree builder and repair may still drop buffers there.
+foreach region $keepout_regions {
   lassign [dict get $regions $region] x0 y0 x1 y1
   set blockage [odb::dbBlockage_create $chip [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
   $blockage setSoft
+}
+
+# Fences
+# An exclusive fence holds its units whole and keeps every other unit out of the gap. It stands one
+# row and one site inside its gap, because the placer charges a fence with the whole area of any
+# macro that touches it and then diverges.
+dict for {region members} $fences {
+  lassign [dict get $regions $region] x0 y0 x1 y1
+  set fence [odb::dbRegion_create $chip $region]
+  $fence setRegionType EXCLUSIVE
+  odb::dbBox_create $fence [dbu [expr {$x0 + $site_width}]] [dbu [expr {$y0 + $row_height}]] \
+    [dbu [expr {$x1 - $site_width}]] [dbu [expr {$y1 - $row_height}]]
+  set group [odb::dbGroup_create $fence $region]
+  set count 0
+  foreach inst [$chip getInsts] {
+    if {[is_logic_cell $inst] && [unit_of_instance $units [$inst getName]] in $members} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "fence $region holds no instance of $members"
+  }
+  puts "floorplan: fence $region holds $count instances of $members"
 }
 
 save_stage floorplan
