@@ -665,11 +665,6 @@ repair_timing -setup -setup_margin 0.4 -skip_last_gasp -max_passes 10
 repair_timing -hold -hold_margin 0.1
 detailed_placement -max_displacement $max_displacement
 optimize_mirroring
-
-# A resized cell that the legalizer moves 60 um can cost a CORDIC path 0.7 ns, so the last setup repair
-# only swaps pins, which keeps the placement legal and the mirroring.
-estimate_parasitics -placement
-repair_timing -setup -sequence swap -setup_margin 0.05 -max_passes 10
 check_placement -verbose
 
 estimate_parasitics -placement
