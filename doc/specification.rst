@@ -608,34 +608,41 @@ Regions
 -------
 
 Each unit's cell area in the scan netlist is charged to the regions where it
-is meant to sit, and the floorplan stops if a region starts above 55%.
-Taps, the clock tree and repair add 7 to 10 points, and the first plan's
-east strip, at 74%, did not route on met1 to met4. The regions budget area
-and are not fences. Soft blockages keep logic out of the west and east
-strips, which carry the outer write pins, straps and clock buffers.
+is meant to sit, and the floorplan stops if a region starts above 58%.
+Taps, the clock tree and repair add 7 to 10 points, and a final 68% routed
+on met1 to met4 where 74% did not.
 
-The input stage sits beside the input pins in the west write channel, with
-half of the write controller. The corner turn's capture registers are
-charged to the four gaps beside the dout1 pins, and a quarter of the
-estimator to each read gap, where the read data enter the centre strip.
-Everything else is charged to the centre strip.
+Global routing showed what the gaps can hold (runs g2 to g6). A unit split
+between a gap and the centre strip sends its inner nets through the gap's
+mouth, where they overflow and are routed across the macros, and a buffer
+that serves pins on the far side of a macro does the same. So units with
+narrow interfaces are fenced whole into the read gaps during global
+placement: the input stage and the write address generator in the west
+read gap beside the input pins and the write faces of rows A and B, and the
+output stage in the east read gap beside the output pins. The fences are
+removed before repair, because the legalizer keeps every buffer out of a
+fence. The write channels carry routing and buffers only, so their rows are
+hidden from global placement and come back before repair. The buffers that
+timing-driven placement keeps from its trial repairs are removed before
+repair too, since they were placed while those rows were hidden.
 
 ==================  =========  =========  ========  ========
 region              free       charged    start     placed
 ==================  =========  =========  ========  ========
-centre strip        845,116    452,635    53.6%     59.4%
-read gap, west      59,484     19,916     33.5%     58.7%
-read gap, east      59,484     19,916     33.5%     54.7%
-write channel, west 45,399     19,177     42.2%     48.8%
-write channel, east 45,399     1,649      3.6%      44.4%
+centre strip        845,116    462,655    54.7%     63.0%
+read gap, west      59,484     29,113     48.9%     58.5%
+read gap, east      59,484     21,524     36.2%     42.3%
+write channel, west 45,399     0          0%        4.1%
+write channel, east 45,399     0          0%        3.3%
+west strip          28,407     0          0%        12.9%
+east strip          28,407     0          0%        6.7%
 ==================  =========  =========  ========  ========
 
-Areas are in um2, from run p4. The placed density counts every standard
-cell, taps and repair buffers included, at its centre. The placer moved the
-output stage into the east read gap beside the output pins and part of the
-hold buffer into the east write channel, which the budget had not planned.
-The west and east strips end at 1.8% and 1.6%. After placement and repair
-the cells fill 53.50% of the free area, 55.13% with taps.
+Areas are in um2, from run p8. The placed density counts every standard
+cell, taps and repair buffers included, at its centre. After placement and
+repair the cells fill 52.42% of the free area, 54.05% with taps. The west
+strip holds repair buffers of the write controls and bank 4's capture
+registers, which sit beside row C's read face in the north margin.
 
 Pins
 ----
@@ -648,8 +655,8 @@ ports               edge   span                                        layer
 ==================  =====  ==========================================  =====
 clk, rst_n          west   southwest corner, clk at y = 20.06 (1.02    met3
                            um above the core), rst_n 3.4 um above it
-s_axis_*            west   beside the west write channel, y 939.20 to  met3
-                           1005.66
+s_axis_*            west   beside the west read gap, y 440.58 to       met3
+                           517.66
 m_axis_*            east   beside the east read gap, y 440.58 to       met3
                            517.66
 s_axil_*            south  along the centre strip, x 727.94 to         met2

@@ -294,12 +294,13 @@ proc clock_pin_of {data_pin} {
   return ""
 }
 
-# Registers whose data pin is reached from the macro's read data through buffers and logic
+# Registers whose data pin is reached from the macro's read data through buffers and logic. Repair can
+# put ten buffers on a long read-data net, so the search goes 16 cells deep.
 proc capture_registers {pin} {
   set found {}
   set front [list $pin]
   set seen {}
-  for {set depth 0} {$depth < 6 && [llength $front]} {incr depth} {
+  for {set depth 0} {$depth < 16 && [llength $front]} {incr depth} {
     set next_front {}
     foreach driver $front {
       foreach wire [out_edges $driver] {
