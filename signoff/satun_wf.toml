@@ -33,6 +33,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan cells replace the flops after floorplan and the chains are stitched by location after placement"
 
+# structure
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the register bus answers OKAY (00) or SLVERR (10) only, so bit 0 of each response is always 0 (interface description, register bus)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "registers are 32-bit words and bits 1:0 of an address are ignored (interface description, register map)"
+
 # crossings
 [[crossing]]
 scheme = "reset"
