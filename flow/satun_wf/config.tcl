@@ -42,10 +42,11 @@ set stack_rows {
 # (run g2) those nets overflowed the mouth and were routed across the SRAMs. The input stage and
 # the write address generator sit together in the west read gap beside the input pins and the
 # write faces of rows A and B, and the output stage beside the output pins in the east read gap.
-# The write channels carry routing and buffers only, because cells there on the first fenced run
-# (g3) talked to the read gaps across row B. Their rows are hidden from global placement and come
-# back for repair and the clock tree, so that buffers on the write faces of rows B and C stand
-# beside their pins (run g4 had no rows there and put them in the west strip, across row B). Soft blockages are not used, because the placer
+# The write channels and the outer strips carry routing and buffers only, because cells in a
+# channel on the first fenced run (g3) talked to the read gaps across row B, and bank 4's capture
+# registers in the west strip crossed row C (g7). Their rows are hidden from global placement and
+# come back for repair and the clock tree, so that buffers on the write faces and the write controls
+# stand beside their pins (run g4 had no rows in the channels and put them in the west strip). Soft blockages are not used, because the placer
 # charges every fence with the area of every blockage on the die and then diverges.
 set region_ceiling 0.58
 set unit_regions {
@@ -70,7 +71,7 @@ set fences {
   read_gap_west {wf_in_stage wf_ct_addr}
   read_gap_east {wf_out_stage}
 }
-set channel_regions {write_channel_west write_channel_east}
+set hidden_row_regions {write_channel_west write_channel_east west_strip east_strip}
 set keepout_regions {}
 
 # Pins

@@ -107,9 +107,9 @@ foreach {row settings} $stack_rows {
 
 cut_rows
 
-# Channel rows
-# Every row that crosses a write channel is split at the channel's edges, and the part over the
-# channel is named so that global placement can hide it (flow/satun_wf/place_global.tcl).
+# Hidden rows
+# Every row that crosses a write channel or an outer strip is split at its edges, and the part over it
+# is named so that global placement can hide it (flow/satun_wf/place_global.tcl).
 proc split_rows_at {box} {
   lassign [lmap value $box {dbu $value}] x0 y0 x1 y1
   foreach row [$::chip getRows] {
@@ -132,7 +132,7 @@ proc split_rows_at {box} {
     if {$outer_x > $end} {
       set outer_x $end
     }
-    foreach {suffix from to} [list _w $origin_x $inner_x _channel $inner_x $outer_x _e $outer_x $end] {
+    foreach {suffix from to} [list _w $origin_x $inner_x _hidden $inner_x $outer_x _e $outer_x $end] {
       set sites [expr {($to - $from) / $pitch}]
       if {$sites > 0} {
         odb::dbRow_create $::chip $name$suffix $site $from $origin_y $orient HORIZONTAL $sites $pitch
@@ -142,7 +142,7 @@ proc split_rows_at {box} {
 }
 
 dict for {region box} [stack_regions] {
-  if {$region in $channel_regions} {
+  if {$region in $hidden_row_regions} {
     split_rows_at $box
   }
 }

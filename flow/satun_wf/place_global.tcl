@@ -18,18 +18,18 @@ buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 # trees before placement, after which each pass takes about five minutes.
 repair_design -pre_placement -buffer_gain 4.0
 
-# Channel rows
-# The rows over the write channels are taken away while the cells spread and put back after, so the
-# placer leaves the channels empty and later buffers may still stand there.
+# Hidden rows
+# The rows over the write channels and the outer strips are taken away while the cells spread and put
+# back after, so the placer leaves them empty and later buffers may still stand there.
 set hidden_rows {}
 foreach row [[ord::get_db_block] getRows] {
-  if {[string match *_channel [$row getName]]} {
+  if {[string match *_hidden [$row getName]]} {
     lappend hidden_rows [list [$row getName] [$row getSite] {*}[$row getOrigin] [$row getOrient] \
       [$row getSiteCount] [$row getSpacing]]
     odb::dbRow_destroy $row
   }
 }
-puts "place_global: [llength $hidden_rows] channel rows hidden"
+puts "place_global: [llength $hidden_rows] rows hidden"
 
 global_placement -density $place_density -timing_driven
 

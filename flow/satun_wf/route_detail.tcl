@@ -36,9 +36,11 @@ report_summary "round 0: $markers router markers, $antenna_nets antenna nets"
 
 # Antenna rounds
 # Diodes go in where the detailed wires still break the ratio, and the touched nets are routed again.
-# Two rounds at most, because each one costs another pass of the router's first iterations.
+# Two rounds at most (ROUTE_DETAIL_ANTENNA_ROUNDS), because each one costs another pass of the router's
+# first iterations.
+set rounds [expr {[info exists ::env(ROUTE_DETAIL_ANTENNA_ROUNDS)] ? $::env(ROUTE_DETAIL_ANTENNA_ROUNDS) : 2}]
 set round 0
-while {$antenna_nets > 0 && $round < 2} {
+while {$antenna_nets > 0 && $round < $rounds} {
   incr round
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5
   detailed_route -output_drc [report_file route_detail drc.rpt]

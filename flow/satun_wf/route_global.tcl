@@ -79,8 +79,14 @@ if {$overflow > 0} {
 }
 
 # Antennas
-# The margin leaves room for the extra length that detailed routing adds to a net.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+# The margin leaves room for the extra length that detailed routing adds to a net. Antenna repair
+# routes again incrementally and stops on any overflow (GRT-0232, run g8 after 21 minutes), so with
+# overflow left the diodes wait for the detailed route's antenna rounds.
+if {$overflow == 0} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+} else {
+  puts "WARNING route_global: antenna repair left to the detailed route, because overflow remains"
+}
 check_placement
 
 estimate_parasitics -global_routing
