@@ -149,9 +149,11 @@ $(BUILD)/route_detail/$(BLOCK).odb: $(BUILD)/route_detail/inputs.sha | $(BUILD)/
 route: $(BUILD)/route_detail/$(BLOCK).odb
 
 # The GDS is kept only once flow/checks/gds.py finds its vias, labels and cells, so it is the target.
-$(BUILD)/finish/inputs.sha: $(BLOCK_FLOW)/finish.tcl flow/checks/gds.py $(LIBRARY) $(BUILD)/route_detail/inputs.sha FORCE ; $(stamp)
+$(BUILD)/finish/inputs.sha: $(BLOCK_FLOW)/finish.tcl $(BLOCK_FLOW)/image_routed.tcl flow/checks/gds.py $(LIBRARY) $(BUILD)/route_detail/inputs.sha FORCE ; $(stamp)
 $(BUILD)/finish/$(BLOCK).gds: $(BUILD)/finish/inputs.sha | $(BUILD)/route_detail/$(BLOCK).odb
 	$(call openroad_stage,finish)
+	@$(OPENROAD_GUI) $(BLOCK_FLOW)/image_routed.tcl > $(BUILD)/finish/image_log.txt 2>&1 \
+	  || { tail -20 $(BUILD)/finish/image_log.txt; exit 1; }
 finish: $(BUILD)/finish/$(BLOCK).gds
 
 # Own checks

@@ -90,3 +90,73 @@ Area is standard-cell area after repair, without taps and SRAMs.
      - not routed
      - not recorded
      - g1_first_global_route.rst
+   * - g2
+     - 6e9da5a, NUM_BASIS 2
+     - global route (stopped)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 22,840
+     - not routed
+     - not recorded
+     - g2_split_stack.rst
+   * - g3
+     - 6e9da5a, NUM_BASIS 2
+     - global route (stopped)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 9,258
+     - not routed
+     - not recorded
+     - g3_fenced_units.rst
+   * - g4
+     - 6e9da5a, NUM_BASIS 2
+     - global route (stopped)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 3,109
+     - not routed
+     - not recorded
+     - g4_rowless_channels.rst
+   * - g5
+     - 6e9da5a, NUM_BASIS 2
+     - global route (stopped)
+     - not recorded
+     - not recorded
+     - not recorded
+     - 2,883
+     - not routed
+     - not recorded
+     - g5_hidden_rows.rst
+   * - g6, g7
+     - 6e9da5a, NUM_BASIS 2
+     - global route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 1,799, 776
+     - not routed
+     - 583,054 (65,687 cells, p8)
+     - g6_final_placement.rst
+   * - g8
+     - 6e9da5a, NUM_BASIS 2
+     - global route, designed tree
+     - -1.561
+     - -148.6
+     - -0.132
+     - 632
+     - not routed
+     - not recorded
+     - g9_hidden_strips.rst
+   * - g9
+     - 6e9da5a, NUM_BASIS 2
+     - global route, designed tree
+     - -1.151
+     - -98.8
+     - +0.093
+     - 152
+     - not routed
+     - 585,075 (65,743 cells, p9)
+     - g9_hidden_strips.rst

@@ -7,9 +7,11 @@ sample per cycle of its 75 MHz clock on sky130hd. It is built with NUM_BASIS = 2
 
 ![Placed layout, run p3](runs/placed_layout.png)
 
-The placed design of run p3: six SRAMs in the west, the read gap between the lower rows, the write channel between
-the upper rows, and the filter pipeline in the east strip. The design is **not signed off**: it has been placed and
-given a first clock tree that misses insertion and skew, its first global route overflows, and no whole `signoff run` has been made.
+The picture is the placement of run p3 on the first floorplan. The current floorplan puts the two SRAM columns
+against the west and east edges, each with a read gap between its lower rows and a write channel between its upper
+rows, and the filter pipeline in the centre strip (the specification, section Floorplan and physical plan; runs g2 to
+g9). The design is **not signed off**: its first detailed route was still running when these figures were taken, so
+no GDS has been made and no whole `signoff run` has been made on a routed database.
 
 The specification (doc/specification.rst) gives the function, the arithmetic, the schedule and the physical plan.
 The interface description (doc/interface.rst) gives what is seen at the ports and registers, and the design review
@@ -24,10 +26,13 @@ This runs the reference model's tests, `signoff run signoff/satun_wf.toml --only
 the four-state check of the RTL, the flow through global placement, `signoff run --early` on the placed database
 and the floorplan check. `.ci/run` installs what it needs and calls `make ci`.
 
-Other targets: `make place` (through detailed placement and its reports), `make scan_stitch`, `make scan_shift`
-(shift simulation through every chain), `make xprop`, `make floorplan_check`, `make kit_update` (the late kit
-release: don't-use list and met1 to met3 capacitance raised 12%). `make cts` builds a first clock tree and runs the clock tree check. Routing, the hand-off views and `make signoff`
-are not written yet and stop with a message.
+The flow runs in stages, each restarted only when the content of its inputs changes: `make place`, `make
+scan_stitch`, `make cts` (the designed clock tree and the clock tree check), `make route_global`, `make route`
+(detailed route and antenna rounds), `make finish` (fill, final database, DEF, netlist, GDS with its own via and
+label check, layout picture) and `make signoff`, which runs `signoff run signoff/satun_wf.toml` with every check in
+both modes and then the own checks (flow/signoff.sh). Other targets: `make scan_shift`, `make xprop`, `make
+floorplan_check`, `make kit_update` (the late kit release) and `make kit_update_timing` (the routed database at the
+kit update's RC). `make signoff` has not yet been run to its end.
 
 ## Tools
 
@@ -38,45 +43,52 @@ which includes the specification's limits in signoff/satun_wf.limits.toml.
 
 ## Targets
 
-Figures come from commit 6e9da5a (RTL) and 6d0d427 (flow), run p3 for the layout and the sign-off bench, coverage
-and mutant checks for the RTL. Every timing target holds at ss, 1.60 V, 100 C with 5% OCV, and hold also at ff.
-Placed timing uses estimated parasitics and ideal clocks.
+Figures come from commit 6e9da5a (RTL) and the flow of commit 1b168fc, from runs p9, c4 and g9 for the layout
+(records in runs/), from sign-off's function and structure checks on the clock-tree database, and from run k1 for
+the kit update. Every timing target holds at ss, 1.60 V, 100 C with 5% OCV, and hold also at ff. All layout timing
+so far uses estimated parasitics.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock `clk` | 75 MHz (13.333 ns) | placed: +0.689 ns worst setup slack, TNS 0 | p3 |
-| register bus clock `s_axil_aclk` | 37.5 MHz (26.666 ns), asynchronous to `clk` | placed: met (within the clk figure above) | p3 |
-| scan shift clock | 25 MHz (40 ns) | not yet timed (shift mode judged only by `--early`) | |
-| clock uncertainty | 0.4 ns setup, 50 ps hold | in the SDC; `--early` sdc check passes | CI |
-| hold | no negative slack at ss and ff | placed: +0.074 ns at ff, +0.293 ns at ss, ideal clocks | p3 |
-| input stream budget | 5.3 ns both ways | in the SDC; `--early` passes | CI |
-| output stream budget | 6.0 ns both ways | in the SDC; `--early` passes | CI |
-| register bus budget | 13.3 ns both ways | in the SDC; `--early` passes | CI |
-| modes | functional and scan shift, full scan | both SDCs; eight chains stitched, shift simulation passed on an earlier placement (NUM_BASIS 3) | scan_stitch |
-| clock insertion delay | at most 4.0 ns from the corner pin | first stock tree: 5.26 ns at ss, 2.12 ns at ff (miss) | c1 |
-| clock skew | at most 0.7 ns | first stock tree: 1.19 ns at ss (miss), 0.51 ns at ff | c1 |
-| outline | 1.4:1 rectangle, 46% starting utilization | die 2018.24 x 1441.60 um (1.400:1), 46.15% | p3 |
-| pin edges | input west, output east, register bus south, `clk` southwest | floorplan check passes | p3 |
-| routing layers | signals met1 to met4, power met4 and met5 | first global route overflows (25,817), nets crossing the SRAMs and the full channels | g1 |
+| core clock `clk` | 75 MHz (13.333 ns) | global route: -1.151 ns worst setup slack at ss (miss; CORDIC first stage, scan enable and reset paths) | g9 |
+| register bus clock `s_axil_aclk` | 37.5 MHz (26.666 ns), asynchronous to `clk` | within the clk figure above | g9 |
+| scan shift clock | 25 MHz (40 ns) | +2.57 ns at ss on the clock-tree database | k1 |
+| hold | no negative slack at ss and ff | global route: +0.405 ns at ss, +0.093 ns at ff | g9 |
+| port budgets | 5.3, 6.0 and 13.3 ns | in the SDC; `--early` passes | CI |
+| modes | functional and scan shift, full scan | both SDCs; eight chains stitched | scan_stitch |
+| clock insertion delay | at most 4.0 ns from the corner pin | 3.462 ns at ss, estimated (pass) | c4 |
+| clock skew | at most 0.7 ns | 0.557 ns at ss, estimated (pass) | c4 |
+| SRAM capture | clk1 after the capture registers by their hold | positive at every bank, corner and mode, estimated | c3 |
+| outline | 1.4:1 rectangle, 46% starting utilization | die 2018.24 x 1441.60 um (1.400:1), 46.15% | p9 |
+| pin edges | input west, output east, register bus south, `clk` southwest | floorplan check passes | p9 |
+| routing layers | signals met1 to met4, power met4 and met5 | global route overflow 152 (g1 had 25,817); detailed route not finished | g9 |
 | static IR drop | within 3% per rail, 5 mW per SRAM | not measured; grid sized for 1.2% by hand | |
-| latency | at most 2N + 41 cycles | 2N + 25 by the schedule; bench latency run passes | bench |
-| throughput | at least 990 samples per 1000 cycles | 1000 on the RTL workload run | bench |
-| size | about 40,000 cells, at most 80,000 | 64,311 cells at synthesis | s2 |
+| latency | at most 2N + 41 cycles | bench latency run passes | bench |
+| throughput | at least 990 samples per 1000 cycles | 1000 on the workload run | bench |
+| size | about 40,000 cells, at most 80,000 | 64,305 cells at synthesis | size |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass (28 of 30, 20 of 20) | CI |
-| ECO: banned cells | no x1 mux2, mux4, xor2 or xnor2 and no clkdlybuf4s | kit update script written; ECO not started | |
-| ECO: timing | every target at the raised met1 to met3 capacitance | not measured | |
-| ECO: placement | outline, macros and pins unchanged | not measured | |
-| ECO: changes | fewer than 5% of instances beyond swaps | not measured | |
+| equivalence to the RTL | every register | 31 of 6,857 registers unproved (see signoff/pending) | rtl |
+| ECO: banned cells | no x1 mux2, mux4, xor2 or xnor2 and no clkdlybuf4s | 3,740 in the database (3,137 xor2, 584 xnor2, 19 mux2) | k1 |
+| ECO: timing | every target at the raised met1 to met3 capacitance | estimated: -0.164 ns setup and +0.131 ns insertion at ss | k1 |
+| ECO: placement, changes | outline, macros and pins unchanged; under 5% changed | not measured | |
+
+## RTL freeze
+
+RTL freeze is declared at commit 6e9da5a. From here an RTL change needs a reason from a report, a review or a
+failing test. The outline was measured at the first placement of this RTL: a die of 2018.24 x 1441.60 um
+(2.910 mm2, 1.4000:1) around a core of 2008.82 x 1403.52 um, where the 513,292 um2 of the scan-inserted netlist
+fill 46.15% of the 1,112,188 um2 that the six SRAMs leave free.
 
 ## State
 
-Closed: the specification, reference model, full RTL at size, the self-checking testbench (ten runs) with coverage
-and mutants, the constraints of both modes, the flow through detailed placement on the designed floorplan with
-placed slow-corner timing met, scan stitching with its shift simulation, the four-state check, the floorplan check
-and the kit-update script.
+Closed: the specification, reference model, full RTL at size, the self-checking testbench with coverage and
+mutants, the constraints of both modes, the flow from synthesis through global routing on the final floorplan with
+a designed clock tree that meets insertion, skew, clock slew and the SRAM capture rule on estimated parasitics, scan
+stitching with its shift simulation, the four-state, floorplan and clock tree checks, the detailed route, finish
+and sign-off scripts, the kit-update script and its timing script.
 
-Open: RTL freeze is not declared yet. A designed clock trunk that meets insertion, skew and the SRAM capture margin, routing, GDS, the hand-off views, `make signoff` and the whole
-sign-off run, the clock insertion and skew measurement, static IR drop, and the ECO. The two mutants that survive
-(adv stuck at 1 in the read-issue flag, and a lost reset of the hold's write counter) were analysed as having no
-effect at any port: the first changes only the busy count while reads are held off, the second is realigned by the
-first sample of every ensemble. Neither has a test that catches it.
+Open: the first detailed route (run r2, 8 router markers left after 57 iterations when these figures were taken),
+the GDS, the whole sign-off run on a routed database, setup at ss (the CORDIC's first stage and the scan-enable and
+reset fan-outs), the equivalence of three constant CORDIC angle bits, static IR drop, the routed kit-update
+measurement and the ECO. The two mutants that survive (adv stuck at 1 in the read-issue flag, and a lost reset of
+the hold's write counter) were analysed as having no effect at any port; neither has a test that catches it.
