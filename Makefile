@@ -30,7 +30,7 @@ LIBRARY := flow/lib/setup.tcl
 BLOCK_FLOW := flow/$(BLOCK)
 
 .PHONY: all views synth scan floorplan pdn place_global place_repair place_detail place report
-.PHONY: cts route_global route finish views_out signoff eco FORCE
+.PHONY: cts route_global route_repair route finish views_out signoff eco FORCE
 .PHONY: scan_stitch scan_shift scan_shift_fault xprop floorplan_check kit_update kit_update_timing ci
 
 all: place
@@ -142,9 +142,15 @@ $(BUILD)/route_global/$(BLOCK).odb: $(BUILD)/route_global/inputs.sha | $(BUILD)/
 	@tail -1 $(BUILD)/route_global/log.txt
 route_global: $(BUILD)/route_global/$(BLOCK).odb
 
+# Timing repair on the global route
+$(BUILD)/route_repair/inputs.sha: $(BLOCK_FLOW)/route_repair.tcl $(LIBRARY) $(SDC) $(BUILD)/route_global/inputs.sha FORCE ; $(stamp)
+$(BUILD)/route_repair/$(BLOCK).odb: $(BUILD)/route_repair/inputs.sha | $(BUILD)/route_global/$(BLOCK).odb
+	$(call openroad_stage,route_repair)
+route_repair: $(BUILD)/route_repair/$(BLOCK).odb
+
 # Detailed route with antenna repair, then fill, the final views and the GDS
-$(BUILD)/route_detail/inputs.sha: $(BLOCK_FLOW)/route_detail.tcl $(LIBRARY) $(SDC) $(BUILD)/route_global/inputs.sha FORCE ; $(stamp)
-$(BUILD)/route_detail/$(BLOCK).odb: $(BUILD)/route_detail/inputs.sha | $(BUILD)/route_global/$(BLOCK).odb
+$(BUILD)/route_detail/inputs.sha: $(BLOCK_FLOW)/route_detail.tcl $(LIBRARY) $(SDC) $(BUILD)/route_repair/inputs.sha FORCE ; $(stamp)
+$(BUILD)/route_detail/$(BLOCK).odb: $(BUILD)/route_detail/inputs.sha | $(BUILD)/route_repair/$(BLOCK).odb
 	$(call openroad_stage,route_detail)
 route: $(BUILD)/route_detail/$(BLOCK).odb
 

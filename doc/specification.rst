@@ -535,10 +535,9 @@ free area                1,112,188 um2         2,819,419 - 1,707,231
 starting utilization     46.15%                513,292 / 1,112,188
 =======================  ====================  ===============================
 
-The south and north margins are 19.04 um (seven rows). Rows A and C sit
-flush with the core, and their write pins are reached through these
-margins, which hold no rows. Seven rows keep the core on the track grid and
-put row A's top edge 0.88 um above a GCell line. The west and east margins
+The south and north margins are 19.04 um (seven rows) and hold no rows;
+rows A and C read out into them. Seven rows keep the core on the track
+grid. The west and east margins
 are 4.6 um (ten sites) and only keep the core on the site grid.
 
 The outline is fixed at RTL freeze, which has not been declared. Until then
@@ -549,11 +548,11 @@ SRAM stack and channels
 
 The west column starts 20.24 um east of the core edge and the east column
 ends 20.24 um west of it, which leaves a centre strip 2008.82 - 2 x 20.24 -
-2 x 683.10 = 602.14 um wide. Row A (banks 0 and 1) sits on the core bottom
-and row C (banks 4 and 5) under the core top. Row B (banks 2 and 3) sits as
-high as a 60 um channel under row C allows, so that the rest of the spare
-height, 1403.52 - 3 x 416.54 = 153.90 um, gathers in one read gap. Even
-banks are in the west column and odd banks in the east column.
+2 x 683.10 = 602.14 um wide. Row C (banks 4 and 5) sits under the core top,
+row B (banks 2 and 3) as high as a 60 um channel under row C allows, and
+row A (banks 0 and 1) as low as it can, so that most of the spare height,
+1403.52 - 3 x 416.54 = 153.90 um, gathers in one read gap. Even banks are
+in the west column and odd banks in the east column.
 
 The architecture put both columns in the west, 60 um apart, with the
 pipeline in an east strip. On that stack the first global route (run g1)
@@ -590,19 +589,23 @@ C    4, 5   R0, MY          write pins, write channel  read pins, margin
 =============  ==========================================  ===============
 channel        extent                                      size
 =============  ==========================================  ===============
-read gap       y 435.58 to 522.66, each column             87.08 um high
-write channel  y 939.20 to 1005.66, each column            66.46 um high
+south sliver   y 19.04 to 24.96, under row A               5.92 um high
+read gap       y 441.50 to 528.66, each column             87.16 um high
+write channel  y 945.20 to 1005.66, each column            60.46 um high
 centre strip   x 707.94 to 1310.08, full height            602.14 um wide
 west strip     x 4.60 to 24.84, full height                20.24 um wide
 east strip     x 1993.18 to 2013.42, full height           20.24 um wide
 =============  ==========================================  ===============
 
-The top edges of rows B and C sit 0.80 um above a line of the 6.9 um
-global-routing grid, and row A's 0.88 um. The pins on an SRAM edge reach
-1.06 um into the macro, so most of each pin lies in a GCell that the macro
-covers for less than 1 um. The bottom edges then fall 5.16 um above a grid
-line, which does the same for the read pins of rows B and C. Rounding row
-B's top down to this grid widens the 60 um write channel to 66.46 um.
+The global router takes every vertical track out of a GCell of its 6.9 um
+grid that a macro enters. With row A's top edge 0.88 um above a grid line
+(run g9), the rows in the rest of that GCell had no way up, and 122 of the
+152 overflowing GCells lay along it. So the top edges of rows A and B end
+0.1 um below a grid line, and the first row above each starts in a free
+GCell. Row A then stands 5.92 um above the core bottom; the rows of that
+south sliver are too short for taps and are removed. Row C's top edge, at
+the core top, stays 0.80 um above a grid line. Rounding row B's top down
+to the grid widens the 60 um write channel to 60.46 um.
 
 Regions
 -------
@@ -729,12 +732,17 @@ strip and one in the middle of the east strip, and their distance in 22
 steps, rounded down to the site grid, gives a pitch of 90.16 um, with seven
 pairs over the centre strip. The SRAMs block met4,
 so over the stack met4 exists only in short pieces in the read gap and the
-write channel. The met5 straps, 1.6 um wide, run from edge to edge with VDD
-every 54.4 um and VSS 27.2 um from it, 26 of each. They cross every SRAM
-and land on its met4 ring through a macro grid.
+write channel. The met5 straps, 1.6 um wide, run from edge to edge, VSS
+and VDD alternating every 27.2 um, 26 of VSS and 25 of VDD. Their offset
+is the one that keeps them farthest from every horizontal SRAM edge, at
+least 3.46 um: a strap across an edge leaves the met4 pieces below it
+without a via (PDN-0110), and in run r2 such stubs under the VSS strap at
+y = 521.44, across row B's bottom edge, shorted eight signal wires that
+the detailed router never cleared. The straps cross every SRAM and land on
+its met4 ring through a macro grid.
 
 The chip feeds the block at both ends of the met5 straps, so each end has a
-1.6 um met5 supply pin on the west or east edge, 104 in all, and the IR
+1.6 um met5 supply pin on the west or east edge, 102 in all, and the IR
 analysis is fed there and nowhere else. Width and pitch follow from the 3%
 limit with 5 mW in each SRAM. The logic power is a plan estimate.
 
@@ -745,19 +753,17 @@ power                                 110 mW           6 x 5 mW of SRAM, up to 8
                                                        of logic
 current of a net                      61 mA            110 mW / 1.8 V
 met5 strap resistance                 35.9 ohm         0.0285 ohm/sq x 2018.24 / 1.6
-current of a strap                    2.35 mA          61 mA / 26
-drop, uniform load, fed at both ends  10.6 mV (0.59%)  2.35 mA x 35.9 ohm / 8
-drop, strap current at mid-die        21.1 mV (1.2%)   2.35 mA x 35.9 ohm / 4
+current of a strap                    2.44 mA          61 mA / 25
+drop, uniform load, fed at both ends  10.9 mV (0.61%)  2.44 mA x 35.9 ohm / 8
+drop, strap current at mid-die        21.9 mV (1.2%)   2.44 mA x 35.9 ohm / 4
 limit                                 54 mV            3% of 1.8 V
 ====================================  ===============  =============================
 
 The minimum met5 width therefore meets the limit, and the pitch is set for
-coverage. Every channel gets at least one met5 strap of each net: VDD at
-y = 439.84 and 494.24 and VSS at 467.04 in the read gap, VSS at 956.64 and
-VDD at 983.84 in the write channel. The met1 rails span at most 90.62 um
-between met4 pairs and drop well under 1 mV. The VSS strap at y = 521.44
-lies across row B's bottom edge and gets no via to the read gap's met4
-(PDN-0110), so that met4 hangs from the VSS strap at 467.04 alone.
+coverage. Every channel gets at least one met5 strap of each net (lower
+edges): VDD at y = 450.52 and 504.92 and VSS at 477.72 in the read gap,
+VSS at 967.32 and VDD at 994.52 in the write channel. The met1 rails span
+at most 90.62 um between met4 pairs and drop well under 1 mV.
 
 The static drop has not been measured. The sign-off IR check needs a routed
 database and the workload's activity, and the flow stops at detailed

@@ -105,7 +105,8 @@ if {[catch {$config eval $config_text} message]} {
 }
 set config_names {
   starting_utilization aspect_ratio margin_south margin_north margin_west margin_east
-  west_strip east_strip macro_spacing gcell_pitch macro_top_offset stack_rows keepout_regions
+  west_strip east_strip macro_spacing gcell_pitch macro_top_offset macro_top_clearance stack_rows
+  keepout_regions
   pin_layer_horizontal pin_layer_vertical rail_width met4_width met5_width
 }
 foreach name $config_names {
@@ -330,12 +331,21 @@ measure macro_spacing {
 
 # Intended stack
 # Re-derived from config.tcl as the floorplan places it: one column west_strip from the core's west
-# edge and one east_strip from its east edge, row A on the core bottom, row C under the core top
-# with its top edge macro_top_offset above a GCell line, row B macro_spacing or more below row C on
-# the same rule. Each row's orient list is {west east}.
+# edge and one east_strip from its east edge, row C under the core top with its top edge
+# macro_top_offset above a GCell line, row B macro_spacing or more below row C and row A as low on
+# the core as they can stand with their top edges macro_top_clearance below a GCell line. Each row's
+# orient list is {west east}.
 proc aligned_top {limit} {
   global flow
   return [expr {floor(($limit - $flow(macro_top_offset)) / $flow(gcell_pitch)) * $flow(gcell_pitch) + $flow(macro_top_offset)}]
+}
+
+proc clear_top {limit rounding} {
+  global flow
+  set steps [expr {($limit + $flow(macro_top_clearance)) / $flow(gcell_pitch)}]
+  set steps [expr {$rounding eq "ceil" ? ceil($steps) : floor($steps)}]
+  set line [expr {$steps * $flow(gcell_pitch)}]
+  return [expr {round(($line - $flow(macro_top_clearance)) * 1000) / 1000.0}]
 }
 
 set row_y {}
@@ -356,8 +366,8 @@ measure macro_orientation {
   }
   lassign $rows bottom middle top
   set top_y [expr {[aligned_top $core_y1] - $sram_height}]
-  dict set row_y $bottom $core_y0
-  dict set row_y $middle [expr {[aligned_top [expr {$top_y - $flow(macro_spacing)}]] - $sram_height}]
+  dict set row_y $bottom [expr {[clear_top [expr {$core_y0 + $sram_height}] ceil] - $sram_height}]
+  dict set row_y $middle [expr {[clear_top [expr {$top_y - $flow(macro_spacing)}] floor] - $sram_height}]
   dict set row_y $top $top_y
   set column_x [list $left_x [expr {$core_x1 - $flow(east_strip) - $sram_width}]]
 

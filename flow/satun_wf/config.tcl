@@ -7,7 +7,7 @@ set aspect_ratio 1.4
 # Die margins
 # The outer SRAM rows sit flush with the core, and their write pins (row A's bottom, row C's top)
 # are reached through the south and north margins, which hold no rows. Seven rows keep the core
-# on the track grid and put row A's top edge 0.88 um above a 6.9 um GCell line.
+# on the track grid.
 set margin_south [expr {7 * 2.72}]
 set margin_north [expr {7 * 2.72}]
 set margin_west 4.6
@@ -27,6 +27,11 @@ set east_strip 20.24
 set macro_spacing 60.0
 set gcell_pitch 6.9
 set macro_top_offset 0.8
+# Rows A and B end 0.1 um below a GCell line. The global router takes every vertical track out of a
+# GCell that a macro enters, so with row A's top 0.88 um into a GCell, the rows placed in the rest of
+# it had no way up: 122 of the 152 overflowing GCells of run g9 lay along that edge. Row A therefore
+# stands 5.92 um off the core bottom, and the rows below it are removed.
+set macro_top_clearance 0.1
 set stack_rows {
   A {banks {0 1} orient {MX R180}}
   B {banks {2 3} orient {R0 MY}}
@@ -83,7 +88,7 @@ set pin_layer_vertical met2
 # of straps 2.08 mm long. With 27 met5 straps a net at the minimum width of 1.6 um (0.0285 ohm/sq),
 # a uniform load drops I R / 8 = 10.5 mV (0.6%) and the whole current at mid-die I R / 4 = 21 mV
 # (1.2%), against 54 mV for 3%. The pitches are set by coverage instead: 54.4 um alternates VDD and
-# VSS every 27.2 um, so the 66 um write channel is crossed by at least one of each, and the met4
+# VSS every 27.2 um, so the 60 um write channel is crossed by at least one of each, and the met4
 # pairs land in the west and east strips. Rails between met4 pairs 90 um apart drop well under 1 mV.
 set rail_width 0.48
 set met4_width 1.6

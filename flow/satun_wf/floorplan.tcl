@@ -33,6 +33,17 @@ proc aligned_top {limit} {
   return [expr {floor(($limit - $::macro_top_offset) / $::gcell_pitch) * $::gcell_pitch + $::macro_top_offset}]
 }
 
+# Rows A and B: the highest top edge at or below the limit, or the lowest at or above it, that ends
+# macro_top_clearance below a GCell line
+proc clear_top_below {limit} {
+  set line [expr {floor(($limit + $::macro_top_clearance) / $::gcell_pitch) * $::gcell_pitch}]
+  return [expr {round(($line - $::macro_top_clearance) * 1000) / 1000.0}]
+}
+proc clear_top_above {limit} {
+  set line [expr {ceil(($limit + $::macro_top_clearance) / $::gcell_pitch) * $::gcell_pitch}]
+  return [expr {round(($line - $::macro_top_clearance) * 1000) / 1000.0}]
+}
+
 proc core_width_for {rows} {
   set die_height [expr {$rows * $::row_height + $::margins_y}]
   set die_width [expr {round($::aspect_ratio * $die_height * 200) / 200.0}]
@@ -87,9 +98,9 @@ puts [exec cat [report_file floorplan outline.txt]]
 # west column stands against the west strip and the east column against the east strip.
 set west_x [expr {$core_x0 + $west_strip}]
 set east_x [expr {$core_x1 - $east_strip - $sram_width}]
-set row_bottom(A) $core_y0
 set row_bottom(C) [expr {[aligned_top $core_y1] - $sram_height}]
-set row_bottom(B) [expr {[aligned_top [expr {$row_bottom(C) - $macro_spacing}]] - $sram_height}]
+set row_bottom(B) [expr {[clear_top_below [expr {$row_bottom(C) - $macro_spacing}]] - $sram_height}]
+set row_bottom(A) [expr {[clear_top_above [expr {$core_y0 + $sram_height}]] - $sram_height}]
 
 set srams [srams_by_bank]
 foreach {row settings} $stack_rows {
@@ -106,6 +117,38 @@ foreach {row settings} $stack_rows {
 }
 
 cut_rows
+
+# The rows between the core bottom and row A are too short for taps and hold nothing: their part
+# under each column is cut out
+proc remove_rows_in {box} {
+  lassign [lmap value $box {dbu $value}] x0 y0 x1 y1
+  foreach row [$::chip getRows] {
+    set bbox [$row getBBox]
+    if {[$bbox yMin] < $y0 || [$bbox yMax] > $y1 || [$bbox xMax] <= $x0 || [$bbox xMin] >= $x1} {
+      continue
+    }
+    set site [$row getSite]
+    set pitch [$row getSpacing]
+    lassign [$row getOrigin] origin_x origin_y
+    set orient [$row getOrient]
+    set name [$row getName]
+    set end [$bbox xMax]
+    odb::dbRow_destroy $row
+    set west_end [expr {$origin_x + (($x0 - $origin_x) / $pitch) * $pitch}]
+    set east_start [expr {$origin_x + (($x1 - $origin_x + $pitch - 1) / $pitch) * $pitch}]
+    foreach {suffix from to} [list _sw $origin_x $west_end _se $east_start $end] {
+      set from [expr {max($from, $origin_x)}]
+      set to [expr {min($to, $end)}]
+      set sites [expr {($to - $from) / $pitch}]
+      if {$sites > 0} {
+        odb::dbRow_create $::chip $name$suffix $site $from $origin_y $orient HORIZONTAL $sites $pitch
+      }
+    }
+  }
+}
+foreach region {south_sliver_west south_sliver_east} {
+  remove_rows_in [dict get [stack_regions] $region]
+}
 
 # Hidden rows
 # Every row that crosses a write channel or an outer strip is split at its edges, and the part over it

@@ -34,13 +34,44 @@ set met4_pitch [expr {floor(($east_centre - $west_centre) / $steps / 0.46) * 0.4
 set met4_offset [expr {$west_centre - $pair_width / 2 - $core_x0}]
 puts [format "pdn: met4 pairs every %.2f um from %.2f um" $met4_pitch [expr {$core_x0 + $met4_offset}]]
 
+# met5 straps, VDD and VSS alternating every half pitch, stand as far as they can from every
+# horizontal SRAM edge. The VSS strap of run r2 lay across row B's bottom edge: the met4 straps of
+# the read gap ended under it with no via (PDN-0110), and their stubs shorted eight signal wires
+# that the detailed router never cleared.
+set half_pitch [expr {$met5_pitch / 2}]
+set edges {}
+foreach inst [srams_by_bank] {
+  lassign [box_microns [$inst getBBox]] - y0 - y1
+  lappend edges [expr {$y0 - $core_y0}] [expr {$y1 - $core_y0}]
+}
+set met5_offset 0.0
+set met5_clearance -1.0
+for {set step 0} {$step * 0.04 < $half_pitch} {incr step} {
+  set centre [expr {$step * 0.04}]
+  set clearance inf
+  foreach edge $edges {
+    set distance [expr {fmod($edge - $centre, $half_pitch)}]
+    if {$distance < 0} {
+      set distance [expr {$distance + $half_pitch}]
+    }
+    set distance [expr {min($distance, $half_pitch - $distance) - $met5_width / 2}]
+    set clearance [expr {min($clearance, $distance)}]
+  }
+  if {$clearance > $met5_clearance} {
+    set met5_clearance $clearance
+    set met5_offset $centre
+  }
+}
+puts [format "pdn: met5 straps every %.2f um from %.2f um, %.2f um or more from an SRAM edge" \
+  $half_pitch [expr {$core_y0 + $met5_offset}] $met5_clearance]
+
 # Core grid
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer met1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer met4 -width $met4_width -spacing $met4_pair_spacing \
   -pitch $met4_pitch -offset $met4_offset
 add_pdn_stripe -grid core -layer met5 -width $met5_width -pitch $met5_pitch \
-  -offset [expr {$met5_pitch / 4}] -extend_to_boundary
+  -offset $met5_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 

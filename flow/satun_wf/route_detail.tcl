@@ -2,7 +2,7 @@
 
 source flow/lib/setup.tcl
 
-load_stage route_global
+load_stage route_repair
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_routing_layers -signal met1-met4 -clock met3-met4
@@ -29,7 +29,9 @@ proc report_summary {line} {
 file delete [report_file route_detail summary.txt]
 
 # Detailed route
-detailed_route -output_drc [report_file route_detail drc.rpt]
+# 40 iterations in place of 64: in run r2 the count stood at 8 from the 24th iteration to the 62nd.
+set end_iteration 40
+detailed_route -output_drc [report_file route_detail drc.rpt] -droute_end_iter $end_iteration
 set markers [drt::detailed_route_num_drvs]
 set antenna_nets [check_antennas -report_file [report_file route_detail antennas.txt]]
 report_summary "round 0: $markers router markers, $antenna_nets antenna nets"
@@ -43,7 +45,7 @@ set round 0
 while {$antenna_nets > 0 && $round < $rounds} {
   incr round
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5
-  detailed_route -output_drc [report_file route_detail drc.rpt]
+  detailed_route -output_drc [report_file route_detail drc.rpt] -droute_end_iter $end_iteration
   set markers [drt::detailed_route_num_drvs]
   set antenna_nets [check_antennas -report_file [report_file route_detail antennas.txt]]
   report_summary "round $round: $markers router markers, $antenna_nets antenna nets"
@@ -67,8 +69,13 @@ report_summary "antenna nets $antenna_nets"
 
 # Routed database
 # Written before extraction, which drops the router's patches. With markers left, the database is kept
-# under another name for the DRC viewer and the stage fails below.
-if {$markers > 0} {
+# under another name for the DRC viewer and the stage fails below, unless ROUTE_DETAIL_KEEP_MARKERS=1
+# asks for a pass to go on to sign-off, whose DRC then reports them.
+set keep_markers [expr {[info exists ::env(ROUTE_DETAIL_KEEP_MARKERS)] && $::env(ROUTE_DETAIL_KEEP_MARKERS)}]
+if {$markers > 0 && $keep_markers} {
+  report_summary "WARNING $markers router markers kept in the routed database (ROUTE_DETAIL_KEEP_MARKERS=1)"
+  save_stage route_detail
+} elseif {$markers > 0} {
   file delete [stage_path route_detail]
   write_db $build/route_detail/${block}_markers.odb
 } else {
@@ -91,7 +98,7 @@ foreach corner $corners {
     -fields {slew capacitance input_pin fanout} -digits 3 > [report_file route_detail hold_$corner.txt]
 }
 
-if {$markers > 0} {
+if {$markers > 0 && !$keep_markers} {
   error "route_detail: $markers router markers remain, database kept as $build/route_detail/${block}_markers.odb"
 }
 exit

@@ -20,7 +20,7 @@ proc report_corners {stage label} {
   }
   close $summary
 }
-file delete [report_file route_global summary.txt]
+file delete [report_file route_global summary.txt] [report_file route_global congestion.rpt]
 
 # Layer adjustments
 # Set here and not before placement, because the placer reads them too and packs cells to make room.
@@ -61,10 +61,22 @@ estimate_parasitics -global_routing
 report_corners route_global routed
 foreach corner $corners {
   report_checks -scenes $corner -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
-    -fields {slew capacitance input_pin fanout} -digits 3 > [report_file route_global setup_$corner.txt]
-  report_checks -scenes $corner -path_delay min -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
-    -fields {slew capacitance input_pin fanout} -digits 3 > [report_file route_global hold_$corner.txt]
+    -fields {slew capacitance input_pin fanout} -digits 3 > [report_file route_global setup_routed_$corner.txt]
 }
+
+# Antennas
+# Repaired ahead of timing (flow/satun_wf/route_repair.tcl), so that timing repair sees the diodes'
+# load: repaired after it, the diodes cost the CORDIC paths 0.36 ns at ss (run g10: -0.072 to
+# -0.434 ns). The margin leaves room
+# for the extra length that detailed routing adds to a net. Antenna repair routes again
+# incrementally and stops on any overflow (GRT-0232, run g8 after 21 minutes), so with
+# overflow left the diodes wait for the detailed route's antenna rounds.
+if {$overflow == 0} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+} else {
+  puts "WARNING route_global: antenna repair left to the detailed route, because overflow remains"
+}
+
 # Overflow left over is written down and the stage goes on, so that the detailed router, whose
 # markers sign-off judges, works on it. ROUTE_GLOBAL_STRICT=1 stops here instead.
 if {$overflow > 0} {
@@ -78,19 +90,16 @@ if {$overflow > 0} {
   puts "WARNING $message"
 }
 
-# Antennas
-# The margin leaves room for the extra length that detailed routing adds to a net. Antenna repair
-# routes again incrementally and stops on any overflow (GRT-0232, run g8 after 21 minutes), so with
-# overflow left the diodes wait for the detailed route's antenna rounds.
-if {$overflow == 0} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-} else {
-  puts "WARNING route_global: antenna repair left to the detailed route, because overflow remains"
-}
 check_placement
 
 estimate_parasitics -global_routing
-report_corners route_global antennas
+report_corners route_global final
+foreach corner $corners {
+  report_checks -scenes $corner -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew capacitance input_pin fanout} -digits 3 > [report_file route_global setup_$corner.txt]
+  report_checks -scenes $corner -path_delay min -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew capacitance input_pin fanout} -digits 3 > [report_file route_global hold_$corner.txt]
+}
 
 save_stage route_global
 exit

@@ -1,0 +1,83 @@
+# Timing repair on the global route
+# The tree stage repairs against placement estimates, and the global route's wires cost the CORDIC
+# paths about 0.5 ns more at ss (run g9: WNS -1.151 ns). A round is setup repair without the last
+# gasp, then with it, hold repair with the tree stage's margin, legalization and the incremental
+# route of the touched nets; on the database of run g9 one round took 46 s and reached -0.202 ns.
+# A second round runs while setup still misses at ss. This is a stage of its own, on the saved
+# global route: in the session of the antenna repair, repair_timing stopped with EST-0104.
+
+source flow/lib/setup.tcl
+
+load_stage route_global
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_global_routing_layer_adjustment met1 0.25
+set_global_routing_layer_adjustment met2 0.2
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+
+proc report_corners {label} {
+  set summary [open [report_file route_repair summary.txt] a]
+  foreach corner $::corners {
+    set line [format "%-12s %-14s setup WNS %8.3f ns  TNS %10.3f ns  hold WNS %8.3f ns  TNS %9.3f ns" $label $corner \
+      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+    puts $summary $line
+    puts $line
+  }
+  close $summary
+}
+file delete [report_file route_repair summary.txt] [report_file route_repair congestion.rpt]
+
+estimate_parasitics -global_routing
+report_corners "before"
+
+# The incremental route stops on overflow (GRT-0232, even with -allow_congestion), so where the
+# global route kept overflow the repair is skipped and written down.
+set max_displacement {700 300}
+set overflow 0
+if {[file exists [report_file route_global congestion.rpt]]} {
+  set channel [open [report_file route_global congestion.rpt] r]
+  while {[gets $channel line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr overflow
+    }
+  }
+  close $channel
+}
+set rounds [expr {$overflow == 0 ? 2 : 0}]
+if {$overflow > 0} {
+  set summary [open [report_file route_repair summary.txt] a]
+  puts $summary "WARNING route_repair: skipped, because the global route has $overflow overflowing GCells"
+  close $summary
+  puts "WARNING route_repair: skipped, because the global route has $overflow overflowing GCells"
+}
+for {set round 1} {$round <= $rounds} {incr round} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0.1 -skip_last_gasp -max_passes 10
+  repair_timing -setup -setup_margin 0.1 -max_passes 40
+  repair_timing -hold -hold_margin 0.1
+  detailed_placement -max_displacement $max_displacement
+  global_route -end_incremental -congestion_report_file [report_file route_repair congestion.rpt]
+  estimate_parasitics -global_routing
+  report_corners "round $round"
+  if {[file exists [report_file route_repair congestion.rpt]]} {
+    error "route_repair: the incremental route left overflow, listed in [report_file route_repair congestion.rpt]"
+  }
+  if {[sta::worst_slack -corner [lindex $corners 0] -max] >= 0} {
+    break
+  }
+}
+check_placement
+
+foreach corner $corners {
+  report_checks -scenes $corner -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew capacitance input_pin fanout} -digits 3 > [report_file route_repair setup_$corner.txt]
+  report_checks -scenes $corner -path_delay min -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew capacitance input_pin fanout} -digits 3 > [report_file route_repair hold_$corner.txt]
+}
+
+save_stage route_repair
+exit
