@@ -160,3 +160,23 @@ Area is standard-cell area after repair, without taps and SRAMs.
      - not routed
      - 585,075 (65,743 cells, p9)
      - g9_hidden_strips.rst
+   * - g10
+     - 6e9da5a, NUM_BASIS 2
+     - global route, timing repair, then antennas
+     - -0.434
+     - -7.0
+     - +0.101
+     - 0
+     - not routed
+     - not recorded
+     - g10_aligned_rows.rst
+   * - g11
+     - 6e9da5a, NUM_BASIS 2
+     - global route, antennas, then timing repair
+     - +0.032
+     - 0
+     - +0.103
+     - 0
+     - not routed
+     - not recorded
+     - g10_aligned_rows.rst
