@@ -101,7 +101,10 @@ it. A second reading of the plan added the cases S1 to S5.
        capture clock arrival plus the register's hold time and the hold
        uncertainty must precede the earliest clk1 arrival. The offset is
        charged to the half-cycle setup path.
-     - Own clock arrival script (not yet run on a built tree).
+     - Own clock arrival script. On the designed tree with estimated
+       parasitics (run c5) every bank passes at every corner and mode, the
+       least margin +0.026 ns at bank 5, ff. make signoff runs it on
+       extracted parasitics.
    * - S3
      - A change of N or of the basis while the last ensembles of a frame are
        still in the pipeline cuts them short or filters them with a mixed
@@ -133,8 +136,10 @@ it. A second reading of the plan added the cases S1 to S5.
        freezes, and the macro rows are arranged so that the spare height
        forms one wide gap for named units.
      - Placement report of density by region, and global route. The first
-       global route overflowed in the gaps between the SRAMs and over
-       them, so this case is open.
+       global route overflowed by 25,817 in the gaps between the SRAMs and
+       over them (run g1). With a column on each side of the pipeline,
+       fenced gap units and SRAM edges on the routing grid, run g11 routes
+       globally with no overflow.
 
 Not taken
 =========
