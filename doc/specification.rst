@@ -671,7 +671,7 @@ scan_*              north  along the centre strip, x 727.94 to         met2
 Clock
 -----
 
-The figures in this subsection are plan estimates. The clk trunk runs north
+The first figures in this subsection are plan estimates. The clk trunk runs north
 on met4 in the west strip to the read gap, east on met3 along the west read
 gap to the centre strip, and on to a root near the centroid of the centre
 strip's registers, from which a balanced tree covers the strip. The capture
@@ -719,8 +719,30 @@ derates do not add up to a skew that no edge can have. That offset comes out of 
 
 Our own check (flow/checks/clock_tree.sh) measures insertion from the clk
 pin to every register and SRAM clock pin, skew, the slew at every pin of the
-tree and this capture margin, at every corner and mode on extracted
-parasitics. It has not run on a built tree yet.
+tree and this capture margin, at every corner and mode. make cts runs it on
+estimated parasitics and make signoff on extracted ones.
+
+The built tree (flow/satun_wf/cts.tcl) follows the plan with buf_16 stages,
+which are 0.06 to 0.08 ns faster than clkbuf_16 on the same load at ss. Two
+trunk stages of about 850 um reach the pipe gate in the middle of the
+centre strip: one beside the pin drives north in the west strip and into
+the west read gap, where the second drives east. Each register group gets
+its own tree by recursive bisection, a stage for about 40 registers or
+150 x 150 um, so that every path has the same number of stages. Every clock
+gate moves to the centroid of its registers. Branch nodes in the west read
+gap, each outer strip, beside the pipe gate and in the east read gap carry
+the write clocks and the rest, padded with clkbuf_8 stages to the pipe
+tree's arrival; each bank's clk1 hangs from its capture gate's stage and is
+padded to the capture rule.
+
+==========================  ==============  ===================
+estimated, run c5           ss              limit
+==========================  ==============  ===================
+clk insertion               3.441 ns        4.0 ns
+clk skew                    0.533 ns        0.7 ns
+clock slew                  0.416 ns        0.5 ns
+least SRAM capture margin   +0.026 ns (ff)  0
+==========================  ==============  ===================
 
 Power grid
 ----------
