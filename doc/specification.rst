@@ -736,11 +736,11 @@ tree's arrival; each bank's clk1 hangs from its capture gate's stage and is
 padded to the capture rule.
 
 ==========================  ==============  ===================
-estimated, run c5           ss              limit
+estimated, run c5           worst corner    limit
 ==========================  ==============  ===================
-clk insertion               3.441 ns        4.0 ns
-clk skew                    0.533 ns        0.7 ns
-clock slew                  0.416 ns        0.5 ns
+clk insertion               3.441 ns (ss)   4.0 ns
+clk skew                    0.533 ns (ss)   0.7 ns
+clock slew                  0.416 ns (ss)   0.5 ns
 least SRAM capture margin   +0.026 ns (ff)  0
 ==========================  ==============  ===================
 
