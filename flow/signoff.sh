@@ -16,6 +16,9 @@ pending=${PENDING:-signoff/pending}
 threads=${THREADS:-4}
 only=${SIGNOFF_ONLY:-}
 parasitics=${CLOCK_PARASITICS:-extract}
+# SIGNOFF_RECORD=1 renews runs/signoff.csv, the figures that the record check compares with
+record=()
+[[ -n ${SIGNOFF_RECORD:-} ]] && record=(--record)
 
 rm -rf "$own"
 mkdir -p "$own"
@@ -23,15 +26,16 @@ results=$own/results.tsv
 : > "$results"
 
 # Signoff command
+# It runs beside the own checks below, which read only the database, the netlist and the scan reports;
+# the latency figure comes from its bench logs and waits for it.
 if [[ -z $only ]]; then
   signoff_out=build/signoff/satun_wf
-  signoff run "$config" -j "$threads" 2>&1 | tee "$own/signoff.log"
+  signoff run "$config" -j "$threads" "${record[@]}" > "$own/signoff.log" 2>&1 &
 else
   signoff_out=${SIGNOFF_OUT:-$own/signoff}
-  signoff run "$config" --only "$only" --out "$signoff_out" -j "$threads" 2>&1 | tee "$own/signoff.log"
+  signoff run "$config" --only "$only" --out "$signoff_out" -j "$threads" "${record[@]}" > "$own/signoff.log" 2>&1 &
 fi
-verdict_line=$(grep '^SIGNOFF ' "$own/signoff.log" | tail -1)
-verdict=$(awk '{ print $2 }' <<< "$verdict_line")
+signoff_pid=$!
 
 # Clock tree
 # Extracted from the routed database at every corner, and timed in both modes. An unrouted database
@@ -161,6 +165,11 @@ awk -v status=$status '
     else if (passed && !status) print "xprop\tPASS\tno control output unknown after reset, " traffic
     else print "xprop\tUNRUN\t" (reason == "" ? "no verdict" : reason)
   }' "$own/xprop/log.txt" >> "$results"
+
+wait "$signoff_pid"
+cat "$own/signoff.log"
+verdict_line=$(grep '^SIGNOFF ' "$own/signoff.log" | tail -1)
+verdict=$(awk '{ print $2 }' <<< "$verdict_line")
 
 # Latency
 # The testbench run latency holds every ensemble to 2N + 44 cycles from its last input sample, which is
