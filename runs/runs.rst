@@ -180,3 +180,13 @@ Area is standard-cell area after repair, without taps and SRAMs.
      - not routed
      - not recorded
      - g10_aligned_rows.rst
+   * - s3
+     - 6e9da5a, NUM_BASIS 2
+     - sign-off, function and logic, on g11
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - not routed
+     - not recorded
+     - s3_signoff_partial.rst

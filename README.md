@@ -10,8 +10,8 @@ sample per cycle of its 75 MHz clock on sky130hd. It is built with NUM_BASIS = 2
 The picture is the placement of run p3 on the first floorplan. The current floorplan puts the two SRAM columns
 against the west and east edges, each with a read gap between its lower rows and a write channel between its upper
 rows, and the filter pipeline in the centre strip (the specification, section Floorplan and physical plan; runs g2 to
-g9). The design is **not signed off**: its first detailed route was still running when these figures were taken, so
-no GDS has been made and no whole `signoff run` has been made on a routed database.
+g11). The design is **not signed off**: its detailed route (run r3) was still running when these figures were taken,
+so no GDS has been made and no whole `signoff run` has been made on a routed database.
 
 The specification (doc/specification.rst) gives the function, the arithmetic, the schedule and the physical plan.
 The interface description (doc/interface.rst) gives what is seen at the ports and registers, and the design review
@@ -27,8 +27,9 @@ the four-state check of the RTL, the flow through global placement, `signoff run
 and the floorplan check. `.ci/run` installs what it needs and calls `make ci`.
 
 The flow runs in stages, each restarted only when the content of its inputs changes: `make place`, `make
-scan_stitch`, `make cts` (the designed clock tree and the clock tree check), `make route_global`, `make route`
-(detailed route and antenna rounds), `make finish` (fill, final database, DEF, netlist, GDS with its own via and
+scan_stitch`, `make cts` (the designed clock tree and the clock tree check), `make route_global` (global route and
+antenna repair), `make route_repair` (timing repair on the global route), `make route` (detailed route, with
+antenna rounds set by ROUTE_DETAIL_ANTENNA_ROUNDS, default 2), `make finish` (fill, final database, DEF, netlist, GDS with its own via and
 label check, layout picture) and `make signoff`, which runs `signoff run signoff/satun_wf.toml` with every check in
 both modes and then the own checks (flow/signoff.sh). Other targets: `make scan_shift`, `make xprop`, `make
 floorplan_check`, `make kit_update` (the late kit release) and `make kit_update_timing` (the routed database at the
@@ -43,33 +44,34 @@ which includes the specification's limits in signoff/satun_wf.limits.toml.
 
 ## Targets
 
-Figures come from commit 6e9da5a (RTL) and the flow of commit 1b168fc, from runs p9, c4 and g9 for the layout
-(records in runs/), from sign-off's function and structure checks on the clock-tree database, and from run k1 for
-the kit update. Every timing target holds at ss, 1.60 V, 100 C with 5% OCV, and hold also at ff. All layout timing
-so far uses estimated parasitics.
+Figures come from commit 6e9da5a (RTL) and the flow of commit 0a5017f: runs p10, c5 and g11 for the layout (record
+runs/g10_aligned_rows.rst), sign-off's function and structure checks on the final netlist (the detailed route adds
+no cell with its antenna rounds off, so the netlist of run g11 is the final one; run s3), and run k1 for the kit
+update. Every timing target holds at ss, 1.60 V, 100 C with 5% OCV, and hold also at ff. All layout timing so far
+uses estimated parasitics.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock `clk` | 75 MHz (13.333 ns) | global route: -1.151 ns worst setup slack at ss (miss; CORDIC first stage, scan enable and reset paths) | g9 |
-| register bus clock `s_axil_aclk` | 37.5 MHz (26.666 ns), asynchronous to `clk` | within the clk figure above | g9 |
-| scan shift clock | 25 MHz (40 ns) | +2.57 ns at ss on the clock-tree database | k1 |
-| hold | no negative slack at ss and ff | global route: +0.405 ns at ss, +0.093 ns at ff | g9 |
+| core clock `clk` | 75 MHz (13.333 ns) | +0.032 ns worst setup slack at ss on the global route after repair (CORDIC first stage) | g11 |
+| register bus clock `s_axil_aclk` | 37.5 MHz (26.666 ns), asynchronous to `clk` | within the clk figure above | g11 |
+| scan shift clock | 25 MHz (40 ns) | +2.57 ns at ss on the clock-tree database of run c4 | k1 |
+| hold | no negative slack at ss and ff | global route: +0.414 ns at ss, +0.103 ns at ff | g11 |
 | port budgets | 5.3, 6.0 and 13.3 ns | in the SDC; `--early` passes | CI |
 | modes | functional and scan shift, full scan | both SDCs; eight chains stitched | scan_stitch |
-| clock insertion delay | at most 4.0 ns from the corner pin | 3.462 ns at ss, estimated (pass) | c4 |
-| clock skew | at most 0.7 ns | 0.557 ns at ss, estimated (pass) | c4 |
-| SRAM capture | clk1 after the capture registers by their hold | positive at every bank, corner and mode, estimated | c3 |
-| outline | 1.4:1 rectangle, 46% starting utilization | die 2018.24 x 1441.60 um (1.400:1), 46.15% | p9 |
-| pin edges | input west, output east, register bus south, `clk` southwest | floorplan check passes | p9 |
-| routing layers | signals met1 to met4, power met4 and met5 | global route overflow 152 (g1 had 25,817); detailed route not finished | g9 |
+| clock insertion delay | at most 4.0 ns from the corner pin | 3.441 ns at ss, estimated (pass); 3.619 ns on the repaired global route | c5, g11 |
+| clock skew | at most 0.7 ns | 0.533 ns at ss, estimated (pass); 0.643 ns on the repaired global route | c5, g11 |
+| SRAM capture | clk1 after the capture registers by their hold | positive at every bank, corner and mode, estimated (least +0.015 ns, bank 5, ff) | c5, g11 |
+| outline | 1.4:1 rectangle, 46% starting utilization | die 2018.24 x 1441.60 um (1.400:1), 46.15% | p10 |
+| pin edges | input west, output east, register bus south, `clk` southwest | floorplan check passes | g11 |
+| routing layers | signals met1 to met4, power met4 and met5 | global route without overflow (g1 had 25,817); detailed route not finished | g11, r3 |
 | static IR drop | within 3% per rail, 5 mW per SRAM | not measured; grid sized for 1.2% by hand | |
 | latency | at most 2N + 41 cycles | bench latency run passes | bench |
 | throughput | at least 990 samples per 1000 cycles | 1000 on the workload run | bench |
-| size | about 40,000 cells, at most 80,000 | 64,305 cells at synthesis | size |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass (28 of 30, 20 of 20) | CI |
-| equivalence to the RTL | every register | 31 of 6,857 registers unproved (see signoff/pending) | rtl |
-| ECO: banned cells | no x1 mux2, mux4, xor2 or xnor2 and no clkdlybuf4s | 3,740 in the database (3,137 xor2, 584 xnor2, 19 mux2) | k1 |
-| ECO: timing | every target at the raised met1 to met3 capacitance | estimated: -0.164 ns setup and +0.131 ns insertion at ss | k1 |
+| size | about 40,000 cells, at most 80,000 | 64,305 cells at synthesis | s3 |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass (28 of 30, 20 of 20) | s3 |
+| equivalence to the RTL | every register | final netlist equal to the synthesised one; 31 of 6,857 registers unproved against the RTL (see signoff/pending) | s3 |
+| ECO: banned cells | no x1 mux2, mux4, xor2 or xnor2 and no clkdlybuf4s | 3,740 in the database of run c4 (3,137 xor2, 584 xnor2, 19 mux2) | k1 |
+| ECO: timing | every target at the raised met1 to met3 capacitance | estimated on run c4: -0.164 ns setup and +0.131 ns insertion at ss | k1 |
 | ECO: placement, changes | outline, macros and pins unchanged; under 5% changed | not measured | |
 
 ## RTL freeze
