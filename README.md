@@ -85,12 +85,14 @@ fill 46.15% of the 1,112,188 um2 that the six SRAMs leave free.
 
 Closed: the specification, reference model, full RTL at size, the self-checking testbench with coverage and
 mutants, the constraints of both modes, the flow from synthesis through global routing on the final floorplan with
-a designed clock tree that meets insertion, skew, clock slew and the SRAM capture rule on estimated parasitics, scan
-stitching with its shift simulation, the four-state, floorplan and clock tree checks, the detailed route, finish
-and sign-off scripts, the kit-update script and its timing script.
+a designed clock tree that meets insertion, skew, clock slew and the SRAM capture rule on estimated parasitics, a
+global route without overflow with antenna repair and timing repair (ss setup +0.032 ns, run g11), scan stitching
+with its shift simulation, the four-state, floorplan and clock tree checks, the detailed route, finish and sign-off
+scripts, the kit-update script and its timing script. Sign-off's function and logic checks pass on the final netlist
+but for the equivalence of three constant CORDIC angle bits (run s3).
 
-Open: the first detailed route (run r2, 8 router markers left after 57 iterations when these figures were taken),
-the GDS, the whole sign-off run on a routed database, setup at ss (the CORDIC's first stage and the scan-enable and
-reset fan-outs), the equivalence of three constant CORDIC angle bits, static IR drop, the routed kit-update
-measurement and the ECO. The two mutants that survive (adv stuck at 1 in the read-issue flag, and a lost reset of
-the hold's write counter) were analysed as having no effect at any port; neither has a test that catches it.
+Open: the detailed route (run r3, still running when these figures were taken: 4,595 markers after its sixth
+iteration), the GDS, the whole sign-off run on a routed database with its timing, layout and deck checks, the
+sign-off record file runs/signoff.csv, static IR drop, the routed kit-update measurement and the ECO. The two
+mutants that survive (adv stuck at 1 in the read-issue flag, and a lost reset of the hold's write counter) were
+analysed as having no effect at any port; neither has a test that catches it.
