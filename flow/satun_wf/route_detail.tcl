@@ -30,8 +30,10 @@ file delete [report_file route_detail summary.txt]
 
 # Detailed route
 # 40 iterations in place of 64: in run r2 the count stood at 8 from the 24th iteration to the 62nd.
+# Markers are written after every iteration, so that a run stopped early still shows where they are.
 set end_iteration 40
-detailed_route -output_drc [report_file route_detail drc.rpt] -droute_end_iter $end_iteration
+detailed_route -output_drc [report_file route_detail drc.rpt] -droute_end_iter $end_iteration \
+  -drc_report_iter_step 1
 set markers [drt::detailed_route_num_drvs]
 set antenna_nets [check_antennas -report_file [report_file route_detail antennas.txt]]
 report_summary "round 0: $markers router markers, $antenna_nets antenna nets"
