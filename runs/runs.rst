@@ -190,3 +190,13 @@ Area is standard-cell area after repair, without taps and SRAMs.
      - not routed
      - not recorded
      - s3_signoff_partial.rst
+   * - r3
+     - 6e9da5a, NUM_BASIS 2
+     - detailed route, stopped at iteration 6
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 4,100 markers
+     - not recorded
+     - r3_detailed_route.rst

@@ -10,8 +10,8 @@ sample per cycle of its 75 MHz clock on sky130hd. It is built with NUM_BASIS = 2
 The picture is the placement of run p3 on the first floorplan. The current floorplan puts the two SRAM columns
 against the west and east edges, each with a read gap between its lower rows and a write channel between its upper
 rows, and the filter pipeline in the centre strip (the specification, section Floorplan and physical plan; runs g2 to
-g11). The design is **not signed off**: its detailed route (run r3) was still running when these figures were taken,
-so no GDS has been made and no whole `signoff run` has been made on a routed database.
+g11). The design is **not signed off**: its detailed route (run r3) did not converge within the session, so no GDS
+has been made and no whole `signoff run` has been made on a routed database.
 
 The specification (doc/specification.rst) gives the function, the arithmetic, the schedule and the physical plan.
 The interface description (doc/interface.rst) gives what is seen at the ports and registers, and the design review
@@ -91,8 +91,8 @@ with its shift simulation, the four-state, floorplan and clock tree checks, the 
 scripts, the kit-update script and its timing script. Sign-off's function and logic checks pass on the final netlist
 but for the equivalence of three constant CORDIC angle bits (run s3).
 
-Open: the detailed route (run r3, still running when these figures were taken: 4,595 markers after its sixth
-iteration), the GDS, the whole sign-off run on a routed database with its timing, layout and deck checks, the
+Open: the detailed route (run r3 was stopped at 4,100 markers after seven iterations in an hour; its markers
+gather on met1 in the centre strip around the register file by the south edge), the GDS, the whole sign-off run on a routed database with its timing, layout and deck checks, the
 sign-off record file runs/signoff.csv, static IR drop, the routed kit-update measurement and the ECO. The two
 mutants that survive (adv stuck at 1 in the read-issue flag, and a lost reset of the hold's write counter) were
 analysed as having no effect at any port; neither has a test that catches it.
