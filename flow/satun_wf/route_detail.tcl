@@ -31,7 +31,8 @@ file delete [report_file route_detail summary.txt]
 # Detailed route
 # 40 iterations in place of 64: in run r2 the count stood at 8 from the 24th iteration to the 62nd.
 # Markers are written after every iteration, so that a run stopped early still shows where they are.
-set end_iteration 40
+# ROUTE_DETAIL_END_ITER sets another limit for a run that has to end by a given time.
+set end_iteration [expr {[info exists ::env(ROUTE_DETAIL_END_ITER)] ? $::env(ROUTE_DETAIL_END_ITER) : 40}]
 detailed_route -output_drc [report_file route_detail drc.rpt] -droute_end_iter $end_iteration \
   -drc_report_iter_step 1
 set markers [drt::detailed_route_num_drvs]

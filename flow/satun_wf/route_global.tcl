@@ -24,11 +24,13 @@ file delete [report_file route_global summary.txt] [report_file route_global con
 
 # Layer adjustments
 # Set here and not before placement, because the placer reads them too and packs cells to make room.
-# With the closing notes' 0.45 and 0.35 on met1 and met2 the channels looked full and the router sent
-# nets across the SRAMs (run g6: 1,799 overflow); 0.25 and 0.2 left 776.
-set_global_routing_layer_adjustment met1 0.25
-set_global_routing_layer_adjustment met2 0.2
-set_global_routing_layer_adjustment met3 0.1
+# On the rows aligned to the GCell grid, 0.45 and 0.35 on met1 and met2 overflowed only at the CORDIC
+# and register-file spots (run e1: 122); 0.35, 0.3 and 0.15 on met3 routed without overflow and gave
+# the detailed router a third fewer markers in its first three passes than 0.25, 0.2 and 0.1 (run e3
+# against r4: 27,773 against 39,804 after the third).
+set_global_routing_layer_adjustment met1 0.35
+set_global_routing_layer_adjustment met2 0.3
+set_global_routing_layer_adjustment met3 0.15
 set_global_routing_layer_adjustment met4 0.1
 
 # The route is kept when overflow remains, so that the map and the report show where, and the stage
