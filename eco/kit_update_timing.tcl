@@ -82,12 +82,20 @@ proc kit_timing::extract {rc} {
   if {![file exists $spef.tmp]} {
     error "no SPEF written, so the database has no routed wires"
   }
+  # The name map ahead of the first net runs past a megabyte on the full block, so the whole file is read.
   set channel [open $spef.tmp r]
-  set head [read $channel 1000000]
+  set nets 0
+  while {[gets $channel line] >= 0} {
+    if {[string match {\*D_NET *} $line]} {
+      incr nets
+    }
+  }
   close $channel
-  if {[string first *D_NET $head] < 0} {
+  if {$nets == 0} {
     error "extraction found no routed net"
   }
+  puts "kit update timing: $rc extraction, $nets nets"
+
   file rename -force $spef.tmp $spef
 }
 

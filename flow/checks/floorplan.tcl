@@ -721,22 +721,41 @@ measure routing_layers {
   }
 
   # Signal wires, where the database is routed
+  # A wire is decoded path by path: a segment is a point after the start of a path, after a junction or
+  # after a via, on the layer that the path or via leaves it on, and a patch is a rectangle on that layer.
   set wrong 0
   set wired 0
+  set outside {}
+  set decoder [odb::dbWireDecoder]
   foreach net [$chip getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} {
       continue
     }
     incr wired
-    foreach shape [[$net getWire] getGeometry] {
-      set layer [$shape getTechLayer]
-      if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && ![signal_layer_allowed $layer]} {
-        incr wrong
+    $decoder begin [$net getWire]
+    set layer NULL
+    set drawn 0
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_PATH} {
+        set layer [$decoder getLayer]
+        set drawn 0
+      } elseif {$op in [list $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE \
+          $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+        set layer [$decoder getLayer]
+        set drawn 1
+      } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT $odb::dbWireDecoder_RECT]} {
+        if {($drawn || $op == $odb::dbWireDecoder_RECT) && $layer ne "NULL" && [$layer getType] eq "ROUTING"
+            && ![signal_layer_allowed $layer]} {
+          incr wrong
+          dict incr outside [$layer getName]
+        }
+        set drawn 1
       }
     }
   }
   if {$wired > 0} {
-    judge signal_wire_layers $wrong 0 [expr {$wrong == 0}] [list "$wired routed nets, shapes outside met1-$limit(top_layer)"]
+    judge signal_wire_layers $wrong 0 [expr {$wrong == 0}] \
+      [list "$wired routed nets, segments and patches outside met1-$limit(top_layer): [expr {$wrong ? $outside : 0}]"]
   }
 }
 
