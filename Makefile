@@ -30,7 +30,7 @@ LIBRARY := flow/lib/setup.tcl
 BLOCK_FLOW := flow/$(BLOCK)
 
 .PHONY: all views synth scan floorplan pdn place_global place_repair place_detail place report
-.PHONY: cts route_global route_repair route finish views_out signoff eco FORCE
+.PHONY: cts route_global route_repair route route_eco finish views_out signoff eco FORCE
 .PHONY: scan_stitch scan_shift scan_shift_fault xprop floorplan_check kit_update kit_update_timing ci
 
 all: place
@@ -153,6 +153,13 @@ $(BUILD)/route_detail/inputs.sha: $(BLOCK_FLOW)/route_detail.tcl $(LIBRARY) $(SD
 $(BUILD)/route_detail/$(BLOCK).odb: $(BUILD)/route_detail/inputs.sha | $(BUILD)/route_repair/$(BLOCK).odb
 	$(call openroad_stage,route_detail)
 route: $(BUILD)/route_detail/$(BLOCK).odb
+
+# ECO on the routed database: electrical and setup repair, the touched and marked nets routed again.
+# Not yet in the finish stage's inputs: its first run stopped in the incremental global route (GRT-0232).
+$(BUILD)/route_eco/inputs.sha: $(BLOCK_FLOW)/route_eco.tcl $(LIBRARY) $(SDC) $(BUILD)/route_detail/inputs.sha FORCE ; $(stamp)
+$(BUILD)/route_eco/$(BLOCK).odb: $(BUILD)/route_eco/inputs.sha | $(BUILD)/route_detail/$(BLOCK).odb
+	$(call openroad_stage,route_eco)
+route_eco: $(BUILD)/route_eco/$(BLOCK).odb
 
 # The GDS is kept only once flow/checks/gds.py finds its vias, labels and cells, so it is the target.
 $(BUILD)/finish/inputs.sha: $(BLOCK_FLOW)/finish.tcl $(BLOCK_FLOW)/image_routed.tcl flow/checks/gds.py $(LIBRARY) $(BUILD)/route_detail/inputs.sha FORCE ; $(stamp)
