@@ -233,7 +233,12 @@ case $verdict in
   *) command_ok=0 ;;
 esac
 if [[ $command_ok -eq 1 && $unlisted -eq 0 ]]; then
-  echo "make signoff: PASS (signoff $verdict, every own miss listed)"
+  # Only the command's PASS is signed off; OPEN ends the run cleanly with every miss listed as pending.
+  if [[ $verdict == PASS && ! -s $pending ]]; then
+    echo "make signoff: PASS (signed off)"
+  else
+    echo "make signoff: OPEN (signoff $verdict, not signed off; every own miss listed in $pending)"
+  fi
   exit 0
 fi
 echo "make signoff: FAIL (signoff ${verdict:-without a verdict}$([[ $unlisted -ne 0 ]] && echo ", own misses not listed or not run"))"

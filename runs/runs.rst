@@ -200,3 +200,53 @@ Area is standard-cell area after repair, without taps and SRAMs.
      - 4,100 markers
      - not recorded
      - r3_detailed_route.rst
+   * - r4
+     - 6e9da5a, NUM_BASIS 2
+     - detailed route of g11 again, stopped at pass 9
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 3,519 markers
+     - not recorded
+     - r4_hotspots.rst
+   * - e3
+     - 6e9da5a, NUM_BASIS 2
+     - global route at met1 to met3 adjustments 0.35, 0.3, 0.15
+     - -0.020
+     - -0.020
+     - +0.101
+     - 0
+     - 27,773 markers after pass 2
+     - not recorded
+     - r4_hotspots.rst
+   * - r5
+     - 6e9da5a, NUM_BASIS 2
+     - detailed route (20 passes), fill, GDS
+     - -0.059
+     - -0.087
+     - +0.068
+     - 0
+     - 184 markers, 57 antenna nets
+     - 601,302 (sign-off's cell_area_um2)
+     - r5_routed_signoff.rst
+   * - s6
+     - 6e9da5a, NUM_BASIS 2
+     - whole sign-off on r5, both modes
+     - -0.297
+     - n/a
+     - +0.048
+     - 0
+     - 30 DRC, 8 LVS shorts
+     - 601,302 (sign-off's cell_area_um2)
+     - r5_routed_signoff.rst
+   * - k5
+     - 6e9da5a, NUM_BASIS 2
+     - r5 at the kit update's RC
+     - -0.544
+     - -8.112
+     - +0.060
+     - 0
+     - n/a
+     - 3,786 banned cells
+     - r5_routed_signoff.rst

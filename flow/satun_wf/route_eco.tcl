@@ -5,6 +5,9 @@
 # stitching repairs (scan hops to the chain ends, the SRAM data outputs) and setup misses in the CORDIC's
 # first stage. The round follows the kit's ECO practice: incremental global route around the repairs,
 # wires destroyed on every net whose pins changed or moved, and the detailed router on those nets only.
+# Its first run (on run r5) repaired 1,174 slew, 147 capacitance and 21 fanout misses with 410 buffers
+# and 1,027 resized cells, then stopped after 20 minutes in global_route -end_incremental with GRT-0232
+# (7,146 nets to route again), so the finish stage does not read it yet.
 
 source flow/lib/setup.tcl
 
