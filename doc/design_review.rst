@@ -139,7 +139,9 @@ it. A second reading of the plan added the cases S1 to S5.
        global route overflowed by 25,817 in the gaps between the SRAMs and
        over them (run g1). With a column on each side of the pipeline,
        fenced gap units and SRAM edges on the routing grid, run g11 routes
-       globally with no overflow.
+       globally with no overflow. The detailed route of run r5 leaves 184
+       markers, all in the corner where the CORDIC packs against the north
+       edge and the east SRAM column.
 
 Not taken
 =========
@@ -154,4 +156,7 @@ Tight but not shown failing
 
 The CORDIC at three iterations a cycle and a 16 by 16 multiply in one cycle
 are the longest logic in the plan. The first placed timing reports both
-paths, and the RTL is restructured if either is the worst.
+paths, and the RTL is restructured if either is the worst. The CORDIC's first
+stage is the worst path from placement on, and on the routed database of run
+r5 sign-off misses setup there by 0.297 ns at ss (run s6); its routing corner
+also holds every marker that the router left. The restructuring is still open.
