@@ -21,6 +21,13 @@ export FLOW_BUILD := $(abspath $(BUILD))
 export FLOW_THREADS := $(THREADS)
 export FLOW_SDC := $(abspath $(SDC))
 
+# Detailed route of the run of record (r5): 20 passes, no antenna rounds, and the database kept with the
+# router's markers so that the pass reaches sign-off, whose DRC and LVS report them. These settings are
+# not in the stage's input stamp: after changing one, delete build/flow/route_detail/inputs.sha.
+export ROUTE_DETAIL_END_ITER ?= 20
+export ROUTE_DETAIL_ANTENNA_ROUNDS ?= 0
+export ROUTE_DETAIL_KEEP_MARKERS ?= 1
+
 TOOLS := $(shell { yosys -V; openroad -version; } 2>/dev/null | sha1sum | cut -c1-16)
 OPENROAD := openroad -no_init -no_splash -exit
 OPENROAD_GUI := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui

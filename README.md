@@ -29,7 +29,9 @@ and the floorplan check. `.ci/run` installs what it needs and calls `make ci`.
 The flow runs in stages, each restarted only when the content of its inputs changes: `make place`, `make
 scan_stitch`, `make cts` (the designed clock tree and the clock tree check), `make route_global` (global route and
 antenna repair), `make route_repair` (timing repair on the global route), `make route` (detailed route, with
-antenna rounds set by ROUTE_DETAIL_ANTENNA_ROUNDS, default 2, and passes by ROUTE_DETAIL_END_ITER, default 40),
+the Makefile's settings of run r5: 20 passes, no antenna rounds, and the database kept with the router's markers
+so that sign-off reports them; ROUTE_DETAIL_END_ITER, ROUTE_DETAIL_ANTENNA_ROUNDS and ROUTE_DETAIL_KEEP_MARKERS change
+them, and are not in the stage's stamp),
 `make route_eco` (repair on the routed database; its first run stopped, and finish does not read it yet), `make finish` (fill, final database, DEF, netlist, GDS with its own via and
 label check, layout picture) and `make signoff`, which runs `signoff run signoff/satun_wf.toml` with every check in
 both modes and then the own checks (flow/signoff.sh). Other targets: `make scan_shift`, `make xprop`, `make
