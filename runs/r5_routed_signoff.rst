@@ -116,5 +116,8 @@ setup, legalizes and routes the touched nets and the markers' nets again. On
 r5 the repair fixed 1,174 slew, 147 capacitance and 21 fanout misses with 410
 buffers and 1,027 resized cells, and setup repair found nothing left; it then
 stopped after 20 minutes in the incremental global route (GRT-0232,
-congestion) with 7,146 nets to route again. Not yet understood; the finish
-stage does not read this stage.
+congestion) with 7,146 nets to route again. A second run (e6) with
+route_repair's adjustments of 0.25, 0.2, 0.1 and 0.1, under which that stage's
+incremental routes pass, stopped the same way after 19 minutes, so the
+adjustments are not the cause. Not yet understood; the finish stage does not
+read this stage.

@@ -7,7 +7,8 @@
 # wires destroyed on every net whose pins changed or moved, and the detailed router on those nets only.
 # Its first run (on run r5) repaired 1,174 slew, 147 capacitance and 21 fanout misses with 410 buffers
 # and 1,027 resized cells, then stopped after 20 minutes in global_route -end_incremental with GRT-0232
-# (7,146 nets to route again), so the finish stage does not read it yet.
+# (7,146 nets to route again), so the finish stage does not read it yet. A second run with route_repair's
+# adjustments (0.25, 0.2, 0.1, 0.1) stopped the same way, so the adjustments are not the cause.
 
 source flow/lib/setup.tcl
 
