@@ -121,3 +121,16 @@ route_repair's adjustments of 0.25, 0.2, 0.1 and 0.1, under which that stage's
 incremental routes pass, stopped the same way after 19 minutes, so the
 adjustments are not the cause. Not yet understood; the finish stage does not
 read this stage.
+
+Own checks changed in this pass
+===============================
+
+- The floorplan check read routed wires through a method that does not
+  exist, so its layer item was unmeasured (and failed) in run s5. It now
+  decodes each wire; on r5 no signal segment lies outside met1 to met4, and
+  with the top layer set to met3 in a copy of the limits it fails on 4,641
+  met4 segments.
+- The kit-update timing looked for the first net in the first megabyte of
+  the SPEF, which on the full block is still name map, and failed on the
+  routed database. It now counts the nets in the whole file; on the
+  unrouted database of route_repair it still fails (no SPEF written).
