@@ -41,6 +41,12 @@ Terms and sizes
      - basis vectors evaluated in parallel; the highest order is NUM_BASIS - 1
      - 2 to 4, built with 2
 
+The block was planned at about 40,000 cells. The first synthesis at
+NUM_BASIS 2 measured 64,311 cells (run p3), so the planned size is corrected
+to about 64,000 cells at NUM_BASIS 2. The ceiling of 80,000 cells stands.
+NUM_BASIS 3 gave about 73,000 cells and NUM_BASIS 4 about 82,000, over the
+ceiling.
+
 A group is two interleaved lines. The beamformer fires line 0, pulse 0, then
 line 1, pulse 0, then line 0, pulse 1 and so on, and each firing delivers G
 gates. The write index of a sample within its group is therefore

@@ -107,3 +107,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_samples_per_kcycle"
 min = 990
+
+# outline fixed at RTL freeze: die 2018.24 x 1441.60 um, 1.4:1 at 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 2909000
+max = 2910000
