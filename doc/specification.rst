@@ -171,6 +171,64 @@ The angle table is A[i] = round(65536 atan(2^-i) / 2 pi):
      - 3
      - 1
 
+wf_cordic_vec takes five cycles (Lc = 5). The first does the fold and the
+normalization, and each of the next four runs three iterations, the last of
+them ending in theta. The normalization counts the leading zeros of w over
+its 36 bits (both u and the magnitude of v are at most 2^35), shifts u and v
+left by that count and keeps bits 35 to 21 and 36 to 21. Because u and v lie
+within plus or minus 2^(p+1), the shift by 35 - p loses no bit, and dropping
+the low 21 bits rounds down exactly as the right shift of step 2 does, for
+either sign.
+
+The registers hold only the bits that can change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits
+     - content
+   * - x_fold, y_fold
+     - 15, 15
+     - x(0), and y(0) without its sign
+   * - sign_fold
+     - 4 x 1
+     - sign of y(0)
+   * - half_fold
+     - 1
+     - bit 15 of z(0)
+   * - x_stage (stage k = 0 to 2)
+     - 17
+     - x(3k + 3)
+   * - y_stage
+     - 17
+     - y(3k + 3) without its sign
+   * - sign_stage
+     - 4 x 1
+     - sign of y(3k + 3)
+   * - z_stage
+     - 15
+     - bits 15 to 1 of z(3k + 3)
+   * - theta
+     - 16
+     - z(12), or 0 when R1 = 0
+
+x is never negative, because x(0) = u and every step adds the magnitude of
+y(i) >> i. The vector starts shorter than 2^15 sqrt(2), and twelve steps
+lengthen it by the gain 1.6468 and by less than sqrt(2) of rounding each, so
+x stays below 76,400. The 18-bit iterations therefore never wrap, and 17 bits
+hold x in every stage. Bit 0 of z flips at every odd angle whatever the sign,
+so it is 1 after three and after six steps, 0 after nine and 1 after twelve.
+The z registers leave it out, and theta[0] is 1 for every R1 but zero.
+Assertions in the RTL check these bits in simulation.
+
+The sign of y that ends a cycle steers about 50 loads in the first iteration
+of the next, in the x and y adders and the angle. It is registered in four
+copies that share those loads, so that no buffer tree stands between the flop
+and the adders. The other two signs of a cycle only select the angle: the four
+sums z + (plus or minus A[3k+1]) + (plus or minus A[3k+2]) are formed ahead,
+and the two signs pick one of them.
+
 Regression order
 ----------------
 
