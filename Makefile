@@ -13,6 +13,10 @@ SHELL := /bin/bash
 BUILD := build/flow
 THREADS := 8
 
+# The detailed route runs at its own thread count: 14 cores took run r5's 20 passes in 77 minutes, and the
+# router gave the same markers pass for pass at 10 and 14 threads (runs r4 and r5).
+ROUTE_THREADS := 14
+
 include flow/satun_wf/config.mk
 
 export FLOW_HOME PDK_ROOT
@@ -20,13 +24,6 @@ export FLOW_BLOCK := $(BLOCK)
 export FLOW_BUILD := $(abspath $(BUILD))
 export FLOW_THREADS := $(THREADS)
 export FLOW_SDC := $(abspath $(SDC))
-
-# Detailed route of the run of record (r5): 20 passes, no antenna rounds, and the database kept with the
-# router's markers so that the pass reaches sign-off, whose DRC and LVS report them. These settings are
-# not in the stage's input stamp: after changing one, delete build/flow/route_detail/inputs.sha.
-export ROUTE_DETAIL_END_ITER ?= 20
-export ROUTE_DETAIL_ANTENNA_ROUNDS ?= 0
-export ROUTE_DETAIL_KEEP_MARKERS ?= 1
 
 TOOLS := $(shell { yosys -V; openroad -version; } 2>/dev/null | sha1sum | cut -c1-16)
 OPENROAD := openroad -no_init -no_splash -exit
@@ -37,8 +34,8 @@ LIBRARY := flow/lib/setup.tcl
 BLOCK_FLOW := flow/$(BLOCK)
 
 .PHONY: all views synth scan floorplan pdn place_global place_repair place_detail place report
-.PHONY: cts route_global route_repair route route_eco finish views_out signoff eco FORCE
-.PHONY: scan_stitch scan_shift scan_shift_fault xprop floorplan_check kit_update kit_update_timing ci
+.PHONY: cts route_global route_repair route route_eco finish handoff signoff FORCE
+.PHONY: scan_stitch scan_shift scan_shift_fault xprop formal floorplan_check kit_update kit_update_timing ci
 
 all: place
 
@@ -49,11 +46,11 @@ define stamp
 	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 endef
 
-# One OpenROAD stage: $(call openroad_stage,STAGE)
+# One OpenROAD stage: $(call openroad_stage,STAGE[,ENVIRONMENT])
 define openroad_stage
 	@mkdir -p $(BUILD)/$(1)
 	@echo "== $(1)"
-	@$(TIMED) $(OPENROAD) $(BLOCK_FLOW)/$(1).tcl > $(BUILD)/$(1)/log.txt 2>&1 \
+	@$(2) $(TIMED) $(OPENROAD) $(BLOCK_FLOW)/$(1).tcl > $(BUILD)/$(1)/log.txt 2>&1 \
 	  || { tail -30 $(BUILD)/$(1)/log.txt; exit 1; }
 	@tail -1 $(BUILD)/$(1)/log.txt
 endef
@@ -129,7 +126,7 @@ scan_stitch: $(BUILD)/scan_stitch/$(BLOCK).odb
 
 # Clock trees and repair against the propagated clocks, then insertion and skew on estimated parasitics
 CLOCK_CHECK_SDC := --sdc func=$(abspath $(SDC)) --sdc shift=$(abspath constraints/$(BLOCK)_shift.sdc)
-$(BUILD)/cts/inputs.sha: $(BLOCK_FLOW)/cts.tcl $(BLOCK_FLOW)/regions.tcl $(LIBRARY) $(SDC) $(BUILD)/scan_stitch/inputs.sha FORCE ; $(stamp)
+$(BUILD)/cts/inputs.sha: $(BLOCK_FLOW)/cts.tcl $(BLOCK_FLOW)/regions.tcl $(BLOCK_FLOW)/config.tcl $(LIBRARY) $(SDC) $(BUILD)/scan_stitch/inputs.sha FORCE ; $(stamp)
 $(BUILD)/cts/$(BLOCK).odb: $(BUILD)/cts/inputs.sha | $(BUILD)/scan_stitch/$(BLOCK).odb
 	$(call openroad_stage,cts)
 	-@flow/checks/clock_tree.sh --odb $(BUILD)/cts/$(BLOCK).odb $(CLOCK_CHECK_SDC) --estimate --hazard-crpr \
@@ -158,7 +155,7 @@ route_repair: $(BUILD)/route_repair/$(BLOCK).odb
 # Detailed route with antenna repair, then fill, the final views and the GDS
 $(BUILD)/route_detail/inputs.sha: $(BLOCK_FLOW)/route_detail.tcl $(LIBRARY) $(SDC) $(BUILD)/route_repair/inputs.sha FORCE ; $(stamp)
 $(BUILD)/route_detail/$(BLOCK).odb: $(BUILD)/route_detail/inputs.sha | $(BUILD)/route_repair/$(BLOCK).odb
-	$(call openroad_stage,route_detail)
+	$(call openroad_stage,route_detail,FLOW_THREADS=$(ROUTE_THREADS))
 route: $(BUILD)/route_detail/$(BLOCK).odb
 
 # ECO on the routed database: electrical and setup repair, the touched and marked nets routed again.
@@ -187,6 +184,10 @@ scan_shift_fault: $(BUILD)/scan_stitch/$(BLOCK).odb
 	  --order $(SCAN_REPORTS)/order.txt --out $(BUILD)/scan_shift_fault
 xprop:
 	flow/checks/xprop.sh --out $(BUILD)/xprop
+
+# Formal proofs that the two surviving mutants cannot change an output
+formal:
+	tests/formal/mutants.sh --out $(BUILD)/formal
 floorplan_check: $(BUILD)/place_global/$(BLOCK).odb
 	flow/checks/floorplan.sh --odb $(BUILD)/place_global/$(BLOCK).odb --scan unstitched
 
@@ -216,15 +217,16 @@ ci:
 	@rm -rf $(CI_OUT) && mkdir -p $(CI_OUT)
 	$(call ci_step,model,(python3 -m pytest -q -p no:cacheprovider model > $(CI_OUT)/model.log 2>&1; s=$$?; tail -3 $(CI_OUT)/model.log; exit $$s))
 	$(call ci_step,signoff-front,signoff run signoff/$(BLOCK).toml --only $(FRONT_CHECKS) --out $(CI_OUT)/front -j 4)
+	$(call ci_step,formal,(tests/formal/mutants.sh --out $(CI_OUT)/formal > $(CI_OUT)/formal.log 2>&1; s=$$?; tail -1 $(CI_OUT)/formal.log; exit $$s))
 	$(call ci_step,xprop,(flow/checks/xprop.sh --out $(CI_OUT)/xprop > $(CI_OUT)/xprop.log 2>&1; s=$$?; tail -1 $(CI_OUT)/xprop.log; exit $$s))
 	$(call ci_step,place-global,$(MAKE) --no-print-directory place_global)
 	$(call ci_step,signoff-early,signoff run signoff/$(BLOCK).toml --early $(BUILD)/place_global/$(BLOCK).odb --out $(CI_OUT)/early -j 4)
 	$(call ci_step,floorplan-check,flow/checks/floorplan.sh --odb $(BUILD)/place_global/$(BLOCK).odb --scan unstitched)
 	@test ! -e $(CI_OUT)/failed
 
-# Later stages
-views_out eco:
-	@echo "make $@: this stage is not written yet; the flow ends at the final database (make finish)" >&2
-	@exit 1
+# Hand-off views of the final database: GDS, abstract LEF, Liberty and SPEF at each corner, netlists, SDC
+HANDOFF_SDC := constraints/$(BLOCK)_func.sdc constraints/$(BLOCK)_shift.sdc
+handoff: $(BUILD)/finish/$(BLOCK).gds
+	flow/views/views.sh --db $(BUILD)/finish --sdc "$(HANDOFF_SDC)" --out $(BUILD)/handoff --threads $(THREADS)
 
 FORCE:

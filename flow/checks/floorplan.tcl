@@ -106,7 +106,7 @@ if {[catch {$config eval $config_text} message]} {
 set config_names {
   starting_utilization aspect_ratio margin_south margin_north margin_west margin_east
   west_strip east_strip macro_spacing gcell_pitch macro_top_offset macro_top_clearance stack_rows
-  keepout_regions
+  keepout_regions band_rows
   pin_layer_horizontal pin_layer_vertical rail_width met4_width met5_width
 }
 foreach name $config_names {
@@ -172,6 +172,12 @@ set die [box_um [$chip getDieArea]]
 set core [box_um [$chip getCoreArea]]
 lassign $die die_x0 die_y0 die_x1 die_y1
 lassign $core core_x0 core_y0 core_x1 core_y1
+# The outline and the macros are sized on the core without the margin bands of config.tcl
+set band [expr {$flow(band_rows) * [um [[[lindex [$chip getRows] 0] getSite] getHeight]]}]
+set full_core_y0 $core_y0
+set full_core_y1 $core_y1
+set core_y0 [expr {$core_y0 + $band}]
+set core_y1 [expr {$core_y1 - $band}]
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 if {$core_area <= 0} {
   fail_stop outline "the placed database has no core area"
@@ -269,7 +275,7 @@ measure macro_inside_core {
   set details {}
   dict for {inst box} $boxes {
     lassign $box x0 y0 x1 y1
-    if {$x0 >= $core_x0 && $y0 >= $core_y0 && $x1 <= $core_x1 && $y1 <= $core_y1 && [$inst isPlaced]} {
+    if {$x0 >= $core_x0 && $y0 >= $full_core_y0 && $x1 <= $core_x1 && $y1 <= $full_core_y1 && [$inst isPlaced]} {
       incr inside
     } else {
       lappend details "[$inst getName] at $box is not placed inside the core $core"
@@ -450,8 +456,8 @@ measure blockage_soft {
   set channel_y0 [expr {[dict get $row_y $middle] + $sram_height}]
   set channel_y1 [dict get $row_y $top]
   set boxes [list \
-    west_strip [list $core_x0 $core_y0 $left_x0 $core_y1] \
-    east_strip [list $right_x1 $core_y0 $core_x1 $core_y1] \
+    west_strip [list $core_x0 $full_core_y0 $left_x0 $full_core_y1] \
+    east_strip [list $right_x1 $full_core_y0 $core_x1 $full_core_y1] \
     write_channel_west [list $left_x0 $channel_y0 $left_x1 $channel_y1] \
     write_channel_east [list $right_x0 $channel_y0 $right_x1 $channel_y1]]
   set expected {}

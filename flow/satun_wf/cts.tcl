@@ -1,6 +1,7 @@
 # Clock trees: a placed clk trunk with taps, the tree builder below the taps, then setup and hold repair
 
 source flow/lib/setup.tcl
+source flow/satun_wf/config.tcl
 source flow/satun_wf/regions.tcl
 
 load_stage scan_stitch
@@ -224,18 +225,41 @@ proc grow {name items depth leaf_depth stage_depths} {
       return $children
     }
   } else {
-    set children $items
+    set drivers [leaf_drivers $name $items]
+    if {$depth > 0 || [llength $drivers] == 1} {
+      return $drivers
+    }
+    set children $drivers
+    set name ${name}root
   }
   set location [centroid [lmap item $children {lrange $item 1 2}]]
   set reach 0.0
   foreach item $children {
     set reach [expr {$reach + [distance $location [lrange $item 1 2]]}]
   }
-  if {$split && $reach > $::stage_reach && [llength $children] > 1 && ($depth > 0 || $::split_root)} {
+  if {$split && $reach > $::stage_reach && [llength $children] > 1} {
+    if {$depth > 0} {
+      return [stage_drivers $name $children $location]
+    } elseif {$::split_root} {
+      return [stage_drivers $name $children $location 1]
+    }
+    set children [stage_drivers ${name}part $children $location]
+  }
+  set buffer [add_buffer $name [lmap item $children {lindex $item 0}] $location $::trunk_cell]
+  return [list [list [$buffer findITerm A] {*}$location]]
+}
+
+# Stages side by side at one location, halved until each one's children lie within stage_reach of it in sum,
+# or once only (levels 1)
+proc stage_drivers {name children location {levels 8}} {
+  set reach 0.0
+  foreach item $children {
+    set reach [expr {$reach + [distance $location [lrange $item 1 2]]}]
+  }
+  if {[llength $children] > 1 && $reach > $::stage_reach && $levels > 0} {
     set drivers {}
     foreach part [bisect $children] suffix {a b} {
-      set buffer [add_buffer $name$suffix [lmap item $part {lindex $item 0}] $location $::trunk_cell]
-      lappend drivers [list [$buffer findITerm A] {*}$location]
+      lappend drivers {*}[stage_drivers $name$suffix $part $location [expr {$levels - 1}]]
     }
     return $drivers
   }
@@ -243,9 +267,42 @@ proc grow {name items depth leaf_depth stage_depths} {
   return [list [list [$buffer findITerm A] {*}$location]]
 }
 
-# A stage whose children lie more than 1200 um from it in sum (about 0.25 pF of wire) is built as two
-# stages side by side, each driving one half, because one stage of that load leaves a slew that slows
-# the next stage as well. The root is split so only where nothing pads the tree at its top.
+# Leaves
+# A leaf whose estimated load is over leaf_load is driven by two stages, each at the centroid of its half,
+# and so on down. The sign-off clocks check holds register clock pins to 0.15 ns at tt, and run r5's leaves of
+# 40 registers over up to 150 x 150 um gave 0.29 ns there at 1,940 pins. A leaf buf_16 gives about 0.15 ns
+# at tt on 140 fF of extracted load, so the estimate (2 fF a pin and 0.215 fF/um of clock wire over half the
+# Chung-Graham Steiner length, which reads about 30% over the extracted load) is held to 100 fF.
+set leaf_load 0.100
+proc leaf_estimate {items} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [llength $items]
+  set wire [expr {max(0.5 * sqrt($count * $width * $height), $width + $height)}]
+  return [expr {$count * 0.002 + 0.000215 * $wire}]
+}
+
+proc leaf_drivers {name items} {
+  if {[llength $items] > 1 && [leaf_estimate $items] > $::leaf_load} {
+    set drivers {}
+    foreach part [bisect $items] suffix {a b} {
+      lappend drivers {*}[leaf_drivers $name$suffix $part]
+    }
+    return $drivers
+  }
+  set location [centroid [lmap item $items {lrange $item 1 2}]]
+  set buffer [add_buffer $name [lmap item $items {lindex $item 0}] $location $::trunk_cell]
+  return [list [list [$buffer findITerm A] {*}$location]]
+}
+
+# A stage whose children lie more than 1200 um from it in sum (about 0.25 pF of wire) is built as stages
+# side by side, each driving a part, because one stage of that load leaves a slew that slows the next
+# stage as well. Split leaves add children, so the halving goes on until every part is within the reach. A gate
+# tree's root is halved once, because the gate is a weak driver (four parts behind the pipe gate in run x3
+# made it 0.18 ns slower). Any other root is padded at its top, so it stays one stage and drives the parts
+# from beside them.
 set stage_reach 1200.0
 
 # Returns the root buffer, the stage at depth 0.
@@ -300,9 +357,9 @@ set route [expr {$rise + [distance [list [lindex $port_location 0] $west_y] $pip
 set west_location [list [expr {[lindex $port_location 0] + $route / 2 - $rise}] $west_y]
 
 # Read faces
-# Row A reads out on its bottom edge in the south margin, row B on its top edge into the write channel and row C
-# on its top edge in the north margin. None of these has rows, so the clk1 buffers of a row stand in the
-# centre strip at the level of its clk1 pins.
+# Row A reads out on its bottom edge into the south band, row B on its top edge into the write channel and row C
+# on its top edge into the north band. The clk1 buffers of a row stand in the centre strip at the level of its
+# clk1 pins.
 lassign [dict get $regions centre_strip] centre_x0 centre_y0 centre_x1 centre_y1
 set centre_x [expr {($centre_x0 + $centre_x1) / 2}]
 set read_levels {}
@@ -657,10 +714,13 @@ measure
 report_corners cts balanced
 
 # Repair at both corners
+# Slew and load are repaired first: the scan stitching made new nets after placement's repair (run s6 had
+# 5,637 slew misses, up to 4.8 ns on hops to the chain ends), and the tree moved cells.
 # Hold is repaired with 0.1 ns to spare, because estimated parasitics read hold optimistically against
 # the extracted layout. Setup is repaired with 0.4 ns to spare, because hold repair, legalizing and mirroring
 # afterwards cost the longest CORDIC paths up to 0.3 ns. The legalizer sets every cell back to
 # its row's orientation, so mirroring comes last.
+repair_design
 repair_timing -setup -setup_margin 0.4 -skip_last_gasp -max_passes 10
 repair_timing -hold -hold_margin 0.1
 detailed_placement -max_displacement $max_displacement

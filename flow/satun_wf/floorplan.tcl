@@ -78,9 +78,11 @@ set core_y0 $margin_south
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 
+# The core takes band_rows rows of the south and north margins on top of the core sized above
+set band [expr {$band_rows * $row_height}]
 initialize_floorplan -site unithd \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+  -core_area [list $core_x0 [expr {$core_y0 - $band}] $core_x1 [expr {$core_y1 + $band}]]
 source $platform/make_tracks.tcl
 
 set free_area [expr {$core_width * $core_height - $sram_area}]
@@ -89,6 +91,8 @@ puts $outline [format "outline: die %.2f x %.2f um (%.4f:1), core %.2f x %.2f um
   $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height]
 puts $outline [format "outline: scan netlist %.0f um2 of cells, free area %.0f um2, starting utilization %.2f%%" \
   $cell_area $free_area [expr {100 * $cell_area / $free_area}]]
+puts $outline [format "outline: margin bands of %d rows (%.2f um) added to the core at the south and north" \
+  $band_rows $band]
 close $outline
 puts [exec cat [report_file floorplan outline.txt]]
 
@@ -118,40 +122,8 @@ foreach {row settings} $stack_rows {
 
 cut_rows
 
-# The rows between the core bottom and row A are too short for taps and hold nothing: their part
-# under each column is cut out
-proc remove_rows_in {box} {
-  lassign [lmap value $box {dbu $value}] x0 y0 x1 y1
-  foreach row [$::chip getRows] {
-    set bbox [$row getBBox]
-    if {[$bbox yMin] < $y0 || [$bbox yMax] > $y1 || [$bbox xMax] <= $x0 || [$bbox xMin] >= $x1} {
-      continue
-    }
-    set site [$row getSite]
-    set pitch [$row getSpacing]
-    lassign [$row getOrigin] origin_x origin_y
-    set orient [$row getOrient]
-    set name [$row getName]
-    set end [$bbox xMax]
-    odb::dbRow_destroy $row
-    set west_end [expr {$origin_x + (($x0 - $origin_x) / $pitch) * $pitch}]
-    set east_start [expr {$origin_x + (($x1 - $origin_x + $pitch - 1) / $pitch) * $pitch}]
-    foreach {suffix from to} [list _sw $origin_x $west_end _se $east_start $end] {
-      set from [expr {max($from, $origin_x)}]
-      set to [expr {min($to, $end)}]
-      set sites [expr {($to - $from) / $pitch}]
-      if {$sites > 0} {
-        odb::dbRow_create $::chip $name$suffix $site $from $origin_y $orient HORIZONTAL $sites $pitch
-      }
-    }
-  }
-}
-foreach region {south_sliver_west south_sliver_east} {
-  remove_rows_in [dict get [stack_regions] $region]
-}
-
 # Hidden rows
-# Every row that crosses a write channel or an outer strip is split at its edges, and the part over it
+# Every row that crosses a write channel, an outer strip or a margin band over a column is split at its edges, and the part over it
 # is named so that global placement can hide it (flow/satun_wf/place_global.tcl).
 proc split_rows_at {box} {
   lassign [lmap value $box {dbu $value}] x0 y0 x1 y1
@@ -298,6 +270,35 @@ dict for {region members} $fences {
     error "fence $region holds no instance of $members"
   }
   puts "floorplan: fence $region holds $count instances of $members"
+}
+
+# Capture fences
+# Each bank's capture registers are fenced beside its read face, one site inside the box and one row
+# off every macro edge like the unit fences. A band fence keeps its die-edge side, where no macro is.
+set band_top [lindex [box_microns [$chip getCoreArea]] 3]
+set band_bottom [lindex [box_microns [$chip getCoreArea]] 1]
+foreach inst [srams_by_bank] bank {0 1 2 3 4 5} {
+  set region capture_$bank
+  lassign [dict get $regions $region] x0 y0 x1 y1
+  set fence_y0 [expr {abs($y0 - $band_bottom) < 0.01 ? $y0 : $y0 + $row_height}]
+  set fence_y1 [expr {abs($y1 - $band_top) < 0.01 ? $y1 : $y1 - $row_height}]
+  set fence [odb::dbRegion_create $chip $region]
+  $fence setRegionType EXCLUSIVE
+  odb::dbBox_create $fence [dbu [expr {$x0 + $site_width}]] [dbu $fence_y0] \
+    [dbu [expr {$x1 - $site_width}]] [dbu $fence_y1]
+  set group [odb::dbGroup_create $fence $region]
+  set pattern [format $capture_pattern $bank]
+  set count 0
+  foreach cell [$chip getInsts] {
+    if {[regexp $pattern [$cell getName]]} {
+      $group addInst $cell
+      incr count
+    }
+  }
+  if {$count != 32} {
+    error "fence $region holds $count capture registers of bank $bank, not 32"
+  }
+  puts "floorplan: fence $region holds the 32 capture registers of bank $bank"
 }
 
 save_stage floorplan

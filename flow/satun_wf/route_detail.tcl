@@ -29,10 +29,10 @@ proc report_summary {line} {
 file delete [report_file route_detail summary.txt]
 
 # Detailed route
-# 40 iterations in place of 64: in run r2 the count stood at 8 from the 24th iteration to the 62nd.
-# Markers are written after every iteration, so that a run stopped early still shows where they are.
-# ROUTE_DETAIL_END_ITER sets another limit for a run that has to end by a given time.
-set end_iteration [expr {[info exists ::env(ROUTE_DETAIL_END_ITER)] ? $::env(ROUTE_DETAIL_END_ITER) : 40}]
+# The router runs to its own end (64 passes) and writes its markers after every pass, so that a stopped run
+# still shows where they are. Run r5 stopped at 20 passes with 184 markers and no antenna rounds; those
+# settings are gone, and the stage fails below if any marker is left.
+set end_iteration 64
 detailed_route -output_drc [report_file route_detail drc.rpt] -droute_end_iter $end_iteration \
   -drc_report_iter_step 1
 set markers [drt::detailed_route_num_drvs]
@@ -40,10 +40,9 @@ set antenna_nets [check_antennas -report_file [report_file route_detail antennas
 report_summary "round 0: $markers router markers, $antenna_nets antenna nets"
 
 # Antenna rounds
-# Diodes go in where the detailed wires still break the ratio, and the touched nets are routed again.
-# Two rounds at most (ROUTE_DETAIL_ANTENNA_ROUNDS), because each one costs another pass of the router's
-# first iterations.
-set rounds [expr {[info exists ::env(ROUTE_DETAIL_ANTENNA_ROUNDS)] ? $::env(ROUTE_DETAIL_ANTENNA_ROUNDS) : 2}]
+# Diodes go in where the detailed wires still break the ratio, and the touched nets are routed again. Run
+# s6 had 57 nets over the ratio after the global route's 2,717 diodes, so three rounds are allowed.
+set rounds 3
 set round 0
 while {$antenna_nets > 0 && $round < $rounds} {
   incr round
@@ -72,17 +71,14 @@ report_summary "antenna nets $antenna_nets"
 
 # Routed database
 # Written before extraction, which drops the router's patches. With markers left, the database is kept
-# under another name for the DRC viewer and the stage fails below, unless ROUTE_DETAIL_KEEP_MARKERS=1
-# asks for a pass to go on to sign-off, whose DRC then reports them.
-set keep_markers [expr {[info exists ::env(ROUTE_DETAIL_KEEP_MARKERS)] && $::env(ROUTE_DETAIL_KEEP_MARKERS)}]
-if {$markers > 0 && $keep_markers} {
-  report_summary "WARNING $markers router markers kept in the routed database (ROUTE_DETAIL_KEEP_MARKERS=1)"
+# under another name for the DRC viewer and the stage fails after the timing reports. Antenna nets left
+# after the rounds are reported here and judged by sign-off.
+set clean [expr {$markers == 0}]
+if {$clean} {
   save_stage route_detail
-} elseif {$markers > 0} {
+} else {
   file delete [stage_path route_detail]
   write_db $build/route_detail/${block}_markers.odb
-} else {
-  save_stage route_detail
 }
 
 # Timing on extracted parasitics
@@ -101,7 +97,7 @@ foreach corner $corners {
     -fields {slew capacitance input_pin fanout} -digits 3 > [report_file route_detail hold_$corner.txt]
 }
 
-if {$markers > 0 && !$keep_markers} {
+if {!$clean} {
   error "route_detail: $markers router markers remain, database kept as $build/route_detail/${block}_markers.odb"
 }
 exit
