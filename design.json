@@ -66,6 +66,7 @@
       "+test=config",
       "+test=reset_traffic +seed=1 +verilator+rand+reset+2",
       "+test=reset_bus +seed=1 +verilator+rand+reset+2",
+      "+test=reset_odd",
       "+test=latency"
     ],
     "timescale": "1ns/1ps",

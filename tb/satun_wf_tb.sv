@@ -1251,6 +1251,47 @@ module satun_wf_tb;
     full_frame(1'b0, "frame after both resets");
   endtask
 
+  // rst_n with the input paused after an odd number of complete ensembles, so that the reset must also bring
+  // the hold's ping-pong back to its first bank
+  task automatic test_reset_odd();
+    int m, length, ensembles, stop_at;
+    string what;
+    load_case("reset_cut");
+    program_case();
+    m = 2 * case_gates;
+    length = case_pulses * m;
+    ensembles = m + 3;
+    stop_at = length + (case_pulses - 1) * m + 3;
+    what = $sformatf("rst_n after %0d ensembles", ensembles);
+
+    // group 0 and the first three ensembles of group 1 complete, then all of them out
+    start_stream(1, stop_at);
+    wait_inputs(stop_at, 4000, what);
+    wait_outputs(ensembles * case_pulses, 4000, what);
+    repeat (100) @(negedge clk);
+    if (exp_idx != ensembles * case_pulses)
+      fail($sformatf("%s: %0d outputs with the input paused, expected %0d", what, exp_idx, ensembles * case_pulses));
+    $display("%s: reset after input %0d with %0d outputs out", what, in_idx, exp_idx);
+
+    fork
+      apply_reset(1'b1, 1'b0);
+      begin
+        #1;
+        exp_end = exp_idx;
+      end
+    join
+    check_reg(CONTROL, 32'h0, {what, ": CONTROL"});
+
+    // the rest of the cut frame is discarded
+    @(negedge clk);
+    in_stop = case_inputs;
+    wait_inputs(case_inputs, 4000, {what, ": discard after reset"});
+    repeat (150) @(negedge clk);
+    if (exp_idx != exp_end) fail($sformatf("%s: outputs after the reset", what));
+
+    full_frame(1'b0, {"frame after ", what});
+  endtask
+
   int outcomes [8] = '{default: 0};
 
   // resets at each core cycle of a register access between the clocks
@@ -1423,6 +1464,7 @@ module satun_wf_tb;
       "framing":       test_framing();
       "config":        test_config();
       "reset_traffic": test_reset_traffic();
+      "reset_odd":     test_reset_odd();
       "reset_bus":     test_reset_bus();
       "latency":       test_latency();
       default:         fail($sformatf("unknown test %s", test_name));
