@@ -599,10 +599,16 @@ free area                1,112,188 um2         2,819,419 - 1,707,231
 starting utilization     46.15%                513,292 / 1,112,188
 =======================  ====================  ===============================
 
-The south and north margins are 19.04 um (seven rows) and hold no rows;
-rows A and C read out into them. Seven rows keep the core on the track
-grid. The west and east margins
-are 4.6 um (ten sites) and only keep the core on the site grid.
+The south and north margins are 19.04 um (seven rows). Rows A and C read
+out into them, and a dout1 pin may carry only 27.56 fF, about 100 um of
+wire, so the core takes the inner three rows of each margin as a band
+(8.16 um) for the capture registers of those rows (see Regions). The outline,
+the macro positions and the starting utilization above are figured on the
+core without the bands, which the floorplan script adds afterwards; the core
+in the database is therefore 2008.82 x 1419.84 um. The outer four rows of
+each margin (10.88 um) stay bare for the read data and the pins. Seven rows
+keep the core on the track grid. The west and east margins are 4.6 um (ten
+sites) and only keep the core on the site grid.
 
 The outline is fixed at RTL freeze, which has not been declared. Until then
 each netlist gives its own outline, and the figures here move with it.
@@ -635,8 +641,8 @@ serves pins on a margin face can only stand in the gap on the far side of
 the macro, from where its net crosses the macro. Row A is mirrored and
 writes north into the read gap, row B writes south into the same gap, and
 row C writes south into the write channel, which row B reads into. Rows A
-and C read out into the die margins, and their read data, single nets from
-the macro to a capture register, run along the margins to the centre
+and C read out into the margin bands, where their capture registers stand,
+and the registered read data run along the bare margins to the centre
 strip. The east column is the west column mirrored about a vertical axis,
 so every SRAM turns its read port (addr1, clk1 and the dout1 end nearest
 to them) to the centre strip, where the read address registers and the
@@ -645,15 +651,16 @@ capture registers sit, and its west-edge write controls to an outer strip.
 ===  =====  ==============  =========================  ==========================
 row  banks  orientation     south face                 north face
 ===  =====  ==============  =========================  ==========================
-A    0, 1   MX, R180        read pins, margin          write pins, read gap
+A    0, 1   MX, R180        read pins, south band      write pins, read gap
 B    2, 3   R0, MY          write pins, read gap       read pins, write channel
-C    4, 5   R0, MY          write pins, write channel  read pins, margin
+C    4, 5   R0, MY          write pins, write channel  read pins, north band
 ===  =====  ==============  =========================  ==========================
 
 =============  ==========================================  ===============
 channel        extent                                      size
 =============  ==========================================  ===============
-south sliver   y 19.04 to 24.96, under row A               5.92 um high
+south band     y 10.88 to 24.96, under row A               14.08 um high
+north band     y 1422.20 to 1430.72, over row C            8.52 um high
 read gap       y 441.50 to 528.66, each column             87.16 um high
 write channel  y 945.20 to 1005.66, each column            60.46 um high
 centre strip   x 707.94 to 1310.08, full height            602.14 um wide
@@ -666,8 +673,8 @@ grid that a macro enters. With row A's top edge 0.88 um above a grid line
 (run g9), the rows in the rest of that GCell had no way up, and 122 of the
 152 overflowing GCells lay along it. So the top edges of rows A and B end
 0.1 um below a grid line, and the first row above each starts in a free
-GCell. Row A then stands 5.92 um above the core bottom; the rows of that
-south sliver are too short for taps and are removed. Row C's top edge, at
+GCell. Row A then stands 5.92 um above the sized core's bottom, and the
+south band takes those rows too. Row C's top edge, at
 the core top, stays 0.80 um above a grid line. Rounding row B's top down
 to the grid widens the 60 um write channel to 60.46 um.
 
@@ -689,7 +696,20 @@ read gap beside the input pins and the write faces of rows A and B, and the
 output stage in the east read gap beside the output pins. The fences are
 removed before repair, because the legalizer keeps every buffer out of a
 fence. The write channels carry routing and buffers only, so their rows are
-hidden from global placement and come back before repair. The buffers that
+hidden from global placement and come back before repair.
+
+Each bank's 32 capture registers are fenced the same way beside its read
+face: for rows A and C in the band's two rows away from the macro, and for
+row B in the first six rows of the write channel. Every dout1 pin then drives
+one register a few microns away, the half-cycle read path stays short, and
+the registered data have a full cycle to the bank mux. With the bands open
+to repair only (run x2), repair chained four or five buffers on each dout1
+net, row A's capture paths missed setup by 1.05 ns, and the band overflowed.
+The rest of the bands, the outer strips and a 20.24 um strip along each row C
+macro's read-port edge are hidden from global placement as well. All 184
+markers of run r5 lay where the CORDIC, the most heavily wired unit, packed
+against row C's read port on the east column and the north core edge, where
+row C's read data and address enter the centre strip. The buffers that
 timing-driven placement keeps from its trial repairs are removed before
 repair too, since they were placed while those rows were hidden.
 
@@ -792,7 +812,13 @@ trunk stages of about 850 um reach the pipe gate in the middle of the
 centre strip: one beside the pin drives north in the west strip and into
 the west read gap, where the second drives east. Each register group gets
 its own tree by recursive bisection, a stage for about 40 registers or
-150 x 150 um, so that every path has the same number of stages. Every clock
+150 x 150 um, so that every path has the same number of stages. Sign-off
+holds register clock pins to 0.15 ns at tt, and r5's leaves gave 0.29 ns
+there, so a leaf whose estimated load (2 fF a pin and 0.215 fF/um over half
+the Chung-Graham Steiner length) is over 100 fF is split into stages at the
+centroids of its halves, and a stage whose children lie over 1200 um from it
+in sum is halved into stages side by side. The pipe gate's root is halved
+once only, because the gate is a weak driver. Every clock
 gate moves to the centroid of its registers. Branch nodes in the west read
 gap, each outer strip, beside the pipe gate and in the east read gap carry
 the write clocks and the rest, padded with clkbuf_8 stages to the pipe
