@@ -166,6 +166,19 @@ awk -v status=$status '
     else print "xprop\tUNRUN\t" (reason == "" ? "no verdict" : reason)
   }' "$own/xprop/log.txt" >> "$results"
 
+# Formal proofs that the two surviving mutants change no output
+mkdir -p "$own/formal"
+timeout -k 60 30m tests/formal/mutants.sh --out "$own/formal" > "$own/formal/log.txt" 2>&1
+status=$?
+echo "formal: exit $status, log $own/formal/log.txt"
+if [[ $status -eq 0 ]] && grep -q '^FORMAL PASS$' "$own/formal/log.txt"; then
+  printf 'mutant_proofs\tPASS\tadv stuck at 1 in rd_issued and the lost reset of write_count change no output\n' >> "$results"
+elif grep -q '^FORMAL FAIL' "$own/formal/log.txt"; then
+  printf 'mutant_proofs\tFAIL\t%s\n' "$(grep -m1 '^FORMAL FAIL' "$own/formal/log.txt")" >> "$results"
+else
+  printf 'mutant_proofs\tUNRUN\tmutants.sh ended with status %s and no verdict\n' "$status" >> "$results"
+fi
+
 wait "$signoff_pid"
 cat "$own/signoff.log"
 verdict_line=$(grep '^SIGNOFF ' "$own/signoff.log" | tail -1)
