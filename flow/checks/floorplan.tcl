@@ -106,7 +106,7 @@ if {[catch {$config eval $config_text} message]} {
 set config_names {
   starting_utilization aspect_ratio margin_south margin_north margin_west margin_east
   west_strip east_strip macro_spacing gcell_pitch macro_top_offset macro_top_clearance stack_rows
-  keepout_regions band_rows
+  keepout_regions band_rows_south band_rows_north
   pin_layer_horizontal pin_layer_vertical rail_width met4_width met5_width
 }
 foreach name $config_names {
@@ -173,11 +173,11 @@ set core [box_um [$chip getCoreArea]]
 lassign $die die_x0 die_y0 die_x1 die_y1
 lassign $core core_x0 core_y0 core_x1 core_y1
 # The outline and the macros are sized on the core without the margin bands of config.tcl
-set band [expr {$flow(band_rows) * [um [[[lindex [$chip getRows] 0] getSite] getHeight]]}]
+set row_um [um [[[lindex [$chip getRows] 0] getSite] getHeight]]
 set full_core_y0 $core_y0
 set full_core_y1 $core_y1
-set core_y0 [expr {$core_y0 + $band}]
-set core_y1 [expr {$core_y1 - $band}]
+set core_y0 [expr {$core_y0 + $flow(band_rows_south) * $row_um}]
+set core_y1 [expr {$core_y1 - $flow(band_rows_north) * $row_um}]
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 if {$core_area <= 0} {
   fail_stop outline "the placed database has no core area"

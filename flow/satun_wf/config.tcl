@@ -13,19 +13,19 @@ set margin_north [expr {7 * 2.72}]
 set margin_west 4.6
 set margin_east 4.6
 
-# Margin bands
+# Margin band
 # Rows A and C read out into the south and north margins, and a dout1 pin may carry 27.56 fF, about
-# 100 um of wire, so its buffer has to stand beside it. Run s6 had no rows there, and the read data
+# 100 um of wire, so its register has to stand beside it. Run s6 had no rows there, and the read data
 # ran up to 540 um to the centre strip with up to 395 fF on a pin. The core therefore takes the inner
-# three rows of each margin as a band. With five rows (run x3) the rails and cells of the band took the
-# horizontal tracks that the margin gave the read data in run r5, and the global route overflowed in
-# 1,377 GCells along row C. With two, the power grid found no room for its met4 between row C and the
-# core top (PDN-0179). The outline, the macros and the starting utilization are sized
-# on the core without the bands. Over the columns the bands hold the capture registers of rows A and C
-# (below), and elsewhere their rows, with those under row A, are hidden from global placement like the
-# write channels, so that only repair buffers stand there. The outer four rows (10.88 um) of each margin
-# stay free for routing and the pins.
-set band_rows 3
+# three rows of the south margin as a band for row A's capture registers. The outline, the macros and
+# the starting utilization are sized on the core without it. The north margin stays bare: with a band
+# there too, the global route overflowed along row C in every trial (262 GCells with five rows and no
+# fences in run x2, 1,377 with fences in x3, 790 with three rows in run f8), in the capture outputs,
+# the capture clock branches and the scan hops that enter the band past row C's read port, and with
+# two rows the power grid found no room for its met4 (PDN-0179). Row C's capture registers stay in the
+# centre strip, as in run r5.
+set band_rows_south 3
+set band_rows_north 0
 
 # SRAM stack
 # Two columns of three rows, one against the west strip and one against the east strip, with the
@@ -91,18 +91,18 @@ set fences {
   read_gap_east {wf_out_stage}
 }
 set hidden_row_regions {
-  write_channel_west write_channel_east west_strip east_strip read_port_west read_port_east
+  write_channel_west write_channel_east west_strip east_strip read_port_west read_port_east north_edge
   south_band_west_strip south_band_centre south_band_east_strip
-  north_band_west_strip north_band_centre north_band_east_strip
 }
 
 # Capture registers
-# Each bank's 32 capture registers are fenced during global placement into the band or channel beside
-# its read face, capture_K for bank K, so that every dout1 pin drives one register within its 27.56 fF
-# and the half-cycle read path stays short. A band fence is the band's outer row, one row off the
-# macro, and row B's take the first capture_rows rows of the write channel. In run x2, with the bands open to repair only, repair chained four or five buffers on each
-# dout1 net along the band, the capture paths of row A missed setup at ss by 1.05 ns after the tree, and
-# the band overflowed in 262 GCells.
+# The capture registers of rows A and B are fenced during global placement beside their read faces,
+# capture_K for bank K: row A's in the south band's outer row, one row off the macro, and row B's in
+# the first capture_rows rows of the write channel. Every dout1 pin of those banks then drives one
+# register within its 27.56 fF, and the half-cycle read path stays short. In run x2, with the bands
+# open to repair only, repair chained four or five buffers on each dout1 net along the band, the
+# capture paths of row A missed setup at ss by 1.05 ns after the tree, and the band overflowed.
+set capture_banks {0 1 2 3}
 set capture_rows 6
 set capture_pattern {^u_corner_turn\.g_bank\\?\[%d\\?\]\.capture_word}
 
@@ -111,9 +111,11 @@ set capture_pattern {^u_corner_turn\.g_bank\\?\[%d\\?\]\.capture_word}
 # densest and most heavily wired unit, packed against row C's read port on the east column and the
 # north core edge (x 1200 to 1300 um, y 1350 to 1422 um), through which row C's read data and address
 # enter the centre strip. The CORDIC has narrow interfaces, so the placer puts it in the free top of the
-# strip. A strip of this width along the read-port edge of each row C macro and the north band are
-# hidden from global placement, so that the pins keep their access and only buffers stand there.
+# strip. A strip of this width along the read-port edge of each row C macro, and the centre strip's top
+# rows between them, are hidden from global placement, so that the pins keep their access and only
+# buffers stand there.
 set read_port_width 20.24
+set north_edge_rows 3
 set keepout_regions {}
 
 # Pins

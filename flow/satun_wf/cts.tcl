@@ -396,25 +396,6 @@ set branch_nodes [lsearch -all -inline [dict keys $nodes] clk_branch_*]
 # spread far enough to need two stages hangs from a feeder beside the west branch node instead, a stage
 # earlier, because from the read node it would arrive after the pipe registers and take its clk1 further
 # still.
-set branches {}
-foreach iterm $sram_pins {
-  regexp {g_bank\\?\[([0-9]+)\\?\]} [[$iterm getInst] getName] -> bank
-  set pin [[$iterm getMTerm] getName]
-  set location [iterm_location $iterm]
-  if {$pin eq "clk1"} {
-    set edge [expr {[lindex $location 0] < $centre_x ? $centre_x0 + 4.0 : $centre_x1 - 4.0}]
-    set location [list $edge [dict get $read_levels [expr {$bank / 2}]]]
-  }
-  dict set branches clk_sram${bank}_$pin [list [list $iterm] $location]
-}
-dict for {bank iterm} $capture_gates {
-  dict set branches clk_capture$bank [list [list $iterm] [iterm_location $iterm]]
-}
-set register_groups {}
-foreach iterm $registers {
-  dict lappend register_groups [region_of [iterm_location $iterm]] $iterm
-}
-
 # Stages from a gate to its registers
 proc tree_levels {gate} {
   set levels 0
@@ -427,6 +408,31 @@ proc tree_levels {gate} {
     incr levels
     set net [output_net $first]
   }
+}
+
+set branches {}
+foreach iterm $sram_pins {
+  regexp {g_bank\\?\[([0-9]+)\\?\]} [[$iterm getInst] getName] -> bank
+  set pin [[$iterm getMTerm] getName]
+  set location [iterm_location $iterm]
+  if {$pin eq "clk1"} {
+    set edge [expr {[lindex $location 0] < $centre_x ? $centre_x0 + 4.0 : $centre_x1 - 4.0}]
+    set location [list $edge [dict get $read_levels [expr {$bank / 2}]]]
+  }
+  dict set branches clk_sram${bank}_$pin [list [list $iterm] $location]
+}
+# A capture branch's stage stands halfway between its gate, beside the bank's read face in a margin band or
+# the write channel, and the node that drives it. At the gate it left the read node 1,330 um of wire (0.81 ns
+# of slew at ss on the closing run's first tree).
+dict for {bank iterm} $capture_gates {
+  set source [expr {[tree_levels [$iterm getInst]] > 1 ? $west_location : $pipe_location}]
+  lassign [iterm_location $iterm] gate_x gate_y
+  set location [list [expr {([lindex $source 0] + $gate_x) / 2}] [expr {([lindex $source 1] + $gate_y) / 2}]]
+  dict set branches clk_capture$bank [list [list $iterm] $location]
+}
+set register_groups {}
+foreach iterm $registers {
+  dict lappend register_groups [region_of [iterm_location $iterm]] $iterm
 }
 
 set node_loads [dict create clk_trunk_west [list $pipe_gate]]

@@ -78,11 +78,12 @@ set core_y0 $margin_south
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 
-# The core takes band_rows rows of the south and north margins on top of the core sized above
-set band [expr {$band_rows * $row_height}]
+# The core takes the margin bands' rows on top of the core sized above
+set band_south [expr {$band_rows_south * $row_height}]
+set band_north [expr {$band_rows_north * $row_height}]
 initialize_floorplan -site unithd \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_x0 [expr {$core_y0 - $band}] $core_x1 [expr {$core_y1 + $band}]]
+  -core_area [list $core_x0 [expr {$core_y0 - $band_south}] $core_x1 [expr {$core_y1 + $band_north}]]
 source $platform/make_tracks.tcl
 
 set free_area [expr {$core_width * $core_height - $sram_area}]
@@ -91,8 +92,8 @@ puts $outline [format "outline: die %.2f x %.2f um (%.4f:1), core %.2f x %.2f um
   $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height]
 puts $outline [format "outline: scan netlist %.0f um2 of cells, free area %.0f um2, starting utilization %.2f%%" \
   $cell_area $free_area [expr {100 * $cell_area / $free_area}]]
-puts $outline [format "outline: margin bands of %d rows (%.2f um) added to the core at the south and north" \
-  $band_rows $band]
+puts $outline [format "outline: margin bands of %d rows (%.2f um) at the south and %d rows (%.2f um) at the north" \
+  $band_rows_south $band_south $band_rows_north $band_north]
 close $outline
 puts [exec cat [report_file floorplan outline.txt]]
 
@@ -273,11 +274,12 @@ dict for {region members} $fences {
 }
 
 # Capture fences
-# Each bank's capture registers are fenced beside its read face, one site inside the box and one row
-# off every macro edge like the unit fences. A band fence keeps its die-edge side, where no macro is.
+# The capture registers of rows A and B are fenced beside their read faces, one site inside the box and
+# one row off every macro edge like the unit fences. A band fence keeps its die-edge side, where no
+# macro is.
 set band_top [lindex [box_microns [$chip getCoreArea]] 3]
 set band_bottom [lindex [box_microns [$chip getCoreArea]] 1]
-foreach inst [srams_by_bank] bank {0 1 2 3 4 5} {
+foreach bank $capture_banks {
   set region capture_$bank
   lassign [dict get $regions $region] x0 y0 x1 y1
   set fence_y0 [expr {abs($y0 - $band_bottom) < 0.01 ? $y0 : $y0 + $row_height}]

@@ -48,18 +48,14 @@ proc stack_regions {} {
     write_channel_east    [list $east_x0 $channel_y $east_x1 $c_y0] \
     read_port_west        [list $west_x1 $c_y0 [expr {$west_x1 + $::read_port_width}] $c_y1] \
     read_port_east        [list [expr {$east_x0 - $::read_port_width}] $c_y0 $east_x0 $c_y1] \
+    north_edge            [list [expr {$west_x1 + $::read_port_width}] [expr {$core_y1 - $::north_edge_rows * 2.72}] [expr {$east_x0 - $::read_port_width}] $core_y1] \
     south_band_west_strip [list $core_x0 $core_y0 $west_x0 $a_y0] \
     south_band_centre     [list $west_x1 $core_y0 $east_x0 $a_y0] \
     south_band_east_strip [list $east_x1 $core_y0 $core_x1 $a_y0] \
-    north_band_west_strip [list $core_x0 $c_y1 $west_x0 $core_y1] \
-    north_band_centre     [list $west_x1 $c_y1 $east_x0 $core_y1] \
-    north_band_east_strip [list $east_x1 $c_y1 $core_x1 $core_y1] \
     capture_0             [list $west_x0 $core_y0 $west_x1 $a_y0] \
     capture_1             [list $east_x0 $core_y0 $east_x1 $a_y0] \
     capture_2             [list $west_x0 $b_y1 $west_x1 $channel_y] \
     capture_3             [list $east_x0 $b_y1 $east_x1 $channel_y] \
-    capture_4             [list $west_x0 $c_y1 $west_x1 $core_y1] \
-    capture_5             [list $east_x0 $c_y1 $east_x1 $core_y1] \
   ]
 }
 
