@@ -56,7 +56,6 @@ if {$overflow > 0} {
 }
 for {set round 1} {$round <= $rounds} {incr round} {
   global_route -start_incremental
-  repair_design
   repair_timing -setup -setup_margin 0.1 -skip_last_gasp -max_passes 10
   repair_timing -setup -setup_margin 0.1 -max_passes 40
   repair_timing -hold -hold_margin 0.1
