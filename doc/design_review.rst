@@ -159,4 +159,13 @@ are the longest logic in the plan. The first placed timing reports both
 paths, and the RTL is restructured if either is the worst. The CORDIC's first
 stage is the worst path from placement on, and on the routed database of run
 r5 sign-off misses setup there by 0.297 ns at ss (run s6); its routing corner
-also holds every marker that the router left. The restructuring is still open.
+also holds every marker that the router left. With that report as its reason,
+the CORDIC was restructured after RTL freeze at the same latency (Lc = 5), so
+the schedule and its N = 8 bound did not change and no new case arises. The
+sign of y leaves each cycle's register in four copies, the angle sums are
+formed ahead and only selected by the later signs, the constant angle bit is
+no longer a register, and the normalization shifts no wider than the data.
+Its unit test compares it with the reference model on 208,538 vectors, and
+the bench and the rtl equivalence check pass with it. At placement its
+slowest stage gained 0.75 ns but stays below the projector and the
+reconstructor (run x3), so it is still the tightest logic of the pipeline.
