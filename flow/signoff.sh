@@ -168,7 +168,7 @@ awk -v status=$status '
 
 # Formal proofs that the two surviving mutants change no output
 mkdir -p "$own/formal"
-timeout -k 60 30m tests/formal/mutants.sh --out "$own/formal" > "$own/formal/log.txt" 2>&1
+timeout -k 60 30m tests/formal/mutants.sh --out "$own/formal/run" > "$own/formal/log.txt" 2>&1
 status=$?
 echo "formal: exit $status, log $own/formal/log.txt"
 if [[ $status -eq 0 ]] && grep -q '^FORMAL PASS$' "$own/formal/log.txt"; then
