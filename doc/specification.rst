@@ -713,17 +713,17 @@ row C's read data and address enter the centre strip. The buffers that
 timing-driven placement keeps from its trial repairs are removed before
 repair too, since they were placed while those rows were hidden.
 
-==================  =========  =========  ========  ========
-region              free       charged    start     placed
-==================  =========  =========  ========  ========
-centre strip        845,116    462,655    54.7%     63.0%
-read gap, west      59,484     29,113     48.9%     58.5%
-read gap, east      59,484     21,524     36.2%     42.3%
-write channel, west 45,399     0          0%        4.1%
-write channel, east 45,399     0          0%        3.3%
-west strip          28,407     0          0%        12.9%
-east strip          28,407     0          0%        6.7%
-==================  =========  =========  ========  ========
+====================  =========  =========  ========  ========
+region                free       charged    start     placed
+====================  =========  =========  ========  ========
+centre strip          845,116    462,655    54.7%     63.0%
+read gap, west        59,484     29,113     48.9%     58.5%
+read gap, east        59,484     21,524     36.2%     42.3%
+write channel, west   45,399     0          0%        4.1%
+write channel, east   45,399     0          0%        3.3%
+west strip            28,407     0          0%        12.9%
+east strip            28,407     0          0%        6.7%
+====================  =========  =========  ========  ========
 
 Areas are in um2, from run p8. The placed density counts every standard
 cell, taps and repair buffers included, at its centre. After placement and
@@ -775,7 +775,7 @@ for those three pins and the architecture's 3.1 mm covers every register.
 =====================  ===============================================  =======
 part (plan estimate)   basis                                            delay
 =====================  ===============================================  =======
-trunk and tree         3.35 mm in five clkbuf_16 stages of 670 um      2.25 ns
+trunk and tree         3.35 mm in five clkbuf_16 stages of 670 um       2.25 ns
 clock gate             sdlclkp, pipe or capture gate                    0.50 ns
 leaf                                                                    0.40 ns
 with 5% OCV            3.15 x 1.05                                      3.31 ns
