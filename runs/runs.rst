@@ -250,3 +250,53 @@ Area is standard-cell area after repair, without taps and SRAMs.
      - n/a
      - 3,786 banned cells
      - r5_routed_signoff.rst
+   * - x2
+     - a188136, NUM_BASIS 2
+     - global route, five-row margin bands open to repair
+     - -1.178 (route_repair skipped)
+     - -226.8
+     - +0.051
+     - 262
+     - not routed
+     - not recorded
+     - x2_x3_bands_and_capture.rst
+   * - x3
+     - cc91019 (CORDIC restructured)
+     - global route, capture fences in five-row bands
+     - -0.795 after the tree
+     - -54.3
+     - +0.096
+     - 1,377
+     - not routed
+     - not recorded
+     - x2_x3_bands_and_capture.rst
+   * - f9
+     - cc91019
+     - detailed route (14 passes, 3 antenna rounds), fill, GDS
+     - +0.177 (flow's extraction)
+     - 0
+     - +0.096
+     - 0
+     - 0 markers, 7 antenna nets
+     - 605,240 (sign-off's cell_area_um2)
+     - f9_closing_run.rst
+   * - s9
+     - cc91019
+     - whole sign-off on f9, both modes, SIGNOFF_RECORD=1
+     - -0.003 (one scan_en endpoint)
+     - -0.003
+     - +0.025
+     - 0
+     - 0 DRC, LVS clean
+     - 605,240 (sign-off's cell_area_um2)
+     - f9_closing_run.rst
+   * - k9
+     - cc91019
+     - f9 at the kit update's RC
+     - +0.011
+     - 0
+     - +0.102
+     - 0
+     - n/a
+     - 3,690 banned cells
+     - f9_closing_run.rst

@@ -90,16 +90,16 @@ it tracks the routed figure. Leaves are now split by estimated load (2 fF a
 pin, 0.215 fF/um over half the Chung-Graham Steiner length, at most
 100 fF).
 
-=======  ===========================================  ======  ======  =====  ======
-run      leaves and stages                            tt max  over    ins.   skew
-=======  ===========================================  ======  ======  =====  ======
-r5 c5    40 registers or 150 x 150 um                 0.282   2,005   3.441  0.533
+=======  ============================================  ======  ======  =====  ======
+run      leaves and stages                             tt max  over    ins.   skew
+=======  ============================================  ======  ======  =====  ======
+r5 c5    40 registers or 150 x 150 um                  0.282   2,005   3.441  0.533
 x3       split by load, parts halved without limit     0.130   0       3.743  0.574
 x3a      leaf splits and stage halvings to two levels  0.205   10      3.725  0.527
 x3b      one level of each                             0.238   40      3.693  0.518
 x3c      as x3, the pipe gate's root halved once,      0.128   0       3.676  0.506
          other roots drive their parts
-=======  ===========================================  ======  ======  =====  ======
+=======  ============================================  ======  ======  =====  ======
 
 tt max in ns at register clock pins, over is the count above 0.15 ns;
 insertion and skew are the own check's at ss on estimated parasitics. In x3
