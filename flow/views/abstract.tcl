@@ -96,6 +96,13 @@ foreach bterm [$chip getBTerms] {
   foreach swire [[$bterm getNet] getSWires] {
     foreach wire [$swire getWires] {
       if {![$wire isVia] && [$wire getTechLayer] eq $met5} {
+        # A piece that does not reach both edges has no feed point, so it stays in the obstruction. In run f9
+        # the VDD strap in the south margin band is cut into three pieces that the met4 straps feed.
+        lassign [box_microns $wire] x0 - x1 -
+        if {abs($x0 - $die_x0) > 0.001 || abs($x1 - $die_x1) > 0.001} {
+          puts "abstract: $name met5 piece [box_microns $wire] reaches no edge and is left in the obstruction"
+          continue
+        }
         dict lappend straps $name [box_microns $wire]
       }
     }
