@@ -713,23 +713,28 @@ row C's read data and address enter the centre strip. The buffers that
 timing-driven placement keeps from its trial repairs are removed before
 repair too, since they were placed while those rows were hidden.
 
-====================  =========  =========  ========  ========
-region                free       charged    start     placed
-====================  =========  =========  ========  ========
-centre strip          845,116    462,655    54.7%     63.0%
-read gap, west        59,484     29,113     48.9%     58.5%
-read gap, east        59,484     21,524     36.2%     42.3%
-write channel, west   45,399     0          0%        4.1%
-write channel, east   45,399     0          0%        3.3%
-west strip            28,407     0          0%        12.9%
-east strip            28,407     0          0%        6.7%
-====================  =========  =========  ========  ========
+======================  =========  =========  ========  ========
+region                  free       charged    start     placed
+======================  =========  =========  ========  ========
+centre strip            841,334    462,761    55.0%     62.5%
+read gap, west          59,539     29,035     48.8%     58.1%
+read gap, east          59,539     21,524     36.2%     42.8%
+write channel, west     30,152     0          0%        1.7%
+write channel, east     30,152     0          0%        1.6%
+row B capture, west     11,148     0          0%        13.9%
+row B capture, east     11,148     0          0%        14.3%
+south band, west        9,618      0          0%        16.2%
+south band, east        9,618      0          0%        16.5%
+west strip              28,280     0          0%        3.6%
+east strip              28,280     0          0%        3.5%
+======================  =========  =========  ========  ========
 
-Areas are in um2, from run p8. The placed density counts every standard
-cell, taps and repair buffers included, at its centre. After placement and
-repair the cells fill 52.42% of the free area, 54.05% with taps. The west
-strip holds repair buffers of the write controls and bank 4's capture
-registers, which sit beside row C's read face in the north margin.
+Areas are in um2, from run f9; the centre strip's free area includes the
+read-port strips and top rows that global placement does not see. The
+placed density counts every standard cell, taps and repair buffers
+included, at its centre, on the detailed placement before scan stitching
+and the tree. After placement and repair the cells fill 51.12% of the free
+area, 52.74% with taps.
 
 Pins
 ----
