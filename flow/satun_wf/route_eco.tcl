@@ -1,62 +1,111 @@
-# ECO on the routed database: electrical and setup repair on extracted parasitics, the touched nets and
-# the nets of the detailed route's markers routed again, then one antenna round
+# ECO round on the routed database: repair on extracted parasitics, changed nets routed again
 #
-# Sign-off on the detailed route (run s5) found slew and capacitance misses that no stage after the scan
-# stitching repairs (scan hops to the chain ends, the SRAM data outputs) and setup misses in the CORDIC's
-# first stage. The round follows the kit's ECO practice: incremental global route around the repairs,
-# wires destroyed on every net whose pins changed or moved, and the detailed router on those nets only.
-# Its first run (on run r5) repaired 1,174 slew, 147 capacitance and 21 fanout misses with 410 buffers
-# and 1,027 resized cells, then stopped after 20 minutes in global_route -end_incremental with GRT-0232
-# (7,146 nets to route again), so the finish stage does not read it yet. A second run with route_repair's
-# adjustments (0.25, 0.2, 0.1, 0.1) stopped the same way, so the adjustments are not the cause.
+# Each step runs in an OpenROAD session of its own, started from here, because the global router, the
+# extractor and the resizer each leave state that breaks a later step on the same database (see
+# eco_route, eco_extract_here and eco_repair). The procs are also the round of the kit-update ECO
+# (eco/eco.tcl), which sources this file with ::eco_library set and stops before the stage below.
 
 source flow/lib/setup.tcl
+set eco_round_script [file normalize [info script]]
 
-load_stage route_detail
-set ::clock_tree_built 1
-source $::env(FLOW_SDC)
-set_routing_layers -signal met1-met4 -clock met3-met4
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set_global_routing_layer_adjustment met1 0.35
-set_global_routing_layer_adjustment met2 0.3
-set_global_routing_layer_adjustment met3 0.15
-set_global_routing_layer_adjustment met4 0.1
-set chip [ord::get_db_block]
-set max_displacement {700 300}
+# Parasitics at the sign-off command's rules: max RC at the slow corner, min RC at the fast one
+set eco_rules [dict create \
+  ss_100C_1v60 $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+  ff_n40C_1v95 $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
 
-proc report_corners {label} {
-  set summary [open [report_file route_eco summary.txt] a]
-  foreach corner $::corners {
-    set line [format "%-12s %-14s setup WNS %8.3f ns  TNS %10.3f ns  hold WNS %8.3f ns  TNS %9.3f ns" $label $corner \
-      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
-      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
-    puts $summary $line
-    puts $line
-  }
-  close $summary
-}
-
-proc report_summary {line} {
-  set summary [open [report_file route_eco summary.txt] a]
+proc eco_summary {stage line} {
+  set summary [open [report_file $stage summary.txt] a]
   puts $summary $line
   close $summary
-  puts "route_eco: $line"
+  puts "$stage: $line"
 }
-file delete [report_file route_eco summary.txt]
 
-# Parasitics of the detailed route
-foreach corner $corners {
-  read_spef -corner $corner $build/route_detail/$block.spef
+proc eco_report_corners {stage label} {
+  foreach corner $::corners {
+    eco_summary $stage [format "%-10s %-13s setup WNS %7.3f ns  TNS %9.3f ns  hold WNS %7.3f ns  TNS %8.3f ns" \
+      $label $corner [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+  }
+  eco_summary $stage [format "%-10s slew misses %d, capacitance misses %d" $label \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
-report_corners "before"
-report_summary "slew misses [sta::max_slew_violation_count], capacitance misses [sta::max_capacitance_violation_count]"
 
-# Placement before the repair: master, origin and orientation of every instance
-set placed [dict create]
-foreach inst [$chip getInsts] {
-  dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]
+# Routing settings of every session that routes
+proc eco_route_settings {} {
+  set_routing_layers -signal met1-met4 -clock met3-met4
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  set_global_routing_layer_adjustment met1 0.35
+  set_global_routing_layer_adjustment met2 0.3
+  set_global_routing_layer_adjustment met3 0.15
+  set_global_routing_layer_adjustment met4 0.1
 }
-proc net_pins {net} {
+
+# One step in a session of its own: this file's procs, then the given commands, logged as STAGE/NAME.log
+proc eco_session {stage name commands} {
+  set folder $::build/$stage
+  file mkdir $folder
+  set channel [open $folder/$name.tcl w]
+  puts $channel "set ::eco_library 1"
+  puts $channel [list source $::eco_round_script]
+  puts $channel $commands
+  close $channel
+  set start [clock seconds]
+  set status [catch {exec openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit $folder/$name.tcl \
+    >& $folder/$name.log}]
+  puts "$stage: session $name, [expr {([clock seconds] - $start) / 60}] min"
+  if {$status} {
+    puts [exec tail -20 $folder/$name.log]
+    error "$stage: session $name failed, see $folder/$name.log"
+  }
+}
+
+# Extraction for one corner into SPEF
+# Extraction rewrites the wires of every net (the router's patches go, and some segments come out
+# diagonal), and a detailed route afterwards stops with DRT-1010, so it runs only once the database
+# is saved, or in a session of its own. The cuts get the via resistance that the sign-off command
+# gives them, which neither the rules nor the technology LEF hold.
+proc eco_extract_here {rules spef} {
+  dict for {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  if {![info exists ::eco_extraction_corner]} {
+    define_process_corner -ext_model_index 0 X
+    set ::eco_extraction_corner 1
+  }
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+}
+
+# Parasitics of a saved database, one session for each corner, written as STAGE/LABEL_CORNER.spef
+proc eco_extract_saved {stage label rules odb} {
+  foreach corner $::corners {
+    set spef $::build/$stage/${label}_$corner.spef
+    file delete $spef
+    eco_session $stage extract_${label}_$corner \
+      [list read_db $odb]\n[list eco_extract_here [dict get $rules $corner] $spef]
+    if {![file exists $spef]} {
+      error "$stage: no SPEF written at $corner"
+    }
+  }
+}
+
+proc eco_read_parasitics {stage label} {
+  foreach corner $::corners {
+    read_spef -corner $corner $::build/$stage/${label}_$corner.spef
+  }
+}
+
+proc eco_report_paths {stage} {
+  foreach corner $::corners {
+    report_checks -scenes $corner -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
+      -fields {slew capacitance input_pin fanout} -digits 3 > [report_file $stage setup_$corner.txt]
+    report_checks -scenes $corner -path_delay min -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
+      -fields {slew capacitance input_pin fanout} -digits 3 > [report_file $stage hold_$corner.txt]
+  }
+}
+
+# Start of the round: master, origin, orientation and status of every instance, and the pins of every net
+proc eco_net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
@@ -66,125 +115,306 @@ proc net_pins {net} {
   }
   return [lsort $pins]
 }
-set pins_before [dict create]
-foreach net [$chip getNets] {
-  if {![$net isSpecial]} {
-    dict set pins_before [$net getName] [net_pins $net]
-  }
+
+proc eco_place_key {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]
 }
 
-# Repair
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.05 -max_passes 40
-repair_timing -hold -hold_margin 0.05
-detailed_placement -max_displacement $max_displacement
-check_placement
-
-# Nets to route again: pins added, removed or moved, and the nets named in the detailed route's markers
-set changed_insts 0
-set reroute [dict create]
-foreach inst [$chip getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]
-  if {[dict exists $placed $name] && [dict get $placed $name] eq $now} {
-    continue
+proc eco_snapshot {} {
+  set ::eco_start_insts [dict create]
+  set ::eco_start_status [dict create]
+  set ::eco_start_pins [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set ::eco_start_insts [$inst getName] [eco_place_key $inst]
+    dict set ::eco_start_status [$inst getName] [$inst getPlacementStatus]
   }
-  incr changed_insts
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set reroute [$net getName] 1
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      dict set ::eco_start_pins [$net getName] [eco_net_pins $net]
     }
   }
 }
-foreach net [$chip getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    dict set reroute $name 1
-  }
+
+proc eco_unchanged {inst} {
+  set name [$inst getName]
+  return [expr {[dict exists $::eco_start_insts $name] && [dict get $::eco_start_insts $name] eq [eco_place_key $inst]}]
 }
-set marker_nets 0
-set channel [open [report_file route_detail drc.rpt] r]
-while {[gets $channel line] >= 0} {
-  if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-    foreach source $sources {
-      if {[regexp {^net:(.+)$} $source -> name]} {
-        set net [$chip findNet [string map {\\ ""} $name]]
-        if {$net eq "NULL"} {
-          set net [$chip findNet $name]
-        }
-        if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $reroute [$net getName]]} {
-          dict set reroute [$net getName] 1
-          incr marker_nets
+
+# Legalization that moves only new and changed cells: every unchanged placed cell is LOCKED around
+# the command and PLACED again after it.
+proc eco_legalize {args} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [eco_unchanged $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set status [catch {uplevel 1 $args} message options]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  return -options $options $message
+}
+
+# Repair on the extracted parasitics
+# Changed nets get placement estimates until they are routed again. On a routed design repair_timing
+# hands them to the incremental global router instead, which stops with signal 11 unless that router
+# was started first, and then works on a grid that still holds every old wire (see eco_route).
+proc eco_repair {setup_margin hold_margin} {
+  est::set_parasitics_src placement
+  rename ::design_is_routed ::eco_design_is_routed
+  proc ::design_is_routed {args} { return 0 }
+  set status [catch {
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin -max_passes 40
+    repair_timing -hold -hold_margin $hold_margin
+  } message options]
+  rename ::design_is_routed {}
+  rename ::eco_design_is_routed ::design_is_routed
+  return -options $options $message
+}
+
+# Changes since the snapshot: counts by kind, and the nets to route again (pins added, removed or
+# moved, or on a cell of another master)
+proc eco_changes {} {
+  set chip [ord::get_db_block]
+  set counts [dict create added 0 removed 0 resized 0 moved 0]
+  set nets [dict create]
+  set present [dict create]
+  foreach inst [$chip getInsts] {
+    set name [$inst getName]
+    dict set present $name 1
+    if {[eco_unchanged $inst]} {
+      continue
+    }
+    if {![dict exists $::eco_start_insts $name]} {
+      dict incr counts added
+    } elseif {[lindex [dict get $::eco_start_insts $name] 0] ne [[$inst getMaster] getName]} {
+      dict incr counts resized
+    } else {
+      dict incr counts moved
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  dict for {name -} $::eco_start_insts {
+    if {![dict exists $present $name]} {
+      dict incr counts removed
+    }
+  }
+  foreach net [$chip getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $::eco_start_pins $name] || [dict get $::eco_start_pins $name] ne [eco_net_pins $net]} {
+      dict set nets $name 1
+    }
+  }
+  return [list $counts [dict keys $nets]]
+}
+
+# Nets named in a detailed route's marker report
+proc eco_marker_nets {report} {
+  set chip [ord::get_db_block]
+  set nets {}
+  set channel [open $report r]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          set net [$chip findNet [string map {\\ ""} $name]]
+          if {$net eq "NULL"} {
+            set net [$chip findNet $name]
+          }
+          if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend nets [$net getName]
+          }
         }
       }
     }
   }
+  close $channel
+  return [lsort -unique $nets]
 }
-close $channel
-set destroyed 0
-dict for {name -} $reroute {
-  set net [$chip findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
+
+# Nets named in a check_antennas report
+proc eco_antenna_nets {report} {
+  set chip [ord::get_db_block]
+  set nets {}
+  set channel [open $report r]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^Net:\s*(\S+)} $line -> name]} {
+      set net [$chip findNet [string map {\\ ""} $name]]
+      if {$net eq "NULL"} {
+        set net [$chip findNet $name]
+      }
+      if {$net ne "NULL"} {
+        lappend nets [$net getName]
+      }
+    }
   }
-}
-report_summary "$changed_insts instances added, resized or moved; [dict size $reroute] nets to route again ($marker_nets from the markers), $destroyed wires destroyed"
-
-global_route -end_incremental -congestion_report_file [report_file route_eco congestion.rpt]
-if {[file exists [report_file route_eco congestion.rpt]]} {
-  error "route_eco: the incremental route left overflow, listed in [report_file route_eco congestion.rpt]"
+  close $channel
+  return [lsort -unique $nets]
 }
 
-# Detailed route of the open nets, then one antenna round
-set end_iteration [expr {[info exists ::env(ROUTE_ECO_END_ITER)] ? $::env(ROUTE_ECO_END_ITER) : 20}]
-detailed_route -output_drc [report_file route_eco drc.rpt] -droute_end_iter $end_iteration
-set markers [drt::detailed_route_num_drvs]
-set antenna_nets [check_antennas -report_file [report_file route_eco antennas.txt]]
-report_summary "route: $markers router markers, $antenna_nets antenna nets"
-if {$antenna_nets > 0} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5
-  detailed_route -output_drc [report_file route_eco drc.rpt] -droute_end_iter $end_iteration
+proc eco_count_markers {stage} {
+  set types [dict create]
+  set channel [open [report_file $stage drc.rpt] r]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*violation type:\s*(.+?)\s*$} $line -> type]} {
+      dict incr types $type
+    }
+  }
+  close $channel
+  return $types
+}
+
+# Route the given nets again
+# The wires of these nets are destroyed first, and the global router then routes exactly these nets
+# on a grid that it builds from the wires left. global_route -start_incremental builds its grid when
+# it is called, from every wire then present: on a routed database that left a third of met1 and
+# met2 to the nets of the round, whose old wires still counted, and the round of run r5 stopped in
+# -end_incremental with GRT-0232. The router then knows only these nets, and repair_antennas in the
+# same session stops with signal 11, so the antenna rounds have sessions of their own.
+proc eco_route {stage nets end_iteration} {
+  set chip [ord::get_db_block]
+  if {[llength $nets] == 0} {
+    error "$stage: no net to route again"
+  }
+  set destroyed 0
+  foreach name $nets {
+    set net [$chip findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+    grt::add_net_to_route $net
+  }
+  eco_summary $stage "[llength $nets] nets to route again, $destroyed wires destroyed"
+
+  set congestion [report_file $stage congestion.rpt]
+  file delete $congestion
+  global_route -allow_congestion -congestion_report_file $congestion
+  set overflow 0
+  if {[file exists $congestion]} {
+    set channel [open $congestion r]
+    while {[gets $channel line] >= 0} {
+      if {[string match "violation type:*" $line]} {
+        incr overflow
+      }
+    }
+    close $channel
+  }
+  eco_summary $stage "global route: $overflow congested GCells"
+
+  detailed_route -output_drc [report_file $stage drc.rpt] -droute_end_iter $end_iteration
+  eco_summary $stage "detailed route: [drt::detailed_route_num_drvs] router markers,\
+    [check_antennas -report_file [report_file $stage antennas.txt]] antenna nets"
+  check_placement
+}
+
+# Antenna round on a saved stage: diodes placed with every other cell locked, then the detailed
+# route. Writes the antenna nets left to STAGE/antenna_nets.txt.
+proc eco_antenna_round {stage round end_iteration} {
+  read_db [stage_path $stage]
+  eco_route_settings
+  eco_snapshot
+  eco_legalize repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5
+  detailed_route -output_drc [report_file $stage drc.rpt] -droute_end_iter $end_iteration
   set markers [drt::detailed_route_num_drvs]
-  set antenna_nets [check_antennas -report_file [report_file route_eco antennas.txt]]
-  report_summary "antenna round: $markers router markers, $antenna_nets antenna nets"
+  set antenna_nets [check_antennas -report_file [report_file $stage antennas.txt]]
+  lassign [eco_changes] counts -
+  eco_summary $stage "antenna round $round: [dict get $counts added] diodes, $markers router markers,\
+    $antenna_nets antenna nets"
+  check_placement
+  save_stage $stage
+  set channel [open $::build/$stage/antenna_nets.txt w]
+  puts $channel $antenna_nets
+  close $channel
 }
-check_placement
 
-# Markers by type
-set types [dict create]
-set channel [open [report_file route_eco drc.rpt] r]
-while {[gets $channel line] >= 0} {
-  if {[regexp {^\s*violation type:\s*(.+?)\s*$} $line -> type]} {
-    dict incr types $type
+# Antenna rounds while nets break the rule, each in a session of its own
+proc eco_antenna_rounds {stage rounds end_iteration} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set channel [open [report_file $stage antennas.txt] r]
+    set left [regexp -all -line {^Net:} [read $channel]]
+    close $channel
+    if {$left == 0} {
+      break
+    }
+    eco_session $stage antenna_$round [list eco_antenna_round $stage $round $end_iteration]
   }
 }
-close $channel
-dict for {type count} $types {
-  report_summary [format "marker %-30s %d" $type $count]
+
+# Markers by type, and the final count
+proc eco_report_route {stage} {
+  set total 0
+  dict for {type count} [eco_count_markers $stage] {
+    eco_summary $stage [format "marker %-30s %d" $type $count]
+    incr total $count
+  }
+  eco_summary $stage "router markers $total"
 }
-report_summary "router markers $markers"
-report_summary "antenna nets $antenna_nets"
-save_stage route_eco
+
+if {[info exists ::eco_library]} {
+  return
+}
+
+# Stage
+set start_time [clock seconds]
+file mkdir $build/route_eco
+file delete [report_file route_eco summary.txt]
+set end_iteration [expr {[info exists ::env(ROUTE_ECO_END_ITER)] ? $::env(ROUTE_ECO_END_ITER) : 20}]
+set antenna_rounds [expr {[info exists ::env(ROUTE_ECO_ANTENNA_ROUNDS)] ? $::env(ROUTE_ECO_ANTENNA_ROUNDS) : 1}]
+
+eco_extract_saved route_eco before $eco_rules [stage_path route_detail]
+
+# Repair, legalization, and the changed nets and those of the detailed route's markers routed again
+eco_session route_eco round [string map [list @END@ $end_iteration] {
+  load_stage route_detail
+  set ::clock_tree_built 1
+  source $::env(FLOW_SDC)
+  eco_route_settings
+  eco_read_parasitics route_eco before
+  eco_report_corners route_eco before
+  eco_summary route_eco "antenna nets before: [check_antennas]"
+  eco_snapshot
+
+  eco_repair 0.1 0.05
+  eco_legalize detailed_placement -max_displacement {700 300}
+  check_placement
+  lassign [eco_changes] counts nets
+  eco_summary route_eco "instances: [dict get $counts added] added, [dict get $counts removed] removed,\
+    [dict get $counts resized] resized, [dict get $counts moved] moved"
+
+  set marker_nets [eco_marker_nets [report_file route_detail drc.rpt]]
+  eco_summary route_eco "[llength $marker_nets] nets from the detailed route's markers"
+  eco_route route_eco [lsort -unique [concat $nets $marker_nets]] @END@
+  save_stage route_eco
+}]
+
+eco_antenna_rounds route_eco $antenna_rounds $end_iteration
+eco_report_route route_eco
 
 # Timing on extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/route_eco/$block.spef
-foreach corner $corners {
-  read_spef -corner $corner $build/route_eco/$block.spef
+eco_extract_saved route_eco after $eco_rules [stage_path route_eco]
+eco_session route_eco timing {
+  load_stage route_eco
+  set ::clock_tree_built 1
+  source $::env(FLOW_SDC)
+  eco_read_parasitics route_eco after
+  eco_report_corners route_eco after
+  eco_report_paths route_eco
 }
-report_corners extracted
-report_summary "slew misses [sta::max_slew_violation_count], capacitance misses [sta::max_capacitance_violation_count]"
-foreach corner $corners {
-  report_checks -scenes $corner -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
-    -fields {slew capacitance input_pin fanout} -digits 3 > [report_file route_eco setup_$corner.txt]
-  report_checks -scenes $corner -path_delay min -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
-    -fields {slew capacitance input_pin fanout} -digits 3 > [report_file route_eco hold_$corner.txt]
-}
+eco_summary route_eco "runtime [expr {([clock seconds] - $start_time) / 60}] min"
+puts [exec cat [report_file route_eco summary.txt]]
 exit
