@@ -104,7 +104,7 @@ proc eco_report_paths {stage} {
   }
 }
 
-# Start of the round: master, origin, orientation and status of every instance, and the pins of every net
+# Start of the round: master, origin and orientation of every instance, and the pins of every net
 proc eco_net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -122,11 +122,9 @@ proc eco_place_key {inst} {
 
 proc eco_snapshot {} {
   set ::eco_start_insts [dict create]
-  set ::eco_start_status [dict create]
   set ::eco_start_pins [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     dict set ::eco_start_insts [$inst getName] [eco_place_key $inst]
-    dict set ::eco_start_status [$inst getName] [$inst getPlacementStatus]
   }
   foreach net [[ord::get_db_block] getNets] {
     if {![$net isSpecial]} {
@@ -150,7 +148,7 @@ proc eco_legalize {args} {
       lappend locked $inst
     }
   }
-  set status [catch {uplevel 1 $args} message options]
+  catch {uplevel 1 $args} message options
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -165,11 +163,11 @@ proc eco_repair {setup_margin hold_margin} {
   est::set_parasitics_src placement
   rename ::design_is_routed ::eco_design_is_routed
   proc ::design_is_routed {args} { return 0 }
-  set status [catch {
+  catch {
     repair_design
     repair_timing -setup -setup_margin $setup_margin -max_passes 40
     repair_timing -hold -hold_margin $hold_margin
-  } message options]
+  } message options
   rename ::design_is_routed {}
   rename ::eco_design_is_routed ::design_is_routed
   return -options $options $message
@@ -217,50 +215,6 @@ proc eco_changes {} {
     }
   }
   return [list $counts [dict keys $nets]]
-}
-
-# Nets named in a detailed route's marker report
-proc eco_marker_nets {report} {
-  set chip [ord::get_db_block]
-  set nets {}
-  set channel [open $report r]
-  while {[gets $channel line] >= 0} {
-    if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-      foreach source $sources {
-        if {[regexp {^net:(.+)$} $source -> name]} {
-          set net [$chip findNet [string map {\\ ""} $name]]
-          if {$net eq "NULL"} {
-            set net [$chip findNet $name]
-          }
-          if {$net ne "NULL" && ![$net isSpecial]} {
-            lappend nets [$net getName]
-          }
-        }
-      }
-    }
-  }
-  close $channel
-  return [lsort -unique $nets]
-}
-
-# Nets named in a check_antennas report
-proc eco_antenna_nets {report} {
-  set chip [ord::get_db_block]
-  set nets {}
-  set channel [open $report r]
-  while {[gets $channel line] >= 0} {
-    if {[regexp {^Net:\s*(\S+)} $line -> name]} {
-      set net [$chip findNet [string map {\\ ""} $name]]
-      if {$net eq "NULL"} {
-        set net [$chip findNet $name]
-      }
-      if {$net ne "NULL"} {
-        lappend nets [$net getName]
-      }
-    }
-  }
-  close $channel
-  return [lsort -unique $nets]
 }
 
 proc eco_count_markers {stage} {
@@ -322,8 +276,7 @@ proc eco_route {stage nets end_iteration} {
   check_placement
 }
 
-# Antenna round on a saved stage: diodes placed with every other cell locked, then the detailed
-# route. Writes the antenna nets left to STAGE/antenna_nets.txt.
+# Antenna round on a saved stage: diodes placed with every other cell locked, then the detailed route
 proc eco_antenna_round {stage round end_iteration} {
   read_db [stage_path $stage]
   eco_route_settings
@@ -337,9 +290,6 @@ proc eco_antenna_round {stage round end_iteration} {
     $antenna_nets antenna nets"
   check_placement
   save_stage $stage
-  set channel [open $::build/$stage/antenna_nets.txt w]
-  puts $channel $antenna_nets
-  close $channel
 }
 
 # Antenna rounds while nets break the rule, each in a session of its own
@@ -378,7 +328,7 @@ set antenna_rounds [expr {[info exists ::env(ROUTE_ECO_ANTENNA_ROUNDS)] ? $::env
 
 eco_extract_saved route_eco before $eco_rules [stage_path route_detail]
 
-# Repair, legalization, and the changed nets and those of the detailed route's markers routed again
+# Repair, legalization, and the changed nets routed again
 eco_session route_eco round [string map [list @END@ $end_iteration] {
   load_stage route_detail
   set ::clock_tree_built 1
@@ -389,16 +339,21 @@ eco_session route_eco round [string map [list @END@ $end_iteration] {
   eco_summary route_eco "antenna nets before: [check_antennas]"
   eco_snapshot
 
-  eco_repair 0.1 0.05
-  eco_legalize detailed_placement -max_displacement {700 300}
+  # Repair again once the changed cells are legal, because the locked neighbours can push a cell
+  # far from where the first pass sized it (up to 405 um in run a2).
+  foreach pass {1 2} {
+    eco_repair 0.1 0.05
+    eco_legalize detailed_placement -max_displacement {700 300}
+  }
   check_placement
   lassign [eco_changes] counts nets
   eco_summary route_eco "instances: [dict get $counts added] added, [dict get $counts removed] removed,\
     [dict get $counts resized] resized, [dict get $counts moved] moved"
 
-  set marker_nets [eco_marker_nets [report_file route_detail drc.rpt]]
-  eco_summary route_eco "[llength $marker_nets] nets from the detailed route's markers"
-  eco_route route_eco [lsort -unique [concat $nets $marker_nets]] @END@
+  # The nets of the detailed route's markers are left to the detailed router. Routed again here
+  # (run a2), the global router sent some of them round the congested CORDIC corner, and one 33 um
+  # net came back with 0.4 pF and a setup miss of 13.7 ns.
+  eco_route route_eco $nets @END@
   save_stage route_eco
 }]
 
