@@ -89,8 +89,12 @@ eco_session eco round [string cat $count_banned [string map [list @END@ $end_ite
   }
   eco_report_corners eco swapped
 
-  eco_repair 0.1 0.05
-  eco_legalize detailed_placement -max_displacement {700 300}
+  # Repair again once the changed cells are legal, because the locked neighbours can push a cell
+  # far from where the first pass sized it (up to 405 um in run a2).
+  foreach pass {1 2} {
+    eco_repair 0.1 0.05
+    eco_legalize detailed_placement -max_displacement {700 300}
+  }
   check_placement
   lassign [eco_changes] counts nets
   eco_summary eco "instances: [dict get $counts added] added, [dict get $counts removed] removed,\

@@ -27,10 +27,13 @@ rcx = "$kit/rules.openrcx.sky130A.nom.calibre"
 name = "ff_n40C_1v95"
 rcx = "$kit/rules.openrcx.sky130A.min.calibre"
 
-# Against the frozen final database
+# Against the frozen final database. The netlist, placement and base layers are not kept, because the
+# swaps, the repair and the incremental route change them by design; the share of changed instances is
+# judged against 5% by the ECO's own check (eco/checks/changes.tcl).
 [frozen]
 start = "$frozen/satun_wf.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+reason = "the kit-update ECO swaps banned cells one for one, repairs at the new RC and routes the changed nets again, so cells, connections, places and wires change; ports, logic, clock tree, pins, pin order and outline stay"
 
 # modes
 [[mode]]
