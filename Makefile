@@ -34,7 +34,7 @@ LIBRARY := flow/lib/setup.tcl
 BLOCK_FLOW := flow/$(BLOCK)
 
 .PHONY: all views synth scan floorplan pdn place_global place_repair place_detail place report
-.PHONY: cts route_global route_repair route route_eco finish handoff signoff FORCE
+.PHONY: cts route_global route_repair route route_eco finish handoff handoff_eco signoff signoff_frozen signoff_eco eco FORCE
 .PHONY: scan_stitch scan_shift scan_shift_fault xprop formal floorplan_check kit_update kit_update_timing ci
 
 all: place
@@ -152,22 +152,24 @@ $(BUILD)/route_repair/$(BLOCK).odb: $(BUILD)/route_repair/inputs.sha | $(BUILD)/
 	$(call openroad_stage,route_repair)
 route_repair: $(BUILD)/route_repair/$(BLOCK).odb
 
-# Detailed route with antenna repair, then fill, the final views and the GDS
+# Detailed route with antenna rounds
 $(BUILD)/route_detail/inputs.sha: $(BLOCK_FLOW)/route_detail.tcl $(LIBRARY) $(SDC) $(BUILD)/route_repair/inputs.sha FORCE ; $(stamp)
 $(BUILD)/route_detail/$(BLOCK).odb: $(BUILD)/route_detail/inputs.sha | $(BUILD)/route_repair/$(BLOCK).odb
 	$(call openroad_stage,route_detail,FLOW_THREADS=$(ROUTE_THREADS))
 route: $(BUILD)/route_detail/$(BLOCK).odb
 
-# ECO on the routed database: electrical and setup repair, the touched and marked nets routed again.
-# Not yet in the finish stage's inputs: its first run stopped in the incremental global route (GRT-0232).
-$(BUILD)/route_eco/inputs.sha: $(BLOCK_FLOW)/route_eco.tcl $(LIBRARY) $(SDC) $(BUILD)/route_detail/inputs.sha FORCE ; $(stamp)
+# ECO round on the routed database: slew, load and timing repair on parasitics extracted at the sign-off
+# command's rules, capture registers moved to their dout1 pins, buffers at SRAM inputs that break the
+# antenna rule, the changed nets routed again, antenna rounds. It runs at the detailed route's thread count.
+$(BUILD)/route_eco/inputs.sha: $(BLOCK_FLOW)/route_eco.tcl $(BLOCK_FLOW)/config.tcl $(LIBRARY) $(SDC) $(BUILD)/route_detail/inputs.sha FORCE ; $(stamp)
 $(BUILD)/route_eco/$(BLOCK).odb: $(BUILD)/route_eco/inputs.sha | $(BUILD)/route_detail/$(BLOCK).odb
-	$(call openroad_stage,route_eco)
+	$(call openroad_stage,route_eco,FLOW_THREADS=$(ROUTE_THREADS))
 route_eco: $(BUILD)/route_eco/$(BLOCK).odb
 
-# The GDS is kept only once flow/checks/gds.py finds its vias, labels and cells, so it is the target.
-$(BUILD)/finish/inputs.sha: $(BLOCK_FLOW)/finish.tcl $(BLOCK_FLOW)/image_routed.tcl flow/checks/gds.py $(LIBRARY) $(BUILD)/route_detail/inputs.sha FORCE ; $(stamp)
-$(BUILD)/finish/$(BLOCK).gds: $(BUILD)/finish/inputs.sha | $(BUILD)/route_detail/$(BLOCK).odb
+# Fill, final database, DEF, netlist and GDS. The GDS is kept only once flow/checks/gds.py finds its vias,
+# labels and cells, so it is the target.
+$(BUILD)/finish/inputs.sha: $(BLOCK_FLOW)/finish.tcl $(BLOCK_FLOW)/image_routed.tcl flow/checks/gds.py $(LIBRARY) $(BUILD)/route_eco/inputs.sha FORCE ; $(stamp)
+$(BUILD)/finish/$(BLOCK).gds: $(BUILD)/finish/inputs.sha | $(BUILD)/route_eco/$(BLOCK).odb
 	$(call openroad_stage,finish)
 	@$(OPENROAD_GUI) $(BLOCK_FLOW)/image_routed.tcl > $(BUILD)/finish/image_log.txt 2>&1 \
 	  || { tail -20 $(BUILD)/finish/image_log.txt; exit 1; }
@@ -191,21 +193,39 @@ formal:
 floorplan_check: $(BUILD)/place_global/$(BLOCK).odb
 	flow/checks/floorplan.sh --odb $(BUILD)/place_global/$(BLOCK).odb --scan unstitched
 
-# Sign-off: the signoff command with every check in both modes, then the own checks on the final views.
-# A miss passes only with its row in signoff/pending.
-signoff: $(BUILD)/finish/$(BLOCK).gds
+# Sign-off of both levels, the frozen design and then the kit-update ECO: the signoff command with every
+# check in both modes, then the own checks on the final views. A miss passes only with its row in the
+# level's pending list (signoff/pending, signoff/pending_eco).
+signoff: signoff_frozen signoff_eco
+signoff_frozen: $(BUILD)/finish/$(BLOCK).gds
 	THREADS=$(THREADS) flow/signoff.sh
+signoff_eco: $(ECO)/finish/$(BLOCK).gds | signoff_frozen
+	THREADS=$(THREADS) LEVEL=eco KIT=$(KIT_UPDATE) flow/signoff.sh
 
 # Kit update for the ECO: don't-use list and met1 to met3 capacitance raised 12%
 KIT_UPDATE := $(BUILD)/kit_update
-kit_update:
+$(KIT_UPDATE)/inputs.sha: eco/kit_update.tcl FORCE ; $(stamp)
+$(KIT_UPDATE)/done: $(KIT_UPDATE)/inputs.sha
 	eco/kit_update.tcl $(KIT_UPDATE)
+	@touch $@
+kit_update: $(KIT_UPDATE)/done
 
 # Timing of the routed database at the kit update's RC against the kit's own
 KIT_UPDATE_TIMING := $(BUILD)/kit_update_timing
 kit_update_timing: kit_update | $(BUILD)/finish/$(BLOCK).gds
 	KIT_TIMING_ODB=$(abspath $(BUILD)/finish/$(BLOCK).odb) KIT_TIMING_KIT=$(abspath $(KIT_UPDATE)) \
 	  KIT_TIMING_OUT=$(abspath $(KIT_UPDATE_TIMING)) eco/kit_update_timing.sh
+
+# Kit-update ECO from the frozen final database: banned cells swapped one for one, repair at the new RC,
+# the changed nets routed again, then the finish stage's fill, views and GDS under $(ECO)/finish
+ECO := $(BUILD)/eco
+ECO_SCRIPTS := eco/eco.sh eco/eco.tcl eco/banned_cells.tcl eco/supply_netlist.tcl $(BLOCK_FLOW)/route_eco.tcl \
+  $(BLOCK_FLOW)/config.tcl $(BLOCK_FLOW)/finish.tcl flow/checks/gds.py $(LIBRARY) $(SDC)
+$(ECO)/inputs.sha: $(ECO_SCRIPTS) $(KIT_UPDATE)/inputs.sha $(BUILD)/finish/inputs.sha FORCE ; $(stamp)
+$(ECO)/finish/$(BLOCK).gds: $(ECO)/inputs.sha | $(BUILD)/finish/$(BLOCK).gds $(KIT_UPDATE)/done
+	eco/eco.sh --start $(BUILD)/finish/$(BLOCK).odb --kit $(KIT_UPDATE) --views $(BUILD)/views --out $(ECO) \
+	  --sdc $(SDC) --threads $(ROUTE_THREADS)
+eco: $(ECO)/finish/$(BLOCK).gds
 
 # CI: sources, bench, mutants and coverage, the flow through global placement and its checks
 CI_OUT := $(BUILD)/ci
@@ -228,5 +248,8 @@ ci:
 HANDOFF_SDC := constraints/$(BLOCK)_func.sdc constraints/$(BLOCK)_shift.sdc
 handoff: $(BUILD)/finish/$(BLOCK).gds
 	flow/views/views.sh --db $(BUILD)/finish --sdc "$(HANDOFF_SDC)" --out $(BUILD)/handoff --threads $(THREADS)
+handoff_eco: $(ECO)/finish/$(BLOCK).gds
+	flow/views/views.sh --db $(ECO)/finish --sdc "$(HANDOFF_SDC)" --rules $(KIT_UPDATE) --out $(BUILD)/handoff_eco \
+	  --threads $(THREADS)
 
 FORCE:

@@ -32,10 +32,10 @@ export FLOW_BLOCK=satun_wf FLOW_BUILD=$out FLOW_THREADS=$threads FLOW_SDC=$(real
 export ECO_START=$start ECO_KIT=$kit
 openroad=(/usr/bin/time -f "elapsed %e s, peak %M kB" openroad -no_init -no_splash -exit)
 
-# The flow's stages find the SRAM views under their build folder, and the finish stage reads route_detail
+# The flow's stages find the SRAM views under their build folder, and the finish stage reads route_eco
 mkdir -p "$out/eco" "$out/finish"
 ln -sfn "$views" "$out/views"
-ln -sfn eco "$out/route_detail"
+ln -sfn eco "$out/route_eco"
 rm -f "$out/finish/satun_wf.gds"
 
 step() {

@@ -2,6 +2,10 @@
 # changed nets routed again. Run by eco/eco.sh, which names the start database (ECO_START) and the
 # kit update's folder (ECO_KIT). Each step is a session of its own, as in the flow's ECO stage.
 
+# The frozen design keeps 20% of slew and load to spare. At the new RC, repair works only on what
+# breaks the limits with 5% to spare, so that the ECO changes as few cells as it can.
+set ::eco_slew_margin 5
+set ::eco_cap_margin 5
 set ::eco_library 1
 source flow/satun_wf/route_eco.tcl
 
@@ -13,8 +17,10 @@ foreach name {ECO_START ECO_KIT} {
 set start_time [clock seconds]
 file mkdir $build/eco
 file delete [report_file eco summary.txt]
-set end_iteration [expr {[info exists ::env(ECO_END_ITER)] ? $::env(ECO_END_ITER) : 20}]
-set antenna_rounds [expr {[info exists ::env(ECO_ANTENNA_ROUNDS)] ? $::env(ECO_ANTENNA_ROUNDS) : 1}]
+# As in the flow's ECO stage, the detailed route runs to its own end with up to three antenna rounds,
+# and the ECO fails on any marker.
+set end_iteration 64
+set antenna_rounds 3
 
 # Parasitics at the kit update's rules, max RC at the slow corner and min RC at the fast one
 set kit_rules [dict create \
@@ -50,6 +56,7 @@ eco_session eco round [string cat $count_banned [string map [list @END@ $end_ite
   eco_report_corners eco before
   eco_summary eco "antenna nets before: [check_antennas]"
   eco_snapshot
+  eco_summary eco "dout1 nets kept from repair: [eco_protect_read_data]"
 
   # One-for-one replacements
   # xor2_2 and xnor2_2 are 2.76 um wider than the x1 cells and load their drivers about twice as
@@ -104,7 +111,7 @@ eco_session eco round [string cat $count_banned [string map [list @END@ $end_ite
 }]]
 
 eco_antenna_rounds eco $antenna_rounds $end_iteration
-eco_report_route eco
+set markers [eco_report_route eco]
 
 # Timing at the new RC, and the banned cells left
 eco_extract_saved eco after $kit_rules [stage_path eco]
@@ -126,4 +133,7 @@ eco_session eco timing [string cat $count_banned {
 }]
 eco_summary eco "runtime [expr {([clock seconds] - $start_time) / 60}] min"
 puts [exec cat [report_file eco summary.txt]]
+if {$markers > 0} {
+  error "eco: $markers router markers remain"
+}
 exit

@@ -6,13 +6,22 @@ cd "$(dirname "$(realpath "$0")")/.." || exit 2
 # Inputs and folders
 # The paths can be pointed at an earlier stage's products, and SIGNOFF_ONLY narrows the command's run to
 # some checks, which then goes to a folder of its own so that the full run's reports stay as they are.
-config=signoff/satun_wf.toml
-odb=${ODB:-build/flow/finish/satun_wf.odb}
-netlist=${NETLIST:-build/flow/finish/satun_wf.v}
+# LEVEL=eco signs off the kit-update ECO instead of the frozen design: its own configuration, final
+# views and pending list, extraction at the kit update's rules (KIT), and the ECO's own checks added.
+level=${LEVEL:-frozen}
+case $level in
+  frozen) name=satun_wf final=build/flow/finish own_default=build/flow/signoff_own pending_default=signoff/pending ;;
+  eco) name=satun_wf_eco final=build/flow/eco/finish own_default=build/flow/signoff_own_eco pending_default=signoff/pending_eco ;;
+  *) echo "signoff: LEVEL is frozen or eco, not $level" >&2; exit 2 ;;
+esac
+kit=${KIT:-build/flow/kit_update}
+config=signoff/$name.toml
+odb=${ODB:-$final/satun_wf.odb}
+netlist=${NETLIST:-$final/satun_wf.v}
 scan_odb=${SCAN_ODB:-build/flow/scan/satun_wf.odb}
 scan_reports=${SCAN_REPORTS:-build/flow/scan_stitch/reports}
-own=${OWN_OUT:-build/flow/signoff_own}
-pending=${PENDING:-signoff/pending}
+own=${OWN_OUT:-$own_default}
+pending=${PENDING:-$pending_default}
 threads=${THREADS:-4}
 only=${SIGNOFF_ONLY:-}
 parasitics=${CLOCK_PARASITICS:-extract}
@@ -29,7 +38,7 @@ results=$own/results.tsv
 # It runs beside the own checks below, which read only the database, the netlist and the scan reports;
 # the latency figure comes from its bench logs and waits for it.
 if [[ -z $only ]]; then
-  signoff_out=build/signoff/satun_wf
+  signoff_out=build/signoff/$name
   signoff run "$config" -j "$threads" "${record[@]}" > "$own/signoff.log" 2>&1 &
 else
   signoff_out=${SIGNOFF_OUT:-$own/signoff}
@@ -43,9 +52,11 @@ signoff_pid=$!
 mkdir -p "$own/clock_tree"
 estimate=()
 [[ $parasitics == estimate ]] && estimate=(--estimate)
+rules=()
+[[ $level == eco ]] && rules=(--rules "$kit")
 timeout -k 60 180m flow/checks/clock_tree.sh --odb "$odb" \
   --sdc func=constraints/satun_wf_func.sdc --sdc shift=constraints/satun_wf_shift.sdc \
-  --corners "ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95" --hazard-crpr "${estimate[@]}" \
+  --corners "ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95" --hazard-crpr "${estimate[@]}" "${rules[@]}" \
   --out "$own/clock_tree" --threads "$threads" > "$own/clock_tree/log.txt" 2>&1
 status=$?
 echo "clock_tree: exit $status, log $own/clock_tree/log.txt"
@@ -177,6 +188,34 @@ elif grep -q '^FORMAL FAIL' "$own/formal/log.txt"; then
   printf 'mutant_proofs\tFAIL\t%s\n' "$(grep -m1 '^FORMAL FAIL' "$own/formal/log.txt")" >> "$results"
 else
   printf 'mutant_proofs\tUNRUN\tmutants.sh ended with status %s and no verdict\n' "$status" >> "$results"
+fi
+
+# ECO checks: no banned master, the share of changed instances, macros and pins unmoved
+# Each compares the ECO's final views with the frozen design's (build/flow/finish).
+if [[ $level == eco ]]; then
+  mkdir -p "$own/eco"
+  eco_check() {
+    local key=$1 log=$own/eco/$1.log
+    shift
+    timeout -k 60 30m "$@" > "$log" 2>&1
+    local status=$?
+    echo "$key: exit $status, log $log"
+    local line
+    line=$(grep -m1 "^CHECK $key " "$log")
+    if [[ $line == "CHECK $key PASS:"* && $status -eq 0 ]]; then
+      printf '%s\tPASS\t%s\n' "$key" "${line#*PASS: }" >> "$results"
+    elif [[ $line == "CHECK $key FAIL:"* ]]; then
+      printf '%s\tFAIL\t%s\n' "$key" "${line#*FAIL: }" >> "$results"
+    else
+      printf '%s\tUNRUN\tended with status %s and no verdict\n' "$key" "$status" >> "$results"
+    fi
+  }
+  eco_check banned_cells eco/checks/banned_cells.sh --kit "$kit" --odb "$odb" --netlist "$netlist" \
+    --netlist "$final/satun_wf.supplies.v"
+  eco_check changes tclsh eco/checks/changes.tcl --start build/flow/finish/satun_wf.def --eco "$final/satun_wf.def" \
+    --kit "$kit" --liberty "$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib"
+  eco_check frozen_layout tclsh eco/checks/frozen_layout.tcl --start build/flow/finish/satun_wf.def \
+    --eco "$final/satun_wf.def"
 fi
 
 wait "$signoff_pid"

@@ -7,7 +7,7 @@ usage() {
 usage: clock_tree.sh (--odb FILE | --def FILE [--lef FILE ...]) --sdc MODE=FILE [--sdc MODE=FILE ...]
                      [--spef CORNER=FILE ...] [--estimate] [--out DIR] [--corners "C ..."] [--clocks "C ..."]
                      [--insertion-limit NS] [--skew-limit NS] [--slew-limit NS] [--hold-uncertainty NS]
-                     [--hazard-crpr] [--threads N]
+                     [--hazard-crpr] [--rules DIR] [--threads N]
 EOF
   exit 2
 }
@@ -31,6 +31,7 @@ while [[ $# -gt 0 ]]; do
     --slew-limit) export CLOCK_TREE_SLEW_LIMIT=$2; shift 2 ;;
     --hold-uncertainty) export CLOCK_TREE_HOLD_UNCERTAINTY=$2; shift 2 ;;
     --hazard-crpr) export CLOCK_TREE_HAZARD_CRPR=1; shift ;;
+    --rules) export CLOCK_TREE_RULES=$(realpath -m "$2"); shift 2 ;;
     --threads) export CLOCK_TREE_THREADS=$2; shift 2 ;;
     *) usage ;;
   esac

@@ -21,7 +21,7 @@ proc setting {name} {
     HAZARD_CRPR 0 \
     THREADS 2 \
     OUT build/clock_tree \
-    ODB "" DEF "" LEFS "" SDC "" SPEF "" PARASITICS "" RC_TCL "" OPENROAD openroad]
+    ODB "" DEF "" LEFS "" SDC "" SPEF "" PARASITICS "" RC_TCL "" RULES "" OPENROAD openroad]
   set key CLOCK_TREE_$name
   if {[info exists ::env($key)] && [string trim $::env($key)] ne ""} {
     return [string trim $::env($key)]
@@ -90,7 +90,12 @@ proc extract_session {corner spef} {
       $found setResistance $ohms
     }
   }
-  set rules [setting KIT]/libs.tech/openlane/rules.openrcx.sky130A.[dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner].calibre
+  # RULES names another folder of the same rule files, such as the kit update's
+  set folder [expr {[setting RULES] ne "" ? [setting RULES] : "[setting KIT]/libs.tech/openlane"}]
+  set rules $folder/rules.openrcx.sky130A.[dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner].calibre
+  if {![file readable $rules]} {
+    error "no extraction rules at $rules"
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rules
   write_spef $spef.raw

@@ -725,8 +725,10 @@ report_corners cts balanced
 # Hold is repaired with 0.1 ns to spare, because estimated parasitics read hold optimistically against
 # the extracted layout. Setup is repaired with 0.4 ns to spare, because hold repair, legalizing and mirroring
 # afterwards cost the longest CORDIC paths up to 0.3 ns. The legalizer sets every cell back to
-# its row's orientation, so mirroring comes last.
-repair_design
+# its row's orientation, so mirroring comes last. Slew and load keep 20% to spare, because run s9's
+# extracted slews ran about 10% over these estimates, and the global route's antenna diodes come after
+# (5,731 pins over 0.5 ns at ss, median 0.55).
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.4 -skip_last_gasp -max_passes 10
 repair_timing -hold -hold_margin 0.1
 detailed_placement -max_displacement $max_displacement

@@ -2,7 +2,7 @@
 
 source flow/lib/setup.tcl
 
-load_stage route_detail
+load_stage route_eco
 
 # Filler
 # Decap is not placed here, because cells added after routing can break spacing to the wires.

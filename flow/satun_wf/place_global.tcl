@@ -31,7 +31,19 @@ foreach row [[ord::get_db_block] getRows] {
 }
 puts "place_global: [llength $hidden_rows] rows hidden"
 
-global_placement -density $place_density -timing_driven
+# Synthesis orders the netlist differently from run to run, and on one such netlist the placer
+# diverged (GPL-0307) where the netlist of run f9 placed. The message asks for a smaller maximum
+# phi coefficient, so the placement runs once more with it (1.03 against the default 1.05).
+if {[catch {global_placement -density $place_density -timing_driven} message]} {
+  if {![string match *GPL-0307* $message]} {
+    error $message
+  }
+  puts "WARNING place_global: $message; placing again with -max_phi_coef 1.03"
+  set summary [open [report_file place_global retry.txt] w]
+  puts $summary "GPL-0307 on the first placement, placed again with -max_phi_coef 1.03"
+  close $summary
+  global_placement -density $place_density -timing_driven -max_phi_coef 1.03
+}
 
 foreach saved $hidden_rows {
   lassign $saved name site x y orient count pitch

@@ -6,6 +6,7 @@
 # (eco/eco.tcl), which sources this file with ::eco_library set and stops before the stage below.
 
 source flow/lib/setup.tcl
+source flow/satun_wf/config.tcl
 set eco_round_script [file normalize [info script]]
 
 # Parasitics at the sign-off command's rules: max RC at the slow corner, min RC at the fast one
@@ -46,6 +47,11 @@ proc eco_session {stage name commands} {
   file mkdir $folder
   set channel [open $folder/$name.tcl w]
   puts $channel "set ::eco_library 1"
+  foreach name {eco_slew_margin eco_cap_margin} {
+    if {[info exists ::$name]} {
+      puts $channel [list set ::$name [set ::$name]]
+    }
+  }
   puts $channel [list source $::eco_round_script]
   puts $channel $commands
   close $channel
@@ -159,18 +165,163 @@ proc eco_legalize {args} {
 # Changed nets get placement estimates until they are routed again. On a routed design repair_timing
 # hands them to the incremental global router instead, which stops with signal 11 unless that router
 # was started first, and then works on a grid that still holds every old wire (see eco_route).
+# The slew and load margins cover the difference between placement estimates and extraction on the
+# nets that repair changes (run s9: extracted slews ran about 10% over the tree stage's estimates).
+# The kit-update ECO sets its own before it sources this file, and every session inherits them.
+foreach {name value} {eco_slew_margin 20 eco_cap_margin 20} {
+  if {![info exists ::$name]} {
+    set ::$name $value
+  }
+}
 proc eco_repair {setup_margin hold_margin} {
   est::set_parasitics_src placement
   rename ::design_is_routed ::eco_design_is_routed
   proc ::design_is_routed {args} { return 0 }
   catch {
-    repair_design
+    repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin
     repair_timing -setup -setup_margin $setup_margin -max_passes 40
     repair_timing -hold -hold_margin $hold_margin
   } message options
   rename ::design_is_routed {}
   rename ::eco_design_is_routed ::design_is_routed
   return -options $options $message
+}
+
+# Pin centre in microns
+proc eco_pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# SRAM read data: one register at each dout1 pin
+# The tree stage's repair buffers the longer dout1 nets, and repair buffers join no fence, so the
+# buffer stands outside the capture fence, up to 540 um from its pin (run s9: 20 dout1 pins of banks 0
+# to 3 over 27.56 fF). On the banks of the capture fences, the buffers between each dout1 pin and its
+# register are removed, and a register further than DISTANCE um from its pin is put at the pin, just
+# outside the macro edge, from where legalization takes it to the nearest free site of its fence. Row
+# C's banks have no rows at their read face, so they are left as they are. Repair then leaves every
+# dout1 net alone, since no buffer could stand nearer the pin than the register.
+proc eco_capture_chain {stage iterm} {
+  set net [$iterm getNet]
+  set buffers {}
+  while {1} {
+    set loads {}
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal] && [[[$other getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+        lappend loads $other
+      }
+    }
+    if {[llength $loads] != 1} {
+      error "$stage: [$net getName] drives [llength $loads] cells, one register or buffer expected"
+    }
+    set load [lindex $loads 0]
+    set master [[[$load getInst] getMaster] getName]
+    if {[string match *df* $master]} {
+      return [list $buffers $load]
+    }
+    if {![regexp {__(clk)?buf_\d+$} $master]} {
+      error "$stage: [$net getName] drives $master, a register or buffer expected"
+    }
+    lappend buffers [[$load getInst] getName]
+    set net [[[$load getInst] findITerm X] getNet]
+  }
+}
+
+proc eco_capture_moves {stage distance} {
+  set chip [ord::get_db_block]
+  set macros {}
+  foreach bank $::capture_banks {
+    set macro [$chip findInst "u_corner_turn.g_bank\\\[$bank\\\].u_sram.u_macro"]
+    if {$macro eq "NULL"} {
+      error "$stage: no SRAM instance for bank $bank"
+    }
+    lappend macros $macro
+  }
+  # Buffers between the pins and their registers
+  set buffers {}
+  foreach macro $macros {
+    foreach iterm [$macro getITerms] {
+      if {[string match dout1* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        lappend buffers {*}[lindex [eco_capture_chain $stage $iterm] 0]
+      }
+    }
+  }
+  if {[llength $buffers] > 0} {
+    remove_buffers {*}$buffers
+  }
+  # Registers to their pins
+  set moved 0
+  set checked 0
+  foreach macro $macros {
+    lassign [box_microns [$macro getBBox]] mx0 my0 mx1 my1
+    foreach iterm [$macro getITerms] {
+      if {![string match dout1* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      lassign [eco_capture_chain $stage $iterm] left load
+      if {[llength $left] > 0} {
+        error "$stage: buffers left on [[$iterm getNet] getName]: $left"
+      }
+      incr checked
+      set flop [$load getInst]
+      lassign [eco_pin_centre $iterm] px py
+      lassign [eco_pin_centre $load] lx ly
+      if {abs($px - $lx) + abs($py - $ly) < $distance} {
+        continue
+      }
+      set height [microns [[$flop getMaster] getHeight]]
+      set width [microns [[$flop getMaster] getWidth]]
+      set y [expr {abs($py - $my0) < abs($py - $my1) ? $my0 - 1.5 * $height : $my1 + 0.5 * $height}]
+      $flop setLocation [dbu [expr {$px - $width / 2}]] [dbu $y]
+      incr moved
+    }
+  }
+  eco_summary $stage "capture registers: [llength $buffers] buffers removed, $moved of $checked registers moved to their dout1 pins"
+}
+
+proc eco_protect_read_data {} {
+  set nets {}
+  foreach macro [instances_of $::sram_master] {
+    foreach iterm [$macro getITerms] {
+      if {[string match dout1* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+        lappend nets [get_nets [[$iterm getNet] getName]]
+      }
+    }
+  }
+  set_dont_touch $nets
+  return [llength $nets]
+}
+
+# Antenna breaks at SRAM inputs
+# The SRAM's input pins carry 0.06 um2 of gate area, so a long met3 or met4 run into one breaks the
+# ratio after three rounds of diodes (run s9: six SRAM inputs, worst 11,629 against 9,051 on met4). A
+# buffer at the pin leaves a short net to the SRAM, and the long run then ends on the buffer's 0.2475
+# um2 gate.
+proc eco_sram_antenna_buffers {stage report} {
+  set channel [open $report r]
+  set net ""
+  set pins {}
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+      continue
+    }
+    if {[regexp {^\s+Pin:\s+(\S+)\s+\((\S+)\)} $line -> pin master] && $master eq $::sram_master} {
+      lappend pins $pin
+    }
+  }
+  close $channel
+  set count 0
+  foreach pin [lsort -unique $pins] {
+    set iterm [[ord::get_db_block] findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "$stage: antenna pin $pin not found"
+    }
+    lassign [eco_pin_centre $iterm] x y
+    incr count
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [get_pins $pin] -location [list $x $y] \
+      -buffer_name eco_antenna_buf_$count -net_name eco_antenna_net_$count
+  }
+  eco_summary $stage "antenna buffers at SRAM inputs: $count"
 }
 
 # Changes since the snapshot: counts by kind, and the nets to route again (pins added, removed or
@@ -313,6 +464,7 @@ proc eco_report_route {stage} {
     incr total $count
   }
   eco_summary $stage "router markers $total"
+  return $total
 }
 
 if {[info exists ::eco_library]} {
@@ -323,8 +475,9 @@ if {[info exists ::eco_library]} {
 set start_time [clock seconds]
 file mkdir $build/route_eco
 file delete [report_file route_eco summary.txt]
-set end_iteration [expr {[info exists ::env(ROUTE_ECO_END_ITER)] ? $::env(ROUTE_ECO_END_ITER) : 20}]
-set antenna_rounds [expr {[info exists ::env(ROUTE_ECO_ANTENNA_ROUNDS)] ? $::env(ROUTE_ECO_ANTENNA_ROUNDS) : 1}]
+# The detailed route runs to its own end, as in the route_detail stage, and the stage fails on any marker.
+set end_iteration 64
+set antenna_rounds 3
 
 eco_extract_saved route_eco before $eco_rules [stage_path route_detail]
 
@@ -336,8 +489,11 @@ eco_session route_eco round [string map [list @END@ $end_iteration] {
   eco_route_settings
   eco_read_parasitics route_eco before
   eco_report_corners route_eco before
-  eco_summary route_eco "antenna nets before: [check_antennas]"
+  eco_summary route_eco "antenna nets before: [check_antennas -report_file [report_file route_eco antennas_before.txt]]"
   eco_snapshot
+  eco_capture_moves route_eco 40
+  eco_sram_antenna_buffers route_eco [report_file route_eco antennas_before.txt]
+  eco_summary route_eco "dout1 nets kept from repair: [eco_protect_read_data]"
 
   # Repair again once the changed cells are legal, because the locked neighbours can push a cell
   # far from where the first pass sized it (up to 405 um in run a2).
@@ -358,7 +514,7 @@ eco_session route_eco round [string map [list @END@ $end_iteration] {
 }]
 
 eco_antenna_rounds route_eco $antenna_rounds $end_iteration
-eco_report_route route_eco
+set markers [eco_report_route route_eco]
 
 # Timing on extracted parasitics
 eco_extract_saved route_eco after $eco_rules [stage_path route_eco]
@@ -372,4 +528,7 @@ eco_session route_eco timing {
 }
 eco_summary route_eco "runtime [expr {([clock seconds] - $start_time) / 60}] min"
 puts [exec cat [report_file route_eco summary.txt]]
+if {$markers > 0} {
+  error "route_eco: $markers router markers remain"
+}
 exit
