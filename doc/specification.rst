@@ -886,6 +886,41 @@ The static drop has not been measured. The sign-off IR check needs a routed
 database and the workload's activity, and the flow stops at detailed
 placement so far.
 
+Closure on the routed database
+------------------------------
+
+The stages before the detailed route repair on estimated parasitics. In run
+s9 the extracted slews ran about 10% over those estimates, and the global
+route's antenna diodes came after the last slew repair, so 5,731 pins missed
+0.5 ns at ss, mostly just over. One ECO round on the routed database
+(flow/satun_wf/route_eco.tcl, make route_eco) closes what is left, on
+parasitics extracted at the sign-off command's rules (max RC at ss, min RC
+at ff), and the finish stage reads its database. The tree stage repairs slew
+and load with 20% to spare, which leaves the round less to do.
+
+==  ==========================================================================
+    step of the round
+==  ==========================================================================
+1   On banks 0 to 3, the repair buffers between each dout1 pin and its capture
+    register are removed, and a register more than 40 um from its pin is put
+    at the pin; legalization takes it to the nearest free site of its fence.
+    Repair buffers join no fence, so they had stood outside it, up to 540 um
+    from the pin.
+2   A buf_4 goes at each SRAM input that still breaks the antenna ratio. The
+    SRAM's inputs carry 0.06 um2 of gate area, the buffer's 0.2475 um2.
+3   Slew and load are repaired with 20% to spare, setup with 0.1 ns and hold
+    with 0.05 ns, twice around a legalization in which every unchanged cell
+    is locked. The dout1 nets are kept from repair, since no buffer could
+    stand nearer the pin than its register.
+4   The wires of every changed net are destroyed, and those nets are routed
+    again, globally and in detail, followed by up to three antenna rounds.
+    The stage fails on any router marker.
+==  ==========================================================================
+
+Row C's dout1 pins face the north margin, which has no rows, so the round
+leaves them as they are; their load is the open item of the electrical
+check (README, State).
+
 Unit interfaces
 ===============
 

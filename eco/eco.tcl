@@ -56,7 +56,6 @@ eco_session eco round [string cat $count_banned [string map [list @END@ $end_ite
   eco_report_corners eco before
   eco_summary eco "antenna nets before: [check_antennas]"
   eco_snapshot
-  eco_summary eco "dout1 nets kept from repair: [eco_protect_read_data]"
 
   # One-for-one replacements
   # xor2_2 and xnor2_2 are 2.76 um wider than the x1 cells and load their drivers about twice as

@@ -6,12 +6,13 @@ cd "$(dirname "$(realpath "$0")")/.." || exit 2
 # Inputs and folders
 # The paths can be pointed at an earlier stage's products, and SIGNOFF_ONLY narrows the command's run to
 # some checks, which then goes to a folder of its own so that the full run's reports stay as they are.
-# LEVEL=eco signs off the kit-update ECO instead of the frozen design: its own configuration, final
-# views and pending list, extraction at the kit update's rules (KIT), and the ECO's own checks added.
+# LEVEL=eco signs off the kit-update ECO instead of the frozen design: its own configuration and final
+# views, extraction at the kit update's rules (KIT), and the ECO's own checks added. Its own keys carry
+# the prefix eco_ in the pending list, which both levels share with the command.
 level=${LEVEL:-frozen}
 case $level in
   frozen) name=satun_wf final=build/flow/finish own_default=build/flow/signoff_own pending_default=signoff/pending ;;
-  eco) name=satun_wf_eco final=build/flow/eco/finish own_default=build/flow/signoff_own_eco pending_default=signoff/pending_eco ;;
+  eco) name=satun_wf_eco final=build/flow/eco/finish own_default=build/flow/signoff_own_eco pending_default=signoff/pending ;;
   *) echo "signoff: LEVEL is frozen or eco, not $level" >&2; exit 2 ;;
 esac
 kit=${KIT:-build/flow/kit_update}
@@ -250,6 +251,9 @@ awk -v logs="$(wc -l < "$own/latency/logs.txt")" '
 # Pending own misses
 # A miss needs a row under its own key in the pending list. A check that could not run fails whatever
 # the list says.
+prefix=
+[[ $level == eco ]] && prefix=eco_
+sed -i "s/^/$prefix/" "$results"
 unlisted=0
 printf '\n%-18s %-6s %-11s %s\n' "own check" result pending figure
 while IFS=$'\t' read -r key result figure; do
@@ -272,8 +276,9 @@ done < "$results"
 if [[ -f $pending ]]; then
   awk -F'\t' 'NR == FNR { if ($2 != "PASS") failing[$1] = 1; next }
     /^[[:space:]]*(#|$)/ { next }
-    $1 !~ /:/ && !(($1) in failing) { print "note: pending row " $1 " has no failing own check under it" }' \
-    "$results" FS=' ' "$pending"
+    $1 !~ /:/ && (prefix == "" ? $1 !~ /^eco_/ : index($1, prefix) == 1) && !(($1) in failing) {
+      print "note: pending row " $1 " has no failing own check under it"
+    }' prefix="$prefix" "$results" FS=' ' "$pending"
 fi
 
 echo "${verdict_line:-SIGNOFF ERROR: the command gave no verdict, see $own/signoff.log}"

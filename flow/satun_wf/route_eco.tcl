@@ -47,9 +47,9 @@ proc eco_session {stage name commands} {
   file mkdir $folder
   set channel [open $folder/$name.tcl w]
   puts $channel "set ::eco_library 1"
-  foreach name {eco_slew_margin eco_cap_margin} {
-    if {[info exists ::$name]} {
-      puts $channel [list set ::$name [set ::$name]]
+  foreach setting {eco_slew_margin eco_cap_margin} {
+    if {[info exists ::$setting]} {
+      puts $channel [list set ::$setting [set ::$setting]]
     }
   }
   puts $channel [list source $::eco_round_script]
@@ -177,11 +177,15 @@ proc eco_repair {setup_margin hold_margin} {
   est::set_parasitics_src placement
   rename ::design_is_routed ::eco_design_is_routed
   proc ::design_is_routed {args} { return 0 }
+  # The dout1 nets are kept from repair only while it runs: the mark is stored in the database, and
+  # the antenna rounds must still be able to put diodes on them.
+  set protected [eco_protect_read_data]
   catch {
     repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin
     repair_timing -setup -setup_margin $setup_margin -max_passes 40
     repair_timing -hold -hold_margin $hold_margin
   } message options
+  unset_dont_touch $protected
   rename ::design_is_routed {}
   rename ::eco_design_is_routed ::design_is_routed
   return -options $options $message
@@ -289,7 +293,7 @@ proc eco_protect_read_data {} {
     }
   }
   set_dont_touch $nets
-  return [llength $nets]
+  return $nets
 }
 
 # Antenna breaks at SRAM inputs
@@ -297,7 +301,12 @@ proc eco_protect_read_data {} {
 # ratio after three rounds of diodes (run s9: six SRAM inputs, worst 11,629 against 9,051 on met4). A
 # buffer at the pin leaves a short net to the SRAM, and the long run then ends on the buffer's 0.2475
 # um2 gate.
-proc eco_sram_antenna_buffers {stage report} {
+proc eco_sram_antenna_buffers {stage report {tag 0}} {
+  # check_antennas writes no report when no net breaks the rule
+  if {![file exists $report]} {
+    eco_summary $stage "antenna buffers at SRAM inputs: 0 (no antenna report)"
+    return 0
+  }
   set channel [open $report r]
   set net ""
   set pins {}
@@ -319,9 +328,10 @@ proc eco_sram_antenna_buffers {stage report} {
     lassign [eco_pin_centre $iterm] x y
     incr count
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [get_pins $pin] -location [list $x $y] \
-      -buffer_name eco_antenna_buf_$count -net_name eco_antenna_net_$count
+      -buffer_name eco_antenna_buf_${tag}_$count -net_name eco_antenna_net_${tag}_$count
   }
   eco_summary $stage "antenna buffers at SRAM inputs: $count"
+  return $count
 }
 
 # Changes since the snapshot: counts by kind, and the nets to route again (pins added, removed or
@@ -432,7 +442,7 @@ proc eco_antenna_round {stage round end_iteration} {
   read_db [stage_path $stage]
   eco_route_settings
   eco_snapshot
-  eco_legalize repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5
+  eco_legalize repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 20
   detailed_route -output_drc [report_file $stage drc.rpt] -droute_end_iter $end_iteration
   set markers [drt::detailed_route_num_drvs]
   set antenna_nets [check_antennas -report_file [report_file $stage antennas.txt]]
@@ -443,14 +453,45 @@ proc eco_antenna_round {stage round end_iteration} {
   save_stage $stage
 }
 
-# Antenna rounds while nets break the rule, each in a session of its own
+# Buffer round on a saved stage: a buffer at each SRAM input that the antenna report lists, placed with
+# every other cell locked, and the changed nets routed again
+proc eco_buffer_round {stage round end_iteration} {
+  load_stage $stage
+  eco_route_settings
+  eco_snapshot
+  if {[eco_sram_antenna_buffers $stage [report_file $stage antennas.txt] $round] == 0} {
+    return
+  }
+  eco_legalize detailed_placement -max_displacement {700 300}
+  check_placement
+  lassign [eco_changes] counts nets
+  eco_route $stage $nets $end_iteration
+  save_stage $stage
+}
+
+proc eco_antenna_report {stage} {
+  set channel [open [report_file $stage antennas.txt] r]
+  set text [read $channel]
+  close $channel
+  return [list [regexp -all -line {^Net:} $text] \
+    [regexp -all -line "^\\s+Pin:.*\\($::sram_master\\)" $text]]
+}
+
+# Antenna rounds while nets break the rule, each step in a session of its own. The rerouted nets can
+# bring new breaks at SRAM inputs (run e4: four din0 pins of bank 4 after two rounds), which diodes
+# do not mend, so those get their buffer first.
 proc eco_antenna_rounds {stage rounds end_iteration} {
   for {set round 1} {$round <= $rounds} {incr round} {
-    set channel [open [report_file $stage antennas.txt] r]
-    set left [regexp -all -line {^Net:} [read $channel]]
-    close $channel
+    lassign [eco_antenna_report $stage] left sram_pins
     if {$left == 0} {
       break
+    }
+    if {$sram_pins > 0} {
+      eco_session $stage buffers_$round [list eco_buffer_round $stage $round $end_iteration]
+      lassign [eco_antenna_report $stage] left sram_pins
+      if {$left == 0} {
+        break
+      }
     }
     eco_session $stage antenna_$round [list eco_antenna_round $stage $round $end_iteration]
   }
@@ -493,7 +534,6 @@ eco_session route_eco round [string map [list @END@ $end_iteration] {
   eco_snapshot
   eco_capture_moves route_eco 40
   eco_sram_antenna_buffers route_eco [report_file route_eco antennas_before.txt]
-  eco_summary route_eco "dout1 nets kept from repair: [eco_protect_read_data]"
 
   # Repair again once the changed cells are legal, because the locked neighbours can push a cell
   # far from where the first pass sized it (up to 405 um in run a2).
