@@ -908,13 +908,15 @@ and load with 20% to spare, which leaves the round less to do.
     from the pin.
 2   A buf_4 goes at each SRAM input that still breaks the antenna ratio. The
     SRAM's inputs carry 0.06 um2 of gate area, the buffer's 0.2475 um2.
-3   Slew and load are repaired with 20% to spare, setup with 0.1 ns and hold
+3   Slew and load are repaired with 10% to spare, setup with 0.1 ns and hold
     with 0.05 ns, twice around a legalization in which every unchanged cell
     is locked. The dout1 nets are kept from repair, since no buffer could
     stand nearer the pin than its register.
 4   The wires of every changed net are destroyed, and those nets are routed
-    again, globally and in detail, followed by up to three antenna rounds.
-    The stage fails on any router marker.
+    again, globally and in detail, with no layer adjustment, since the wires
+    left in place already take their tracks. Up to three antenna rounds
+    follow, each giving SRAM inputs that still break the ratio their buffer
+    first. The stage fails on any router marker.
 ==  ==========================================================================
 
 Row C's dout1 pins face the north margin, which has no rows, so the round

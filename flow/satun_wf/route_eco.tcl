@@ -32,13 +32,16 @@ proc eco_report_corners {stage label} {
 }
 
 # Routing settings of every session that routes
+# The global router of the round counts every wire left in place as a blockage, so the flow's layer
+# adjustments, which reserve room for wires not yet routed, would count that room twice. With them
+# (run e4), the changed nets overflowed 142 GCells, came back with detours of up to 70 fF, and setup
+# at ss went from +0.047 to -0.587 ns.
 proc eco_route_settings {} {
   set_routing_layers -signal met1-met4 -clock met3-met4
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-  set_global_routing_layer_adjustment met1 0.35
-  set_global_routing_layer_adjustment met2 0.3
-  set_global_routing_layer_adjustment met3 0.15
-  set_global_routing_layer_adjustment met4 0.1
+  foreach layer {met1 met2 met3 met4} {
+    set_global_routing_layer_adjustment $layer 0
+  }
 }
 
 # One step in a session of its own: this file's procs, then the given commands, logged as STAGE/NAME.log
@@ -167,8 +170,10 @@ proc eco_legalize {args} {
 # was started first, and then works on a grid that still holds every old wire (see eco_route).
 # The slew and load margins cover the difference between placement estimates and extraction on the
 # nets that repair changes (run s9: extracted slews ran about 10% over the tree stage's estimates).
+# Every other net is timed on its extracted parasitics, so 10% suffices; with 20% (run e4) repair
+# resized 5,600 cells, and 16,899 nets were routed again.
 # The kit-update ECO sets its own before it sources this file, and every session inherits them.
-foreach {name value} {eco_slew_margin 20 eco_cap_margin 20} {
+foreach {name value} {eco_slew_margin 10 eco_cap_margin 10} {
   if {![info exists ::$name]} {
     set ::$name $value
   }
