@@ -916,7 +916,11 @@ and load with 20% to spare, which leaves the round less to do.
     again, globally and in detail, with no layer adjustment, since the wires
     left in place already take their tracks. Up to three antenna rounds
     follow, each giving SRAM inputs that still break the ratio their buffer
-    first. The stage fails on any router marker.
+    first.
+5   Steps 2 to 4 run a second time on the new extraction, for what the
+    first pass left: its antenna diodes came after its repair, and its new
+    wires differ from the estimates that repair saw. The stage fails on any
+    router marker.
 ==  ==========================================================================
 
 Row C's dout1 pins face the north margin, which has no rows, so the round

@@ -306,7 +306,7 @@ proc eco_protect_read_data {} {
 # ratio after three rounds of diodes (run s9: six SRAM inputs, worst 11,629 against 9,051 on met4). A
 # buffer at the pin leaves a short net to the SRAM, and the long run then ends on the buffer's 0.2475
 # um2 gate.
-proc eco_sram_antenna_buffers {stage report {tag 0}} {
+proc eco_sram_antenna_buffers {stage report} {
   # check_antennas writes no report when no net breaks the rule
   if {![file exists $report]} {
     eco_summary $stage "antenna buffers at SRAM inputs: 0 (no antenna report)"
@@ -332,8 +332,13 @@ proc eco_sram_antenna_buffers {stage report {tag 0}} {
     }
     lassign [eco_pin_centre $iterm] x y
     incr count
+    # Names stay unique over every pass and round
+    set index 1
+    while {[[ord::get_db_block] findInst eco_antenna_buf_$index] ne "NULL"} {
+      incr index
+    }
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [get_pins $pin] -location [list $x $y] \
-      -buffer_name eco_antenna_buf_${tag}_$count -net_name eco_antenna_net_${tag}_$count
+      -buffer_name eco_antenna_buf_$index -net_name eco_antenna_net_$index
   }
   eco_summary $stage "antenna buffers at SRAM inputs: $count"
   return $count
@@ -464,7 +469,7 @@ proc eco_buffer_round {stage round end_iteration} {
   load_stage $stage
   eco_route_settings
   eco_snapshot
-  if {[eco_sram_antenna_buffers $stage [report_file $stage antennas.txt] $round] == 0} {
+  if {[eco_sram_antenna_buffers $stage [report_file $stage antennas.txt]] == 0} {
     return
   }
   eco_legalize detailed_placement -max_displacement {700 300}
@@ -525,40 +530,51 @@ file delete [report_file route_eco summary.txt]
 set end_iteration 64
 set antenna_rounds 3
 
-eco_extract_saved route_eco before $eco_rules [stage_path route_detail]
+# Two passes
+# Each pass repairs on the extraction of the database before it, routes the changed nets again and
+# runs the antenna rounds. The first does the bulk. Its antenna rounds add diodes after its repair, and
+# its new wires differ from the estimates that repair saw (run e4: 1,824 slew misses after one pass, 769
+# of them at diodes), so a second pass repairs what the first left, on a much smaller set of nets.
+set source route_detail
+for {set pass 1} {$pass <= 2} {incr pass} {
+  eco_summary route_eco "pass $pass"
+  eco_extract_saved route_eco before$pass $eco_rules [stage_path $source]
 
-# Repair, legalization, and the changed nets routed again
-eco_session route_eco round [string map [list @END@ $end_iteration] {
-  load_stage route_detail
-  set ::clock_tree_built 1
-  source $::env(FLOW_SDC)
-  eco_route_settings
-  eco_read_parasitics route_eco before
-  eco_report_corners route_eco before
-  eco_summary route_eco "antenna nets before: [check_antennas -report_file [report_file route_eco antennas_before.txt]]"
-  eco_snapshot
-  eco_capture_moves route_eco 40
-  eco_sram_antenna_buffers route_eco [report_file route_eco antennas_before.txt]
+  # Repair, legalization, and the changed nets routed again
+  eco_session route_eco round$pass [string map [list @END@ $end_iteration @PASS@ $pass @SOURCE@ $source] {
+    load_stage @SOURCE@
+    set ::clock_tree_built 1
+    source $::env(FLOW_SDC)
+    eco_route_settings
+    eco_read_parasitics route_eco before@PASS@
+    eco_report_corners route_eco "before @PASS@"
+    eco_summary route_eco "antenna nets before: [check_antennas -report_file [report_file route_eco antennas_before.txt]]"
+    eco_snapshot
+    if {@PASS@ == 1} {
+      eco_capture_moves route_eco 40
+    }
+    eco_sram_antenna_buffers route_eco [report_file route_eco antennas_before.txt]
 
-  # Repair again once the changed cells are legal, because the locked neighbours can push a cell
-  # far from where the first pass sized it (up to 405 um in run a2).
-  foreach pass {1 2} {
-    eco_repair 0.1 0.05
-    eco_legalize detailed_placement -max_displacement {700 300}
-  }
-  check_placement
-  lassign [eco_changes] counts nets
-  eco_summary route_eco "instances: [dict get $counts added] added, [dict get $counts removed] removed,\
-    [dict get $counts resized] resized, [dict get $counts moved] moved"
+    # Repair again once the changed cells are legal, because the locked neighbours can push a cell
+    # far from where the first pass sized it (up to 405 um in run a2).
+    foreach step {1 2} {
+      eco_repair 0.1 0.05
+      eco_legalize detailed_placement -max_displacement {700 300}
+    }
+    check_placement
+    lassign [eco_changes] counts nets
+    eco_summary route_eco "instances: [dict get $counts added] added, [dict get $counts removed] removed,\
+      [dict get $counts resized] resized, [dict get $counts moved] moved"
 
-  # The nets of the detailed route's markers are left to the detailed router. Routed again here
-  # (run a2), the global router sent some of them round the congested CORDIC corner, and one 33 um
-  # net came back with 0.4 pF and a setup miss of 13.7 ns.
-  eco_route route_eco $nets @END@
-  save_stage route_eco
-}]
-
-eco_antenna_rounds route_eco $antenna_rounds $end_iteration
+    # The nets of the detailed route's markers are left to the detailed router. Routed again here
+    # (run a2), the global router sent some of them round the congested CORDIC corner, and one 33 um
+    # net came back with 0.4 pF and a setup miss of 13.7 ns.
+    eco_route route_eco $nets @END@
+    save_stage route_eco
+  }]
+  eco_antenna_rounds route_eco $antenna_rounds $end_iteration
+  set source route_eco
+}
 set markers [eco_report_route route_eco]
 
 # Timing on extracted parasitics
