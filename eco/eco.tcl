@@ -16,7 +16,7 @@ foreach name {ECO_START ECO_KIT} {
 }
 set start_time [clock seconds]
 file mkdir $build/eco
-file delete [report_file eco summary.txt]
+file delete [report_file eco summary.txt] $build/eco/access_pins.txt
 # As in the flow's ECO stage, the detailed route runs to its own end with up to three antenna rounds,
 # and the ECO fails on any marker.
 set end_iteration 64

@@ -58,14 +58,53 @@ proc eco_session {stage name commands} {
   puts $channel [list source $::eco_round_script]
   puts $channel $commands
   close $channel
-  set start [clock seconds]
-  set status [catch {exec openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit $folder/$name.tcl \
-    >& $folder/$name.log}]
-  puts "$stage: session $name, [expr {([clock seconds] - $start) / 60}] min"
-  if {$status} {
-    puts [exec tail -20 $folder/$name.log]
-    error "$stage: session $name failed, see $folder/$name.log"
+  # A detailed route that stops with DRT-1231 names a pin of an unchanged net that a changed
+  # neighbour left without an access point (run f10). That net is routed again as well, and the
+  # session runs again from its start, up to three times.
+  for {set attempt 1} {1} {incr attempt} {
+    set start [clock seconds]
+    set status [catch {exec openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit $folder/$name.tcl \
+      >& $folder/$name.log}]
+    puts "$stage: session $name, [expr {([clock seconds] - $start) / 60}] min"
+    if {!$status} {
+      return
+    }
+    set channel [open $folder/$name.log r]
+    set pins [regexp -all -inline -line {\[ERROR DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+    if {[llength $pins] == 0 || $attempt > 3} {
+      puts [exec tail -20 $folder/$name.log]
+      error "$stage: session $name failed, see $folder/$name.log"
+    }
+    set channel [open $folder/access_pins.txt a]
+    foreach {- pin} $pins {
+      puts $channel $pin
+      eco_summary $stage "DRT-1231 at $pin: its net is routed again, session $name runs again"
+    }
+    close $channel
+    file rename -force $folder/$name.log $folder/$name.$attempt.log
   }
+}
+
+# Nets of the pins that a detailed route found without an access point, from the runs before
+proc eco_access_nets {stage} {
+  set path $::build/$stage/access_pins.txt
+  set nets {}
+  if {![file exists $path]} {
+    return $nets
+  }
+  set channel [open $path r]
+  foreach pin [split [read $channel] "\n"] {
+    if {$pin eq ""} {
+      continue
+    }
+    set iterm [[ord::get_db_block] findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend nets [[$iterm getNet] getName]
+    }
+  }
+  close $channel
+  return $nets
 }
 
 # Extraction for one corner into SPEF
@@ -412,6 +451,7 @@ proc eco_route {stage nets end_iteration} {
   if {[llength $nets] == 0} {
     error "$stage: no net to route again"
   }
+  set nets [lsort -unique [concat $nets [eco_access_nets $stage]]]
   set destroyed 0
   foreach name $nets {
     set net [$chip findNet $name]
@@ -525,7 +565,7 @@ if {[info exists ::eco_library]} {
 # Stage
 set start_time [clock seconds]
 file mkdir $build/route_eco
-file delete [report_file route_eco summary.txt]
+file delete [report_file route_eco summary.txt] $build/route_eco/access_pins.txt
 # The detailed route runs to its own end, as in the route_detail stage, and the stage fails on any marker.
 set end_iteration 64
 set antenna_rounds 3
