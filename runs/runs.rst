@@ -300,3 +300,43 @@ Area is standard-cell area after repair, without taps and SRAMs.
      - n/a
      - 3,690 banned cells
      - f9_closing_run.rst
+   * - e4
+     - cc91019
+     - ECO round, one pass, on a copy of f9's routed database (commit dd4d8f8)
+     - -0.587 (sign-off's rules)
+     - -2.549
+     - +0.100
+     - 142 GCells in its global route
+     - 0 markers, 2 antenna nets
+     - 1,824 slew misses, 93 capacitance misses
+     - e4_eco_round.rst
+   * - f10
+     - cc91019
+     - clean checkout of dd4d8f8 with build/ empty, through the detailed route
+     - -0.895 (flow's extraction)
+     - -94.478
+     - +0.107
+     - 2 GCells, so route_repair skipped
+     - 0 markers, 5 antenna nets
+     - another netlist order than f9's
+     - closing_runs.rst
+   * - e5
+     - cc91019
+     - ECO round, two passes, on a copy of f9's routed database (commit 7d2bf13), fill, GDS
+     - +0.134 (sign-off's rules)
+     - 0
+     - +0.102
+     - 0 and 2 GCells in its two global routes
+     - 0 markers, 1 antenna net
+     - 954 slew misses, 91 capacitance misses
+     - closing_runs.rst
+   * - s10
+     - cc91019
+     - whole sign-off on e5, both modes, SIGNOFF_RECORD=1 (commit 4d93b52)
+     - +0.099
+     - 0
+     - +0.023 (shift, ff)
+     - 0
+     - 0 DRC, LVS clean; SIGNOFF FAIL (clocks at tt, a stale pending row)
+     - 622,214 (sign-off's cell_area_um2)
+     - closing_runs.rst
