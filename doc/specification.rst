@@ -882,9 +882,10 @@ edges): VDD at y = 450.52 and 504.92 and VSS at 477.72 in the read gap,
 VSS at 967.32 and VDD at 994.52 in the write channel. The met1 rails span
 at most 90.62 um between met4 pairs and drop well under 1 mV.
 
-The static drop has not been measured. The sign-off IR check needs a routed
-database and the workload's activity, and the flow stops at detailed
-placement so far.
+Sign-off's IR check on the frozen design (run s10), fed at the met5 pins
+only and with the workload's activity at 116.48 mW, gives 7.84 mV (0.44%)
+on VDD and 7.25 mV (0.40%) on VSS, under the 10.9 mV derived above for a
+uniform load.
 
 Closure on the routed database
 ------------------------------
