@@ -121,3 +121,10 @@ well and runs the session again; that has not run on f10.
 The rebuild's layout differs from f9's from placement on, and it is slower
 after the tree's repair (-0.990 ns at ss against f9's -0.243 ns) and in routing.
 A clean rebuild is therefore a run of its own and not a copy of f9.
+
+Margin for the kit update: on the frozen design with sign-off's ss SPEF
+and the flow's constraints, report_checks -slack_max 0.5 lists 305
+endpoints within 0.5 ns of failing (worst +0.073 ns there, +0.099 ns in
+sign-off): 102 in u_ct_addr, 62 in u_in_stage, 51 in u_axil_slave, 39 in
+u_reg_cdc, 33 in u_out_stage, 8 in the reconstructor, 5 in the CORDIC and
+5 elsewhere, most of them reset recovery and scan_en to SCE pins.

@@ -5,14 +5,16 @@ velocity estimator. It turns beamformed samples into ensembles in a corner-turn 
 ensemble down by its tissue phase and removes the clutter with an adaptive polynomial regression, at one complex
 sample per cycle of its 75 MHz clock on sky130hd. It is built with NUM_BASIS = 2, so the regression order is 0 or 1.
 
-![Routed layout, run f9](runs/routed_layout.png)
+![Routed layout, frozen design of run e5](runs/routed_layout.png)
 
-The picture is the routed block of run f9. The two SRAM columns stand against the west and east edges, each with a
-read gap between its lower rows and a write channel between its upper rows, and the filter pipeline fills the centre
-strip (the specification, section Floorplan and physical plan). The design is **not signed off**: the whole
-sign-off run on the routed database (run s9) ends SIGNOFF OPEN, with antennas, slew and load and one scan-enable
-setup endpoint still open (signoff/pending). Routing, DRC, LVS, the rtl and equiv checks, the clocks and every own
-check pass.
+The picture is the frozen design: the routed database of run f9 after the two ECO passes of run e5. The two SRAM
+columns stand against the west and east edges, each with a read gap between its lower rows and a write channel
+between its upper rows, and the filter pipeline fills the centre strip (the specification, section Floorplan and
+physical plan). Neither level is signed off. The frozen design's whole sign-off run (s10) ends SIGNOFF FAIL, and
+with the pending list as amended after it, its open items are antennas (one net), slew and load, the clocks check's
+slew at the capture registers at tt, and the own SRAM capture check; the kit-update ECO is given in the ECO column
+of the targets. Setup and hold at every corner and mode, routing, DRC, LVS, the rtl and equiv checks, IR and every
+other own check pass on the frozen design. Release 1.0 is not declared.
 
 The specification (doc/specification.rst) gives the function, the arithmetic, the schedule and the physical plan.
 The interface description (doc/interface.rst) gives what is seen at the ports and registers, and the design review
@@ -73,39 +75,42 @@ which includes the specification's limits in signoff/satun_wf.limits.toml.
 
 ## Targets
 
-Figures come from commit 114f458: the RTL of commit cc91019, routed in run f9 with the flow of commit c1b04e6, and
-the whole sign-off run s9 with SIGNOFF_RECORD=1 at commit 114f458, which changed only the pending list and the
-formal check's log folder; the kit-update timing k9 is on the same database (record runs/f9_closing_run.rst).
-Timing is on extracted parasitics at ss, 1.60 V, 100 C with 5% OCV, hold at every corner.
+Figures come from the runs recorded in runs/closing_runs.rst, made at commit 4d93b52 and before: the RTL of commit
+cc91019, routed in run f9 with the flow of commit c1b04e6, then the ECO round of commit 7d2bf13 (run e5) and the finish
+stage; sign-off
+run s10 with SIGNOFF_RECORD=1 on that database, and the kit-update ECO b2 (eco/eco.sh of commit 7d2bf13) from it.
+b2 had not finished its detailed route at this commit, so its sign-off (s11) has not run; the ECO column gives
+what b2 measured before its repair, at the kit update's RC. Timing is on parasitics extracted at ss, 1.60 V, 100 C
+with 5% OCV, hold at every corner.
 
-| target | specification | measured | run |
+| target | specification | frozen (e5, s10) | ECO (b2) |
 |---|---|---|---|
-| core clock `clk` | 75 MHz (13.333 ns) | -0.003 ns worst setup at ss, one endpoint (scan_en to an SCE pin); every functional path meets: missed | s9 |
-| register bus clock `s_axil_aclk` | 37.5 MHz (26.666 ns), asynchronous to `clk` | within the clk figure above | s9 |
-| scan shift clock | 25 MHz (40 ns) | +3.832 ns setup at ss in the shift mode | s9 |
-| hold | no negative slack at any corner | +0.025 ns worst (shift, ff); func +0.087 ns at ff | s9 |
-| port budgets | 5.3, 6.0 and 13.3 ns | sign-off's constrained and sdc checks pass | s9 |
-| modes | functional and scan shift, full scan | both timed by sign-off; eight chains shift on the final netlist | s9 |
-| clock insertion delay | at most 4.0 ns from the corner pin | 3.414 ns at ss | s9 |
-| clock skew | at most 0.7 ns | 0.510 ns at ss | s9 |
-| clock slew | SDC 0.5 ns at every tree pin; sign-off 150 ps at clock pins at tt | 0.474 ns at ss; sign-off's clocks check passes | s9 |
-| SRAM capture | clk1 after the capture registers by their hold | least +0.026 ns (bank 1, ff) | s9 |
-| outline | 1.4:1 rectangle, 46% starting utilization | die 2018.24 x 1441.60 um (1.400:1, 2,909,495 um2), 46.15% | s9 |
-| pin edges | input west, output east, register bus south, `clk` southwest | floorplan check passes | s9 |
-| routing layers | signals met1 to met4, power met4 and met5 | no signal wire outside met1 to met4 | s9 |
-| routing, DRC, LVS | clean | 0 router markers, 0 DRC results, LVS clean | f9, s9 |
-| antennas | no net over the ratio | 7 nets (six SRAM inputs): missed | s9 |
-| slew, load | Liberty's and the SDC's limits | 5,731 slew misses at ss (median 0.55 ns) and 86 capacitance misses, 64 at row C's dout1 pins: missed | s9 |
-| static IR drop | within 3% per rail, 5 mW per SRAM | VDD 7.74 mV (0.43%), VSS 7.17 mV (0.40%) | s9 |
-| power | no target; the grid was sized for about 110 mW | 115.19 mW on the workload | s9 |
-| latency | at most 2N + 41 cycles | worst 45 cycles against 60 (lat_n8_g1) | s9 |
-| throughput | at least 990 samples per 1000 cycles | 1000 on the workload run | s9 |
-| size | about 64,000 cells at NUM_BASIS 2, at most 80,000 | 64,631 cells at synthesis | s9 |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.46% and 98.32%; 28 of 30 and 20 of 20; the two survivors proved to change no output (make formal) | s9 |
-| equivalence to the RTL | every register | the rtl and equiv checks pass; 328 of 20,922 compare points rest on 20,000 random cycles, not a proof | s9 |
-| ECO: banned cells | no x1 mux2, mux4, xor2 or xnor2 and no clkdlybuf4s | 3,690 in the routed database (3,091 xor2, 578 xnor2, 21 mux2) | k9 |
-| ECO: timing | every target at the raised met1 to met3 capacitance | setup at ss +0.119 to +0.011 ns, insertion +0.124 ns to 3.459 ns (flow's extraction) | k9 |
-| ECO: placement, changes | outline, macros and pins unchanged; under 5% changed | not measured | |
+| core clock `clk` | 75 MHz (13.333 ns) | +0.099 ns worst setup at ss (func) | before repair, frozen design at the new RC: -0.287 ns (TNS -0.754 ns); after: not measured |
+| register bus clock `s_axil_aclk` | 37.5 MHz (26.666 ns), asynchronous to `clk` | within the clk figure | not measured |
+| scan shift clock | 25 MHz (40 ns) | +3.822 ns setup at ss | not measured |
+| hold | no negative slack at any corner | +0.023 ns worst (shift, ff); func +0.088 ns at ff | before repair: +0.107 ns (func, ff); after: not measured |
+| port budgets | 5.3, 6.0 and 13.3 ns | sign-off's constrained and sdc checks pass | not measured |
+| modes | functional and scan shift, full scan | both timed; eight chains shift on the final netlist | not measured |
+| clock insertion delay | at most 4.0 ns from the corner pin | 3.409 ns at ss | not measured |
+| clock skew | at most 0.7 ns | 0.473 ns at ss | not measured |
+| clock slew | SDC 0.5 ns at every tree pin; sign-off 150 ps at clock pins at tt | 0.464 ns at ss; 201 ps at tt at 128 capture register pins of banks 0 to 3: missed | not measured |
+| SRAM capture | clk1 after the capture registers by their hold | -0.022 ns (bank 1, ff), 16 of 36 items: missed | not measured |
+| outline | 1.4:1 rectangle, 46% starting utilization | die 2018.24 x 1441.60 um (1.400:1, 2,909,495 um2), 46.15% | not measured |
+| pin edges | input west, output east, register bus south, `clk` southwest | floorplan check passes | not measured |
+| routing layers | signals met1 to met4, power met4 and met5 | no signal wire outside met1 to met4 | not measured |
+| routing, DRC, LVS | clean | 0 router markers, 0 DRC results, LVS clean | not measured |
+| antennas | no net over the ratio | 1 net (net24053, met1, 1,051 against 400): missed | before repair: 1 net |
+| slew, load | Liberty's and the SDC's limits | 954 slew misses at ss (worst 1.827 ns), 91 capacitance misses, 64 at row C's dout1 pins: missed | before repair at the new RC: 1,451 slew misses, 102 capacitance misses; after the swaps 5,643 slew misses |
+| static IR drop | within 3% per rail, 5 mW per SRAM | VDD 7.84 mV (0.44%), VSS 7.25 mV (0.40%) | not measured |
+| power | no target; the grid was sized for about 110 mW | 116.48 mW on the workload | not measured |
+| latency | at most 2N + 41 cycles | worst 45 cycles against 60 (lat_n8_g1) | not measured |
+| throughput | at least 990 samples per 1000 cycles | 1000 on the workload run | not measured |
+| size | about 64,000 cells at NUM_BASIS 2, at most 80,000 | 64,631 cells at synthesis | same netlist source |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.46% and 98.32%; 28 of 30 and 20 of 20; the two survivors proved to change no output | RTL checks not repeated |
+| equivalence to the RTL | every register | the rtl and equiv checks pass; 277 of 20,922 compare points rest on 20,000 random cycles, not a proof | not measured |
+| ECO: banned cells | no x1 mux2, mux4, xor2 or xnor2 and no clkdlybuf4s | 3,690 in the frozen database (run k9) | 3,477 in the frozen database, all swapped one for one (2,941 xor2, 515 xnor2, 21 mux2); after: not measured |
+| ECO: changes | under 5% changed beyond the swaps | n/a | the ECO round counted 426 added, 2 removed and 1,868 resized beyond the 3,477 swaps; own check not run |
+| ECO: outline, macros, pins | unchanged | n/a | not measured |
 
 ## RTL freeze
 
@@ -123,21 +128,26 @@ the south margin for row A's capture registers (runs/x2_x3_bands_and_capture.rst
 
 Closed: the specification, reference model, full RTL at size, the self-checking testbench with coverage and
 mutants and formal proofs for the two surviving mutants, the constraints of both modes, the flow from synthesis to a
-routed database with no router marker, filled, with its DEF, netlist and a GDS that streams with its vias, labels
-and cells (run f9), scan stitching with its shift simulation, the four-state, floorplan, clock tree and latency
-checks, the whole `make signoff` in both modes with every check run (run s9, SIGNOFF OPEN), its record
-runs/signoff.csv, the hand-off views (`make handoff`, doc/integration.rst) and the kit-update script with its
-measurement on the routed database (run k9).
+routed database with no router marker, the ECO round on the routed database as the stage that the finish stage
+reads (make route_eco), fill, DEF, netlists and a GDS that streams with its vias, labels and cells, scan stitching
+with its shift simulation, the four-state, floorplan, clock tree and latency checks, the frozen level of `make
+signoff` (flow/signoff.sh, run s10) and its record runs/signoff.csv, and the hand-off views of the frozen design
+(the command of `make handoff`, doc/integration.rst). The ECO level is written (`make eco`, `make signoff_eco` with
+LEVEL=eco and the checks in eco/checks, `make handoff_eco`); its run b2 on the frozen design had not finished at this
+commit, so neither its sign-off nor its views have run.
 
-Open, each with its row in signoff/pending:
-- Slew over 0.5 ns at 5,731 pins at ss, mostly just over. The tree stage repairs slew on estimated parasitics with
-  no margin, and the global route's antenna diodes come after it.
-- Capacitance over 27.56 fF at 86 SRAM dout1 pins. Row C's 64 have no rows beside them, because every north
-  margin band tried overflowed the global route (runs x2, x3, f8), and 20 of rows A and B sit at the far end of
-  their capture fence.
-- 7 antenna nets after three antenna rounds, six of them SRAM inputs.
-- One scan_en endpoint misses setup at ss by 0.003 ns.
+Open on the frozen design, each with its row in signoff/pending:
+- Capacitance over 27.56 fF at 64 dout1 pins of row C, whose north margin has no rows; every north band tried
+  overflowed the global route (runs x2, x3, f8). 25 dout1 pins of banks 0 to 3 miss too, most by under 10 fF: a row
+  of 32 capture registers is longer than the pins' span. A different floorplan, row C mirrored so that it reads into
+  the write channel as row B does, was tried once (run fc) and stopped in global placement (RSZ-2008, two tries).
+- Slew over 0.5 ns at 954 pins at ss after the two ECO passes (5,731 before them).
+- The clocks check (201 ps at tt against 150) and the own SRAM capture check (-0.022 ns) at the capture registers of
+  banks 0 to 3. Both passed in run s9. The ECO round moves those registers to their pins, and their clock leaves
+  grow; the round does not yet rebuild the leaves or pad clk1 after the moves.
+- One antenna net (net24053), a met1 run along the core top, over the ratio through every antenna round.
 
-The ECO round on the routed database (`make route_eco`) that would repair the first, third and fourth of these on
-extracted parasitics is being reworked and the finish stage does not read it yet. The kit-update ECO, its sign-off
-configuration and release 1.0 are not done.
+The rebuild from a clean checkout (run f10) reached the detailed route with a netlist of another order, and its ECO
+round stopped with DRT-1231 at a pin of an unchanged net; the stage now routes such a net as well and runs again,
+which has not run yet. The CORDIC's slowest stage is still below the rest of the pipeline at placement (run x3).
+Release 1.0 is not declared, because neither level passes.
