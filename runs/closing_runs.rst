@@ -128,3 +128,36 @@ endpoints within 0.5 ns of failing (worst +0.073 ns there, +0.099 ns in
 sign-off): 102 in u_ct_addr, 62 in u_in_stage, 51 in u_axil_slave, 39 in
 u_reg_cdc, 33 in u_out_stage, 8 in the reconstructor, 5 in the CORDIC and
 5 elsewhere, most of them reset recovery and scan_en to SCE pins.
+
+b2: the kit-update ECO on the frozen design
+===========================================
+
+eco/eco.sh of commit 7d2bf13 (one pass, 5% slew and load margin, setup
+0.1 ns, no layer adjustment) from the frozen final database, at 9 threads,
+with the kit update of eco/kit_update.tcl::
+
+    banned cells before: 3477
+    before     ss_100C_1v60  setup WNS  -0.287 ns  TNS    -0.754 ns  hold WNS   0.348 ns
+    before     ff_n40C_1v95  setup WNS   3.101 ns  TNS     0.000 ns  hold WNS   0.107 ns
+    before     slew misses 1451, capacitance misses 102
+    swapped sky130_fd_sc_hd__xor2_1 -> sky130_fd_sc_hd__xor2_2: 2941
+    swapped sky130_fd_sc_hd__xnor2_1 -> sky130_fd_sc_hd__xnor2_2: 515
+    swapped sky130_fd_sc_hd__mux2_1 -> sky130_fd_sc_hd__mux2_2: 21
+    swapped    slew misses 5643, capacitance misses 102
+    instances: 426 added, 2 removed, 5345 resized (swaps included), 0 moved
+    12251 nets to route again, 11825 wires destroyed
+    global route: 3562 congested GCells
+
+The kit update's 12% on met1 to met3 takes the frozen design from +0.099
+(sign-off) to -0.287 ns at ss before any swap. Beyond the 3,477 swaps, repair
+added 426 cells, removed 2 and resized 1,868, about 3.3% of the 70,534
+placed instances by this count; the own check (eco/checks/changes.tcl,
+which also counts moves and diodes) has not run.
+
+Most of the congested GCells have capacity 0 and usage 1 and lie over the
+west SRAM column (x 200 to 600 um, y 200 to 600 um): the global router sent
+rerouted nets of the read-gap units (u_ct_addr's, for one) over the macros,
+because the wires left in place fill the gap. The detailed route was still
+converging when the session ended (40,992 violations in its first pass,
+3,157 after the eighth), so b2 has no final database, and its sign-off s11,
+its own checks and its views did not run.
