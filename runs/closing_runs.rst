@@ -116,7 +116,12 @@ moved 126 of 128 capture registers, buffered 5 SRAM inputs, changed 841
 instances, and its detailed route stopped with DRT-1231 (pin
 u_regs.basis[363]$_DFFE_PN0P_/RESET_B has no access point), on a net that
 the round had not touched. Commit 4d93b52 routes the net of such a pin as
-well and runs the session again; that has not run on f10.
+well and runs the session again. Run on f10 at commit f6388ad (6 cores,
+beside b2), the stage logged "DRT-1231 at u_regs.basis\[363\]$_DFFE_PN0P_/RESET_B:
+its net is routed again, session round1 runs again", routed 1,701 nets
+instead of 1,700, and its detailed route went on past the point where the
+first attempt stopped (2,014 violations after its second pass). It had not
+finished when the session ended.
 
 The rebuild's layout differs from f9's from placement on, and it is slower
 after the tree's repair (-0.990 ns at ss against f9's -0.243 ns) and in routing.

@@ -148,6 +148,6 @@ Open on the frozen design, each with its row in signoff/pending:
 - One antenna net (net24053), a met1 run along the core top, over the ratio through every antenna round.
 
 The rebuild from a clean checkout (run f10) reached the detailed route with a netlist of another order, and its ECO
-round stopped with DRT-1231 at a pin of an unchanged net; the stage now routes such a net as well and runs again,
-which has not run yet. The CORDIC's slowest stage is still below the rest of the pipeline at placement (run x3).
+round stopped with DRT-1231 at a pin of an unchanged net. The stage now routes such a net as well and runs the
+session again; on f10 the second attempt got past that point, and its result is not in this commit. The CORDIC's slowest stage is still below the rest of the pipeline at placement (run x3).
 Release 1.0 is not declared, because neither level passes.
