@@ -121,7 +121,7 @@ beside b2), the stage logged "DRT-1231 at u_regs.basis\[363\]$_DFFE_PN0P_/RESET_
 its net is routed again, session round1 runs again", routed 1,701 nets
 instead of 1,700, and its detailed route went on past the point where the
 first attempt stopped (2,014 violations after its second pass). It had not
-finished when the session ended.
+finished when the run was stopped.
 
 The rebuild's layout differs from f9's from placement on, and it is slower
 after the tree's repair (-0.990 ns at ss against f9's -0.243 ns) and in routing.
@@ -163,6 +163,6 @@ Most of the congested GCells have capacity 0 and usage 1 and lie over the
 west SRAM column (x 200 to 600 um, y 200 to 600 um): the global router sent
 rerouted nets of the read-gap units (u_ct_addr's, for one) over the macros,
 because the wires left in place fill the gap. The detailed route was still
-converging when the session ended (40,992 violations in its first pass,
+converging when the run was stopped (40,992 violations in its first pass,
 3,157 after the eighth), so b2 has no final database, and its sign-off s11,
 its own checks and its views did not run.
