@@ -77,8 +77,7 @@ which includes the specification's limits in signoff/satun_wf.limits.toml.
 
 Figures come from the runs recorded in runs/closing_runs.rst, made at commit 4d93b52 and before: the RTL of commit
 cc91019, routed in run f9 with the flow of commit c1b04e6, then the ECO round of commit 7d2bf13 (run e5) and the finish
-stage; sign-off
-run s10 with SIGNOFF_RECORD=1 on that database, and the kit-update ECO b2 (eco/eco.sh of commit 7d2bf13) from it.
+stage; sign-off run s10 with SIGNOFF_RECORD=1 on that database, and the kit-update ECO b2 (eco/eco.sh of commit 7d2bf13) from it.
 b2 had not finished its detailed route at this commit, so its sign-off (s11) has not run; the ECO column gives
 what b2 measured before its repair, at the kit update's RC. Timing is on parasitics extracted at ss, 1.60 V, 100 C
 with 5% OCV, hold at every corner.
@@ -108,7 +107,7 @@ with 5% OCV, hold at every corner.
 | size | about 64,000 cells at NUM_BASIS 2, at most 80,000 | 64,631 cells at synthesis | same netlist source |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.46% and 98.32%; 28 of 30 and 20 of 20; the two survivors proved to change no output | RTL checks not repeated |
 | equivalence to the RTL | every register | the rtl and equiv checks pass; 277 of 20,922 compare points rest on 20,000 random cycles, not a proof | not measured |
-| ECO: banned cells | no x1 mux2, mux4, xor2 or xnor2 and no clkdlybuf4s | 3,690 in the frozen database (run k9) | 3,477 in the frozen database, all swapped one for one (2,941 xor2, 515 xnor2, 21 mux2); after: not measured |
+| ECO: banned cells | no x1 mux2, mux4, xor2 or xnor2 and no clkdlybuf4s | 3,477 in the frozen database (b2's count) | all 3,477 swapped one for one (2,941 xor2, 515 xnor2, 21 mux2); after: not measured |
 | ECO: changes | under 5% changed beyond the swaps | n/a | the ECO round counted 426 added, 2 removed and 1,868 resized beyond the 3,477 swaps; own check not run |
 | ECO: outline, macros, pins | unchanged | n/a | not measured |
 
