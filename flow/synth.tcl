@@ -115,10 +115,16 @@ close $channel
 # Cells take their unit's instance name as a prefix (u_hold.raw...), which the constraints and the
 # crossing list match. Unnamed cells get names inside their unit first, because flatten would
 # otherwise leave them unnumbered at the top and the region reports could not place them.
+# Order
+# ABC's re-integration and the passes after it leave wires and cells in another order at each run,
+# and rename -enumerate numbers them in that order. Sorting the design by name first gives the same
+# netlist at every run (three runs, one checksum), so that a clean rebuild repeats placement.
+write_rtlil -sort /dev/null
 foreach module [tee -q -s result.string select -list-mod wf_*] {
   yosys rename -enumerate $module
 }
 setattr -mod -unset keep_hierarchy *
 flatten
 opt_clean -purge
+write_rtlil -sort /dev/null
 write_verilog -noattr -noexpr -nohex -nodec $out/$top.v
