@@ -30,6 +30,16 @@ proc report_corners {stage label} {
 }
 file delete [report_file cts summary.txt]
 
+# Capture registers at their dout1 pins (capture.tcl), before the tree is built for them
+source flow/satun_wf/capture.tcl
+set capture_line [capture_registers cts 1]
+detailed_placement -max_displacement $max_displacement
+set capture_line [format "%s, farthest %.1f um from its pin once legal" $capture_line [capture_distance cts]]
+set summary [open [report_file cts summary.txt] a]
+puts $summary $capture_line
+close $summary
+puts "cts: $capture_line"
+
 # Geometry
 proc iterm_location {iterm} {
   lassign [$iterm getAvgXY] found x y
@@ -727,10 +737,13 @@ report_corners cts balanced
 # afterwards cost the longest CORDIC paths up to 0.3 ns. The legalizer sets every cell back to
 # its row's orientation, so mirroring comes last. Slew and load keep 20% to spare, because run s9's
 # extracted slews ran about 10% over these estimates, and the global route's antenna diodes come after
-# (5,731 pins over 0.5 ns at ss, median 0.55).
+# (5,731 pins over 0.5 ns at ss, median 0.55). The dout1 nets are left alone, since each already ends on
+# its register at the pin.
+set protected [protect_read_data]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.4 -skip_last_gasp -max_passes 10
 repair_timing -hold -hold_margin 0.1
+unset_dont_touch $protected
 detailed_placement -max_displacement $max_displacement
 optimize_mirroring
 check_placement -verbose

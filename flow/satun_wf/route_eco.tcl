@@ -7,6 +7,7 @@
 
 source flow/lib/setup.tcl
 source flow/satun_wf/config.tcl
+source flow/satun_wf/capture.tcl
 set eco_round_script [file normalize [info script]]
 
 # Parasitics at the sign-off command's rules: max RC at the slow corner, min RC at the fast one
@@ -223,7 +224,7 @@ proc eco_repair {setup_margin hold_margin} {
   proc ::design_is_routed {args} { return 0 }
   # The dout1 nets are kept from repair only while it runs: the mark is stored in the database, and
   # the antenna rounds must still be able to put diodes on them.
-  set protected [eco_protect_read_data]
+  set protected [protect_read_data]
   catch {
     repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin
     repair_timing -setup -setup_margin $setup_margin -max_passes 40
@@ -233,111 +234,6 @@ proc eco_repair {setup_margin hold_margin} {
   rename ::design_is_routed {}
   rename ::eco_design_is_routed ::design_is_routed
   return -options $options $message
-}
-
-# Pin centre in microns
-proc eco_pin_centre {iterm} {
-  set box [$iterm getBBox]
-  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
-# SRAM read data: one register at each dout1 pin
-# The tree stage's repair buffers the longer dout1 nets, and repair buffers join no fence, so the
-# buffer stands outside the capture fence, up to 540 um from its pin (run s9: 20 dout1 pins of banks 0
-# to 3 over 27.56 fF). On the banks of the capture fences, the buffers between each dout1 pin and its
-# register are removed, and a register further than DISTANCE um from its pin is put at the pin, just
-# outside the macro edge, from where legalization takes it to the nearest free site of its fence. Row
-# C's banks have no rows at their read face, so they are left as they are. Repair then leaves every
-# dout1 net alone, since no buffer could stand nearer the pin than the register.
-proc eco_capture_chain {stage iterm} {
-  set net [$iterm getNet]
-  set buffers {}
-  while {1} {
-    set loads {}
-    foreach other [$net getITerms] {
-      if {[$other isInputSignal] && [[[$other getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
-        lappend loads $other
-      }
-    }
-    if {[llength $loads] != 1} {
-      error "$stage: [$net getName] drives [llength $loads] cells, one register or buffer expected"
-    }
-    set load [lindex $loads 0]
-    set master [[[$load getInst] getMaster] getName]
-    if {[string match *df* $master]} {
-      return [list $buffers $load]
-    }
-    if {![regexp {__(clk)?buf_\d+$} $master]} {
-      error "$stage: [$net getName] drives $master, a register or buffer expected"
-    }
-    lappend buffers [[$load getInst] getName]
-    set net [[[$load getInst] findITerm X] getNet]
-  }
-}
-
-proc eco_capture_moves {stage distance} {
-  set chip [ord::get_db_block]
-  set macros {}
-  foreach bank $::capture_banks {
-    set macro [$chip findInst "u_corner_turn.g_bank\\\[$bank\\\].u_sram.u_macro"]
-    if {$macro eq "NULL"} {
-      error "$stage: no SRAM instance for bank $bank"
-    }
-    lappend macros $macro
-  }
-  # Buffers between the pins and their registers
-  set buffers {}
-  foreach macro $macros {
-    foreach iterm [$macro getITerms] {
-      if {[string match dout1* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-        lappend buffers {*}[lindex [eco_capture_chain $stage $iterm] 0]
-      }
-    }
-  }
-  if {[llength $buffers] > 0} {
-    remove_buffers {*}$buffers
-  }
-  # Registers to their pins
-  set moved 0
-  set checked 0
-  foreach macro $macros {
-    lassign [box_microns [$macro getBBox]] mx0 my0 mx1 my1
-    foreach iterm [$macro getITerms] {
-      if {![string match dout1* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      lassign [eco_capture_chain $stage $iterm] left load
-      if {[llength $left] > 0} {
-        error "$stage: buffers left on [[$iterm getNet] getName]: $left"
-      }
-      incr checked
-      set flop [$load getInst]
-      lassign [eco_pin_centre $iterm] px py
-      lassign [eco_pin_centre $load] lx ly
-      if {abs($px - $lx) + abs($py - $ly) < $distance} {
-        continue
-      }
-      set height [microns [[$flop getMaster] getHeight]]
-      set width [microns [[$flop getMaster] getWidth]]
-      set y [expr {abs($py - $my0) < abs($py - $my1) ? $my0 - 1.5 * $height : $my1 + 0.5 * $height}]
-      $flop setLocation [dbu [expr {$px - $width / 2}]] [dbu $y]
-      incr moved
-    }
-  }
-  eco_summary $stage "capture registers: [llength $buffers] buffers removed, $moved of $checked registers moved to their dout1 pins"
-}
-
-proc eco_protect_read_data {} {
-  set nets {}
-  foreach macro [instances_of $::sram_master] {
-    foreach iterm [$macro getITerms] {
-      if {[string match dout1* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-        lappend nets [get_nets [[$iterm getNet] getName]]
-      }
-    }
-  }
-  set_dont_touch $nets
-  return $nets
 }
 
 # Antenna breaks at SRAM inputs
@@ -369,7 +265,7 @@ proc eco_sram_antenna_buffers {stage report} {
     if {$iterm eq "NULL"} {
       error "$stage: antenna pin $pin not found"
     }
-    lassign [eco_pin_centre $iterm] x y
+    lassign [capture_pin_centre $iterm] x y
     incr count
     # Names stay unique over every pass and round
     set index 1
@@ -590,8 +486,11 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     eco_report_corners route_eco "before @PASS@"
     eco_summary route_eco "antenna nets before: [check_antennas -report_file [report_file route_eco antennas_before.txt]]"
     eco_snapshot
+    # The tree stage put the capture registers at their pins. Buffers that a repair left on a
+    # dout1 net are removed; no register moves, since its clock leaf was built where it stands.
     if {@PASS@ == 1} {
-      eco_capture_moves route_eco 40
+      eco_summary route_eco [capture_registers route_eco 0]
+      eco_summary route_eco [format "capture registers: farthest %.1f um from its dout1 pin" [capture_distance route_eco]]
     }
     eco_sram_antenna_buffers route_eco [report_file route_eco antennas_before.txt]
 

@@ -7,6 +7,7 @@
 # global route: in the session of the antenna repair, repair_timing stopped with EST-0104.
 
 source flow/lib/setup.tcl
+source flow/satun_wf/capture.tcl
 
 load_stage route_global
 set ::clock_tree_built 1
@@ -56,9 +57,11 @@ if {$overflow > 0} {
 }
 for {set round 1} {$round <= $rounds} {incr round} {
   global_route -start_incremental
+  set protected [protect_read_data]
   repair_timing -setup -setup_margin 0.1 -skip_last_gasp -max_passes 10
   repair_timing -setup -setup_margin 0.1 -max_passes 40
   repair_timing -hold -hold_margin 0.1
+  unset_dont_touch $protected
   detailed_placement -max_displacement $max_displacement
   global_route -end_incremental -congestion_report_file [report_file route_repair congestion.rpt]
   estimate_parasitics -global_routing
