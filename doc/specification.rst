@@ -902,11 +902,9 @@ and load with 20% to spare, which leaves the round less to do.
 ==  ==========================================================================
     step of the round
 ==  ==========================================================================
-1   On banks 0 to 3, the repair buffers between each dout1 pin and its capture
-    register are removed, and a register more than 40 um from its pin is put
-    at the pin; legalization takes it to the nearest free site of its fence.
-    Repair buffers join no fence, so they had stood outside it, up to 540 um
-    from the pin.
+1   On banks 0 to 3, any repair buffer left between a dout1 pin and its
+    capture register is removed. The registers stay where the tree stage put
+    them (below).
 2   A buf_4 goes at each SRAM input that still breaks the antenna ratio. The
     SRAM's inputs carry 0.06 um2 of gate area, the buffer's 0.2475 um2.
 3   Slew and load are repaired with 10% to spare, setup with 0.1 ns and hold
@@ -924,8 +922,22 @@ and load with 20% to spare, which leaves the round less to do.
     router marker.
 ==  ==========================================================================
 
-Row C's dout1 pins face the north margin, which has no rows, so the round
-leaves them as they are; their load is the open item of the electrical
+The tree stage puts the capture registers of banks 0 to 3 at their dout1
+pins before it builds the tree (flow/satun_wf/capture.tcl): the repair
+buffers between each pin and its register are removed, and the registers go
+in two rows along the read face, alternate pins to alternate rows, one free
+row off the macro edge. A register is 9.66 um wide and the pins stand
+12.5 um apart, so each row stays about 60% free for the cells already there.
+Placement's repair buffers join no fence, so they had stood outside it, up
+to 540 um from the pin (run s9). On f9's stitched database this removed 199
+buffers and left every register within 14.4 um of its pin. Until run e5 the
+ECO round moved the registers instead, after the tree: their clock leaves
+grew (201 ps of slew at tt against sign-off's 150 ps) and clk1 was no longer
+padded for them (SRAM capture rule -0.022 ns at ff, run s10). The tree and
+route-repair stages keep the dout1 nets from repair, like the round.
+
+Row C's dout1 pins face the north margin, which has no rows, so neither
+stage moves its registers; their load is the open item of the electrical
 check (README, State).
 
 Unit interfaces
