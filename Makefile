@@ -14,8 +14,10 @@ BUILD := build/flow
 THREADS := 8
 
 # The detailed route runs at its own thread count: 14 cores took run r5's 20 passes in 77 minutes, and the
-# router gave the same markers pass for pass at 10 and 14 threads (runs r4 and r5).
-ROUTE_THREADS := 14
+# router gave the same markers pass for pass at 10 and 14 threads (runs r4 and r5). At 8 it leaves room for
+# a second routing run of 7 threads beside it on 15 cores. The count goes into the routing stages' stamps,
+# since a route repeats exactly only at the same count.
+ROUTE_THREADS := 8
 
 include flow/satun_wf/config.mk
 
@@ -42,7 +44,7 @@ all: place
 # Content stamps
 define stamp
 	@mkdir -p $(@D)
-	@{ echo "tools $(TOOLS)"; sha1sum $(filter-out FORCE,$^); } | sha1sum > $@.new
+	@{ echo "tools $(TOOLS)"; $(if $(STAMP_SETTINGS),echo "$(STAMP_SETTINGS)";) sha1sum $(filter-out FORCE,$^); } | sha1sum > $@.new
 	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 endef
 
@@ -153,6 +155,7 @@ $(BUILD)/route_repair/$(BLOCK).odb: $(BUILD)/route_repair/inputs.sha | $(BUILD)/
 route_repair: $(BUILD)/route_repair/$(BLOCK).odb
 
 # Detailed route with antenna rounds
+$(BUILD)/route_detail/inputs.sha: private STAMP_SETTINGS = route threads $(ROUTE_THREADS)
 $(BUILD)/route_detail/inputs.sha: $(BLOCK_FLOW)/route_detail.tcl $(LIBRARY) $(SDC) $(BUILD)/route_repair/inputs.sha FORCE ; $(stamp)
 $(BUILD)/route_detail/$(BLOCK).odb: $(BUILD)/route_detail/inputs.sha | $(BUILD)/route_repair/$(BLOCK).odb
 	$(call openroad_stage,route_detail,FLOW_THREADS=$(ROUTE_THREADS))
@@ -161,6 +164,7 @@ route: $(BUILD)/route_detail/$(BLOCK).odb
 # ECO round on the routed database: slew, load and timing repair on parasitics extracted at the sign-off
 # command's rules, capture registers moved to their dout1 pins, buffers at SRAM inputs that break the
 # antenna rule, the changed nets routed again, antenna rounds. It runs at the detailed route's thread count.
+$(BUILD)/route_eco/inputs.sha: private STAMP_SETTINGS = route threads $(ROUTE_THREADS)
 $(BUILD)/route_eco/inputs.sha: $(BLOCK_FLOW)/route_eco.tcl $(BLOCK_FLOW)/capture.tcl $(BLOCK_FLOW)/config.tcl $(LIBRARY) $(SDC) $(BUILD)/route_detail/inputs.sha FORCE ; $(stamp)
 $(BUILD)/route_eco/$(BLOCK).odb: $(BUILD)/route_eco/inputs.sha | $(BUILD)/route_detail/$(BLOCK).odb
 	$(call openroad_stage,route_eco,FLOW_THREADS=$(ROUTE_THREADS))
@@ -221,6 +225,7 @@ kit_update_timing: kit_update | $(BUILD)/finish/$(BLOCK).gds
 ECO := $(BUILD)/eco
 ECO_SCRIPTS := eco/eco.sh eco/eco.tcl eco/banned_cells.tcl eco/supply_netlist.tcl $(BLOCK_FLOW)/route_eco.tcl $(BLOCK_FLOW)/capture.tcl \
   $(BLOCK_FLOW)/config.tcl $(BLOCK_FLOW)/finish.tcl flow/checks/gds.py $(LIBRARY) $(SDC)
+$(ECO)/inputs.sha: private STAMP_SETTINGS = route threads $(ROUTE_THREADS)
 $(ECO)/inputs.sha: $(ECO_SCRIPTS) $(KIT_UPDATE)/inputs.sha $(BUILD)/finish/inputs.sha FORCE ; $(stamp)
 $(ECO)/finish/$(BLOCK).gds: $(ECO)/inputs.sha | $(BUILD)/finish/$(BLOCK).gds $(KIT_UPDATE)/done
 	eco/eco.sh --start $(BUILD)/finish/$(BLOCK).odb --kit $(KIT_UPDATE) --views $(BUILD)/views --out $(ECO) \

@@ -56,14 +56,18 @@ proc eco_session {stage name commands} {
       puts $channel [list set ::$setting [set ::$setting]]
     }
   }
+  puts $channel [list set ::eco_session_name $name]
   puts $channel [list source $::eco_round_script]
   puts $channel $commands
   close $channel
+  file delete $folder/${name}_ripup.txt
   # A detailed route that stops with DRT-1231 names a pin of an unchanged net that a changed
   # neighbour left without an access point (run f10). That net is routed again as well, and the
-  # session runs again from its start, up to three times.
+  # session runs again from its start, up to three times. A global route that stops for rip-up
+  # (eco_route) runs again the same way with the nets that it listed.
   for {set attempt 1} {1} {incr attempt} {
     set start [clock seconds]
+    set ::env(ECO_ATTEMPT) $attempt
     set status [catch {exec openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit $folder/$name.tcl \
       >& $folder/$name.log}]
     puts "$stage: session $name, [expr {([clock seconds] - $start) / 60}] min"
@@ -71,11 +75,16 @@ proc eco_session {stage name commands} {
       return
     }
     set channel [open $folder/$name.log r]
-    set pins [regexp -all -inline -line {\[ERROR DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+    set text [read $channel]
     close $channel
-    if {[llength $pins] == 0 || $attempt > 3} {
+    set pins [regexp -all -inline -line {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text]
+    set ripup [regexp -line {ECO-RIPUP} $text]
+    if {([llength $pins] == 0 && !$ripup) || $attempt > 3} {
       puts [exec tail -20 $folder/$name.log]
       error "$stage: session $name failed, see $folder/$name.log"
+    }
+    if {$ripup} {
+      eco_summary $stage "session $name runs again with the nets around its global route's overflow"
     }
     set channel [open $folder/access_pins.txt a]
     foreach {- pin} $pins {
@@ -106,6 +115,108 @@ proc eco_access_nets {stage} {
   }
   close $channel
   return $nets
+}
+
+# Rip-up around global-route overflow
+# The round's global router counts every wire left in place, so where changed nets are dense among
+# unchanged ones it can find no room, and sends them across the SRAMs, where there is no capacity (kit
+# ECO run b2: 3,562 congested GCells, most at capacity 0 over the west column, from nets of the address
+# generator in the write channel between rows A and B; its detailed route then converged slowly). The
+# unchanged nets with a pin within one GCell (7 um) of the pins of an overflowing net are added, and
+# the session runs again: on b2's legalized database, 9,007 nets were added and the global route kept
+# 11 congested GCells (3,723 without). A second global route in the same session stops with GRT-0228,
+# hence the new session. Clock nets are left alone.
+if {![info exists ::eco_ripup_limit]} {
+  set ::eco_ripup_limit 20
+}
+
+proc eco_ripup_list {stage} {
+  set nets {}
+  if {![info exists ::eco_session_name]} {
+    return $nets
+  }
+  set path $::build/$stage/${::eco_session_name}_ripup.txt
+  if {[file exists $path]} {
+    set channel [open $path r]
+    set nets [split [string trim [read $channel]] "\n"]
+    close $channel
+  }
+  return $nets
+}
+
+proc eco_ripup {stage report routed} {
+  set chip [ord::get_db_block]
+  set channel [open $report r]
+  set text [read $channel]
+  close $channel
+  set margin [dbu 7.0]
+  set cell [dbu 50.0]
+  set boxes [dict create]
+  set over [lsort -unique [lmap {- name} [regexp -all -inline {net:(\S+)} $text] {set name}]]
+  foreach name $over {
+    set net [$chip findNet $name]
+    if {$net eq "NULL"} {
+      error "$stage: congestion report names $name, which is not a net"
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $xs] == 0} {
+      continue
+    }
+    set box [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+      [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+    for {set gx [expr {[lindex $box 0] / $cell}]} {$gx <= [lindex $box 2] / $cell} {incr gx} {
+      for {set gy [expr {[lindex $box 1] / $cell}]} {$gy <= [lindex $box 3] / $cell} {incr gy} {
+        dict lappend boxes $gx,$gy $box
+      }
+    }
+  }
+  set known [dict create]
+  foreach name [concat $routed [eco_ripup_list $stage]] {
+    dict set known $name 1
+  }
+  set added {}
+  foreach inst [$chip getInsts] {
+    lassign [$inst getLocation] x y
+    set key [expr {$x / $cell}],[expr {$y / $cell}]
+    if {![dict exists $boxes $key]} {
+      continue
+    }
+    set inside 0
+    foreach box [dict get $boxes $key] {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set name [$net getName]
+      if {![dict exists $known $name]} {
+        dict set known $name 1
+        lappend added $name
+      }
+    }
+  }
+  set channel [open $::build/$stage/${::eco_session_name}_ripup.txt a]
+  foreach name $added {
+    puts $channel $name
+  }
+  close $channel
+  eco_summary $stage "rip-up: [llength $over] overflowing nets, [llength $added] nets around them added"
+  return [llength $added]
 }
 
 # Extraction for one corner into SPEF
@@ -347,7 +458,7 @@ proc eco_route {stage nets end_iteration} {
   if {[llength $nets] == 0} {
     error "$stage: no net to route again"
   }
-  set nets [lsort -unique [concat $nets [eco_access_nets $stage]]]
+  set nets [lsort -unique [concat $nets [eco_access_nets $stage] [eco_ripup_list $stage]]]
   set destroyed 0
   foreach name $nets {
     set net [$chip findNet $name]
@@ -376,6 +487,12 @@ proc eco_route {stage nets end_iteration} {
     close $channel
   }
   eco_summary $stage "global route: $overflow congested GCells"
+  if {$overflow > $::eco_ripup_limit && [info exists ::env(ECO_ATTEMPT)] && $::env(ECO_ATTEMPT) <= 2} {
+    set added [eco_ripup $stage $congestion $nets]
+    if {$added > 0} {
+      error "ECO-RIPUP: $overflow congested GCells, $added nets around the overflowing nets to route again"
+    }
+  }
 
   detailed_route -output_drc [report_file $stage drc.rpt] -droute_end_iter $end_iteration
   eco_summary $stage "detailed route: [drt::detailed_route_num_drvs] router markers,\
