@@ -144,19 +144,74 @@ proc eco_ripup_list {stage} {
   return $nets
 }
 
-proc eco_ripup {stage report routed} {
+# Half-perimeter of a net's pins in um
+proc eco_net_hpwl {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  return [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+# Detoured nets: routed length over twice the half-perimeter (and 5% more a pin) plus 50 um, from the global route (KIND
+# global) or the wires in the database (KIND detailed). A detour is what the extraction sees and the
+# repair's placement estimates do not (frozen design e5: cfg_basis[30], 55 um between its pins,
+# routed 590 um long, 133 fF against 10.5 fF estimated, 1.83 ns of slew at ss; 954 pins over the
+# slew limit on sign-off's parasitics against 42 on estimates).
+proc eco_detoured {stage nets kind} {
   set chip [ord::get_db_block]
-  set channel [open $report r]
-  set text [read $channel]
+  set file $::build/$stage/wire_length_$kind.txt
+  file delete $file
+  grt::create_wl_report_file $file 0
+  foreach name $nets {
+    set net [$chip findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+      grt::report_net_wire_length $net [expr {$kind eq "global"}] [expr {$kind eq "detailed"}] 0 $file
+    }
+  }
+  set detoured {}
+  set channel [open $file r]
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^grt: (\S+) ([0-9.eE+-]+) } $line -> name length]} {
+      continue
+    }
+    set net [$chip findNet $name]
+    if {$net eq "NULL"} {
+      error "$stage: wire-length report names $name, which is not a net"
+    }
+    # A tree over many pins is longer than their half-perimeter by itself
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$length > (2.0 + 0.05 * $pins) * [eco_net_hpwl $net] + 50.0} {
+      lappend detoured $name
+    }
+  }
   close $channel
+  return $detoured
+}
+
+proc eco_ripup {stage over routed} {
+  set chip [ord::get_db_block]
   set margin [dbu 7.0]
   set cell [dbu 50.0]
   set boxes [dict create]
-  set over [lsort -unique [lmap {- name} [regexp -all -inline {net:(\S+)} $text] {set name}]]
   foreach name $over {
     set net [$chip findNet $name]
     if {$net eq "NULL"} {
-      error "$stage: congestion report names $name, which is not a net"
+      error "$stage: $name is not a net"
     }
     set xs {}
     set ys {}
@@ -215,7 +270,7 @@ proc eco_ripup {stage report routed} {
     puts $channel $name
   }
   close $channel
-  eco_summary $stage "rip-up: [llength $over] overflowing nets, [llength $added] nets around them added"
+  eco_summary $stage "rip-up: [llength $added] nets around [llength $over] overflowing or detoured nets added"
   return [llength $added]
 }
 
@@ -486,11 +541,19 @@ proc eco_route {stage nets end_iteration} {
     }
     close $channel
   }
-  eco_summary $stage "global route: $overflow congested GCells"
-  if {$overflow > $::eco_ripup_limit && [info exists ::env(ECO_ATTEMPT)] && $::env(ECO_ATTEMPT) <= 2} {
-    set added [eco_ripup $stage $congestion $nets]
+  set detoured [eco_detoured $stage $nets global]
+  eco_summary $stage "global route: $overflow congested GCells, [llength $detoured] detoured nets"
+  if {($overflow > $::eco_ripup_limit || [llength $detoured] > $::eco_ripup_limit) \
+    && [info exists ::env(ECO_ATTEMPT)] && $::env(ECO_ATTEMPT) <= 2} {
+    set over $detoured
+    if {$overflow > 0} {
+      set channel [open $congestion r]
+      lappend over {*}[lmap {- name} [regexp -all -inline {net:(\S+)} [read $channel]] {set name}]
+      close $channel
+    }
+    set added [eco_ripup $stage [lsort -unique $over] $nets]
     if {$added > 0} {
-      error "ECO-RIPUP: $overflow congested GCells, $added nets around the overflowing nets to route again"
+      error "ECO-RIPUP: $overflow congested GCells and [llength $detoured] detoured nets, $added nets around them to route again"
     }
   }
 
@@ -625,7 +688,11 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     # The nets of the detailed route's markers are left to the detailed router. Routed again here
     # (run a2), the global router sent some of them round the congested CORDIC corner, and one 33 um
     # net came back with 0.4 pF and a setup miss of 13.7 ns.
-    eco_route route_eco $nets @END@
+    # Nets that the route before left detoured go again too, with their neighbours if the global
+    # route detours them again (eco_route).
+    set detoured [eco_detoured route_eco [lmap net [[ord::get_db_block] getNets] {$net getName}] detailed]
+    eco_summary route_eco "detoured nets before: [llength $detoured]"
+    eco_route route_eco [lsort -unique [concat $nets $detoured]] @END@
     save_stage route_eco
   }]
   eco_antenna_rounds route_eco $antenna_rounds $end_iteration
