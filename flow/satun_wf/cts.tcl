@@ -729,6 +729,72 @@ detailed_placement -max_displacement $max_displacement
 measure
 report_corners cts balanced
 
+# Scan enable and core reset trees
+# scan_en reaches 6,770 SCE pins and rst_core_n about 950 reset pins. Placement's repair buffers them by
+# load and slew alone, and setup repair then strings rebuffer chains on them: on the tree stage's repair of
+# run f11, scan_en took 8.5 ns from its port buffer to the SCE pins of the register-bus crossing (-1.255
+# ns at ss), and scan_en and reset recovery made most of the 305 endpoints within 0.5 ns of failing on
+# the frozen design (run s10). Each net's buffers are removed below its first stage (the port buffer, or
+# the reset bypass gate), and its loads get a tree of buf_16 stages by the same bisection as the registers.
+proc is_plain_buffer {inst} {
+  return [regexp {^sky130_fd_sc_hd__(clk)?buf_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+proc signal_fanout {net buffers_name loads_name} {
+  upvar 1 $buffers_name buffers $loads_name loads
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set next [output_net $inst]
+    if {[is_plain_buffer $inst] && $next ne "NULL"} {
+      lappend buffers [$inst getName]
+      signal_fanout $next buffers loads
+    } else {
+      lappend loads $iterm
+    }
+  }
+}
+
+proc signal_tree {name net} {
+  set buffers {}
+  set loads {}
+  signal_fanout $net buffers loads
+  # remove_buffers with no name would strip every buffer in the design
+  if {[llength $buffers] > 0} {
+    remove_buffers {*}$buffers
+  }
+  set top [[lindex $loads 0] getNet]
+  foreach iterm $loads {
+    if {[$iterm getNet] ne $top} {
+      error "$name: [pin_name $iterm] is not on [$top getName] once the buffers are gone"
+    }
+  }
+  set root [register_tree $name $loads]
+  set line "$name: [llength $buffers] buffers removed, [llength $loads] loads on a tree from [$top getName]"
+  puts "cts: $line"
+  set summary [open [report_file cts summary.txt] a]
+  puts $summary $line
+  close $summary
+  return $root
+}
+
+# scan_en's tree hangs from a stage beside its port, in place of the port buffer.
+set scan_port [$chip findBTerm scan_en]
+set root [signal_tree scan_en_tree [$scan_port getNet]]
+lassign [box_microns [$scan_port getBBox]] x0 y0 x1 y1
+lassign [box_microns [$chip getCoreArea]] core_x0 core_y0 core_x1 core_y1
+add_buffer scan_en_port_stage [list [$root findITerm A]] \
+  [list [expr {min(max(($x0 + $x1) / 2, $core_x0 + 2.0), $core_x1 - 2.0)}] \
+        [expr {min(max(($y0 + $y1) / 2, $core_y0 + 2.0), $core_y1 - 2.0)}]] $trunk_cell
+set reset_net [$chip findNet rst_core_n]
+if {$reset_net eq "NULL" || [is_plain_buffer [[$reset_net getFirstOutput] getInst]]} {
+  error "rst_core_n: no net, or a buffer drives it"
+}
+signal_tree rst_core_n_tree $reset_net
+detailed_placement -max_displacement $max_displacement
+
 # Repair at both corners
 # Slew and load are repaired first: the scan stitching made new nets after placement's repair (run s6 had
 # 5,637 slew misses, up to 4.8 ns on hops to the chain ends), and the tree moved cells.
