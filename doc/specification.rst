@@ -839,6 +839,19 @@ clock slew                  0.416 ns (ss)   0.5 ns
 least SRAM capture margin   +0.026 ns (ff)  0
 ==========================  ==============  ===================
 
+scan_en and rst_core_n get trees of the same kind once the clock trees are
+built. scan_en reaches 6,770 SCE pins across the die (flops and clock
+gates) against 40% of the period as input delay in the flow's constraints,
+and rst_core_n about 950 reset pins against one period of recovery.
+Placement's repair buffers both by load and slew only, and setup repair
+then strings single-fanout buffers on them. On the stitched database of run
+f11, scan_en took 8.5 ns from its port buffer to the register-bus
+crossing, and the tree stage's repair ended at -1.255 ns at ss. Their
+buffers are removed (261 on scan_en, 83 on rst_core_n) and the loads get a
+bisection tree of buf_16 stages, scan_en's from a stage beside its port.
+The same repair then ended at +0.467 ns (run c3, the tree stage on f11's
+database). A tree of 6,770 loads has about seven stages, or 2 ns at ss.
+
 Power grid
 ----------
 
