@@ -1,0 +1,91 @@
+==============================================================
+f11, c3, kx and b3: a repeatable rebuild, enable and reset trees
+==============================================================
+
+Run f11 is a rebuild from a clean clone with build/ empty, started at
+commit e113d87 and carried to commit d7ac94c by make, which redid only the
+stages whose inputs had changed (synthesis, placement and scan stitching
+ran once). c1 and c3 are the tree stage alone on a stitched database in a
+scratch build, kx the kit-update ECO's global route alone on a saved
+legalized database, and b3 the kit-update ECO (eco/eco.sh, 7 threads) on
+the frozen design of runs e5 and s10.
+
+Synthesis repeats
+=================
+
+Three runs of flow/synth.tcl into three folders gave three netlists with
+the same cells and the same log. Checkpoints after each step (write_rtlil)
+were equal up to ABC; after ABC the same wires and cells came in another
+order, and rename -enumerate numbers cells in that order, so names and the
+placement that follows differed from run to run. read_slang -j 1 did not
+change that. Sorting the design by name (write_rtlil -sort) before the
+numbering and after flattening gave one checksum over three runs, and so a
+rebuild now repeats placement. Runs f9 and e5 came before this and cannot
+be rebuilt.
+
+Capture registers at their pins before the tree
+===============================================
+
+The tree stage (flow/satun_wf/cts.tcl with flow/satun_wf/capture.tcl) now
+removes the buffers between each dout1 pin of banks 0 to 3 and its capture
+register and puts the register at the pin, in two rows, before it builds
+the tree. On f9's stitched database (c1) and on f11's::
+
+    capture registers: 199 buffers removed, 128 of 128 registers put at their
+      dout1 pins, farthest 14.4 um from its pin once legal
+
+c1 otherwise matched f9's tree stage (-0.208 ns at ss after repair against
+-0.243 ns). The tree then fits the registers where they stand, and the ECO
+round no longer moves them.
+
+scan_en and rst_core_n trees
+============================
+
+On f11's stitched database the tree stage's repair ended at -1.255 ns at
+ss (TNS -380.5 ns). Every failing endpoint was an SCE pin: scan_en passed
+20 stages of buf_16 and single-fanout rebuffer cells, 8.5 ns from its port
+buffer to the register-bus crossing. Run c3 removed the buffers below the
+port (261) and below the reset bypass gate (83) and gave scan_en's 6,770
+loads and rst_core_n's 954 bisection trees of buf_16 stages, the same
+procedure as the register trees::
+
+    cts: scan_en_tree: 261 buffers removed, 6770 loads on a tree from scan_en
+    cts: rst_core_n_tree: 83 buffers removed, 954 loads on a tree from rst_core_n
+    repaired     ss_100C_1v60   setup WNS    0.467 ns  TNS      0.000 ns  hold WNS    0.442 ns
+    repaired     ff_n40C_1v95   setup WNS    4.107 ns  TNS      0.000 ns  hold WNS    0.097 ns
+
+f11's tree stage at d7ac94c gave the same figures, and the own clock check
+on its estimated parasitics passed: insertion 3.274 ns, skew 0.599 ns and
+clock slew 0.382 ns at ss, every capture margin positive.
+
+Global route of the kit-update ECO
+==================================
+
+b2's global route left 3,562 congested GCells, nearly all at capacity 0
+over banks 0 and 2, with nets of the address generator, which sits in the
+write channel between rows A and B (2,614 cells in 516 x 76 um). The
+router counts every wire left in place; where changed nets are dense among
+unchanged ones it finds no room and crosses the SRAMs. On the legalized
+database of the same round (kx, one session, the global route alone):
+
+==========================================  ====================  ===========
+nets routed again                           congested GCells      detoured
+==========================================  ====================  ===========
+changed nets only (12,251)                  3,723                 not counted
+and every net with a pin in the channel     16                    not counted
+  (9,067 more)
+and the nets with a pin within 7 um of an   11                    56
+  overflowing net's pins (9,007 more)
+==========================================  ====================  ===========
+
+A detoured net is routed over twice its half-perimeter (5% more a pin)
+plus 50 um. A second global route in the same session stops with
+GRT-0228, so the ECO round (eco_route) now stops the session once with the
+nets around the overflowing and detoured nets listed, and runs it again.
+The same detours explain the electrical misses of the frozen design: on
+sign-off's parasitics 954 pins miss the 0.5 ns slew limit at ss, and on
+placement estimates, which the round's repair uses, 42. cfg_basis[30] has
+55 um between its pins and was routed 590 um long by e5's reroute (133 fF
+against 10.5 fF estimated, 1.83 ns of slew). f9's route_detail database
+already had 301 nets over three times their half-perimeter plus 100 um,
+and e5's 414. The flow's ECO passes now route those again as well.
