@@ -89,3 +89,35 @@ placement estimates, which the round's repair uses, 42. cfg_basis[30] has
 against 10.5 fF estimated, 1.83 ns of slew). f9's route_detail database
 already had 301 nets over three times their half-perimeter plus 100 um,
 and e5's 414. The flow's ECO passes now route those again as well.
+
+fc2: row C mirrored, with the enable and reset nets left to the tree
+====================================================================
+
+Run fc (session before) mirrored row C (MX and R180) so that its read face
+looks into the write channel between rows B and C, with capture fences for
+banks 4 and 5 at the channel's top, and stopped twice in global placement
+with RSZ-2008 at the reset bypass gate's output. fc2 is the same floorplan
+on f11's netlist with the flow of commit d7ac94c, the scan_en and
+rst_core_n nets kept dont_touch during global placement (their trees come
+from the tree stage), in a scratch build at 7 threads, to the global
+route:
+
+- Global placement, its repair and the detailed placement passed; no
+  RSZ-2008.
+- Tree stage: 307 buffers removed on the dout1 nets, 192 of 192 capture
+  registers put at their pins, the farthest 15.0 um from it; +0.519 ns
+  at ss and +0.100 ns of hold at ff after repair.
+- Global route: 0 congested GCells, -0.606 ns at ss before route repair.
+- The antenna repair stopped with DPL-0036: eleven diodes for net21783,
+  the write data din0[24] of bank 4, could not be placed. Mirrored, row C
+  has its write port (din0, addr0, wmask0 and controls) on its top edge,
+  which faces the die margin, where there are no rows: the diode's site
+  lies above the die, and the nearest rows are below the macro, over
+  270 um away.
+
+Mirroring row C so mends the dout1 load (64 capacitance misses of the
+frozen design) but moves the same problem to the write inputs, whose
+antennas then have nowhere to take a diode or a buffer. It needs rows
+above row C, which the outline has no room for unless row C moves down
+into the write channel. This is the fourth attempt at row C's dout1 load
+(x2, x3, f8 and fc2); its row stays in signoff/pending.
