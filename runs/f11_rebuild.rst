@@ -121,3 +121,48 @@ antennas then have nowhere to take a diode or a buffer. It needs rows
 above row C, which the outline has no room for unless row C moves down
 into the write channel. This is the fourth attempt at row C's dout1 load
 (x2, x3, f8 and fc2); its row stays in signoff/pending.
+
+b3 and b4: the kit-update ECO's route with rip-up
+=================================================
+
+b3 is eco/eco.sh of commit 5881224 on the frozen design of run e5 at 7
+threads; b4 the same with global-route layer adjustments of 0.1 on met1
+and met2 and 0.05 on met3 and met4 in the round (a scratch change). Both
+were stopped in their detailed route, to free the cores for f11.
+
+=====================  ==========================  ==========================
+                       b3 (no adjustment)          b4 (0.1, 0.1, 0.05, 0.05)
+=====================  ==========================  ==========================
+first global route     12,251 nets, 3,562 congested changed nets only
+second                 21,258 nets                  35,809 nets, 371 congested,
+                                                    122 detoured
+third                  28,808 nets, 2 congested,   44,671 nets, 126 congested,
+                       13 detoured                 71 detoured
+detailed route         54,226, 36,889, 32,255       not reached
+                       violations after its first
+                       three passes
+=====================  ==========================  ==========================
+
+The adjustments take room that the wires left in place already hold, so
+the global route detours more and the rip-up grows; the round keeps no
+adjustment. With 28,808 nets routed again the detailed route starts from
+as many violations as the flow's own first route (44,881 in f11) and
+converges at the same pace, so the kit-update ECO costs about one detailed
+route: over an hour at 8 threads. b2's detailed route (no rip-up, 3,562
+congested GCells) had come down from 40,992 to about 4,883 in ten passes.
+
+f11 to the detailed route
+=========================
+
+::
+
+    cts       repaired  ss  setup WNS  0.467 ns   hold WNS 0.442 ns
+    route_global        0 congested GCells
+    route_repair  round 1  ss  setup WNS  0.094 ns   hold WNS 0.446 ns (ff 0.109 ns)
+    route_detail  0 router markers, antenna nets 84, 19, then 1 over its rounds
+    extracted (flow's rules)  ss setup WNS 0.300 ns, ff hold WNS 0.111 ns
+    3,885 s at 8 threads
+
+Against f10 (-0.895 ns at the same point, 2 overflowing GCells, no route
+repair) the enable and reset trees and the capture registers placed before
+the tree left the route repair nothing it could not close.
