@@ -133,12 +133,13 @@ were stopped in their detailed route, to free the cores for f11.
 =====================  ==========================  ==========================
                        b3 (no adjustment)          b4 (0.1, 0.1, 0.05, 0.05)
 =====================  ==========================  ==========================
-first global route     12,251 nets, 3,562 congested changed nets only
-second                 21,258 nets                  35,809 nets, 371 congested,
-                                                    122 detoured
-third                  28,808 nets, 2 congested,   44,671 nets, 126 congested,
-                       13 detoured                 71 detoured
-detailed route         54,226, 36,889, 32,255       not reached
+first global route     12,251 nets: 3,562          12,251 nets: 5,280
+                       congested, 366 detoured     congested, 462 detoured
+second                 28,808 nets: 2 congested,   35,809 nets: 371 congested,
+                       13 detoured                 122 detoured
+third                  not needed                  44,671 nets: 126 congested,
+                                                   71 detoured
+detailed route         54,226, 36,889, 32,255      not reached
                        violations after its first
                        three passes
 =====================  ==========================  ==========================
