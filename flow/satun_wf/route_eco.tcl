@@ -167,7 +167,7 @@ proc eco_net_hpwl {net} {
     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
 }
 
-# Detoured nets: routed length over twice the half-perimeter (and 5% more a pin) plus 50 um, from the global route (KIND
+# Detoured nets: routed length over three times the half-perimeter (and 5% more a pin) plus 100 um, from the global route (KIND
 # global) or the wires in the database (KIND detailed). A detour is what the extraction sees and the
 # repair's placement estimates do not (frozen design e5: cfg_basis[30], 55 um between its pins,
 # routed 590 um long, 133 fF against 10.5 fF estimated, 1.83 ns of slew at ss; 954 pins over the
@@ -186,16 +186,18 @@ proc eco_detoured {stage nets kind} {
   set detoured {}
   set channel [open $file r]
   while {[gets $channel line] >= 0} {
-    if {![regexp {^grt: (\S+) ([0-9.eE+-]+) } $line -> name length]} {
+    if {![regexp {^(?:grt|drt): (\S+) ([0-9.eE+-]+) } $line -> name length]} {
       continue
     }
     set net [$chip findNet $name]
     if {$net eq "NULL"} {
       error "$stage: wire-length report names $name, which is not a net"
     }
-    # A tree over many pins is longer than their half-perimeter by itself
+    # A tree over many pins is longer than their half-perimeter by itself, and a net across an SRAM
+    # goes round it: at three times the half-perimeter plus 100 um, a net whose pins lie a macro's
+    # width apart still has room for the way round.
     set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-    if {$length > (2.0 + 0.05 * $pins) * [eco_net_hpwl $net] + 50.0} {
+    if {$length > (3.0 + 0.05 * $pins) * [eco_net_hpwl $net] + 100.0} {
       lappend detoured $name
     }
   }
@@ -220,7 +222,9 @@ proc eco_ripup {stage over routed} {
       lappend xs $x
       lappend ys $y
     }
-    if {[llength $xs] == 0} {
+    # A long net's box holds a whole region; its neighbours are taken only where it is local.
+    if {[llength $xs] == 0 || [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]] > 300.0} {
       continue
     }
     set box [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
