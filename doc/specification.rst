@@ -924,16 +924,28 @@ and load with 20% to spare, which leaves the round less to do.
     with 0.05 ns, twice around a legalization in which every unchanged cell
     is locked. The dout1 nets are kept from repair, since no buffer could
     stand nearer the pin than its register.
-4   The wires of every changed net are destroyed, and those nets are routed
-    again, globally and in detail, with no layer adjustment, since the wires
-    left in place already take their tracks. Up to three antenna rounds
-    follow, each giving SRAM inputs that still break the ratio their buffer
-    first.
+4   The wires of every changed net are destroyed, with those of every net
+    that the route before left detoured (over three times its
+    half-perimeter plus 100 um), and those nets are routed again, globally
+    and in detail, with no layer adjustment, since the wires left in place
+    already take their tracks. Where the global route overflows or detours
+    more than 20 nets, the unchanged nets with a pin within 7 um of a local
+    overflowing or detoured net's pins are added and the session runs
+    again, up to twice. Up to three antenna rounds follow, each giving SRAM
+    inputs that still break the ratio their buffer first.
 5   Steps 2 to 4 run a second time on the new extraction, for what the
     first pass left: its antenna diodes came after its repair, and its new
     wires differ from the estimates that repair saw. The stage fails on any
     router marker.
 ==  ==========================================================================
+
+Detours are what the repair does not see. It times changed nets on
+placement estimates, and on the frozen design of run e5 those estimates
+gave 42 pins over the slew limit at ss where sign-off's parasitics gave
+954: cfg_basis[30], with 55 um between its pins, had been routed 590 um
+long (133 fF against 10.5 fF estimated). The round's global router, which
+counts every wire left in place, had sent it round a full patch. Rerouting
+the neighbours of such nets gives it room again (runs/f11_rebuild.rst).
 
 The tree stage puts the capture registers of banks 0 to 3 at their dout1
 pins before it builds the tree (flow/satun_wf/capture.tcl): the repair
