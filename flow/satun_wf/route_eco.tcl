@@ -406,6 +406,85 @@ proc eco_repair {setup_margin hold_margin} {
   return -options $options $message
 }
 
+# Drivers of the nets over the slew limit on the extracted parasitics
+# The repair times every net on placement estimates, which miss what the routed wire adds: routing
+# longer than a Steiner tree and the coupling to its neighbours. f11's first ECO pass began with
+# 1,740 pins over the limit at ss on extracted parasitics and its second with 855, most just over,
+# while repair at 10% to spare found far fewer on estimates (e5: 710 against 1,167). Before the
+# repair, while the extraction is loaded, the driver of every net with a pin over the limit gets
+# the next size of its own family with at least twice its drive, where the library has one that is
+# allowed. Delay cells, clock nets, nets kept from repair and SRAM outputs are left alone.
+proc eco_allowed_master {name} {
+  set patterns $::dont_use_cells
+  if {[info exists ::env(ECO_KIT)]} {
+    set channel [open $::env(ECO_KIT)/dont_use.txt r]
+    lappend patterns {*}[split [string trim [read $channel]]]
+    close $channel
+  }
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 0
+    }
+  }
+  return [expr {[[ord::get_db] findMaster $name] ne "NULL"}]
+}
+
+proc eco_upsize_slew_drivers {stage} {
+  set chip [ord::get_db_block]
+  set report $::build/$stage/slew_violators.txt
+  report_check_types -max_slew -violators > $report
+  set channel [open $report r]
+  set drivers [dict create]
+  set pins 0
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      continue
+    }
+    incr pins
+    set slash [string last / $pin]
+    # The timer prints bus brackets bare, the database holds them escaped
+    set name [string range $pin 0 [expr {$slash - 1}]]
+    set inst [$chip findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$chip findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "$stage: slew report names $pin, whose instance is not in the database"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+      continue
+    }
+    set cell [$driver getInst]
+    if {[[$cell getMaster] isBlock] || [$cell isDoNotTouch]} {
+      continue
+    }
+    dict set drivers [$cell getName] $cell
+  }
+  close $channel
+  set upsized 0
+  dict for {name cell} $drivers {
+    set master [[$cell getMaster] getName]
+    if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> family size] || [regexp {dly|diode|conb} $family]} {
+      continue
+    }
+    foreach bigger {2 3 4 6 8 12 16} {
+      if {$bigger >= 2 * $size && [eco_allowed_master ${family}_$bigger]} {
+        $cell swapMaster [[ord::get_db] findMaster ${family}_$bigger]
+        incr upsized
+        break
+      }
+    }
+  }
+  eco_summary $stage "slew on extracted parasitics: $pins pins over the limit, [dict size $drivers] drivers, $upsized upsized"
+  return $upsized
+}
+
 # Antenna breaks at SRAM inputs
 # The SRAM's input pins carry 0.06 um2 of gate area, so a long met3 or met4 run into one breaks the
 # ratio after three rounds of diodes (run s9: six SRAM inputs, worst 11,629 against 9,051 on met4). A
@@ -677,6 +756,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
       eco_summary route_eco [format "capture registers: farthest %.1f um from its dout1 pin" [capture_distance route_eco]]
     }
     eco_sram_antenna_buffers route_eco [report_file route_eco antennas_before.txt]
+    eco_upsize_slew_drivers route_eco
 
     # Repair again once the changed cells are legal, because the locked neighbours can push a cell
     # far from where the first pass sized it (up to 405 um in run a2).
