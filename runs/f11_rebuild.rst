@@ -167,3 +167,71 @@ f11 to the detailed route
 Against f10 (-0.895 ns at the same point, 2 overflowing GCells, no route
 repair) the enable and reset trees and the capture registers placed before
 the tree left the route repair nothing it could not close.
+
+f11's ECO round and sign-off run s12
+====================================
+
+The ECO round (route_eco.tcl of commit eb56cb4, 8 threads) on f11's routed
+database; its first start, with the detour check of commit 5881224, was
+stopped in pass 1 when that check was found to read no detailed-route
+line and to rip up 11,139 nets round 62 long nets that go round the
+SRAMs::
+
+    pass 1
+    before 1   ss  setup WNS  -0.004 ns   hold WNS 0.416 ns; slew misses 1740, capacitance misses 73
+    capture registers: 0 buffers removed, farthest 15.2 um from its dout1 pin
+    instances: 61 added, 0 removed, 501 resized, 0 moved
+    detoured nets before: 60
+    1678 nets to route again (two DRT-1231 restarts added one net each)
+    global route: 0 congested GCells, 6 detoured nets
+    detailed route: 0 router markers, 30 antenna nets
+    antenna buffers at SRAM inputs: 11; antenna round 1: 161 diodes, 0 antenna nets
+    pass 2
+    before 2   ss  setup WNS   0.477 ns   hold WNS 0.433 ns; slew misses 855, capacitance misses 64
+    instances: 11 added, 0 removed, 102 resized; 393 nets to route again
+    global route: 0 congested GCells; detailed route: 0 router markers, 3 antenna nets
+    antenna round 1: 25 diodes, 0 antenna nets
+    after      ss  setup WNS   0.479 ns   hold WNS 0.436 ns; ff hold WNS 0.101 ns
+    after      slew misses 838, capacitance misses 64
+    runtime 52 min
+
+Sign-off run s12 is flow/signoff.sh with SIGNOFF_RECORD=1 on f11's final
+database (make signoff_frozen in the clean clone, flow of commit
+eb56cb4). It ended SIGNOFF FAIL: 25 checks passed; antenna and clocks
+failed only on their pending rows, under which nothing failed any more;
+electrical was open. With the pending list renewed, `signoff run --only
+antenna,clocks,electrical` is run s12p below.
+
+==========================  ================================================
+figure                      s12
+==========================  ================================================
+setup, worst                +0.479 ns (ss)
+hold, worst                 +0.034 ns
+antenna                     0 nets over the ratio
+clocks check                passes, 150 ps at tt included
+slew over 0.5 ns            838 pins at ss, 75 at tt, 21 at ff, on 80 nets
+capacitance over limit      64 dout1 pins of row C (worst 103.6 fF)
+DRC, LVS                    clean
+IR, power                   pass; 116.85 mW
+cell area                   630,088 um2
+own clock_insertion         3.968 ns at ss (4.0)
+own clock_skew              1.119 ns at ss (0.7): missed
+own clock_slew              0.956 ns at ss (0.5): missed
+own sram_capture            +0.024 ns (bank 5, ff)
+every other own check       passes
+==========================  ================================================
+
+Two causes are left, both found in s12's reports:
+
+- 674 of the 838 slew misses are antenna diode pins, on 80 nets in all.
+  The worst nets carry 50 to 55 diodes for one real load (net22625 has
+  57 pins, 55 of them diodes): each antenna round of the global route, the
+  detailed route and the ECO round adds diodes to the same long nets, and
+  they come after the last slew repair.
+- Bank 2's capture stage stood at (384, 522), below row B, halfway
+  between its node and its gate at (361, 952) above row B, because the
+  gate now stands at the centroid of registers spread along the whole read
+  face. Its 3,051 um of wire round the macro gave 0.956 ns of slew and
+  made clk1 of bank 2 the latest pin (3.968 ns, skew 1.119 ns). The tree
+  stage of commit after eb56cb4 puts such a stage on the gate's side of
+  the macro, by its edge facing the centre strip.
