@@ -434,10 +434,25 @@ foreach iterm $sram_pins {
 # A capture branch's stage stands halfway between its gate, beside the bank's read face in a margin band or
 # the write channel, and the node that drives it. At the gate it left the read node 1,330 um of wire (0.81 ns
 # of slew at ss on the closing run's first tree).
+# Where the bank's own macro lies between the node and the gate (the node in a read gap, the gate at
+# the far face), the halfway point can fall on the macro's other side, and the stage's wire then goes
+# round the macro: run f11's bank 2 stage stood below row B with its gate above it, 3,051 um of routed
+# wire, 0.956 ns of slew and 1.119 ns of skew at ss on extracted parasitics. There the stage stands on
+# the gate's side, beside the macro's edge that faces the centre strip.
 dict for {bank iterm} $capture_gates {
   set source [expr {[tree_levels [$iterm getInst]] > 1 ? $west_location : $pipe_location}]
   lassign [iterm_location $iterm] gate_x gate_y
   set location [list [expr {([lindex $source 0] + $gate_x) / 2}] [expr {([lindex $source 1] + $gate_y) / 2}]]
+  set macro [$chip findInst "u_corner_turn.g_bank\\\[$bank\\\].u_sram.u_macro"]
+  if {$macro eq "NULL"} {
+    error "clk: no SRAM instance for bank $bank"
+  }
+  lassign [box_microns [$macro getBBox]] mx0 my0 mx1 my1
+  set source_y [lindex $source 1]
+  if {($gate_y > $my1 && $source_y < $my0) || ($gate_y < $my0 && $source_y > $my1)} {
+    set edge_x [expr {abs($mx1 - $centre_x) < abs($mx0 - $centre_x) ? $mx1 + 6.0 : $mx0 - 6.0}]
+    set location [list $edge_x $gate_y]
+  }
   dict set branches clk_capture$bank [list [list $iterm] $location]
 }
 set register_groups {}
