@@ -340,3 +340,63 @@ Area is standard-cell area after repair, without taps and SRAMs.
      - 0 DRC, LVS clean; SIGNOFF FAIL (clocks at tt, a stale pending row)
      - 622,214 (sign-off's cell_area_um2)
      - closing_runs.rst
+   * - c3
+     - cc91019
+     - tree stage alone with the scan_en and rst_core_n trees, on f11's stitched database (commit d7ac94c's cts.tcl)
+     - +0.467 (estimates)
+     - 0
+     - +0.097 (ff)
+     - n/a
+     - n/a
+     - n/a
+     - f11_rebuild.rst
+   * - fc2
+     - cc91019
+     - row C mirrored, enable and reset nets dont_touch in global placement; scratch build to the global route
+     - -0.606 (global route, before route repair)
+     - -6.548
+     - +0.121 (ff)
+     - 0 GCells; antenna repair stopped with DPL-0036 at row C's write inputs
+     - n/a
+     - n/a
+     - f11_rebuild.rst
+   * - b3
+     - cc91019
+     - kit ECO on the frozen design of e5 with the rip-up (commit 5881224), stopped in its detailed route
+     - before repair -0.287
+     - -0.754
+     - n/a
+     - 3,562 then 2 GCells (28,808 nets routed again)
+     - 32,255 violations after three passes
+     - n/a
+     - f11_rebuild.rst
+   * - b4
+     - cc91019
+     - as b3 with layer adjustments in the round (scratch change), stopped in its third global route
+     - before repair -0.287
+     - -0.754
+     - n/a
+     - 5,280, 371, then 126 GCells (44,671 nets)
+     - n/a
+     - n/a
+     - f11_rebuild.rst
+   * - f11
+     - cc91019
+     - clean clone, build/ empty, make at e113d87 to d7ac94c through the detailed route, then make signoff_frozen at eb56cb4 (ECO round, finish)
+     - +0.479 (sign-off's rules, ECO round's after figure)
+     - 0
+     - +0.101 (ff)
+     - 0 GCells
+     - 0 markers, 0 antenna nets
+     - 838 slew misses, 64 capacitance misses
+     - f11_rebuild.rst
+   * - s12
+     - cc91019
+     - whole sign-off on f11, both modes, SIGNOFF_RECORD=1 (flow of commit eb56cb4)
+     - +0.479
+     - 0
+     - +0.034
+     - 0
+     - 0 DRC, LVS clean; SIGNOFF FAIL (stale antenna and clocks rows; electrical open; own clock skew and slew)
+     - 630,088 (sign-off's cell_area_um2)
+     - f11_rebuild.rst
