@@ -5,16 +5,17 @@ velocity estimator. It turns beamformed samples into ensembles in a corner-turn 
 ensemble down by its tissue phase and removes the clutter with an adaptive polynomial regression, at one complex
 sample per cycle of its 75 MHz clock on sky130hd. It is built with NUM_BASIS = 2, so the regression order is 0 or 1.
 
-![Routed layout, frozen design of run e5](runs/routed_layout.png)
+![Routed layout, frozen design of run f11](runs/routed_layout.png)
 
-The picture is the frozen design: the routed database of run f9 after the two ECO passes of run e5. The two SRAM
-columns stand against the west and east edges, each with a read gap between its lower rows and a write channel
-between its upper rows, and the filter pipeline fills the centre strip (the specification, section Floorplan and
-physical plan). Neither level is signed off. The frozen design's whole sign-off run (s10) ends SIGNOFF FAIL, and
-with the pending list as amended after it, its open items are antennas (one net), slew and load, the clocks check's
-slew at the capture registers at tt, and the own SRAM capture check; the kit-update ECO is given in the ECO column
-of the targets. Setup and hold at every corner and mode, routing, DRC, LVS, the rtl and equiv checks, IR and every
-other own check pass on the frozen design. Release 1.0 is not declared.
+The picture is the frozen design: run f11, rebuilt by make from a clean clone with build/ empty, routed and taken
+through the ECO round and the finish stage. The two SRAM columns stand against the west and east edges, each with a
+read gap between its lower rows and a write channel between its upper rows, and the filter pipeline fills the
+centre strip (the specification, section Floorplan and physical plan). Neither level is signed off. The frozen
+design's whole sign-off run (s12) ends SIGNOFF FAIL; with the pending list as renewed after it, its one open check
+is electrical (row C's dout1 load and 838 slew pins), and the own clock skew and clock slew checks miss at one
+capture stage. Setup and hold at every corner and mode, antennas, the clocks check, routing, DRC, LVS, IR, the rtl
+and equiv checks and every other own check pass. The kit-update ECO has not run on this design. Release 1.0 is not
+declared.
 
 The specification (doc/specification.rst) gives the function, the arithmetic, the schedule and the physical plan.
 The interface description (doc/interface.rst) gives what is seen at the ports and registers, and the design review
@@ -76,41 +77,42 @@ which includes the specification's limits in signoff/satun_wf.limits.toml.
 
 ## Targets
 
-Figures come from the runs recorded in runs/closing_runs.rst, made at commit 4d93b52 and before: the RTL of commit
-cc91019, routed in run f9 with the flow of commit c1b04e6, then the ECO round of commit 7d2bf13 (run e5) and the finish
-stage; sign-off run s10 with SIGNOFF_RECORD=1 on that database, and the kit-update ECO b2 (eco/eco.sh of commit 7d2bf13) from it.
-b2 had not finished its detailed route at this commit, so its sign-off (s11) has not run; the ECO column gives
-what b2 measured before its repair, at the kit update's RC. Timing is on parasitics extracted at ss, 1.60 V, 100 C
-with 5% OCV, hold at every corner.
+Frozen figures come from runs f11 and s12 (runs/f11_rebuild.rst): the RTL of commit cc91019, built by make in a clean
+clone from commit e113d87 up to the flow of commit eb56cb4 (each stage redone only where its inputs changed), and
+sign-off run s12 with SIGNOFF_RECORD=1 on it. The README and records were brought up to date at the commit that
+carries this text; the flow commits after eb56cb4 (the ECO round's slew upsizing, the tree stage's capture stage)
+are not in f11. Timing is on parasitics extracted at ss, 1.60 V, 100 C with 5% OCV, hold at every corner. The
+kit-update ECO has not run on f11: the ECO column gives what runs b2 and b3 measured on the earlier frozen design
+(f9 with e5), before repair and at the kit update's RC, and is marked so.
 
-| target | specification | frozen (e5, s10) | ECO (b2) |
+| target | specification | frozen (f11, s12) | ECO |
 |---|---|---|---|
-| core clock `clk` | 75 MHz (13.333 ns) | +0.099 ns worst setup at ss (func) | before repair, frozen design at the new RC: -0.287 ns (TNS -0.754 ns); after: not measured |
-| register bus clock `s_axil_aclk` | 37.5 MHz (26.666 ns), asynchronous to `clk` | within the clk figure | not measured |
-| scan shift clock | 25 MHz (40 ns) | +3.822 ns setup at ss | not measured |
-| hold | no negative slack at any corner | +0.023 ns worst (shift, ff); func +0.088 ns at ff | before repair: +0.107 ns (func, ff); after: not measured |
-| port budgets | 5.3, 6.0 and 13.3 ns | sign-off's constrained and sdc checks pass | not measured |
-| modes | functional and scan shift, full scan | both timed; eight chains shift on the final netlist | not measured |
-| clock insertion delay | at most 4.0 ns from the corner pin | 3.409 ns at ss | not measured |
-| clock skew | at most 0.7 ns | 0.473 ns at ss | not measured |
-| clock slew | SDC 0.5 ns at every tree pin; sign-off 150 ps at clock pins at tt | 0.464 ns at ss; 201 ps at tt at 128 capture register pins of banks 0 to 3: missed | not measured |
-| SRAM capture | clk1 after the capture registers by their hold | -0.022 ns (bank 1, ff), 16 of 36 items: missed | not measured |
-| outline | 1.4:1 rectangle, 46% starting utilization | die 2018.24 x 1441.60 um (1.400:1, 2,909,495 um2), 46.15% | not measured |
-| pin edges | input west, output east, register bus south, `clk` southwest | floorplan check passes | not measured |
-| routing layers | signals met1 to met4, power met4 and met5 | no signal wire outside met1 to met4 | not measured |
-| routing, DRC, LVS | clean | 0 router markers, 0 DRC results, LVS clean | not measured |
-| antennas | no net over the ratio | 1 net (net24053, met1, 1,051 against 400): missed | before repair: 1 net |
-| slew, load | Liberty's and the SDC's limits | 954 slew misses at ss (worst 1.827 ns), 91 capacitance misses, 64 at row C's dout1 pins: missed | before repair at the new RC: 1,451 slew misses, 102 capacitance misses; after the swaps 5,643 slew misses |
-| static IR drop | within 3% per rail, 5 mW per SRAM | VDD 7.84 mV (0.44%), VSS 7.25 mV (0.40%) | not measured |
-| power | no target; the grid was sized for about 110 mW | 116.48 mW on the workload | not measured |
-| latency | at most 2N + 41 cycles | worst 45 cycles against 60 (lat_n8_g1) | not measured |
-| throughput | at least 990 samples per 1000 cycles | 1000 on the workload run | not measured |
+| core clock `clk` | 75 MHz (13.333 ns) | +0.479 ns worst setup at ss (func) | not run on f11; on e5's design before repair: -0.287 ns (TNS -0.754 ns) |
+| register bus clock `s_axil_aclk` | 37.5 MHz (26.666 ns), asynchronous to `clk` | within the clk figure | not run |
+| scan shift clock | 25 MHz (40 ns) | +3.686 ns setup at ss | not run |
+| hold | no negative slack at any corner | +0.034 ns worst (shift, ff, from the input port s_axis_tdata); func +0.109 ns at ff | not run on f11; on e5's design before repair: +0.107 ns (func, ff) |
+| port budgets | 5.3, 6.0 and 13.3 ns | sign-off's constrained and sdc checks pass | not run |
+| modes | functional and scan shift, full scan | both timed; eight chains shift 6,763 flops on the final netlist | not run |
+| clock insertion delay | at most 4.0 ns from the corner pin | 3.968 ns at ss (bank 2's clk1, behind the detoured capture stage) | not run |
+| clock skew | at most 0.7 ns | 1.119 ns at ss: missed (bank 2's capture stage, fixed in the tree stage after f11) | not run |
+| clock slew | SDC 0.5 ns at every tree pin; sign-off 150 ps at clock pins at tt | sign-off's clocks check passes; own 0.956 ns at ss at bank 2's capture gate: missed | not run |
+| SRAM capture | clk1 after the capture registers by their hold | +0.024 ns (bank 5, ff) | not run |
+| outline | 1.4:1 rectangle, 46% starting utilization | die 2018.24 x 1441.60 um (1.400:1, 2,909,495 um2), 46.15% | not run |
+| pin edges | input west, output east, register bus south, `clk` southwest | floorplan check passes | not run |
+| routing layers | signals met1 to met4, power met4 and met5 | no signal wire outside met1 to met4 | not run |
+| routing, DRC, LVS | clean | 0 router markers, 0 DRC results, LVS clean | not run |
+| antennas | no net over the ratio | 0 nets | not run |
+| slew, load | Liberty's and the SDC's limits | 838 slew misses at ss (worst 1.381 ns) on 80 nets, 674 of them diode pins; 64 capacitance misses, all row C dout1 (worst 103.6 fF): missed | not run on f11; on e5's design at the new RC: 1,451 slew misses before repair |
+| static IR drop | within 3% per rail, 5 mW per SRAM | VDD 7.74 mV (0.43%), VSS 7.12 mV (0.40%) | not run |
+| power | no target; the grid was sized for about 110 mW | 116.85 mW on the workload | not run |
+| latency | at most 2N + 41 cycles | worst 45 cycles against 60 (lat_n8_g1) | not run |
+| throughput | at least 990 samples per 1000 cycles | 1000 on the workload run | not run |
 | size | about 64,000 cells at NUM_BASIS 2, at most 80,000 | 64,631 cells at synthesis | same netlist source |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.46% and 98.32%; 28 of 30 and 20 of 20; the two survivors proved to change no output | RTL checks not repeated |
-| equivalence to the RTL | every register | the rtl and equiv checks pass; 277 of 20,922 compare points rest on 20,000 random cycles, not a proof | not measured |
-| ECO: banned cells | no x1 mux2, mux4, xor2 or xnor2 and no clkdlybuf4s | 3,477 in the frozen database (b2's count) | all 3,477 swapped one for one (2,941 xor2, 515 xnor2, 21 mux2); after: not measured |
-| ECO: changes | under 5% changed beyond the swaps | n/a | the ECO round counted 426 added, 2 removed and 1,868 resized beyond the 3,477 swaps; own check not run |
-| ECO: outline, macros, pins | unchanged | n/a | not measured |
+| equivalence to the RTL | every register | the rtl and equiv checks pass; 334 of 20,922 compare points rest on 20,000 random cycles, not a proof | not run |
+| ECO: banned cells | no x1 mux2, mux4, xor2 or xnor2 and no clkdlybuf4s | not counted on f11 | on e5's design: 3,477 swapped one for one (b2, b3) |
+| ECO: changes | under 5% changed beyond the swaps | n/a | on e5's design: 426 added, 2 removed, 1,868 resized beyond the swaps by the round's count; own check not run |
+| ECO: outline, macros, pins | unchanged | n/a | not run |
 
 ## RTL freeze
 
@@ -127,27 +129,27 @@ the south margin for row A's capture registers (runs/x2_x3_bands_and_capture.rst
 ## State
 
 Closed: the specification, reference model, full RTL at size, the self-checking testbench with coverage and
-mutants and formal proofs for the two surviving mutants, the constraints of both modes, the flow from synthesis to a
-routed database with no router marker, the ECO round on the routed database as the stage that the finish stage
-reads (make route_eco), fill, DEF, netlists and a GDS that streams with its vias, labels and cells, scan stitching
-with its shift simulation, the four-state, floorplan, clock tree and latency checks, the frozen level of `make
-signoff` (flow/signoff.sh, run s10) and its record runs/signoff.csv, and the hand-off views of the frozen design
-(the command of `make handoff`, doc/integration.rst). The ECO level is written (`make eco`, `make signoff_eco` with
-LEVEL=eco and the checks in eco/checks, `make handoff_eco`); its run b2 on the frozen design had not finished at this
-commit, so neither its sign-off nor its views have run.
+mutants and formal proofs for the two surviving mutants, the constraints of both modes, a synthesis that writes the
+same netlist at every run, the flow from synthesis to a routed database with no router marker and no antenna net,
+the ECO round on the routed database as the stage that the finish stage reads (make route_eco), fill, DEF, netlists
+and a GDS that streams with its vias, labels and cells, scan stitching with its shift simulation, the four-state,
+floorplan, clock tree and latency checks, the frozen level of `make signoff` (flow/signoff.sh, run s12) and its
+record runs/signoff.csv, and the hand-off views (the command of `make handoff`, doc/integration.rst). The ECO level
+is written (`make eco`, `make signoff_eco` with LEVEL=eco and the checks in eco/checks, `make handoff_eco`); it has
+not run on f11.
 
 Open on the frozen design, each with its row in signoff/pending:
-- Capacitance over 27.56 fF at 64 dout1 pins of row C, whose north margin has no rows; every north band tried
-  overflowed the global route (runs x2, x3, f8). 25 dout1 pins of banks 0 to 3 miss too, most by under 10 fF: a row
-  of 32 capture registers is longer than the pins' span. A different floorplan, row C mirrored so that it reads into
-  the write channel as row B does, was tried once (run fc) and stopped in global placement (RSZ-2008, two tries).
-- Slew over 0.5 ns at 954 pins at ss after the two ECO passes (5,731 before them).
-- The clocks check (201 ps at tt against 150) and the own SRAM capture check (-0.022 ns) at the capture registers of
-  banks 0 to 3. Both passed in run s9. The ECO round moves those registers to their pins, and their clock leaves
-  grow; the round does not yet rebuild the leaves or pad clk1 after the moves.
-- One antenna net (net24053), a met1 run along the core top, over the ratio through every antenna round.
+- Capacitance over 27.56 fF at the 64 dout1 pins of row C, whose north margin has no rows. Four attempts failed:
+  north bands (runs x2, x3, f8) overflowed the global route, and row C mirrored (run fc2) routed but put its write
+  inputs at the rowless margin, where their antenna diodes could not be placed.
+- Slew over 0.5 ns at 838 pins at ss, on 80 nets; 674 of the pins are antenna diodes, up to 55 on one net, added
+  by the antenna rounds after the last slew repair. The ECO round now upsizes the drivers of such nets on the
+  extracted parasitics first (commit 504fb22, after f11).
+- The own clock skew (1.119 ns) and clock slew (0.956 ns) checks, both at bank 2's capture stage, whose wire went
+  round row B. The tree stage now places such a stage on the gate's side of the macro; that is after f11 and needs a
+  new routed run.
 
-The rebuild from a clean checkout (run f10) reached the detailed route with a netlist of another order, and its ECO
-round stopped with DRT-1231 at a pin of an unchanged net. The stage now routes such a net as well and runs the
-session again; on f10 the second attempt got past that point, and its result is not in this commit. The CORDIC's slowest stage is still below the rest of the pipeline at placement (run x3).
-Release 1.0 is not declared, because neither level passes.
+The kit-update ECO's detailed route on the earlier frozen design converged at the pace of a whole detailed route
+(b3: 28,808 nets routed again after the rip-up around overflow), so it was stopped. The CORDIC's slowest stage is
+still below the rest of the pipeline at placement (run x3). Release 1.0 is not declared, because neither level
+passes.
