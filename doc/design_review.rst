@@ -104,7 +104,9 @@ it. A second reading of the plan added the cases S1 to S5.
      - Own clock arrival script. On the designed tree with estimated
        parasitics (run c5) every bank passes at every corner and mode, the
        least margin +0.026 ns at bank 5, ff. make signoff runs it on
-       extracted parasitics.
+       extracted parasitics: -0.022 ns in run s10, where the ECO round had
+       moved the capture registers after the tree was built, and +0.024 ns
+       (bank 5, ff) in run s12, where the tree stage places them first.
    * - S3
      - A change of N or of the basis while the last ensembles of a frame are
        still in the pipeline cuts them short or filters them with a mixed

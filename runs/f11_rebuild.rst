@@ -235,3 +235,19 @@ Two causes are left, both found in s12's reports:
   made clk1 of bank 2 the latest pin (3.968 ns, skew 1.119 ns). The tree
   stage of commit after eb56cb4 puts such a stage on the gate's side of
   the macro, by its edge facing the centre strip.
+
+With the pending list renewed (commit 321af75), `signoff run --only
+antenna,clocks,electrical` on f11 (run s12p) gave antenna PASS, clocks PASS
+(16 of 16) and electrical OPEN (7 of 19 items; the rest under the
+electrical row).
+
+c4 is the tree stage of commit 565fbe8 on f11's stitched database. The four
+capture stages of rows A and B stand on their gates' side of the macro::
+
+    clk_capture0  (711.6, 19.0)    gate (364.0, 17.5)    clk1 pad (717.8, 28.2)
+    clk_capture1  (1304.1, 19.0)   gate (1652.1, 20.6)   clk1 pad (1303.4, 28.2)
+    clk_capture2  (713.9, 952.0)   gate (364.0, 953.2)   clk1 pad (717.4, 940.1)
+    clk_capture3  (1304.1, 954.7)  gate (1659.0, 956.3)  clk1 pad (1313.5, 951.0)
+    repaired     ss  setup WNS 0.467 ns   hold WNS 0.458 ns (ff 0.100 ns)
+
+It has not been routed.
