@@ -828,7 +828,11 @@ gate moves to the centroid of its registers. Branch nodes in the west read
 gap, each outer strip, beside the pipe gate and in the east read gap carry
 the write clocks and the rest, padded with clkbuf_8 stages to the pipe
 tree's arrival; each bank's clk1 hangs from its capture gate's stage and is
-padded to the capture rule.
+padded to the capture rule. A capture stage stands halfway between its node
+and its gate, unless the bank's own macro lies between them: then it stands
+on the gate's side, by the macro edge that faces the centre strip, since a
+stage on the far side routes round the macro (run f11: 3,051 um at bank 2,
+1.119 ns of skew at ss).
 
 ==========================  ==============  ===================
 estimated, run c5           worst corner    limit
