@@ -251,3 +251,26 @@ capture stages of rows A and B stand on their gates' side of the macro::
     repaired     ss  setup WNS 0.467 ns   hold WNS 0.458 ns (ff 0.100 ns)
 
 It has not been routed.
+
+b5: the kit-update ECO on f11
+=============================
+
+eco/eco.sh of commit bb6a80a (the round of commit 504fb22; the
+kit ECO does not call the slew upsizing) on f11's final database, 7
+threads, scratch output::
+
+    banned cells before: 3388
+    before     ss  setup WNS  0.006 ns   hold WNS 0.419 ns (ff 0.109 ns)
+    before     slew misses 1058, capacitance misses 64
+    swapped xor2_1 -> xor2_2: 2883, xnor2_1 -> xnor2_2: 484, mux2_1 -> mux2_2: 21
+    swapped    ss  setup WNS -0.043 ns; slew misses 3887
+    instances: 131 added, 0 removed, 4480 resized (swaps included), 0 moved
+    10405 nets to route again: 6677 congested GCells, 101 detoured nets
+    rip-up: 7423 nets around 578 overflowing or detoured nets added
+    17828 nets to route again: 0 congested GCells, 11 detoured nets
+
+At the kit update's RC, before repair, f11 keeps +0.006 ns at ss where the
+earlier frozen design (e5) had -0.287 ns. Beyond the 3,388 swaps the round
+added 131 cells and resized 1,092, 1,223 in all, about 1.7% of the design's
+instances by the round's count (the own check eco/checks/changes.tcl has
+not run).

@@ -14,8 +14,8 @@ centre strip (the specification, section Floorplan and physical plan). Neither l
 design's whole sign-off run (s12) ends SIGNOFF FAIL; with the pending list as renewed after it, its one open check
 is electrical (row C's dout1 load and 838 slew pins), and the own clock skew and clock slew checks miss at one
 capture stage. Setup and hold at every corner and mode, antennas, the clocks check, routing, DRC, LVS, IR, the rtl
-and equiv checks and every other own check pass. The kit-update ECO has not run on this design. Release 1.0 is not
-declared.
+and equiv checks and every other own check pass. The kit-update ECO on this design (run b5) had not finished at this
+commit. Release 1.0 is not declared.
 
 The specification (doc/specification.rst) gives the function, the arithmetic, the schedule and the physical plan.
 The interface description (doc/interface.rst) gives what is seen at the ports and registers, and the design review
@@ -82,15 +82,15 @@ clone from commit e113d87 up to the flow of commit eb56cb4 (each stage redone on
 sign-off run s12 with SIGNOFF_RECORD=1 on it. The README and records were brought up to date at the commit that
 carries this text; the flow commits after eb56cb4 (the ECO round's slew upsizing, the tree stage's capture stage)
 are not in f11. Timing is on parasitics extracted at ss, 1.60 V, 100 C with 5% OCV, hold at every corner. The
-kit-update ECO has not run on f11: the ECO column gives what runs b2 and b3 measured on the earlier frozen design
-(f9 with e5), before repair and at the kit update's RC, and is marked so.
+kit-update ECO ran on f11 as run b5 (eco/eco.sh of commit bb6a80a) and had not finished its detailed route at this
+commit: the ECO column gives what it measured up to its repair, at the kit update's RC.
 
 | target | specification | frozen (f11, s12) | ECO |
 |---|---|---|---|
-| core clock `clk` | 75 MHz (13.333 ns) | +0.479 ns worst setup at ss (func) | not run on f11; on e5's design before repair: -0.287 ns (TNS -0.754 ns) |
+| core clock `clk` | 75 MHz (13.333 ns) | +0.479 ns worst setup at ss (func) | b5 on f11, at the new RC before repair: +0.006 ns; after the swaps -0.043 ns; after repair: not measured |
 | register bus clock `s_axil_aclk` | 37.5 MHz (26.666 ns), asynchronous to `clk` | within the clk figure | not run |
 | scan shift clock | 25 MHz (40 ns) | +3.686 ns setup at ss | not run |
-| hold | no negative slack at any corner | +0.034 ns worst (shift, ff, from the input port s_axis_tdata); func +0.109 ns at ff | not run on f11; on e5's design before repair: +0.107 ns (func, ff) |
+| hold | no negative slack at any corner | +0.034 ns worst (shift, ff, from the input port s_axis_tdata); func +0.109 ns at ff | b5 before repair: +0.109 ns (func, ff); after: not measured |
 | port budgets | 5.3, 6.0 and 13.3 ns | sign-off's constrained and sdc checks pass | not run |
 | modes | functional and scan shift, full scan | both timed; eight chains shift 6,763 flops on the final netlist | not run |
 | clock insertion delay | at most 4.0 ns from the corner pin | 3.968 ns at ss (bank 2's clk1, behind the detoured capture stage) | not run |
@@ -102,7 +102,7 @@ kit-update ECO has not run on f11: the ECO column gives what runs b2 and b3 meas
 | routing layers | signals met1 to met4, power met4 and met5 | no signal wire outside met1 to met4 | not run |
 | routing, DRC, LVS | clean | 0 router markers, 0 DRC results, LVS clean | not run |
 | antennas | no net over the ratio | 0 nets | not run |
-| slew, load | Liberty's and the SDC's limits | 838 slew misses at ss (worst 1.381 ns) on 80 nets, 674 of them diode pins; 64 capacitance misses, all row C dout1 (worst 103.6 fF): missed | not run on f11; on e5's design at the new RC: 1,451 slew misses before repair |
+| slew, load | Liberty's and the SDC's limits | 838 slew misses at ss (worst 1.381 ns) on 80 nets, 674 of them diode pins; 64 capacitance misses, all row C dout1 (worst 103.6 fF): missed | b5 at the new RC: 1,058 slew misses before repair, 3,887 after the swaps; after repair: not measured |
 | static IR drop | within 3% per rail, 5 mW per SRAM | VDD 7.74 mV (0.43%), VSS 7.12 mV (0.40%) | not run |
 | power | no target; the grid was sized for about 110 mW | 116.85 mW on the workload | not run |
 | latency | at most 2N + 41 cycles | worst 45 cycles against 60 (lat_n8_g1) | not run |
@@ -110,8 +110,8 @@ kit-update ECO has not run on f11: the ECO column gives what runs b2 and b3 meas
 | size | about 64,000 cells at NUM_BASIS 2, at most 80,000 | 64,631 cells at synthesis | same netlist source |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.46% and 98.32%; 28 of 30 and 20 of 20; the two survivors proved to change no output | RTL checks not repeated |
 | equivalence to the RTL | every register | the rtl and equiv checks pass; 334 of 20,922 compare points rest on 20,000 random cycles, not a proof | not run |
-| ECO: banned cells | no x1 mux2, mux4, xor2 or xnor2 and no clkdlybuf4s | not counted on f11 | on e5's design: 3,477 swapped one for one (b2, b3) |
-| ECO: changes | under 5% changed beyond the swaps | n/a | on e5's design: 426 added, 2 removed, 1,868 resized beyond the swaps by the round's count; own check not run |
+| ECO: banned cells | no x1 mux2, mux4, xor2 or xnor2 and no clkdlybuf4s | 3,388 in f11 (b5's count) | b5: all 3,388 swapped one for one (2,883 xor2, 484 xnor2, 21 mux2); after: not counted |
+| ECO: changes | under 5% changed beyond the swaps | n/a | b5: 131 added, 1,092 resized beyond the swaps by the round's count (about 1.7%); own check not run |
 | ECO: outline, macros, pins | unchanged | n/a | not run |
 
 ## RTL freeze
@@ -135,8 +135,8 @@ the ECO round on the routed database as the stage that the finish stage reads (m
 and a GDS that streams with its vias, labels and cells, scan stitching with its shift simulation, the four-state,
 floorplan, clock tree and latency checks, the frozen level of `make signoff` (flow/signoff.sh, run s12) and its
 record runs/signoff.csv, and the hand-off views (the command of `make handoff`, doc/integration.rst). The ECO level
-is written (`make eco`, `make signoff_eco` with LEVEL=eco and the checks in eco/checks, `make handoff_eco`); it has
-not run on f11.
+is written (`make eco`, `make signoff_eco` with LEVEL=eco and the checks in eco/checks, `make handoff_eco`); its run
+on f11 (b5) had not finished its detailed route at this commit.
 
 Open on the frozen design, each with its row in signoff/pending:
 - Capacitance over 27.56 fF at the 64 dout1 pins of row C, whose north margin has no rows. Four attempts failed:
