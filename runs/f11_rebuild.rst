@@ -274,3 +274,7 @@ earlier frozen design (e5) had -0.287 ns. Beyond the 3,388 swaps the round
 added 131 cells and resized 1,092, 1,223 in all, about 1.7% of the design's
 instances by the round's count (the own check eco/checks/changes.tcl has
 not run).
+
+b5's detailed route began at 57,090 violations and stood at 41,981 after
+its first optimization pass. It was stopped there, before the landing
+time, with its extraction, timing after repair and sign-off not run.
