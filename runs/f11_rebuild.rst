@@ -278,3 +278,27 @@ not run).
 b5's detailed route began at 57,090 violations and stood at 41,981 after
 its first optimization pass. It was stopped there, before the landing
 time, with its extraction, timing after repair and sign-off not run.
+
+e6: the ECO round with the slew upsizing, on f11's routed database
+==================================================================
+
+route_eco.tcl of commit 504fb22 (the driver of each net over the slew
+limit on extracted parasitics gets the next size with twice the drive,
+before repair) on f11's route_detail database, 8 threads, scratch build::
+
+    pass 1: slew on extracted parasitics: 1740 pins over the limit, 202 drivers, 180 upsized
+            instances: 60 added, 0 removed, 538 resized; 1744 nets routed again
+            antenna rounds: 190 then 16 diodes, 0 antenna nets
+    pass 2: before 2  ss setup WNS 0.476 ns; slew misses 869, capacitance misses 64
+            slew on extracted parasitics: 869 pins over the limit, 82 drivers, 23 upsized
+    after   ss setup WNS 0.134 ns, hold WNS 0.433 ns (ff 0.105 ns)
+    after   slew misses 757, capacitance misses 64
+    runtime 70 min
+
+Against f11's round (838 slew misses, +0.479 ns) the upsizing took 81
+slew pins off and cost 0.345 ns of setup at ss. Pass 2 found the same
+number of misses as f11's (869 against 855): the misses that stay are on
+the nets that the antenna rounds load with diodes after the repair, whose
+drivers are already at their family's largest size. The upsizing is not
+the fix for those; taking the extra diodes off, or buffering the nets that
+carry them, is the next step. e6 is not the frozen design.
