@@ -144,7 +144,8 @@ Open on the frozen design, each with its row in signoff/pending:
   inputs at the rowless margin, where their antenna diodes could not be placed.
 - Slew over 0.5 ns at 838 pins at ss, on 80 nets; 674 of the pins are antenna diodes, up to 55 on one net, added
   by the antenna rounds after the last slew repair. The ECO round now upsizes the drivers of such nets on the
-  extracted parasitics first (commit 504fb22, after f11).
+  extracted parasitics first (commit 504fb22, after f11); on f11's routed database (run e6) that took the misses from
+  838 to 757 and setup at ss from +0.479 to +0.134 ns, and the misses left sit on the diode-laden nets.
 - The own clock skew (1.119 ns) and clock slew (0.956 ns) checks, both at bank 2's capture stage, whose wire went
   round row B. The tree stage now places such a stage on the gate's side of the macro; that is after f11 and needs a
   new routed run.
