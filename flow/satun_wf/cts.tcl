@@ -819,9 +819,13 @@ detailed_placement -max_displacement $max_displacement
 # its row's orientation, so mirroring comes last. Slew and load keep 20% to spare, because run s9's
 # extracted slews ran about 10% over these estimates, and the global route's antenna diodes come after
 # (5,731 pins over 0.5 ns at ss, median 0.55). The dout1 nets are left alone, since each already ends on
-# its register at the pin.
+# its register at the pin. No wire is left longer than 300 um: run s12's slew misses at ss sat on nets of
+# 500 to 700 um between their pins, which the router laid over 1,000 to 1,900 um of met1 and met2 (about
+# 2.2 ohm/um extracted at ss, where the estimate takes 0.89), and on which the antenna rounds then put up
+# to 55 diodes. At 300 um such a net stays under about 0.45 ns with a 2x detour on met1 and met2. On f11's
+# tree stage this adds 1,222 buffers on 1,016 nets (400 um: 476) and leaves the estimated ss slack as it is.
 set protected [protect_read_data]
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 300
 repair_timing -setup -setup_margin 0.4 -skip_last_gasp -max_passes 10
 repair_timing -hold -hold_margin 0.1
 unset_dont_touch $protected
