@@ -11,6 +11,9 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 BUILD := build/flow
+# Kit update and ECO folders, set here because the sign-off rules below name them as prerequisites
+KIT_UPDATE := $(BUILD)/kit_update
+ECO := $(BUILD)/eco
 THREADS := 8
 
 # The detailed route runs at its own thread count: 14 cores took run r5's 20 passes in 77 minutes, and the
@@ -207,7 +210,6 @@ signoff_eco: $(ECO)/finish/$(BLOCK).gds | signoff_frozen
 	THREADS=$(THREADS) LEVEL=eco KIT=$(KIT_UPDATE) flow/signoff.sh
 
 # Kit update for the ECO: don't-use list and met1 to met3 capacitance raised 12%
-KIT_UPDATE := $(BUILD)/kit_update
 $(KIT_UPDATE)/inputs.sha: eco/kit_update.tcl FORCE ; $(stamp)
 $(KIT_UPDATE)/done: $(KIT_UPDATE)/inputs.sha
 	eco/kit_update.tcl $(KIT_UPDATE)
@@ -222,7 +224,6 @@ kit_update_timing: kit_update | $(BUILD)/finish/$(BLOCK).gds
 
 # Kit-update ECO from the frozen final database: banned cells swapped one for one, repair at the new RC,
 # the changed nets routed again, then the finish stage's fill, views and GDS under $(ECO)/finish
-ECO := $(BUILD)/eco
 ECO_SCRIPTS := eco/eco.sh eco/eco.tcl eco/banned_cells.tcl eco/supply_netlist.tcl $(BLOCK_FLOW)/route_eco.tcl $(BLOCK_FLOW)/capture.tcl \
   $(BLOCK_FLOW)/config.tcl $(BLOCK_FLOW)/finish.tcl flow/checks/gds.py $(LIBRARY) $(SDC)
 $(ECO)/inputs.sha: private STAMP_SETTINGS = route threads $(ROUTE_THREADS)
