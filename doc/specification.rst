@@ -914,7 +914,20 @@ route's antenna diodes came after the last slew repair, so 5,731 pins missed
 (flow/satun_wf/route_eco.tcl, make route_eco) closes what is left, on
 parasitics extracted at the sign-off command's rules (max RC at ss, min RC
 at ff), and the finish stage reads its database. The tree stage repairs slew
-and load with 20% to spare, which leaves the round less to do.
+and load with 20% to spare, which leaves the round less to do, and splits
+every net longer than 300 um. In run s12 the worst slew misses at ss lay on
+SRAM input, scan-enable and reset nets of 500 to 700 um between their pins,
+which the router laid over 1,000 to 1,900 um, mostly on met1 and met2. At
+about 2.2 ohm/um extracted there, and 0.2 fF/um, the far-end slew grows with
+the square of the length:
+
+.. math::
+
+   t_{slew} \approx 2.2 \cdot \tfrac{1}{2} r c L^2 = 0.48\ \text{ns at } L = 1{,}000\ \text{um}
+
+so a net of 300 um between its pins stays under 0.5 ns even at three times
+its length. The placement estimate (met1, 0.89 ohm/um) does not see this,
+and the repair's own default length is longer than these nets.
 
 ==  ==========================================================================
     step of the round
