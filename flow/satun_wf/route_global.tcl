@@ -27,10 +27,14 @@ file delete [report_file route_global summary.txt] [report_file route_global con
 # On the rows aligned to the GCell grid, 0.45 and 0.35 on met1 and met2 overflowed only at the CORDIC
 # and register-file spots (run e1: 122); 0.35, 0.3 and 0.15 on met3 routed without overflow and gave
 # the detailed router a third fewer markers in its first three passes than 0.25, 0.2 and 0.1 (run e3
-# against r4: 27,773 against 39,804 after the third).
+# against r4: 27,773 against 39,804 after the third). met3 then went to 0.1: with the tree stage's 300 um
+# wire limit (run f12) the route overflowed by one track in 6 horizontal GCells of the east strip
+# (x 1684 to 1732 um, y 449 to 531 um), which skips the route's antenna and timing repair. With met3 at
+# 0.1 it had none (trial g13; met1 at 0.3 also had none, but met3 is the low-resistance layer that the
+# long nets should take).
 set_global_routing_layer_adjustment met1 0.35
 set_global_routing_layer_adjustment met2 0.3
-set_global_routing_layer_adjustment met3 0.15
+set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
 # The route is kept when overflow remains, so that the map and the report show where, and the stage
