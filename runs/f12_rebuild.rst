@@ -1,0 +1,86 @@
+=========================================================
+f12 and b6: long nets split, and the kit ECO to its end
+=========================================================
+
+Run f12 rebuilds the frozen design from the tree stage at commit 601749e
+and later (make, in the clone that built f11: synthesis, placement and scan
+stitching are f11's, since their inputs did not change and synthesis
+repeats). b6 is the kit-update ECO (eco/eco.sh at commit dbb9c85, 7
+threads) on a copy of f11's final database. g12 and g13 are global routes
+alone in scratch builds.
+
+Where s12's slew misses come from
+=================================
+
+s12's max_slew report at ss lists 947 pins on 51 nets. Read against f11's
+final database (report_wire_length, the ss SPEF):
+
+===========================  ===========  =====  ======  ==========  ====================
+net                          driver       sinks  diodes  HPWL (um)   routed (um)
+===========================  ===========  =====  ======  ==========  ====================
+u_out_stage._1022_           nand2_8      1      16      486         1,899 (met1 943, met2 956)
+net25730 (bank din0[22])     buf_16       1      50      612         1,047 (met1 502, met2 537)
+net22625                     clkbuf_16    1      55      506         1,086 (met1 337, met2 474)
+net22562                     buf_12       1      22      516         1,423 (met1 669, met2 561)
+scan_en_tree_1011aabb24724   clkbuf_16    2      1       778         1,393
+rst_core_n_tree_1111bbbb...  clkbuf_16    1      1       730         1,654
+u_ct_addr._798_              xor2_2       1      1       124         163
+===========================  ===========  =====  ======  ==========  ====================
+
+net25730 carries 0.202 pF and 2,349 ohm in the ss SPEF, about 2.2 ohm per
+routed um, where the placement estimate takes met1's 0.89. Its 50 diodes
+add 49 fF; the rest is wire. The far-end slew of such a net grows with the
+square of its length, so the diodes are a symptom: the antenna rounds add
+them because the wire is long on thin metal. The same nets were as long in
+f11's route_detail database, before the ECO round. The few short nets
+(u_ct_addr) are weak drivers, which the ECO round's upsizing (run e6)
+already handles.
+
+g12: the global route at f11's tree stage, three ways
+=====================================================
+
+============================================  =============  ==================
+global_route                                  ss WNS (est.)  slew/load misses
+============================================  =============  ==================
+as in the flow                                -1.038         494
+-resistance_aware                             -0.986         493
+-resistance_aware -critical_nets_percentage   -0.986         493
+============================================  =============  ==================
+
+Resistance-aware layer assignment moved none of the long nets, so it was
+not taken. repair_design -max_wire_length on the same database added 1,222
+buffers on 1,016 nets at 300 um and 476 at 400 um, with the estimated ss
+slack unchanged (+0.467 ns). The tree stage now splits every net over
+300 um (specification, section "Closure on the routed database").
+
+f12: tree stage and global route
+================================
+
+The tree stage inserted 1,630 buffers in 1,367 nets (slew and length) and
+ended at +0.467 ns at ss, as f11's. Its first global route overflowed by
+one track in 6 horizontal GCells of the east strip (x 1684 to 1732 um,
+y 449 to 531 um), among the new buffers' nets and the east column's write
+nets. With overflow the route's antenna repair and route_repair's timing
+repair are skipped, and the detailed route would have started at -1.074 ns;
+it was stopped. Trial g13 on the same database:
+
+==========================================  ========  =============
+layer adjustments met1/met2/met3/met4       overflow  ss WNS (est.)
+==========================================  ========  =============
+0.35/0.3/0.15/0.1, 30 iterations            6         -1.074
+0.35/0.3/0.15/0.1, 60 iterations            2         -1.074
+0.3/0.3/0.15/0.1                            0         -1.043
+0.35/0.3/0.1/0.1                            0         -1.032
+==========================================  ========  =============
+
+met3 at 0.1 was taken: it removes the overflow and gives the horizontal
+traffic the low-resistance layer. f12's global route then had no overflow,
+and route_repair's first round reached +0.113 ns at ss (f11: +0.094).
+
+Make
+====
+
+``make signoff`` had never reached the ECO level: the rule for signoff_eco
+named $(ECO)/finish before ECO was defined, so make read /finish and
+stopped. The kit-update and ECO folders are now defined at the top of the
+Makefile.
