@@ -436,12 +436,34 @@ proc eco_upsize_slew_drivers {stage} {
   set channel [open $report r]
   set drivers [dict create]
   set pins 0
+  set ports 0
   while {[gets $channel line] >= 0} {
     if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
       continue
     }
     incr pins
     set slash [string last / $pin]
+    # A port: an output port's driver is upsized like any other, an input port's net is left to
+    # repair_design
+    if {$slash < 0} {
+      set bterm [$chip findBTerm $pin]
+      if {$bterm eq "NULL"} {
+        set bterm [$chip findBTerm [string map {[ \\[ ] \\]} $pin]]
+      }
+      if {$bterm eq "NULL"} {
+        error "$stage: slew report names $pin, which is neither a pin of an instance nor a port"
+      }
+      incr ports
+      set net [$bterm getNet]
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      if {$driver ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+        set cell [$driver getInst]
+        if {![[$cell getMaster] isBlock] && ![$cell isDoNotTouch]} {
+          dict set drivers [$cell getName] $cell
+        }
+      }
+      continue
+    }
     # The timer prints bus brackets bare, the database holds them escaped
     set name [string range $pin 0 [expr {$slash - 1}]]
     set inst [$chip findInst $name]
@@ -481,7 +503,7 @@ proc eco_upsize_slew_drivers {stage} {
       }
     }
   }
-  eco_summary $stage "slew on extracted parasitics: $pins pins over the limit, [dict size $drivers] drivers, $upsized upsized"
+  eco_summary $stage "slew on extracted parasitics: $pins pins over the limit ($ports ports), [dict size $drivers] drivers, $upsized upsized"
   return $upsized
 }
 
