@@ -105,58 +105,9 @@ eco_session eco round [string cat $count_banned [string map [list @END@ $end_ite
   lassign [eco_changes] counts nets
   eco_summary eco "instances: [dict get $counts added] added, [dict get $counts removed] removed,\
     [dict get $counts resized] resized (swaps included), [dict get $counts moved] moved"
-  eco_summary eco "[llength $nets] nets changed"
+  eco_route eco $nets @END@
   save_stage eco
 }]]
-
-# Route
-# Every signal wire is routed again, globally and in detail, as in the flow's route stages. Routing only
-# the changed nets (about 10,400 after the swaps and repair, 17,800 with the rip-up around the global
-# route's overflow) never converged: the detailed route stalled between 21,000 and 37,000 violations,
-# mostly met1 and met2 shorts, after one to nine passes of about ten minutes each (runs b2, b3, b5, b6),
-# where the flow's whole detailed route reaches none in about 45 minutes (f12). Cells stay where the
-# round put them; only the wires are new.
-eco_session eco reroute [string map [list @END@ $end_iteration] {
-  read_db [stage_path eco]
-  eco_route_settings
-  foreach {layer value} {met1 0.35 met2 0.3 met3 0.1 met4 0.1} {
-    set_global_routing_layer_adjustment $layer $value
-  }
-  set destroyed 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
-  eco_summary eco "every net routed again: $destroyed wires destroyed"
-  set congestion [report_file eco congestion.rpt]
-  file delete $congestion
-  global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $congestion
-  set overflow 0
-  if {[file exists $congestion]} {
-    set channel [open $congestion r]
-    while {[gets $channel line] >= 0} {
-      if {[string match "violation type:*" $line]} {
-        incr overflow
-      }
-    }
-    close $channel
-  }
-  eco_summary eco "global route: $overflow congested GCells"
-  # Diodes on the global route, as in the flow, with every other cell locked
-  if {$overflow == 0} {
-    eco_snapshot
-    eco_legalize repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-    lassign [eco_changes] counts -
-    eco_summary eco "global route antenna repair: [dict get $counts added] diodes"
-  }
-  detailed_route -output_drc [report_file eco drc.rpt] -droute_end_iter @END@ -drc_report_iter_step 1
-  eco_summary eco "detailed route: [drt::detailed_route_num_drvs] router markers,\
-    [check_antennas -report_file [report_file eco antennas.txt]] antenna nets"
-  check_placement
-  save_stage eco
-}]
 
 eco_antenna_rounds eco $antenna_rounds $end_iteration
 set markers [eco_report_route eco]
