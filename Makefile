@@ -131,7 +131,7 @@ scan_stitch: $(BUILD)/scan_stitch/$(BLOCK).odb
 
 # Clock trees and repair against the propagated clocks, then insertion and skew on estimated parasitics
 CLOCK_CHECK_SDC := --sdc func=$(abspath $(SDC)) --sdc shift=$(abspath constraints/$(BLOCK)_shift.sdc)
-$(BUILD)/cts/inputs.sha: $(BLOCK_FLOW)/cts.tcl $(BLOCK_FLOW)/capture.tcl $(BLOCK_FLOW)/regions.tcl $(BLOCK_FLOW)/config.tcl $(LIBRARY) $(SDC) $(BUILD)/scan_stitch/inputs.sha FORCE ; $(stamp)
+$(BUILD)/cts/inputs.sha: $(BLOCK_FLOW)/cts.tcl $(BLOCK_FLOW)/capture.tcl $(BLOCK_FLOW)/eco_room.tcl $(BLOCK_FLOW)/regions.tcl $(BLOCK_FLOW)/config.tcl $(LIBRARY) $(SDC) $(BUILD)/scan_stitch/inputs.sha FORCE ; $(stamp)
 $(BUILD)/cts/$(BLOCK).odb: $(BUILD)/cts/inputs.sha | $(BUILD)/scan_stitch/$(BLOCK).odb
 	$(call openroad_stage,cts)
 	-@flow/checks/clock_tree.sh --odb $(BUILD)/cts/$(BLOCK).odb $(CLOCK_CHECK_SDC) --estimate --hazard-crpr \
@@ -140,7 +140,7 @@ $(BUILD)/cts/$(BLOCK).odb: $(BUILD)/cts/inputs.sha | $(BUILD)/scan_stitch/$(BLOC
 cts: $(BUILD)/cts/$(BLOCK).odb
 
 # Global route under the offscreen GUI, which draws the congestion map, then antenna repair
-$(BUILD)/route_global/inputs.sha: $(BLOCK_FLOW)/route_global.tcl $(LIBRARY) $(SDC) $(BUILD)/cts/inputs.sha FORCE ; $(stamp)
+$(BUILD)/route_global/inputs.sha: $(BLOCK_FLOW)/route_global.tcl $(BLOCK_FLOW)/eco_room.tcl $(LIBRARY) $(SDC) $(BUILD)/cts/inputs.sha FORCE ; $(stamp)
 $(BUILD)/route_global/$(BLOCK).odb: $(BUILD)/route_global/inputs.sha | $(BUILD)/cts/$(BLOCK).odb
 	@mkdir -p $(BUILD)/route_global
 	@echo "== route_global"
@@ -152,14 +152,14 @@ $(BUILD)/route_global/$(BLOCK).odb: $(BUILD)/route_global/inputs.sha | $(BUILD)/
 route_global: $(BUILD)/route_global/$(BLOCK).odb
 
 # Timing repair on the global route
-$(BUILD)/route_repair/inputs.sha: $(BLOCK_FLOW)/route_repair.tcl $(BLOCK_FLOW)/capture.tcl $(LIBRARY) $(SDC) $(BUILD)/route_global/inputs.sha FORCE ; $(stamp)
+$(BUILD)/route_repair/inputs.sha: $(BLOCK_FLOW)/route_repair.tcl $(BLOCK_FLOW)/eco_room.tcl $(BLOCK_FLOW)/capture.tcl $(LIBRARY) $(SDC) $(BUILD)/route_global/inputs.sha FORCE ; $(stamp)
 $(BUILD)/route_repair/$(BLOCK).odb: $(BUILD)/route_repair/inputs.sha | $(BUILD)/route_global/$(BLOCK).odb
 	$(call openroad_stage,route_repair)
 route_repair: $(BUILD)/route_repair/$(BLOCK).odb
 
 # Detailed route with antenna rounds
 $(BUILD)/route_detail/inputs.sha: private STAMP_SETTINGS = route threads $(ROUTE_THREADS)
-$(BUILD)/route_detail/inputs.sha: $(BLOCK_FLOW)/route_detail.tcl $(LIBRARY) $(SDC) $(BUILD)/route_repair/inputs.sha FORCE ; $(stamp)
+$(BUILD)/route_detail/inputs.sha: $(BLOCK_FLOW)/route_detail.tcl $(BLOCK_FLOW)/eco_room.tcl $(LIBRARY) $(SDC) $(BUILD)/route_repair/inputs.sha FORCE ; $(stamp)
 $(BUILD)/route_detail/$(BLOCK).odb: $(BUILD)/route_detail/inputs.sha | $(BUILD)/route_repair/$(BLOCK).odb
 	$(call openroad_stage,route_detail,FLOW_THREADS=$(ROUTE_THREADS))
 route: $(BUILD)/route_detail/$(BLOCK).odb
@@ -168,7 +168,7 @@ route: $(BUILD)/route_detail/$(BLOCK).odb
 # command's rules, capture registers moved to their dout1 pins, buffers at SRAM inputs that break the
 # antenna rule, the changed nets routed again, antenna rounds. It runs at the detailed route's thread count.
 $(BUILD)/route_eco/inputs.sha: private STAMP_SETTINGS = route threads $(ROUTE_THREADS)
-$(BUILD)/route_eco/inputs.sha: $(BLOCK_FLOW)/route_eco.tcl $(BLOCK_FLOW)/capture.tcl $(BLOCK_FLOW)/config.tcl $(LIBRARY) $(SDC) $(BUILD)/route_detail/inputs.sha FORCE ; $(stamp)
+$(BUILD)/route_eco/inputs.sha: $(BLOCK_FLOW)/route_eco.tcl $(BLOCK_FLOW)/eco_room.tcl $(BLOCK_FLOW)/capture.tcl $(BLOCK_FLOW)/config.tcl $(LIBRARY) $(SDC) $(BUILD)/route_detail/inputs.sha FORCE ; $(stamp)
 $(BUILD)/route_eco/$(BLOCK).odb: $(BUILD)/route_eco/inputs.sha | $(BUILD)/route_detail/$(BLOCK).odb
 	$(call openroad_stage,route_eco,FLOW_THREADS=$(ROUTE_THREADS))
 route_eco: $(BUILD)/route_eco/$(BLOCK).odb
@@ -224,7 +224,7 @@ kit_update_timing: kit_update | $(BUILD)/finish/$(BLOCK).gds
 
 # Kit-update ECO from the frozen final database: banned cells swapped one for one, repair at the new RC,
 # the changed nets routed again, then the finish stage's fill, views and GDS under $(ECO)/finish
-ECO_SCRIPTS := eco/eco.sh eco/eco.tcl eco/banned_cells.tcl eco/supply_netlist.tcl $(BLOCK_FLOW)/route_eco.tcl $(BLOCK_FLOW)/capture.tcl \
+ECO_SCRIPTS := eco/eco.sh eco/eco.tcl eco/banned_cells.tcl eco/supply_netlist.tcl $(BLOCK_FLOW)/route_eco.tcl $(BLOCK_FLOW)/eco_room.tcl $(BLOCK_FLOW)/capture.tcl \
   $(BLOCK_FLOW)/config.tcl $(BLOCK_FLOW)/finish.tcl flow/checks/gds.py $(LIBRARY) $(SDC)
 $(ECO)/inputs.sha: private STAMP_SETTINGS = route threads $(ROUTE_THREADS)
 $(ECO)/inputs.sha: $(ECO_SCRIPTS) $(KIT_UPDATE)/inputs.sha $(BUILD)/finish/inputs.sha FORCE ; $(stamp)

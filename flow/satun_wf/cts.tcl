@@ -32,6 +32,8 @@ file delete [report_file cts summary.txt]
 
 # Capture registers at their dout1 pins (capture.tcl), before the tree is built for them
 source flow/satun_wf/capture.tcl
+source flow/satun_wf/eco_room.tcl
+reserve_eco_room
 set capture_line [capture_registers cts 1]
 detailed_placement -max_displacement $max_displacement
 set capture_line [format "%s, farthest %.1f um from its pin once legal" $capture_line [capture_distance cts]]

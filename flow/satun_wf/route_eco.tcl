@@ -8,6 +8,7 @@
 source flow/lib/setup.tcl
 source flow/satun_wf/config.tcl
 source flow/satun_wf/capture.tcl
+source flow/satun_wf/eco_room.tcl
 set eco_round_script [file normalize [info script]]
 
 # Parasitics at the sign-off command's rules: max RC at the slow corner, min RC at the fast one
@@ -360,6 +361,7 @@ proc eco_unchanged {inst} {
 # Legalization that moves only new and changed cells: every unchanged placed cell is LOCKED around
 # the command and PLACED again after it.
 proc eco_legalize {args} {
+  reserve_eco_room
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [eco_unchanged $inst]} {

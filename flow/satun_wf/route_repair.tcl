@@ -12,6 +12,8 @@ source flow/satun_wf/capture.tcl
 load_stage route_global
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
+source flow/satun_wf/eco_room.tcl
+reserve_eco_room
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_global_routing_layer_adjustment met1 0.25
