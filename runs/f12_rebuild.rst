@@ -84,3 +84,70 @@ Make
 named $(ECO)/finish before ECO was defined, so make read /finish and
 stopped. The kit-update and ECO folders are now defined at the top of the
 Makefile.
+
+b6 and b7: the kit ECO on f11, and why its route does not converge
+==================================================================
+
+b6 (eco/eco.sh of commit dbb9c85, 7 threads, on a copy of f11's final
+database) repeated b5 up to its route, figure for figure: 3,388 banned
+cells swapped, -0.043 ns at ss after the swaps, 131 cells added and 4,480
+resized (swaps included), 10,405 nets to route again, 6,677 congested
+GCells, and after the rip-up 17,828 nets. Its detailed route then stalled:
+
+=====  ==========
+pass   violations
+=====  ==========
+0      57,090
+1      41,981
+2      37,692
+4      23,082
+5      22,112
+6      21,530
+7      21,129
+=====  ==========
+
+The passes took about ten minutes each, and pass 7 still had 11,551 met1
+and 4,489 met2 shorts, so b6 was stopped. b7 (commit 02306c1) routed every
+net again instead, with the flow's layer adjustments. Its global route had
+6,337 congested GCells, 4,976 of them with capacity 0 and usage 1, over the
+west SRAM column (x 200 to 700 um, y 200 to 600 um), and its first
+detailed pass 68,013 violations; it was stopped and the change reverted.
+The same global route on f11's own databases (g14: all wires destroyed)
+had 25 congested GCells on route_detail's and 23 on the final one with the
+fillers removed, so the cause lies in the ECO's placement:
+
+==================  ==============
+moved by            cells (b7)
+==================  ==============
+under 5 um          556
+5 to 20 um          1,770
+20 to 50 um         1,515
+50 to 100 um        74
+100 um or more      119
+==================  ==============
+
+xor2_2 and xnor2_2 are 2.76 um (6 sites) wider than the x1 cells, and with
+every other cell locked the legalizer finds a gap that wide only far away.
+149 of the 193 moves over 50 um start in the west read gap (x 200 to 600
+um, y 400 to 600 um), where u_ct_addr and u_in_stage hold most of the
+2,883 xor2 cells. The read gap then fills, and its nets cross the SRAMs.
+
+p1: room for the swaps
+======================
+
+Trial p1 on f11's final database: fillers removed, 6 sites of padding to
+the right of each xor2_1 and xnor2_1 (mux2_2 is as wide as mux2_1), one
+legalization as the frozen flow would do it, then the ECO's swaps with
+every other cell locked, and a global route of every net:
+
+==================================================  ==========
+step                                                result
+==================================================  ==========
+legalization with the padding                       8,450 cells moved, 7 over 20 um
+swaps moved by the ECO's legalization               0 of 3,388
+global route, congested GCells                      27 (b7: 6,337)
+==================================================  ==========
+
+Every legalization of the frozen design from the tree stage on now keeps
+that room (flow/satun_wf/eco_room.tcl). f12 was started before this change;
+run f13 rebuilds from the tree stage with it.
