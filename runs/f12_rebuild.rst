@@ -12,7 +12,7 @@ alone in scratch builds.
 Where s12's slew misses come from
 =================================
 
-s12's max_slew report at ss lists 947 pins on 51 nets. Read against f11's
+s12's max_slew report at ss names pins on 51 nets. Read against f11's
 final database (report_wire_length, the ss SPEF):
 
 ===========================  ===========  =====  ======  ==========  ====================
@@ -76,6 +76,69 @@ layer adjustments met1/met2/met3/met4       overflow  ss WNS (est.)
 met3 at 0.1 was taken: it removes the overflow and gives the horizontal
 traffic the low-resistance layer. f12's global route then had no overflow,
 and route_repair's first round reached +0.113 ns at ss (f11: +0.094).
+
+f12: detailed route, ECO round and sign-off
+===========================================
+
+The detailed route (8 threads, 58 minutes) reached 0 markers in its main
+passes and 0 antenna nets after two antenna rounds; extracted at sign-off's
+rules it had +0.476 ns at ss and +0.073 ns of hold at ff. The first start of
+the ECO round stopped at once: the slew upsizing read the timer's report
+line for the port s_axil_awvalid as an instance pin. Ports are now read as
+ports (commit 38cd034), and the second start ran in 49 minutes:
+
+==========================  ===========  ===========  ===========  ===========
+figure                      f11 before   f11 after    f12 before   f12 after
+==========================  ===========  ===========  ===========  ===========
+setup at ss (ns)            +0.300       +0.479       +0.296       +0.357
+hold at ff (ns)             n/a          +0.101       +0.099       +0.106
+slew misses at ss           n/a          838          726          160
+capacitance misses at ss    n/a          64           66           65
+==========================  ===========  ===========  ===========  ===========
+
+Pass 1 upsized 168 of the 175 drivers of nets over the slew limit, added 31
+cells and resized 520, and routed 1,724 nets again; pass 2 upsized 28 more.
+
+Sign-off run s13 (make signoff_frozen, SIGNOFF_RECORD=1, runs/signoff.csv
+from it) ended SIGNOFF FAIL: 26 checks passed, clocks failed and
+electrical was open.
+
+=====================  =============================================================
+check                  s13 on f12
+=====================  =============================================================
+setup                  +0.357 ns at ss (func); hold +0.042 ns
+clocks                 fail: 167.2 ps at tt against 150 at 20 of 6,763 register
+                       clock pins, all on one buf_16 leaf
+                       (clk_tree_centre_strip_1010124226: 20 registers, 147 um
+                       between its pins, 503 um routed); f11 passed
+electrical             open: 160 slew pins at ss (s12: 838), 60 at tt, 56 at ff, on 34 nets; 65 capacitance
+                       pins at ss, 64 at tt and ff (row C's dout1, worst 111.3 fF)
+antenna, DRC, LVS      pass: 0 antenna nets, 0 DRC results, LVS clean
+IR                     VDD 7.79 mV (0.43%), VSS 7.16 mV (0.40%)
+power                  117.44 mW; cell area 637,305 um2
+=====================  =============================================================
+
+Own checks on f12: clock insertion 3.346 ns (limit 4.0), clock skew 0.610
+ns (0.7), SRAM capture +0.019 ns at ff, and every floorplan, scan, xprop,
+mutant proof and latency check pass. Clock slew misses at one pin, 0.539 ns
+at ss against 0.5: clk_capture124321/A, the input of bank 1's capture
+stage. s12's skew (1.119 ns) and clock slew (0.956 ns) at bank 2's capture
+stage are gone.
+
+The three worst slew nets of s13 are detours made after the round's detour
+check, at up to nine times their half-perimeter:
+
+=====================  ===========  ===========  ===========  ======  ===========
+net                    driver       HPWL (um)    routed (um)  diodes  slew at ss
+=====================  ===========  ===========  ===========  ======  ===========
+u_out_stage._1315_     clkinv_4     261          2,394        12      2.254 ns
+net25804               clkbuf_16    294          2,183        15      1.290 ns
+net25587               clkbuf_16    363          2,223        25      1.221 ns
+=====================  ===========  ===========  ===========  ======  ===========
+
+Each is about half met1 and half met2. The next fix is to run the detour
+check once more after the round's last antenna round and route such nets
+again.
 
 Make
 ====

@@ -400,3 +400,73 @@ Area is standard-cell area after repair, without taps and SRAMs.
      - 0 DRC, LVS clean; SIGNOFF FAIL (stale antenna and clocks rows; electrical open; own clock skew and slew)
      - 630,088 (sign-off's cell_area_um2)
      - f11_rebuild.rst
+   * - g12
+     - cc91019
+     - global route alone on f11's tree stage: as in the flow, with -resistance_aware, and with -critical_nets_percentage 10 as well
+     - -1.038, -0.986, -0.986 (estimated)
+     - n/a
+     - n/a
+     - 494, 493, 493 slew and load misses on the estimate
+     - n/a
+     - n/a
+     - f12_rebuild.rst
+   * - f12
+     - cc91019
+     - make in f11's clone from the tree stage at 601749e to 38cd034: nets split at 300 um, met3 adjustment 0.1, capture stage on the gate's side, slew upsizing in the ECO round
+     - +0.357 (sign-off)
+     - 0
+     - +0.042
+     - 0 GCells (6 before met3 went to 0.1)
+     - 0 markers, 0 antenna nets
+     - 160 slew misses, 65 capacitance misses
+     - f12_rebuild.rst
+   * - g13
+     - cc91019
+     - global route alone on f12's tree stage, four layer adjustment sets
+     - -1.074 to -1.032 (estimated)
+     - n/a
+     - n/a
+     - 6, 2, 0 and 0 GCells
+     - n/a
+     - n/a
+     - f12_rebuild.rst
+   * - s13
+     - cc91019
+     - whole sign-off on f12, both modes, SIGNOFF_RECORD=1
+     - +0.357
+     - 0
+     - +0.042
+     - 0
+     - 0 DRC, LVS clean; SIGNOFF FAIL (clocks at tt, 20 pins at 167 ps; electrical open)
+     - 637,305 (sign-off's cell_area_um2)
+     - f12_rebuild.rst
+   * - b6
+     - cc91019
+     - kit ECO on f11 (eco/eco.sh of dbb9c85, 7 threads), stopped in its detailed route
+     - -0.043 after the swaps
+     - -0.043
+     - +0.109 (ff)
+     - 6,677 GCells, then 17,828 nets after the rip-up
+     - 21,129 violations after 8 passes
+     - n/a
+     - f12_rebuild.rst
+   * - b7
+     - cc91019
+     - kit ECO on f11 with every net routed again (02306c1, reverted), stopped in its first detailed pass
+     - -0.043 after the swaps
+     - -0.043
+     - +0.109 (ff)
+     - 6,337 GCells
+     - 68,013 violations in pass 0
+     - n/a
+     - f12_rebuild.rst
+   * - p1
+     - cc91019
+     - f11's final database: 6 sites of room beside xor2_1 and xnor2_1, legalized, then the swaps with every other cell locked and a global route
+     - n/a
+     - n/a
+     - n/a
+     - 27 GCells (b7: 6,337)
+     - n/a
+     - n/a
+     - f12_rebuild.rst
