@@ -5,17 +5,19 @@ velocity estimator. It turns beamformed samples into ensembles in a corner-turn 
 ensemble down by its tissue phase and removes the clutter with an adaptive polynomial regression, at one complex
 sample per cycle of its 75 MHz clock on sky130hd. It is built with NUM_BASIS = 2, so the regression order is 0 or 1.
 
-![Routed layout, frozen design of run f11](runs/routed_layout.png)
+![Routed layout, frozen design of run f12](runs/routed_layout.png)
 
-The picture is the frozen design: run f11, rebuilt by make from a clean clone with build/ empty, routed and taken
-through the ECO round and the finish stage. The two SRAM columns stand against the west and east edges, each with a
-read gap between its lower rows and a write channel between its upper rows, and the filter pipeline fills the
-centre strip (the specification, section Floorplan and physical plan). Neither level is signed off. The frozen
-design's whole sign-off run (s12) ends SIGNOFF FAIL; with the pending list as renewed after it, its one open check
-is electrical (row C's dout1 load and 838 slew pins), and the own clock skew and clock slew checks miss at one
-capture stage. Setup and hold at every corner and mode, antennas, the clocks check, routing, DRC, LVS, IR, the rtl
-and equiv checks and every other own check pass. The kit-update ECO on this design (run b5) had not finished at this
-commit. Release 1.0 is not declared.
+The picture is the frozen design of run f12: the stages up to scan stitching of the clean-clone build f11, then
+make from the tree stage on, routed and taken through the ECO round and the finish stage. The two SRAM columns stand
+against the west and east edges, each with a read gap between its lower rows and a write channel between its upper
+rows, and the filter pipeline fills the centre strip (the specification, section Floorplan and physical plan).
+Neither level is signed off. The frozen design's whole sign-off run (s13) ends SIGNOFF FAIL: the clocks check misses
+at one leaf at tt and electrical is open (row C's dout1 load and 160 slew pins); with the pending list as renewed
+after it, both are open rows. The own clock slew check misses at one pin. Setup and hold at every corner and mode,
+antennas, routing, DRC, LVS, IR, the rtl and equiv checks and every other own check pass. The kit-update ECO has not
+reached its sign-off: its route stalls because its legalization pushes the wider swapped cells out of the west read
+gap (runs b6 and b7). The frozen flow now leaves room for the swaps; run f13, the rebuild with that room, had not
+finished at this commit. Release 1.0 is not declared.
 
 The specification (doc/specification.rst) gives the function, the arithmetic, the schedule and the physical plan.
 The interface description (doc/interface.rst) gives what is seen at the ports and registers, and the design review
@@ -77,41 +79,42 @@ which includes the specification's limits in signoff/satun_wf.limits.toml.
 
 ## Targets
 
-Frozen figures come from runs f11 and s12 (runs/f11_rebuild.rst): the RTL of commit cc91019, built by make in a clean
-clone from commit e113d87 up to the flow of commit eb56cb4 (each stage redone only where its inputs changed), and
-sign-off run s12 with SIGNOFF_RECORD=1 on it. The README and records were brought up to date at the commit that
-carries this text; the flow commits after eb56cb4 (the ECO round's slew upsizing, the tree stage's capture stage)
-are not in f11. Timing is on parasitics extracted at ss, 1.60 V, 100 C with 5% OCV, hold at every corner. The
-kit-update ECO ran on f11 as run b5 (eco/eco.sh of commit bb6a80a) and had not finished its detailed route at this
-commit: the ECO column gives what it measured up to its repair, at the kit update's RC.
+Frozen figures come from runs f12 and s13 (runs/f12_rebuild.rst): the RTL of commit cc91019; synthesis, placement
+and scan stitching from the clean-clone build f11 (commit e113d87 to d7ac94c, whose inputs to those stages did not
+change); the tree stage on by make at the flow of commits 601749e to 38cd034; sign-off run s13 with
+SIGNOFF_RECORD=1 on it. The README and records were brought up to date at the commit that carries this text. Commit
+ae9f885 (room for the kit update's swaps) came after f12 and changes its placement from the tree stage on, so make
+at this commit builds run f13's design, not f12's. Timing is on parasitics extracted at ss, 1.60 V, 100 C with 5%
+OCV, hold at every corner. The ECO column gives what the kit-update ECO on f11 measured before its detailed route
+stalled (runs b5 and b6, which agree figure for figure), at the kit update's RC.
 
-| target | specification | frozen (f11, s12) | ECO |
+| target | specification | frozen (f12, s13) | ECO |
 |---|---|---|---|
-| core clock `clk` | 75 MHz (13.333 ns) | +0.479 ns worst setup at ss (func) | b5 on f11, at the new RC before repair: +0.006 ns; after the swaps -0.043 ns; after repair: not measured |
+| core clock `clk` | 75 MHz (13.333 ns) | +0.357 ns worst setup at ss (func) | b6 on f11, at the new RC before repair: +0.006 ns; after the swaps -0.043 ns; after repair and route: not measured |
 | register bus clock `s_axil_aclk` | 37.5 MHz (26.666 ns), asynchronous to `clk` | within the clk figure | not run |
-| scan shift clock | 25 MHz (40 ns) | +3.686 ns setup at ss | not run |
-| hold | no negative slack at any corner | +0.034 ns worst (shift, ff, from the input port s_axis_tdata); func +0.109 ns at ff | b5 before repair: +0.109 ns (func, ff); after: not measured |
+| scan shift clock | 25 MHz (40 ns) | +3.684 ns setup at ss | not run |
+| hold | no negative slack at any corner | +0.042 ns worst (shift, ff); func +0.106 ns at ff | b6 before repair: +0.109 ns (func, ff); after: not measured |
 | port budgets | 5.3, 6.0 and 13.3 ns | sign-off's constrained and sdc checks pass | not run |
 | modes | functional and scan shift, full scan | both timed; eight chains shift 6,763 flops on the final netlist | not run |
-| clock insertion delay | at most 4.0 ns from the corner pin | 3.968 ns at ss (bank 2's clk1, behind the detoured capture stage) | not run |
-| clock skew | at most 0.7 ns | 1.119 ns at ss: missed (bank 2's capture stage, fixed in the tree stage after f11) | not run |
-| clock slew | SDC 0.5 ns at every tree pin; sign-off 150 ps at clock pins at tt | sign-off's clocks check passes; own 0.956 ns at ss at bank 2's capture gate: missed | not run |
-| SRAM capture | clk1 after the capture registers by their hold | +0.024 ns (bank 5, ff) | not run |
+| clock insertion delay | at most 4.0 ns from the corner pin | 3.346 ns at ss (bank 1's clk1) | not run |
+| clock skew | at most 0.7 ns | 0.610 ns at ss | not run |
+| clock slew | SDC 0.5 ns at every tree pin; sign-off 150 ps at clock pins at tt | own: 0.539 ns at ss at one pin, bank 1's capture stage input: missed; sign-off's clocks check: 167.2 ps at tt at 20 register clock pins of one leaf: missed | not run |
+| SRAM capture | clk1 after the capture registers by their hold | +0.019 ns (bank 5, ff) | not run |
 | outline | 1.4:1 rectangle, 46% starting utilization | die 2018.24 x 1441.60 um (1.400:1, 2,909,495 um2), 46.15% | not run |
 | pin edges | input west, output east, register bus south, `clk` southwest | floorplan check passes | not run |
 | routing layers | signals met1 to met4, power met4 and met5 | no signal wire outside met1 to met4 | not run |
 | routing, DRC, LVS | clean | 0 router markers, 0 DRC results, LVS clean | not run |
 | antennas | no net over the ratio | 0 nets | not run |
-| slew, load | Liberty's and the SDC's limits | 838 slew misses at ss (worst 1.381 ns) on 80 nets, 674 of them diode pins; 64 capacitance misses, all row C dout1 (worst 103.6 fF): missed | b5 at the new RC: 1,058 slew misses before repair, 3,887 after the swaps; after repair: not measured |
-| static IR drop | within 3% per rail, 5 mW per SRAM | VDD 7.74 mV (0.43%), VSS 7.12 mV (0.40%) | not run |
-| power | no target; the grid was sized for about 110 mW | 116.85 mW on the workload | not run |
+| slew, load | Liberty's and the SDC's limits | 160 slew misses at ss on 34 nets (s12: 838), worst 2.254 ns on a net detoured to nine times its length; 65 capacitance misses, 64 of them row C dout1 (worst 111.3 fF): missed | b6 at the new RC: 1,058 slew misses before repair, 3,887 after the swaps; after repair: not measured |
+| static IR drop | within 3% per rail, 5 mW per SRAM | VDD 7.79 mV (0.43%), VSS 7.16 mV (0.40%) | not run |
+| power | no target; the grid was sized for about 110 mW | 117.44 mW on the workload | not run |
 | latency | at most 2N + 41 cycles | worst 45 cycles against 60 (lat_n8_g1) | not run |
 | throughput | at least 990 samples per 1000 cycles | 1000 on the workload run | not run |
 | size | about 64,000 cells at NUM_BASIS 2, at most 80,000 | 64,631 cells at synthesis | same netlist source |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.46% and 98.32%; 28 of 30 and 20 of 20; the two survivors proved to change no output | RTL checks not repeated |
-| equivalence to the RTL | every register | the rtl and equiv checks pass; 334 of 20,922 compare points rest on 20,000 random cycles, not a proof | not run |
-| ECO: banned cells | no x1 mux2, mux4, xor2 or xnor2 and no clkdlybuf4s | 3,388 in f11 (b5's count) | b5: all 3,388 swapped one for one (2,883 xor2, 484 xnor2, 21 mux2); after: not counted |
-| ECO: changes | under 5% changed beyond the swaps | n/a | b5: 131 added, 1,092 resized beyond the swaps by the round's count (about 1.7%); own check not run |
+| equivalence to the RTL | every register | the rtl and equiv checks pass; 315 of 20,922 compare points rest on 20,000 random cycles, not a proof | not run |
+| ECO: banned cells | no x1 mux2, mux4, xor2 or xnor2 and no clkdlybuf4s | 3,388 in f11 (b6's count) | b6: all 3,388 swapped one for one (2,883 xor2, 484 xnor2, 21 mux2); after: not counted |
+| ECO: changes | under 5% changed beyond the swaps | n/a | b6: 131 added, 1,092 resized beyond the swaps by the round's count (about 1.7%); own check not run |
 | ECO: outline, macros, pins | unchanged | n/a | not run |
 
 ## RTL freeze
@@ -133,24 +136,28 @@ mutants and formal proofs for the two surviving mutants, the constraints of both
 same netlist at every run, the flow from synthesis to a routed database with no router marker and no antenna net,
 the ECO round on the routed database as the stage that the finish stage reads (make route_eco), fill, DEF, netlists
 and a GDS that streams with its vias, labels and cells, scan stitching with its shift simulation, the four-state,
-floorplan, clock tree and latency checks, the frozen level of `make signoff` (flow/signoff.sh, run s12) and its
+floorplan, clock tree and latency checks, the frozen level of `make signoff` (flow/signoff.sh, run s13) and its
 record runs/signoff.csv, and the hand-off views (the command of `make handoff`, doc/integration.rst). The ECO level
-is written (`make eco`, `make signoff_eco` with LEVEL=eco and the checks in eco/checks, `make handoff_eco`); its run
-on f11 (b5) had not finished its detailed route at this commit.
+is written (`make eco`, `make signoff_eco` with LEVEL=eco and the checks in eco/checks, `make handoff_eco`), and
+`make signoff` now reaches it (up to commit fb7f57b the Makefile named the ECO folder before defining it, so the ECO
+level never ran under `make signoff`).
 
 Open on the frozen design, each with its row in signoff/pending:
 - Capacitance over 27.56 fF at the 64 dout1 pins of row C, whose north margin has no rows. Four attempts failed:
   north bands (runs x2, x3, f8) overflowed the global route, and row C mirrored (run fc2) routed but put its write
   inputs at the rowless margin, where their antenna diodes could not be placed.
-- Slew over 0.5 ns at 838 pins at ss, on 80 nets; 674 of the pins are antenna diodes, up to 55 on one net, added
-  by the antenna rounds after the last slew repair. The ECO round now upsizes the drivers of such nets on the
-  extracted parasitics first (commit 504fb22, after f11); on f11's routed database (run e6) that took the misses from
-  838 to 757 and setup at ss from +0.479 to +0.134 ns, and the misses left sit on the diode-laden nets.
-- The own clock skew (1.119 ns) and clock slew (0.956 ns) checks, both at bank 2's capture stage, whose wire went
-  round row B. The tree stage now places such a stage on the gate's side of the macro; that is after f11 and needs a
-  new routed run.
+- Slew over 0.5 ns at 160 pins at ss on 34 nets. The tree stage now splits every net over 300 um, and the ECO round
+  upsizes drivers of nets over the limit on extracted parasitics; together they took s12's 838 pins to 160. The
+  worst nets left are detours that the router made after the round's detour check (up to 2,394 um routed on a net
+  of 261 um between its pins, on met1 and met2).
+- Clock pin slew at tt of 167.2 ps against sign-off's 150 at 20 registers of one leaf, and the own clock slew check
+  at one pin (0.539 ns at ss, the input of bank 1's capture stage). The own clock skew (0.610 ns) passes again.
 
-The kit-update ECO's detailed route on the earlier frozen design converged at the pace of a whole detailed route
-(b3: 28,808 nets routed again after the rip-up around overflow), so it was stopped. The CORDIC's slowest stage is
-still below the rest of the pipeline at placement (run x3). Release 1.0 is not declared, because neither level
-passes.
+The kit-update ECO has not reached its sign-off. Its legalization, with every other cell locked, moved 1,708 of
+the swapped and resized cells 20 um or more, mostly out of the west read gap, because xor2_2 and xnor2_2 are
+2.76 um wider than the cells they replace. Its route then stalled: routing the changed nets stopped at 21,129
+violations (b6), and routing every net again at 6,337 congested GCells (b7). The frozen flow now keeps 6 sites free
+beside each xor2_1 and xnor2_1 from the tree stage on; on f11's final database that let the swaps stay in place
+and took the ECO's global route to 27 congested GCells (trial p1). Run f13 rebuilds the frozen design with it. The
+CORDIC's slowest stage is still below the rest of the pipeline at placement (run x3). Release 1.0 is not declared,
+because neither level passes.
