@@ -125,6 +125,9 @@ at ss against 0.5: clk_capture124321/A, the input of bank 1's capture
 stage. s12's skew (1.119 ns) and clock slew (0.956 ns) at bank 2's capture
 stage are gone.
 
+With the pending list renewed from s13 (signoff/pending), ``signoff run
+--only clocks,electrical`` (run s13p) gave both checks OPEN, each on its row.
+
 The three worst slew nets of s13 are detours made after the round's detour
 check, at up to nine times their half-perimeter:
 

@@ -470,3 +470,13 @@ Area is standard-cell area after repair, without taps and SRAMs.
      - n/a
      - n/a
      - f12_rebuild.rst
+   * - s13p
+     - cc91019
+     - signoff run --only clocks,electrical on f12, with the pending list renewed from s13
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - clocks OPEN, electrical OPEN, each on its pending row
+     - n/a
+     - f12_rebuild.rst
