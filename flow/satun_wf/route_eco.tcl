@@ -806,6 +806,27 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   eco_antenna_rounds route_eco $antenna_rounds $end_iteration
   set source route_eco
 }
+
+# Detours left by the antenna rounds
+# An antenna round routes the nets that get diodes again, and its incremental route can send such a net
+# far round: in run f12, u_out_stage._1315_ (261 um between its pins) came out of pass 2's route at 402
+# um and out of its antenna round at 2,394 um on met1 and met2, with a slew of 2.254 ns at ss. Nets
+# detoured after the last pass are routed once more on their own, and any antenna round after that runs
+# as before.
+eco_session route_eco detours [string map [list @END@ $end_iteration] {
+  load_stage route_eco
+  eco_route_settings
+  eco_snapshot
+  set detoured [eco_detoured route_eco [lmap net [[ord::get_db_block] getNets] {$net getName}] detailed]
+  eco_summary route_eco "detoured nets after the passes: [llength $detoured]"
+  if {[llength $detoured] > 0} {
+    eco_route route_eco $detoured @END@
+    set left [eco_detoured route_eco $detoured detailed]
+    eco_summary route_eco "detoured nets once routed again: [llength $left]"
+    save_stage route_eco
+  }
+}]
+eco_antenna_rounds route_eco $antenna_rounds $end_iteration
 set markers [eco_report_route route_eco]
 
 # Timing on extracted parasitics
