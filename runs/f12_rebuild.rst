@@ -139,9 +139,33 @@ net25804               clkbuf_16    294          2,183        15      1.290 ns
 net25587               clkbuf_16    363          2,223        25      1.221 ns
 =====================  ===========  ===========  ===========  ======  ===========
 
-Each is about half met1 and half met2. The next fix is to run the detour
-check once more after the round's last antenna round and route such nets
-again.
+Each is about half met1 and half met2. u_out_stage._1315_ left pass 2's
+route at 402 um and its antenna round at 2,394 um.
+
+d1: the detour check after the last antenna round
+=================================================
+
+Trial d1 ran the ECO round's new last step (commit after 38cd034) on a copy
+of f12's routed database: the nets still detoured after the two passes are
+routed again on their own, then the antenna rounds as before.
+
+==============================  ===========  ===========
+figure                          f12          d1
+==============================  ===========  ===========
+detoured nets                   4            3
+router markers, antenna nets    0, 0         0, 0
+setup at ss (ns)                +0.357       +0.357
+slew misses at ss               160          148
+capacitance misses at ss        65           64
+==============================  ===========  ===========
+
+The three nets that stay detoured (net25587, net25800, net25804: 2,100 to
+2,400 um routed) have every pin inside the east read gap, between banks 1
+and 3 (y 441 to 528 um), at x 1,496 to 1,825 um. There the global route
+finds no horizontal room, and it routes them out of the gap and back: it is
+the spot where f12's first global route overflowed (f12, above). The gap
+holds u_out_stage; the next fix is to give that unit less of the gap or
+the gap more height.
 
 Make
 ====

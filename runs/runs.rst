@@ -480,3 +480,13 @@ Area is standard-cell area after repair, without taps and SRAMs.
      - clocks OPEN, electrical OPEN, each on its pending row
      - n/a
      - f12_rebuild.rst
+   * - d1
+     - cc91019
+     - copy of f12's routed database: nets still detoured after the ECO round's passes routed again, then the antenna rounds
+     - +0.357
+     - 0
+     - +0.106 (ff)
+     - 4 GCells in the round's route
+     - 0 markers, 0 antenna nets
+     - 148 slew misses (f12: 160), 64 capacitance misses
+     - f12_rebuild.rst

@@ -149,7 +149,9 @@ Open on the frozen design, each with its row in signoff/pending:
 - Slew over 0.5 ns at 160 pins at ss on 34 nets. The tree stage now splits every net over 300 um, and the ECO round
   upsizes drivers of nets over the limit on extracted parasitics; together they took s12's 838 pins to 160. The
   worst nets left are detours that the router made after the round's detour check (up to 2,394 um routed on a net
-  of 261 um between its pins, on met1 and met2).
+  of 261 um between its pins, on met1 and met2). The round now routes such nets once more at its end (148 misses on
+  f12's database in trial d1, not yet in a frozen run); the three that stay detoured lie in the east read gap, whose
+  horizontal tracks are full.
 - Clock pin slew at tt of 167.2 ps against sign-off's 150 at 20 registers of one leaf, and the own clock slew check
   at one pin (0.539 ns at ss, the input of bank 1's capture stage). The own clock skew (0.610 ns) passes again.
 
