@@ -952,8 +952,11 @@ and the repair's own default length is longer than these nets.
     inputs that still break the ratio their buffer first.
 5   Steps 2 to 4 run a second time on the new extraction, for what the
     first pass left: its antenna diodes came after its repair, and its new
-    wires differ from the estimates that repair saw. The stage fails on any
-    router marker.
+    wires differ from the estimates that repair saw.
+6   Nets that the antenna rounds' incremental route left detoured are
+    routed again on their own, and the antenna rounds repeat if needed
+    (run f12: a 261 um net had come out of an antenna round at 2,394 um).
+    The stage fails on any router marker.
 ==  ==========================================================================
 
 Detours are what the repair does not see. It times changed nets on
@@ -981,6 +984,21 @@ route-repair stages keep the dout1 nets from repair, like the round.
 Row C's dout1 pins face the north margin, which has no rows, so neither
 stage moves its registers; their load is the open item of the electrical
 check (README, State).
+
+Room for the kit update
+-----------------------
+
+The late kit release bans the x1 mux2, mux4, xor2 and xnor2, and the
+kit-update ECO swaps each for the x2 cell with every other cell locked. xor2_2 and xnor2_2 are 2.76 um (6 sites) wider
+than the x1 cells, and the frozen design has about 2,900 xor2_1 and 480
+xnor2_1, most in the address generator in the west read gap. Without room
+beside them, the ECO's legalization moved 1,708 cells 20 um or more, out of
+the read gap, and its global route then crossed the west SRAM column in
+6,337 GCells (runs b6 and b7). Every legalization from the tree stage on
+therefore keeps 6 sites free to the right of each xor2_1 and xnor2_1
+(flow/satun_wf/eco_room.tcl), about 25,000 um2 or 2.2% of the core's free
+area. On f11's final database this let all 3,388 swaps stay in place, and
+the ECO's global route had 27 congested GCells (trial p1).
 
 Unit interfaces
 ===============
