@@ -82,9 +82,9 @@ which includes the specification's limits in signoff/satun_wf.limits.toml.
 Frozen figures come from runs f12 and s13 (runs/f12_rebuild.rst): the RTL of commit cc91019; synthesis, placement
 and scan stitching from the clean-clone build f11 (commit e113d87 to d7ac94c, whose inputs to those stages did not
 change); the tree stage on by make at the flow of commits 601749e to 38cd034; sign-off run s13 with
-SIGNOFF_RECORD=1 on it. The README and records were brought up to date at the commit that carries this text. Commit
-ae9f885 (room for the kit update's swaps) came after f12 and changes its placement from the tree stage on, so make
-at this commit builds run f13's design, not f12's. Timing is on parasitics extracted at ss, 1.60 V, 100 C with 5%
+SIGNOFF_RECORD=1 on it. The README and records were brought up to date at the commit that carries this text. Two flow
+changes came after f12: the room for the kit update's swaps (commit ae9f885, from the tree stage on) and the ECO
+round's detour step. Run f13 is the rebuild at ae9f885; make at this commit builds neither f12 nor f13 exactly. Timing is on parasitics extracted at ss, 1.60 V, 100 C with 5%
 OCV, hold at every corner. The ECO column gives what the kit-update ECO on f11 measured before its detailed route
 stalled (runs b5 and b6, which agree figure for figure), at the kit update's RC.
 
