@@ -241,3 +241,33 @@ global route, congested GCells                      27 (b7: 6,337)
 Every legalization of the frozen design from the tree stage on now keeps
 that room (flow/satun_wf/eco_room.tcl). f12 was started before this change;
 run f13 rebuilds from the tree stage with it.
+
+f13: the rebuild with room for the swaps (not finished)
+=======================================================
+
+f13 is make in a clone at commit ae9f885 (the room for the kit update's
+swaps, before the ECO round's detour step), over f12's stages up to scan
+stitching. It had not finished when this record was written; its figures
+so far:
+
+===============================  ===================  ===================
+stage                            f12                  f13
+===============================  ===================  ===================
+tree stage, ss (estimated)       +0.467               +0.570
+global route overflow            0                    0
+route_repair, ss (estimated)     +0.113               +0.042
+detailed route                   0 markers, 0 nets    0 markers, 0 nets
+  over the antenna ratio         (58 min)             (68 min)
+extracted after it, ss / ff      +0.476 / +0.073 ns   -0.118 / -0.000 ns
+  hold
+ECO round pass 1 before, ss      +0.296               -0.658
+ECO round pass 1, slew misses    726                  972
+ECO round pass 1, nets routed    1,724                9,442 (7,406 added by
+                                                      the rip-up around 109
+                                                      congested GCells)
+===============================  ===================  ===================
+
+The room costs the routed design about 0.6 ns of setup at ss before the
+ECO round, and the round's first global route overflowed where f12's did
+not. Its first pass's detailed route was down to 14 violations after about
+40 minutes. Neither its sign-off nor its kit ECO has run.

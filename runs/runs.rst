@@ -490,3 +490,13 @@ Area is standard-cell area after repair, without taps and SRAMs.
      - 0 markers, 0 antenna nets
      - 148 slew misses (f12: 160), 64 capacitance misses
      - f12_rebuild.rst
+   * - f13
+     - cc91019
+     - make in a clone at ae9f885 (room for the swaps) from the tree stage, over f12's placement; not finished (in the ECO round's first pass)
+     - -0.118 after the detailed route (extracted); -0.658 before the ECO round
+     - -1.251
+     - -0.000 (ff)
+     - 0 GCells; 109 in the ECO round's first route
+     - 0 markers, 0 antenna nets after the detailed route
+     - 972 slew misses before the ECO round
+     - f12_rebuild.rst

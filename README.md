@@ -160,6 +160,8 @@ the swapped and resized cells 20 um or more, mostly out of the west read gap, be
 2.76 um wider than the cells they replace. Its route then stalled: routing the changed nets stopped at 21,129
 violations (b6), and routing every net again at 6,337 congested GCells (b7). The frozen flow now keeps 6 sites free
 beside each xor2_1 and xnor2_1 from the tree stage on; on f11's final database that let the swaps stay in place
-and took the ECO's global route to 27 congested GCells (trial p1). Run f13 rebuilds the frozen design with it. The
+and took the ECO's global route to 27 congested GCells (trial p1). Run f13 rebuilds the frozen design with it; it
+had not finished at this commit, and its routed database had -0.118 ns at ss before the ECO round, where f12 had
++0.476 ns, so the room costs setup that the round has to win back (runs/f12_rebuild.rst). The
 CORDIC's slowest stage is still below the rest of the pipeline at placement (run x3). Release 1.0 is not declared,
 because neither level passes.
