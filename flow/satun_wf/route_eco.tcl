@@ -173,6 +173,12 @@ proc eco_net_hpwl {net} {
 # repair's placement estimates do not (frozen design e5: cfg_basis[30], 55 um between its pins,
 # routed 590 um long, 133 fF against 10.5 fF estimated, 1.83 ns of slew at ss; 954 pins over the
 # slew limit on sign-off's parasitics against 42 on estimates).
+# A clock net is detoured at 1.5 times its half-perimeter (and 5% more a pin) plus 100 um. Its stages were
+# placed for the straight way, on met3 and met4 only, so a detour is slew and insertion at once: f13's
+# global route sent the second trunk stage's net (844 um between its pins) 2,612 um long and four capture
+# feeds 1,615 to 3,248 um (631 to 1,382 um between pins), 0.87 ns of slew at tt at the pipe gate; f12's
+# one leaf over sign-off's 150 ps at tt had 503 um routed over 20 registers 148 um apart. The rule takes
+# those six nets and no other clock net of either design (half-perimeters taken from cell origins).
 proc eco_detoured {stage nets kind} {
   set chip [ord::get_db_block]
   set file $::build/$stage/wire_length_$kind.txt
@@ -180,7 +186,7 @@ proc eco_detoured {stage nets kind} {
   grt::create_wl_report_file $file 0
   foreach name $nets {
     set net [$chip findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
       grt::report_net_wire_length $net [expr {$kind eq "global"}] [expr {$kind eq "detailed"}] 0 $file
     }
   }
@@ -198,7 +204,8 @@ proc eco_detoured {stage nets kind} {
     # goes round it: at three times the half-perimeter plus 100 um, a net whose pins lie a macro's
     # width apart still has room for the way round.
     set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-    if {$length > (3.0 + 0.05 * $pins) * [eco_net_hpwl $net] + 100.0} {
+    set factor [expr {[$net getSigType] eq "CLOCK" ? 1.5 : 3.0}]
+    if {$length > ($factor + 0.05 * $pins) * [eco_net_hpwl $net] + 100.0} {
       lappend detoured $name
     }
   }
