@@ -942,8 +942,9 @@ and the repair's own default length is longer than these nets.
     is locked. The dout1 nets are kept from repair, since no buffer could
     stand nearer the pin than its register.
 4   The wires of every changed net are destroyed, with those of every net
-    that the route before left detoured (over three times its
-    half-perimeter plus 100 um), and those nets are routed again, globally
+    that the route before left detoured (a signal net over three times its
+    half-perimeter plus 100 um, a clock net over 1.5 times), and those nets
+    are routed again, globally
     and in detail, with no layer adjustment, since the wires left in place
     already take their tracks. Where the global route overflows or detours
     more than 20 nets, the unchanged nets with a pin within 7 um of a local
@@ -966,6 +967,13 @@ gave 42 pins over the slew limit at ss where sign-off's parasitics gave
 long (133 fF against 10.5 fF estimated). The round's global router, which
 counts every wire left in place, had sent it round a full patch. Rerouting
 the neighbours of such nets gives it room again (runs/f11_rebuild.rst).
+
+A clock net is held to a tighter rule, because its stages were placed for
+the straight way and a detour costs slew and insertion at once. f13's
+global route sent the second trunk stage's net, 844 um between its pins,
+2,612 um long, and four capture feeds up to 3,248 um, which gave 0.87 ns of
+slew at tt at the pipe gate (the record of run f13, "Clock nets in f13's routed
+database").
 
 The tree stage puts the capture registers of banks 0 to 3 at their dout1
 pins before it builds the tree (flow/satun_wf/capture.tcl): the repair

@@ -500,3 +500,33 @@ Area is standard-cell area after repair, without taps and SRAMs.
      - 0 markers, 0 antenna nets after the detailed route
      - 972 slew misses before the ECO round
      - f12_rebuild.rst
+   * - f13b
+     - cc91019
+     - f13's ECO round again at commit 5da80ca (detoured clock nets routed again), from f13's detailed route; not finished (first pass's detailed route at 14 violations after 51 iterations)
+     - -0.658 before the round (extracted)
+     - -11.090 before the round
+     - +0.069 (ff) before the round
+     - 96 GCells and 51 detoured nets in the round's first route; 9,805 nets added around them
+     - 14 violations in the round's first pass
+     - 972 slew misses before the round
+     - f13_clock_detours.rst
+   * - gc1
+     - cc91019
+     - global route alone on f13's tree-stage database, clock nets routed first (global and detailed), then the other nets
+     - -0.601 (global route estimate)
+     - n/a
+     - +0.082 (ff)
+     - 13 GCells, all at row C's dout1 pins
+     - clock nets: 0 markers
+     - n/a
+     - f13_clock_detours.rst
+   * - e9p
+     - cc91019
+     - kit ECO (eco/eco.sh at 5da80ca, 6 threads) on f13's route_detail database; not finished (detailed route at 15 violations after 50 iterations)
+     - -1.036 before, -1.114 after the swaps (new RC)
+     - -28.210 after the swaps
+     - +0.045 (ff) before
+     - 516 GCells in the first route; 0 after 11,448 nets were added around them
+     - 15 violations
+     - 3,389 banned cells swapped, 0 moved
+     - f13_clock_detours.rst

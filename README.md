@@ -15,9 +15,10 @@ Neither level is signed off. The frozen design's whole sign-off run (s13) ends S
 at one leaf at tt and electrical is open (row C's dout1 load and 160 slew pins); with the pending list as renewed
 after it, both are open rows. The own clock slew check misses at one pin. Setup and hold at every corner and mode,
 antennas, routing, DRC, LVS, IR, the rtl and equiv checks and every other own check pass. The kit-update ECO has not
-reached its sign-off: its route stalls because its legalization pushes the wider swapped cells out of the west read
-gap (runs b6 and b7). The frozen flow now leaves room for the swaps; run f13, the rebuild with that room, had not
-finished at this commit. Release 1.0 is not declared.
+reached its sign-off. The frozen flow now leaves room for its swaps, and run f13, the rebuild with that room, has
+no final database yet: its global route detoured the clock trunk and four capture feeds to two to five times
+their length, and the ECO round that now routes such clock nets again had not finished its first pass at this commit
+(runs/f13_clock_detours.rst). Release 1.0 is not declared.
 
 The specification (doc/specification.rst) gives the function, the arithmetic, the schedule and the physical plan.
 The interface description (doc/interface.rst) gives what is seen at the ports and registers, and the design review
@@ -82,9 +83,10 @@ which includes the specification's limits in signoff/satun_wf.limits.toml.
 Frozen figures come from runs f12 and s13 (runs/f12_rebuild.rst): the RTL of commit cc91019; synthesis, placement
 and scan stitching from the clean-clone build f11 (commit e113d87 to d7ac94c, whose inputs to those stages did not
 change); the tree stage on by make at the flow of commits 601749e to 38cd034; sign-off run s13 with
-SIGNOFF_RECORD=1 on it. The README and records were brought up to date at the commit that carries this text. Two flow
-changes came after f12: the room for the kit update's swaps (commit ae9f885, from the tree stage on) and the ECO
-round's detour step. Run f13 is the rebuild at ae9f885; make at this commit builds neither f12 nor f13 exactly. Timing is on parasitics extracted at ss, 1.60 V, 100 C with 5%
+SIGNOFF_RECORD=1 on it. The README and records were brought up to date at the commit that carries this text. Three flow
+changes came after f12: the room for the kit update's swaps (commit ae9f885, from the tree stage on), the ECO
+round's detour step, and its reroute of detoured clock nets (commit 5da80ca). Run f13 is the rebuild at ae9f885
+through the detailed route, with its ECO round at 5da80ca; make at this commit builds neither f12 nor f13 exactly. Timing is on parasitics extracted at ss, 1.60 V, 100 C with 5%
 OCV, hold at every corner. The ECO column gives what the kit-update ECO on f11 measured before its detailed route
 stalled (runs b5 and b6, which agree figure for figure), at the kit update's RC.
 
@@ -154,14 +156,24 @@ Open on the frozen design, each with its row in signoff/pending:
   horizontal tracks are full.
 - Clock pin slew at tt of 167.2 ps against sign-off's 150 at 20 registers of one leaf, and the own clock slew check
   at one pin (0.539 ns at ss, the input of bank 1's capture stage). The own clock skew (0.610 ns) passes again.
+  The leaf is routed 503 um over registers 148 um apart; the ECO round now routes such a clock net again (commit
+  5da80ca), which no frozen run has yet done. Bank 1's capture feed is not a detour (1,386 um routed over 1,352 um
+  between its pins): the feed crosses the die from the west branch node, which only the tree stage can change.
 
 The kit-update ECO has not reached its sign-off. Its legalization, with every other cell locked, moved 1,708 of
 the swapped and resized cells 20 um or more, mostly out of the west read gap, because xor2_2 and xnor2_2 are
 2.76 um wider than the cells they replace. Its route then stalled: routing the changed nets stopped at 21,129
 violations (b6), and routing every net again at 6,337 congested GCells (b7). The frozen flow now keeps 6 sites free
 beside each xor2_1 and xnor2_1 from the tree stage on; on f11's final database that let the swaps stay in place
-and took the ECO's global route to 27 congested GCells (trial p1). Run f13 rebuilds the frozen design with it; it
-had not finished at this commit, and its routed database had -0.118 ns at ss before the ECO round, where f12 had
-+0.476 ns, so the room costs setup that the round has to win back (runs/f12_rebuild.rst). The
+and took the ECO's global route to 27 congested GCells (trial p1). Run f13 rebuilds the frozen design with it. Its routed
+database had -0.118 ns at ss before the ECO round, where f12 had +0.476 ns, so the room costs setup that the round
+has to win back (runs/f12_rebuild.rst). Its global route also detoured the clock trunk and four capture feeds (0.87 ns
+of slew at tt at the pipe gate), so the ECO round now routes a clock net again when it is over 1.5 times its
+half-perimeter; the same rule takes f12's leaf that misses sign-off's 150 ps at tt. f13's ECO round with that rule
+had not finished its first pass when this text was written: its detailed route stood at 14 violations after 51 iterations, each
+of the last ones taking 10 to 40 minutes. Trial e9p ran the kit ECO on f13's routed database: none of the 3,389 swapped
+cells moved, and its second global route had no congested GCell; its detailed route had not finished either. Trial
+gc1 routed the clock nets before the rest at the global route, which keeps them straight but leaves 13 congested
+GCells at row C's dout1 pins (runs/f13_clock_detours.rst). The
 CORDIC's slowest stage is still below the rest of the pipeline at placement (run x3). Release 1.0 is not declared,
 because neither level passes.
