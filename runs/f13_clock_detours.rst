@@ -79,12 +79,54 @@ hold at ff on the global route              -0.113 ns       +0.082 ns
 All 13 congested GCells lie in the GCell row along the top edge of banks 4
 and 5 (y 1421 to 1428 um), one for each of 13 dout1 nets of row C, in
 vertical capacity (12 on met2, 1 on met4): the clock wires to row C's
-capture registers take met2 tracks where those pins leave the macro. The
-trial went no further than the global route. Before it can go into
-route_global, the clock wires need to keep off the row C pin edge, and the
-detailed route has to keep the clock wires that it is given.
+capture registers take met2 tracks where those pins leave the macro.
 
-What the change does not reach: bank 1's capture feed (clk_feed_capture124323)
+gc3 repeated gc1's routes (the same figures) and then ran the detailed route
+of every net over the clock wires, at 10 threads, without antenna rounds or
+timing repair. The extraction and timing below are flow/checks/clock_tree.sh
+(func mode, every corner) and an OpenSTA session with the flow's derates on
+the SPEF that it wrote.
+
+==========================================  ==============  ==============
+figure                                      f13, route      gc3
+                                            detail
+==========================================  ==============  ==============
+detailed route                              0 markers,      0 markers after
+                                            68 min at 8     16 iterations,
+                                            threads (with   32 min
+                                            antenna rounds)
+clock wire (um)                             113,182 (clock  102,457 on the
+                                            nets named      582 clock nets
+                                            clk_*)          (102,090
+                                                            before the route
+                                                            of the rest)
+trunk / capture feeds (um)                  2,612 / 1,615   843 / 762 to
+                                            to 3,248        1,372
+f12's failing leaf net (um)                 (f12: 503)      274
+setup at ss, extracted                      -0.118 ns       -0.318 ns (no
+                                            (after route    route repair)
+                                            repair)
+hold at ff                                  -0.000 ns       +0.103 ns
+register clock pins over 150 ps at tt       0               0
+own clock slew, worst tree pin              1.082 ns at tt  0.523 ns at ss
+                                            (ss not run)    (bank 3's capture
+                                                            stage input),
+                                                            0.338 ns at tt
+own clock skew / insertion at ss            not run         0.675 / 3.468 ns
+SRAM capture margin with the common-path    +0.050 ns at tt +0.056 ns at tt,
+credit, worst (bank 5)                      (tt only run)   +0.017 ns at ff
+==========================================  ==============  ==============
+
+So routing the clock nets first keeps every clock net straight, and the
+detailed route of the rest reached 0 markers in 32 minutes, over the 13
+GCells that the global route left. What stays open before it goes into the
+flow: the antenna rounds and route repair with the clock wires in place,
+the 13 GCells at row C's pin edge, the scan shift mode, and bank 3's capture
+feed (1,372 um, 0.523 ns at ss), which like bank 1's in f12 needs the tree
+stage. gc3 is a scratch session, not a stage of the flow; the flow at this
+commit still routes every net in one global route.
+
+What the ECO round's clock reroute does not reach: bank 1's capture feed (clk_feed_capture124323)
 is 1,386 um routed over 1,352 um between its pins in f12, so it is not a detour.
 Its slew at bank 1's capture stage input (0.539 ns at ss in s13) comes from
 the distance between the west branch node and bank 1's capture gate in the

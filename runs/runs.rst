@@ -530,3 +530,13 @@ Area is standard-cell area after repair, without taps and SRAMs.
      - 15 violations
      - 3,389 banned cells swapped, 0 moved
      - f13_clock_detours.rst
+   * - gc3
+     - cc91019
+     - gc1's routes, then the detailed route of every net over the clock wires (10 threads, no antenna rounds, no route repair), in a scratch session
+     - -0.318 (extracted)
+     - -0.972
+     - +0.103 (ff)
+     - 13 GCells at the global route
+     - 0 markers after 16 iterations (32 min)
+     - own clock checks: 0.523 ns slew at one pin at ss, skew 0.675 ns, every other item passes
+     - f13_clock_detours.rst

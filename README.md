@@ -172,8 +172,11 @@ of slew at tt at the pipe gate), so the ECO round now routes a clock net again w
 half-perimeter; the same rule takes f12's leaf that misses sign-off's 150 ps at tt. f13's ECO round with that rule
 had not finished its first pass when this text was written: its detailed route stood at 14 violations after 51 iterations, each
 of the last ones taking 10 to 40 minutes. Trial e9p ran the kit ECO on f13's routed database: none of the 3,389 swapped
-cells moved, and its second global route had no congested GCell; its detailed route had not finished either. Trial
-gc1 routed the clock nets before the rest at the global route, which keeps them straight but leaves 13 congested
-GCells at row C's dout1 pins (runs/f13_clock_detours.rst). The
+cells moved, and its second global route had no congested GCell; its detailed route had not finished either. Trials
+gc1 and gc3 routed the clock nets first, globally and in detail, and then the rest: every clock net stayed straight
+(trunk 843 um, f12's failing leaf 274 um), the detailed route reached 0 markers in 32 minutes over 13 congested
+GCells at row C's dout1 pins, no register clock pin was over 150 ps at tt, and the own clock checks passed but for
+0.523 ns of slew at bank 3's capture stage input (runs/f13_clock_detours.rst). That is the route for the next
+frozen run; the flow at this commit does not yet do it. The
 CORDIC's slowest stage is still below the rest of the pipeline at placement (run x3). Release 1.0 is not declared,
 because neither level passes.
