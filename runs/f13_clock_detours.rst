@@ -20,18 +20,44 @@ OpenSTA session on the SPEF that the check wrote) no register clock pin was over
 capture gate 0.276 ns, bank 4's 0.154 ns). The routed lengths
 (report_net_wire_length on the databases):
 
-===========================  ===========  ==============  ==============  ==============
-net                          between pins f12, route       f12, final      f13, route
-                             (HPWL, um)   detail (um)     (um)            detail (um)
-===========================  ===========  ==============  ==============  ==============
-clk_trunk_west24334          844          838             838             2,612
-clk_feed_capture024322       786          813             813             1,615
-clk_feed_capture224324       770          946             946             2,845
-clk_feed_capture324325       1,382        1,378           1,378           3,248
-clk_feed_capture424326       631          1,107           1,108           2,948
-clk_tree_centre_strip_       148          503             503             (not detoured)
-1010124226 (20 registers)
-===========================  ===========  ==============  ==============  ==============
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - between pins (HPWL, um)
+     - f12, route detail (um)
+     - f12, final (um)
+     - f13, route detail (um)
+   * - clk_trunk_west24334
+     - 844
+     - 838
+     - 838
+     - 2,612
+   * - clk_feed_capture024322
+     - 786
+     - 813
+     - 813
+     - 1,615
+   * - clk_feed_capture224324
+     - 770
+     - 946
+     - 946
+     - 2,845
+   * - clk_feed_capture324325
+     - 1,382
+     - 1,378
+     - 1,378
+     - 3,248
+   * - clk_feed_capture424326
+     - 631
+     - 1,107
+     - 1,108
+     - 2,948
+   * - ``clk_tree_centre_strip_1010124226`` (20 registers)
+     - 148
+     - 503
+     - 503
+     - (not detoured)
 
 The detour comes from the global route. The guides that f13's global route
 stored in its database (the longer side of each guide box, summed) span 2,933
@@ -53,7 +79,7 @@ database the rule takes the five nets above (43 detoured nets in all with the
 signal nets); on f12's final database it takes the leaf and no other clock net.
 
 gc1: clock nets routed first (a trial at the global route)
-=========================================================
+==========================================================
 
 The ECO round's reroute treats the symptom. Trial gc1 tried the cause on
 f13's tree-stage database, in a scratch session with route_global's
@@ -62,19 +88,33 @@ clock nets alone (OpenSTA's clock nets, given to the router with
 grt::add_net_to_route), a detailed route of those nets alone, then a global
 route of the 72,017 other nets on the grid that the clock wires leave.
 
-==========================================  ==============  ==============
-figure                                      f13             gc1
-==========================================  ==============  ==============
-trunk guide span (um)                       2,933           938
-capture feed guide spans (um)               1,898 to 3,671  835 to 1,470
-clock nets' detailed route                  (with the rest) 582 of 582
-                                                            routed, 0 markers
-signal global route, congested GCells       0               13
-signal wire (um)                            3,808,965 with  3,714,470
-                                            clocks
-setup at ss on the global route             -0.689 ns       -0.601 ns
-hold at ff on the global route              -0.113 ns       +0.082 ns
-==========================================  ==============  ==============
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - f13
+     - gc1
+   * - trunk guide span (um)
+     - 2,933
+     - 938
+   * - capture feed guide spans (um)
+     - 1,898 to 3,671
+     - 835 to 1,470
+   * - clock nets' detailed route
+     - (with the rest)
+     - 582 of 582 routed, 0 markers
+   * - signal global route, congested GCells
+     - 0
+     - 13
+   * - signal wire (um)
+     - 3,808,965 with clocks
+     - 3,714,470
+   * - setup at ss on the global route
+     - -0.689 ns
+     - -0.601 ns
+   * - hold at ff on the global route
+     - -0.113 ns
+     - +0.082 ns
 
 All 13 congested GCells lie in the GCell row along the top edge of banks 4
 and 5 (y 1421 to 1428 um), one for each of 13 dout1 nets of row C, in
@@ -87,35 +127,42 @@ timing repair. The extraction and timing below are flow/checks/clock_tree.sh
 (func mode, every corner) and an OpenSTA session with the flow's derates on
 the SPEF that it wrote.
 
-==========================================  ==============  ==============
-figure                                      f13, route      gc3
-                                            detail
-==========================================  ==============  ==============
-detailed route                              0 markers,      0 markers after
-                                            68 min at 8     16 iterations,
-                                            threads (with   32 min
-                                            antenna rounds)
-clock wire (um)                             113,182 (clock  102,457 on the
-                                            nets named      582 clock nets
-                                            clk_*)          (102,090
-                                                            before the route
-                                                            of the rest)
-trunk / capture feeds (um)                  2,612 / 1,615   843 / 762 to
-                                            to 3,248        1,372
-f12's failing leaf net (um)                 (f12: 503)      274
-setup at ss, extracted                      -0.118 ns       -0.318 ns (no
-                                            (after route    route repair)
-                                            repair)
-hold at ff                                  -0.000 ns       +0.103 ns
-register clock pins over 150 ps at tt       0               0
-own clock slew, worst tree pin              1.082 ns at tt  0.523 ns at ss
-                                            (ss not run)    (bank 3's capture
-                                                            stage input),
-                                                            0.338 ns at tt
-own clock skew / insertion at ss            not run         0.675 / 3.468 ns
-SRAM capture margin with the common-path    +0.050 ns at tt +0.056 ns at tt,
-credit, worst (bank 5)                      (tt only run)   +0.017 ns at ff
-==========================================  ==============  ==============
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - f13, route detail
+     - gc3
+   * - detailed route
+     - 0 markers, 68 min at 8 threads (with antenna rounds)
+     - 0 markers after 16 iterations, 32 min
+   * - clock wire (um)
+     - 113,182 (clock nets named clk_*)
+     - 102,457 on the 582 clock nets (102,090 before the route of the rest)
+   * - trunk / capture feeds (um)
+     - 2,612 / 1,615 to 3,248
+     - 843 / 762 to 1,372
+   * - f12's failing leaf net (um)
+     - (f12: 503)
+     - 274
+   * - setup at ss, extracted
+     - -0.118 ns (after route repair)
+     - -0.318 ns (no route repair)
+   * - hold at ff
+     - -0.000 ns
+     - +0.103 ns
+   * - register clock pins over 150 ps at tt
+     - 0
+     - 0
+   * - own clock slew, worst tree pin
+     - 1.082 ns at tt (ss not run)
+     - 0.523 ns at ss (bank 3's capture stage input), 0.338 ns at tt
+   * - own clock skew / insertion at ss
+     - not run
+     - 0.675 / 3.468 ns
+   * - SRAM capture margin with the common-path credit, worst (bank 5)
+     - +0.050 ns at tt (tt only run)
+     - +0.056 ns at tt, +0.017 ns at ff
 
 So routing the clock nets first keeps every clock net straight, and the
 detailed route of the rest reached 0 markers in 32 minutes, over the 13
@@ -138,24 +185,32 @@ f13's ECO round at commit 5da80ca
 make in f13's clone at 5da80ca restarted route_eco; every stage before it was
 f13's own. Pass 1 (8 threads):
 
-==========================================  ==================================
-step                                        f13, pass 1
-==========================================  ==========================================
-before, ss / ff (extracted)                 -0.658 / +3.300 ns setup, +0.069 ns hold at ff
-slew and capacitance misses before          972 and 73
-slew upsizing                               197 drivers, 182 upsized
-instances changed                           43 added, 1 removed, 615 resized, 0 moved
-detoured nets before (signal and clock)     59
-first global route                          2,041 nets, 96 congested GCells, 51 detoured
-rip-up around them                          9,805 nets added
-second global route                         11,846 nets
-detailed route                              16,448 violations at its first
-                                            pass; 14 from the 43rd to the
-                                            51st iteration
-==========================================  ==================================
+.. list-table::
+   :header-rows: 1
 
-The pass had not ended when this record was written (about three and a half
-hours after the stage started), so f13 has no final database, sign-off run or
+   * - step
+     - f13, pass 1
+   * - before, ss / ff (extracted)
+     - -0.658 / +3.300 ns setup, +0.069 ns hold at ff
+   * - slew and capacitance misses before
+     - 972 and 73
+   * - slew upsizing
+     - 197 drivers, 182 upsized
+   * - instances changed
+     - 43 added, 1 removed, 615 resized, 0 moved
+   * - detoured nets before (signal and clock)
+     - 59
+   * - first global route
+     - 2,041 nets, 96 congested GCells, 51 detoured
+   * - rip-up around them
+     - 9,805 nets added
+   * - second global route
+     - 11,846 nets
+   * - detailed route
+     - 16,448 violations at its first pass; 14 from the 43rd iteration on; stopped in the 60th
+
+The pass had not ended after about four hours and fifty minutes, and it was
+stopped in its 60th iteration, so f13 has no final database, sign-off run or
 kit ECO yet. Its stage folder stays in the build cache of the clone.
 
 e9p: the kit ECO on f13's routed database
@@ -167,32 +222,35 @@ That database has not been through the ECO round, so its timing before the
 ECO is worse than a final database's, and its figures are a trial of the
 ECO's mechanics, not the ECO of the frozen design. At the kit update's RC:
 
-==========================================  ==================================
-step                                        e9p
-==========================================  ==================================
-banned cells before                         3,389 (2,883 xor2_1, 485 xnor2_1,
-                                            21 mux2_1, no mux4_1 or clkdlybuf4s)
-before, ss / ff                             -1.036 / +3.070 ns setup; hold
-                                            +0.093 / +0.045 ns
-slew and capacitance misses before          1,844 and 75
-after the swaps, ss setup                   -1.114 ns (TNS -28.210 ns)
-slew misses after the swaps                 4,723
-repair                                      1,545 resized, 212 buffers on
-                                            slew; 80 setup endpoints and
-                                            2 hold endpoints repaired; after
-                                            it no setup or hold miss on its
-                                            parasitics
-cells moved by the ECO's legalization       0
-instances changed                           218 added, 1 removed, 4,960
-                                            resized (3,389 of them swaps)
-first global route                          11,885 nets, 516 congested GCells,
-                                            67 detoured
-rip-up around them                          11,448 nets added
-second global route                         23,333 nets, 0 congested GCells,
-                                            7 detoured
-detailed route                              26,405 violations at its first
-                                            pass; 15 at the 50th iteration
-==========================================  ==================================
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - e9p
+   * - banned cells before
+     - 3,389 (2,883 xor2_1, 485 xnor2_1, 21 mux2_1, no mux4_1 or clkdlybuf4s)
+   * - before, ss / ff
+     - -1.036 / +3.070 ns setup; hold +0.093 / +0.045 ns
+   * - slew and capacitance misses before
+     - 1,844 and 75
+   * - after the swaps, ss setup
+     - -1.114 ns (TNS -28.210 ns)
+   * - slew misses after the swaps
+     - 4,723
+   * - repair
+     - 1,545 resized, 212 buffers on slew; 80 setup endpoints and 2 hold endpoints repaired; after it no setup or hold miss on its parasitics
+   * - cells moved by the ECO's legalization
+     - 0
+   * - instances changed
+     - 218 added, 1 removed, 4,960 resized (3,389 of them swaps)
+   * - first global route
+     - 11,885 nets, 516 congested GCells, 67 detoured
+   * - rip-up around them
+     - 11,448 nets added
+   * - second global route
+     - 23,333 nets, 0 congested GCells, 7 detoured
+   * - detailed route
+     - 26,405 violations at its first pass; 15 at the 50th; stopped in the 55th
 
 The room holds: with the padding kept from the tree stage, none of the 3,389
 swapped cells moved (b6 on f11, without the room, moved 1,708 cells 20 um or
@@ -202,8 +260,7 @@ round's own count the instances changed beyond the swaps are 218 + 1 + 1,571
 out, as the ECO's own change check does; that check needs the ECO's final DEF
 and did not run).
 
-e9p had not finished its detailed route when this record was written, so
-it has no timing after the route, no antenna rounds, fill or views, and the
+e9p's detailed route was stopped in its 55th iteration, so it has no timing after the route, no antenna rounds, fill or views, and the
 ECO's own checks did not run on it.
 
 What these runs cost
@@ -212,8 +269,8 @@ What these runs cost
 Both detailed routes converge slowly once they reach a few tens of
 violations: their "stubborn tiles" iterations ran 10 to 15 minutes each on
 few threads (load average about 4 on 14 threads given). In f13 the ECO
-round's first pass ran over three hours (still running) before its antenna rounds; in e9p the
-ECO's route ran over three hours (still running). The cause is the rip-up: a changed set of 2,000
+round's first pass ran over four and a half hours without reaching its
+antenna rounds, and e9p's route about as long, before both were stopped. The cause is the rip-up: a changed set of 2,000
 nets (f13) or 12,000 nets (e9p) whose global route overflows is grown by
 about 10,000 nets around the overflow, so the detailed route rebuilds a
 third of the design.

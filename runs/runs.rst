@@ -502,7 +502,7 @@ Area is standard-cell area after repair, without taps and SRAMs.
      - f12_rebuild.rst
    * - f13b
      - cc91019
-     - f13's ECO round again at commit 5da80ca (detoured clock nets routed again), from f13's detailed route; not finished (first pass's detailed route at 14 violations after 51 iterations)
+     - f13's ECO round again at commit 5da80ca (detoured clock nets routed again), from f13's detailed route; stopped in the first pass's detailed route (14 violations from the 43rd iteration on, stopped in the 60th)
      - -0.658 before the round (extracted)
      - -11.090 before the round
      - +0.069 (ff) before the round
@@ -522,7 +522,7 @@ Area is standard-cell area after repair, without taps and SRAMs.
      - f13_clock_detours.rst
    * - e9p
      - cc91019
-     - kit ECO (eco/eco.sh at 5da80ca, 6 threads) on f13's route_detail database; not finished (detailed route at 15 violations after 50 iterations)
+     - kit ECO (eco/eco.sh at 5da80ca, 6 threads) on f13's route_detail database; stopped in its detailed route (15 violations, stopped in the 55th iteration)
      - -1.036 before, -1.114 after the swaps (new RC)
      - -28.210 after the swaps
      - +0.045 (ff) before

@@ -170,9 +170,9 @@ database had -0.118 ns at ss before the ECO round, where f12 had +0.476 ns, so t
 has to win back (runs/f12_rebuild.rst). Its global route also detoured the clock trunk and four capture feeds (0.87 ns
 of slew at tt at the pipe gate), so the ECO round now routes a clock net again when it is over 1.5 times its
 half-perimeter; the same rule takes f12's leaf that misses sign-off's 150 ps at tt. f13's ECO round with that rule
-had not finished its first pass when this text was written: its detailed route stood at 14 violations after 51 iterations, each
-of the last ones taking 10 to 40 minutes. Trial e9p ran the kit ECO on f13's routed database: none of the 3,389 swapped
-cells moved, and its second global route had no congested GCell; its detailed route had not finished either. Trials
+did not finish its first pass: its detailed route stood at 14 violations from the 43rd iteration on, each of the last
+ones taking 10 to 40 minutes, and was stopped in the 60th. Trial e9p ran the kit ECO on f13's routed database: none of the 3,389 swapped
+cells moved, and its second global route had no congested GCell; its detailed route was stopped unfinished too. Trials
 gc1 and gc3 routed the clock nets first, globally and in detail, and then the rest: every clock net stayed straight
 (trunk 843 um, f12's failing leaf 274 um), the detailed route reached 0 markers in 32 minutes over 13 congested
 GCells at row C's dout1 pins, no register clock pin was over 150 ps at tt, and the own clock checks passed but for
