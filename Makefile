@@ -39,7 +39,7 @@ LIBRARY := flow/lib/setup.tcl
 BLOCK_FLOW := flow/$(BLOCK)
 
 .PHONY: all views synth scan floorplan pdn place_global place_repair place_detail place report
-.PHONY: cts route_global route_repair route route_eco finish handoff handoff_eco signoff signoff_frozen signoff_eco eco FORCE
+.PHONY: cts route_clock route_global route_repair route route_eco finish handoff handoff_eco signoff signoff_frozen signoff_eco eco FORCE
 .PHONY: scan_stitch scan_shift scan_shift_fault xprop formal floorplan_check kit_update kit_update_timing ci
 
 all: place
@@ -139,9 +139,16 @@ $(BUILD)/cts/$(BLOCK).odb: $(BUILD)/cts/inputs.sha | $(BUILD)/scan_stitch/$(BLOC
 	  grep -E "^CHECK (insertion|skew|hazard)|^clock tree:" $(BUILD)/cts/clock_tree.txt
 cts: $(BUILD)/cts/$(BLOCK).odb
 
-# Global route under the offscreen GUI, which draws the congestion map, then antenna repair
-$(BUILD)/route_global/inputs.sha: $(BLOCK_FLOW)/route_global.tcl $(BLOCK_FLOW)/eco_room.tcl $(LIBRARY) $(SDC) $(BUILD)/cts/inputs.sha FORCE ; $(stamp)
-$(BUILD)/route_global/$(BLOCK).odb: $(BUILD)/route_global/inputs.sha | $(BUILD)/cts/$(BLOCK).odb
+# Clock nets and row C's read data routed first, globally and in detail
+$(BUILD)/route_clock/inputs.sha: private STAMP_SETTINGS = route threads $(ROUTE_THREADS)
+$(BUILD)/route_clock/inputs.sha: $(BLOCK_FLOW)/route_clock.tcl $(BLOCK_FLOW)/eco_room.tcl $(LIBRARY) $(SDC) $(BUILD)/cts/inputs.sha FORCE ; $(stamp)
+$(BUILD)/route_clock/$(BLOCK).odb: $(BUILD)/route_clock/inputs.sha | $(BUILD)/cts/$(BLOCK).odb
+	$(call openroad_stage,route_clock,FLOW_THREADS=$(ROUTE_THREADS))
+route_clock: $(BUILD)/route_clock/$(BLOCK).odb
+
+# Global route of the other nets under the offscreen GUI, which draws the congestion map
+$(BUILD)/route_global/inputs.sha: $(BLOCK_FLOW)/route_global.tcl $(BLOCK_FLOW)/eco_room.tcl $(LIBRARY) $(SDC) $(BUILD)/route_clock/inputs.sha FORCE ; $(stamp)
+$(BUILD)/route_global/$(BLOCK).odb: $(BUILD)/route_global/inputs.sha | $(BUILD)/route_clock/$(BLOCK).odb
 	@mkdir -p $(BUILD)/route_global
 	@echo "== route_global"
 	@QT_QPA_PLATFORM=offscreen $(TIMED) openroad -no_init -no_splash -gui -exit $(BLOCK_FLOW)/route_global.tcl \

@@ -1,9 +1,10 @@
-# Global route, congestion picture and antenna repair, run under the offscreen GUI so that the
-# congestion heat map can be saved
+# Global route and congestion picture, run under the offscreen GUI so that the
+# congestion heat map can be saved. The clock nets and row C's read data are routed already
+# (flow/satun_wf/route_clock.tcl), and their wires stay.
 
 source flow/lib/setup.tcl
 
-load_stage cts
+load_stage route_clock
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 source flow/satun_wf/eco_room.tcl
@@ -39,6 +40,22 @@ set_global_routing_layer_adjustment met2 0.3
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
+# The nets without wires, on the capacity that the first nets' wires leave
+set routed 0
+set to_route 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    incr routed
+  } else {
+    grt::add_net_to_route $net
+    incr to_route
+  }
+}
+puts "route_global: $to_route nets to route, $routed routed already"
+
 # The route is kept when overflow remains, so that the map and the report show where, and the stage
 # then stops.
 global_route -congestion_iterations 30 -congestion_report_file [report_file route_global congestion.rpt] \
@@ -73,17 +90,11 @@ foreach corner $corners {
 }
 
 # Antennas
-# Repaired ahead of timing (flow/satun_wf/route_repair.tcl), so that timing repair sees the diodes'
-# load: repaired after it, the diodes cost the CORDIC paths 0.36 ns at ss (run g10: -0.072 to
-# -0.434 ns). The margin leaves room
-# for the extra length that detailed routing adds to a net. Antenna repair routes again
-# incrementally and stops on any overflow (GRT-0232, run g8 after 21 minutes), so with
-# overflow left the diodes wait for the detailed route's antenna rounds.
-if {$overflow == 0} {
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-} else {
-  puts "WARNING route_global: antenna repair left to the detailed route, because overflow remains"
-}
+# Left to the detailed route's antenna rounds. With the first nets' wires in the database, repair_antennas
+# takes the detailed wires as its source and stops with signal 11 in its first diode insertion on a net
+# that has only a global route (run f14's first start, 466 violations found; trial gc4 the same after
+# 928 diodes). Timing repair therefore sees no diodes here; the ECO round repairs on extracted parasitics
+# after the antenna rounds.
 
 # Overflow left over is written down and the stage goes on, so that the detailed router, whose
 # markers sign-off judges, works on it. ROUTE_GLOBAL_STRICT=1 stops here instead.

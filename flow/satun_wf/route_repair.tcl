@@ -57,7 +57,44 @@ if {$overflow > 0} {
   close $summary
   puts "WARNING route_repair: skipped, because the global route has $overflow overflowing GCells"
 }
+# Nets routed in detail already (flow/satun_wf/route_clock.tcl) whose pins a repair moved, resized or
+# changed lose their wires, so that the incremental route and the detailed route take them again.
+proc wired_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set key {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend key [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $key]
+  }
+  return $pins
+}
+
+proc unwire_changed {before} {
+  set chip [ord::get_db_block]
+  set after [wired_pins]
+  set count 0
+  dict for {name key} $before {
+    set net [$chip findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {![dict exists $after $name] || [dict get $after $name] ne $key} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+
 for {set round 1} {$round <= $rounds} {incr round} {
+  set wired [wired_pins]
   global_route -start_incremental
   set protected [protect_read_data]
   repair_timing -setup -setup_margin 0.1 -skip_last_gasp -max_passes 10
@@ -65,6 +102,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
   repair_timing -hold -hold_margin 0.1
   unset_dont_touch $protected
   detailed_placement -max_displacement $max_displacement
+  set unwired [unwire_changed $wired]
+  set summary [open [report_file route_repair summary.txt] a]
+  puts $summary "round $round: wires of $unwired of [dict size $wired] routed nets destroyed, their pins changed"
+  close $summary
   global_route -end_incremental -congestion_report_file [report_file route_repair congestion.rpt]
   estimate_parasitics -global_routing
   report_corners "round $round"
