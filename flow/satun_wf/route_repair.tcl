@@ -57,23 +57,58 @@ if {$overflow > 0} {
   close $summary
   puts "WARNING route_repair: skipped, because the global route has $overflow overflowing GCells"
 }
-# Nets routed in detail already (flow/satun_wf/route_clock.tcl) whose pins a repair moved, resized or
-# changed lose their wires, so that the incremental route and the detailed route take them again.
+# Nets routed in detail already (flow/satun_wf/route_clock.tcl) keep their wires: the cells on them that
+# the repair did not resize are locked while the repaired cells are legalized, and a net whose pins a repair still changed (a new pin,
+# or a resized cell whose pin moved) loses its wire, so that the incremental route and the detailed route
+# take it again. Unlocked, the legalization moved cells on 560 of the 646 routed nets (run f14's first
+# start), and their wires would have gone to the global router.
+proc wired_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 proc wired_pins {} {
   set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
-    }
+  foreach net [wired_nets] {
     set key {}
     foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend key [list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] \
-        [$inst getLocation] [$inst getOrient]]
+      lappend key [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$iterm getAvgXY]]
     }
     dict set pins [$net getName] [lsort $key]
   }
   return $pins
+}
+
+proc wired_masters {} {
+  set masters [dict create]
+  foreach net [wired_nets] {
+    foreach iterm [$net getITerms] {
+      dict set masters [[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  return $masters
+}
+
+# Cells that the repair resized stay free, so that the legalizer can make room for their new width.
+proc lock_wired_cells {masters} {
+  set locked [dict create]
+  foreach net [wired_nets] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] \
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        dict set locked $name $inst
+      }
+    }
+  }
+  return [dict values $locked]
 }
 
 proc unwire_changed {before} {
@@ -95,16 +130,22 @@ proc unwire_changed {before} {
 
 for {set round 1} {$round <= $rounds} {incr round} {
   set wired [wired_pins]
+  set masters [wired_masters]
   global_route -start_incremental
   set protected [protect_read_data]
   repair_timing -setup -setup_margin 0.1 -skip_last_gasp -max_passes 10
   repair_timing -setup -setup_margin 0.1 -max_passes 40
   repair_timing -hold -hold_margin 0.1
   unset_dont_touch $protected
+  set locked [lock_wired_cells $masters]
   detailed_placement -max_displacement $max_displacement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   set unwired [unwire_changed $wired]
   set summary [open [report_file route_repair summary.txt] a]
-  puts $summary "round $round: wires of $unwired of [dict size $wired] routed nets destroyed, their pins changed"
+  puts $summary "round $round: [llength $locked] cells on routed nets locked, wires of $unwired of\
+    [dict size $wired] routed nets destroyed, their pins changed"
   close $summary
   global_route -end_incremental -congestion_report_file [report_file route_repair congestion.rpt]
   estimate_parasitics -global_routing
