@@ -946,10 +946,13 @@ and the repair's own default length is longer than these nets.
     half-perimeter plus 100 um, a clock net over 1.5 times), and those nets
     are routed again, globally
     and in detail, with no layer adjustment, since the wires left in place
-    already take their tracks. Where the global route overflows or detours
-    more than 20 nets, the unchanged nets with a pin within 7 um of a local
-    overflowing or detoured net's pins are added and the session runs
-    again, up to twice. Up to three antenna rounds follow, each giving SRAM
+    already take their tracks. Where the global route overflows in more
+    than 1,000 GCells or detours more than 1,000 nets, the unchanged nets
+    with a pin within 7 um of a local overflowing or detoured net's pins
+    are added and the session runs again, up to twice. Below that the
+    detailed router clears the overflow faster alone (trial e14u: 16
+    congested GCells, 0 violations in 7 iterations; with the rip-up, f13's
+    round and trial e9p still had 7 to 15 after 50). Up to three antenna rounds follow, each giving SRAM
     inputs that still break the ratio their buffer first.
 5   Steps 2 to 4 run a second time on the new extraction, for what the
     first pass left: its antenna diodes came after its repair, and its new
@@ -974,6 +977,28 @@ global route sent the second trunk stage's net, 844 um between its pins,
 2,612 um long, and four capture feeds up to 3,248 um, which gave 0.87 ns of
 slew at tt at the pipe gate (the record of run f13, "Clock nets in f13's routed
 database").
+
+The clock nets are therefore routed before any other net, alone, globally
+and in detail (flow/satun_wf/route_clock.tcl, make route_clock), and the
+later stages keep their wires. Row C's 64 dout1 nets go with them: routed
+after the clock wires, each overflowed the GCell at its pin (capacity 0,
+usage 1) in 13 places (trial gc3), which stops the global route's repairs.
+The four clock nets whose pins lie 1,000 um or more apart (banks 1 and 3's
+capture feeds, bank 5's capture stage and one centre-strip net) get twice
+the spacing on met3 and met4. About half of a long clock net's capacitance
+is coupling: bank 3's feed had 0.313 pF, 0.17 pF of it coupling, and gave
+0.523 ns of slew at ss at its stage's input against the 0.5 ns limit (trial
+gc3). Given to all 26 clock nets of 400 um or more, the spacing overflowed
+the west read gap by one track, where six capture feeds, the trunk and the
+west branch leave the west branch node. The global route then routes the
+other nets on what these wires leave. Its antenna repair is left to the
+detailed route's rounds: with detailed wires in the database,
+repair_antennas works from them and stopped with signal 11 at its first
+diode on a net that had only a global route. The route-repair stage locks
+every unresized cell on a routed net while it legalizes, and destroys the
+wire of any such net whose pins it still changed; unlocked, the
+legalization had moved cells on 560 of the 646 nets (run f14's first
+start).
 
 The tree stage puts the capture registers of banks 0 to 3 at their dout1
 pins before it builds the tree (flow/satun_wf/capture.tcl): the repair

@@ -127,8 +127,14 @@ proc eco_access_nets {stage} {
 # the session runs again: on b2's legalized database, 9,007 nets were added and the global route kept
 # 11 congested GCells (3,723 without). A second global route in the same session stops with GRT-0228,
 # hence the new session. Clock nets are left alone.
+# The rip-up is kept for overflow of that size. Below it the detailed router clears the overflow by
+# itself, and the rip-up only slows it: trial e14u, the round on trial gc3's routed database without it,
+# had 16 congested GCells and 49 detoured nets and reached 0 violations in its 7th iteration, while
+# f13's round (96 congested, 9,805 nets added) and the kit ECO trial e9p (516 congested, 11,448 added)
+# stood at 7 to 15 violations after 50 iterations, the last ones in stubborn-tile iterations of up to
+# 74 minutes each.
 if {![info exists ::eco_ripup_limit]} {
-  set ::eco_ripup_limit 20
+  set ::eco_ripup_limit 1000
 }
 
 proc eco_ripup_list {stage} {
