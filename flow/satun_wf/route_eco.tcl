@@ -689,6 +689,9 @@ proc eco_antenna_round {stage round end_iteration} {
   eco_route_settings
   eco_snapshot
   eco_legalize repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 20
+  # repair_antennas places its diodes without the padding of the room for the kit update (trial e14u:
+  # DPL-0011 at 11 of 426 diodes), so they are legalized again, every other cell locked.
+  eco_legalize detailed_placement
   detailed_route -output_drc [report_file $stage drc.rpt] -droute_end_iter $end_iteration
   set markers [drt::detailed_route_num_drvs]
   set antenna_nets [check_antennas -report_file [report_file $stage antennas.txt]]
