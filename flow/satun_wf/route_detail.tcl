@@ -44,33 +44,11 @@ report_summary "round 0: $markers router markers, $antenna_nets antenna nets"
 # Antenna rounds
 # Diodes go in where the detailed wires still break the ratio, and the touched nets are routed again. Run
 # s6 had 57 nets over the ratio after the global route's 2,717 diodes, so three rounds are allowed.
-# The diodes are legalized again with every other cell locked: repair_antennas places them without
-# the padding that keeps the kit update's room beside xor2_1, xnor2_1 and mux2_1, and the placement
-# check then failed (DPL-0011, 11 diodes among 426 in trial e14u's antenna round).
-proc legalize_new_cells {known} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $known [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
-
 set rounds 3
 set round 0
 while {$antenna_nets > 0 && $round < $rounds} {
   incr round
-  set known [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set known [$inst getName] 1
-  }
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5
-  legalize_new_cells $known
   detailed_route -output_drc [report_file route_detail drc.rpt] -droute_end_iter $end_iteration
   set markers [drt::detailed_route_num_drvs]
   set antenna_nets [check_antennas -report_file [report_file route_detail antennas.txt]]
