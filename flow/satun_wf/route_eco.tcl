@@ -373,6 +373,11 @@ proc eco_unchanged {inst} {
 
 # Legalization that moves only new and changed cells: every unchanged placed cell is LOCKED around
 # the command and PLACED again after it.
+# The room for the kit update is kept while the command places cells, and released after it, so that
+# the placement checks judge the rows alone. The antenna rounds' check failed on the room's padding
+# (trial e14u: DPL-0011 at 11 places after 426 diodes). Legalizing the diodes again, with every other
+# cell locked, left a pin without an access point instead (f14's first ECO round: DRT-1231 at
+# u_ct_addr._4780_/A in four attempts), so a diode stays where repair_antennas put it.
 proc eco_legalize {args} {
   reserve_eco_room
   set locked {}
@@ -385,6 +390,9 @@ proc eco_legalize {args} {
   catch {uplevel 1 $args} message options
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  foreach master {sky130_fd_sc_hd__mux2_1 sky130_fd_sc_hd__mux4_1 sky130_fd_sc_hd__xor2_1 sky130_fd_sc_hd__xnor2_1} {
+    set_placement_padding -masters $master -right 0
   }
   return -options $options $message
 }
@@ -689,9 +697,6 @@ proc eco_antenna_round {stage round end_iteration} {
   eco_route_settings
   eco_snapshot
   eco_legalize repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 20
-  # repair_antennas places its diodes without the padding of the room for the kit update (trial e14u:
-  # DPL-0011 at 11 of 426 diodes), so they are legalized again, every other cell locked.
-  eco_legalize detailed_placement
   detailed_route -output_drc [report_file $stage drc.rpt] -droute_end_iter $end_iteration
   set markers [drt::detailed_route_num_drvs]
   set antenna_nets [check_antennas -report_file [report_file $stage antennas.txt]]
