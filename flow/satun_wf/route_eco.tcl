@@ -697,6 +697,17 @@ proc eco_antenna_round {stage round end_iteration} {
   eco_route_settings
   eco_snapshot
   eco_legalize repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 20
+  # A net whose pin a detailed route found without an access point (DRT-1231, from an earlier attempt
+  # of the session) loses its wire, and the router routes it on its guides. In f14's first antenna
+  # round the router stopped at u_ct_addr._4780_/A, on a net that got a diode, in every attempt that
+  # kept the net's wire; with the wire destroyed it went on (trial acc on f14's pass-1 database).
+  foreach name [lsort -unique [eco_access_nets $stage]] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      eco_summary $stage "antenna round $round: wire of $name destroyed, a pin on it had no access point"
+    }
+  }
   detailed_route -output_drc [report_file $stage drc.rpt] -droute_end_iter $end_iteration
   set markers [drt::detailed_route_num_drvs]
   set antenna_nets [check_antennas -report_file [report_file $stage antennas.txt]]
