@@ -540,3 +540,43 @@ Area is standard-cell area after repair, without taps and SRAMs.
      - 0 markers after 16 iterations (32 min)
      - own clock checks: 0.523 ns slew at one pin at ss, skew 0.675 ns, every other item passes
      - f13_clock_detours.rst
+   * - gc4
+     - cc91019
+     - f13's tree stage; clock nets and row C's dout1 nets routed first, globally and in detail, then the global route of the rest (8 threads, scratch session)
+     - n/a
+     - n/a
+     - n/a
+     - 0 GCells (gc3: 13)
+     - 0 markers on the first nets; antenna repair stopped with signal 11
+     - n/a
+     - f14_clock_first.rst
+   * - e14u
+     - cc91019
+     - ECO round (rip-up limit 200) on gc3's routed database, 6 threads, scratch; stopped in its first antenna round (DPL-0011)
+     - n/a
+     - n/a
+     - n/a
+     - 16 GCells, 49 detoured nets, no rip-up
+     - 0 violations in the 7th iteration
+     - n/a
+     - f14_clock_first.rst
+   * - f14
+     - cc91019
+     - f13's stages to the tree stage, then make at f1e608a to 62d9f80 (clock nets and row C's dout1 nets routed first, route_eco without rip-up below 1,000), through finish
+     - -19.173 (s14); +0.098 extracted after the detailed route
+     - -45.892 (s14)
+     - +0.040 (shift, ff)
+     - 0 GCells at the global route; 28 and 123 in the ECO round's two passes
+     - 0 markers; 0 antenna nets
+     - 637,755 (s14)
+     - f14_clock_first.rst
+   * - s14
+     - cc91019
+     - make signoff_frozen on f14 with SIGNOFF_RECORD=1 (in a clone, so the lock was not compared)
+     - -19.173 (func, ss)
+     - -45.892
+     - +0.040
+     - n/a
+     - DRC and LVS clean
+     - SIGNOFF FAIL: slack failed; clocks (153.97 ps at tt, one leaf) and electrical open; every own check passes
+     - f14_clock_first.rst

@@ -5,20 +5,18 @@ velocity estimator. It turns beamformed samples into ensembles in a corner-turn 
 ensemble down by its tissue phase and removes the clutter with an adaptive polynomial regression, at one complex
 sample per cycle of its 75 MHz clock on sky130hd. It is built with NUM_BASIS = 2, so the regression order is 0 or 1.
 
-![Routed layout, frozen design of run f12](runs/routed_layout.png)
+![Routed layout, frozen design of run f14](runs/routed_layout.png)
 
-The picture is the frozen design of run f12: the stages up to scan stitching of the clean-clone build f11, then
-make from the tree stage on, routed and taken through the ECO round and the finish stage. The two SRAM columns stand
-against the west and east edges, each with a read gap between its lower rows and a write channel between its upper
-rows, and the filter pipeline fills the centre strip (the specification, section Floorplan and physical plan).
-Neither level is signed off. The frozen design's whole sign-off run (s13) ends SIGNOFF FAIL: the clocks check misses
-at one leaf at tt and electrical is open (row C's dout1 load and 160 slew pins); with the pending list as renewed
-after it, both are open rows. The own clock slew check misses at one pin. Setup and hold at every corner and mode,
-antennas, routing, DRC, LVS, IR, the rtl and equiv checks and every other own check pass. The kit-update ECO has not
-reached its sign-off. The frozen flow now leaves room for its swaps, and run f13, the rebuild with that room, has
-no final database yet: its global route detoured the clock trunk and four capture feeds to two to five times
-their length, and the ECO round that now routes such clock nets again had not finished its first pass at this commit
-(runs/f13_clock_detours.rst). Release 1.0 is not declared.
+The picture is the frozen design of run f14: the stages up to the tree stage as in f13, then make from the clock
+route on, with the clock nets routed first, taken through the ECO round and the finish stage. The two SRAM columns
+stand against the west and east edges, each with a read gap between its lower rows and a write channel between its
+upper rows, and the filter pipeline fills the centre strip (the specification, section Floorplan and physical plan).
+Neither level is signed off. The frozen design's whole sign-off run (s14) ends SIGNOFF FAIL: setup misses at ss by
+19.173 ns and at tt by 3.700 ns on five u_ct_addr paths through nets that the ECO round routed again 2,000 to 2,600 um
+long; clocks (one leaf at 154 ps at tt) and electrical (row C's dout1 load and the same detours) are open on their
+pending rows. Every own check passes, the clock slew among them; antennas, routing, DRC, LVS, IR and the rtl and
+equiv checks pass. The kit-update ECO on f14 (run k14) swapped all 3,357 banned cells without moving one and was
+still in its detailed route when this commit was made. Release 1.0 is not declared (runs/f14_clock_first.rst).
 
 The specification (doc/specification.rst) gives the function, the arithmetic, the schedule and the physical plan.
 The interface description (doc/interface.rst) gives what is seen at the ports and registers, and the design review
@@ -34,8 +32,9 @@ the formal proofs of the two surviving mutants, the four-state check of the RTL,
 and the floorplan check. `.ci/run` installs what it needs and calls `make ci`.
 
 The flow runs in stages, each restarted only when the content of its inputs changes: `make place`, `make
-scan_stitch`, `make cts` (the designed clock tree and the clock tree check), `make route_global` (global route and
-antenna repair), `make route_repair` (timing repair on the global route), `make route` (detailed route to the
+scan_stitch`, `make cts` (the designed clock tree and the clock tree check), `make route_clock` (the clock nets and row C's
+read data routed alone, globally and in detail), `make route_global` (global route of the other nets),
+`make route_repair` (timing repair on the global route), `make route` (detailed route to the
 router's own end with up to three antenna rounds, at the Makefile's ROUTE_THREADS; it fails if any marker is
 left), `make route_eco` (two ECO passes on the routed database, on parasitics extracted at the sign-off command's
 rules; the specification, section Closure on the routed database), `make finish` (fill, final database, DEF,
@@ -69,7 +68,7 @@ kit-update ECO to build/flow/handoff_eco, extracted at the kit update's rules. N
 | pin table | pins.rst |
 
 doc/integration.rst says how chip integration places, powers and times the block, and which database to take
-before and after the kit update.
+before and after the kit update. Its figures are from f12, s13 and f12's hand-off views; f14's views were not built.
 
 ## Tools
 
@@ -80,43 +79,42 @@ which includes the specification's limits in signoff/satun_wf.limits.toml.
 
 ## Targets
 
-Frozen figures come from runs f12 and s13 (runs/f12_rebuild.rst): the RTL of commit cc91019; synthesis, placement
-and scan stitching from the clean-clone build f11 (commit e113d87 to d7ac94c, whose inputs to those stages did not
-change); the tree stage on by make at the flow of commits 601749e to 38cd034; sign-off run s13 with
-SIGNOFF_RECORD=1 on it. The README and records were brought up to date at the commit that carries this text. Three flow
-changes came after f12: the room for the kit update's swaps (commit ae9f885, from the tree stage on), the ECO
-round's detour step, and its reroute of detoured clock nets (commit 5da80ca). Run f13 is the rebuild at ae9f885
-through the detailed route, with its ECO round at 5da80ca; make at this commit builds neither f12 nor f13 exactly. Timing is on parasitics extracted at ss, 1.60 V, 100 C with 5%
-OCV, hold at every corner. The ECO column gives what the kit-update ECO on f11 measured before its detailed route
-stalled (runs b5 and b6, which agree figure for figure), at the kit update's RC.
+Frozen figures come from runs f14 and s14 (runs/f14_clock_first.rst): the RTL of commit cc91019; synthesis to the
+tree stage as built for f13 (whose inputs are those of this commit's flow); the route stages by make at commits
+f1e608a to 62d9f80, whose scripts are this commit's; sign-off run s14 with SIGNOFF_RECORD=1 on it, in a clone, so
+the command compared no lock there. make at this commit rebuilds f14. The README and records were brought up to date
+at the commit that carries this text. Where f12 and s13 (runs/f12_rebuild.rst, the flow before the room for the kit
+update and before the clock route) did better, its figure is given too. Timing is on parasitics extracted at ss,
+1.60 V, 100 C with 5% OCV, hold at every corner. The ECO column gives what the kit-update ECO on f14 (run k14)
+measured before its detailed route, at the kit update's RC; that route had not finished at this commit.
 
-| target | specification | frozen (f12, s13) | ECO |
+| target | specification | frozen (f14, s14) | ECO (k14 on f14) |
 |---|---|---|---|
-| core clock `clk` | 75 MHz (13.333 ns) | +0.357 ns worst setup at ss (func) | b6 on f11, at the new RC before repair: +0.006 ns; after the swaps -0.043 ns; after repair and route: not measured |
+| core clock `clk` | 75 MHz (13.333 ns) | -19.173 ns worst setup at ss, -3.700 ns at tt, on 5 u_ct_addr endpoints: missed (f12: +0.357 ns) | before the swaps -21.541 ns; after them -21.120 ns; after repair and route: not measured |
 | register bus clock `s_axil_aclk` | 37.5 MHz (26.666 ns), asynchronous to `clk` | within the clk figure | not run |
-| scan shift clock | 25 MHz (40 ns) | +3.684 ns setup at ss | not run |
-| hold | no negative slack at any corner | +0.042 ns worst (shift, ff); func +0.106 ns at ff | b6 before repair: +0.109 ns (func, ff); after: not measured |
+| scan shift clock | 25 MHz (40 ns) | +3.619 ns setup at ss | not run |
+| hold | no negative slack at any corner | +0.040 ns worst (shift, ff); func +0.105 ns at ff | +0.107 ns (func, ff) before repair |
 | port budgets | 5.3, 6.0 and 13.3 ns | sign-off's constrained and sdc checks pass | not run |
 | modes | functional and scan shift, full scan | both timed; eight chains shift 6,763 flops on the final netlist | not run |
-| clock insertion delay | at most 4.0 ns from the corner pin | 3.346 ns at ss (bank 1's clk1) | not run |
-| clock skew | at most 0.7 ns | 0.610 ns at ss | not run |
-| clock slew | SDC 0.5 ns at every tree pin; sign-off 150 ps at clock pins at tt | own: 0.539 ns at ss at one pin, bank 1's capture stage input: missed; sign-off's clocks check: 167.2 ps at tt at 20 register clock pins of one leaf: missed | not run |
-| SRAM capture | clk1 after the capture registers by their hold | +0.019 ns (bank 5, ff) | not run |
+| clock insertion delay | at most 4.0 ns from the corner pin | 3.414 ns at ss | not run |
+| clock skew | at most 0.7 ns | 0.596 ns at ss | not run |
+| clock slew | SDC 0.5 ns at every tree pin; sign-off 150 ps at clock pins at tt | own: 0.485 ns at ss; sign-off's clocks check: 153.97 ps at tt at the 20 registers of one leaf: missed (f12: 167.2 ps) | not run |
+| SRAM capture | clk1 after the capture registers by their hold | +0.016 ns (bank 5, ff) | not run |
 | outline | 1.4:1 rectangle, 46% starting utilization | die 2018.24 x 1441.60 um (1.400:1, 2,909,495 um2), 46.15% | not run |
 | pin edges | input west, output east, register bus south, `clk` southwest | floorplan check passes | not run |
 | routing layers | signals met1 to met4, power met4 and met5 | no signal wire outside met1 to met4 | not run |
 | routing, DRC, LVS | clean | 0 router markers, 0 DRC results, LVS clean | not run |
 | antennas | no net over the ratio | 0 nets | not run |
-| slew, load | Liberty's and the SDC's limits | 160 slew misses at ss on 34 nets (s12: 838), worst 2.254 ns on a net detoured to nine times its length; 65 capacitance misses, 64 of them row C dout1 (worst 111.3 fF): missed | b6 at the new RC: 1,058 slew misses before repair, 3,887 after the swaps; after repair: not measured |
-| static IR drop | within 3% per rail, 5 mW per SRAM | VDD 7.79 mV (0.43%), VSS 7.16 mV (0.40%) | not run |
-| power | no target; the grid was sized for about 110 mW | 117.44 mW on the workload | not run |
+| slew, load | Liberty's and the SDC's limits | 282 slew misses at ss, worst 9.024 ns on the ECO round's detours; 70 capacitance misses, 64 of them row C dout1 (worst 101.1 fF at ff): missed (f12: 160 and 65) | 3,241 slew misses after the swaps, before repair |
+| static IR drop | within 3% per rail, 5 mW per SRAM | VDD 7.84 mV (0.44%), VSS 7.22 mV (0.40%) | not run |
+| power | no target; the grid was sized for about 110 mW | 117.96 mW on the workload | not run |
 | latency | at most 2N + 41 cycles | worst 45 cycles against 60 (lat_n8_g1) | not run |
 | throughput | at least 990 samples per 1000 cycles | 1000 on the workload run | not run |
 | size | about 64,000 cells at NUM_BASIS 2, at most 80,000 | 64,631 cells at synthesis | same netlist source |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.46% and 98.32%; 28 of 30 and 20 of 20; the two survivors proved to change no output | RTL checks not repeated |
-| equivalence to the RTL | every register | the rtl and equiv checks pass; 315 of 20,922 compare points rest on 20,000 random cycles, not a proof | not run |
-| ECO: banned cells | no x1 mux2, mux4, xor2 or xnor2 and no clkdlybuf4s | 3,388 in f11 (b6's count) | b6: all 3,388 swapped one for one (2,883 xor2, 484 xnor2, 21 mux2); after: not counted |
-| ECO: changes | under 5% changed beyond the swaps | n/a | b6: 131 added, 1,092 resized beyond the swaps by the round's count (about 1.7%); own check not run |
+| equivalence to the RTL | every register | the rtl and equiv checks pass; 296 of 20,922 compare points rest on 20,000 random cycles, not a proof | not run |
+| ECO: banned cells | no x1 mux2, mux4, xor2 or xnor2 and no clkdlybuf4s | 3,357 in f14 | all 3,357 swapped one for one (2,855 xor2, 481 xnor2, 21 mux2), none moved; after: not counted |
+| ECO: changes | under 5% changed beyond the swaps | n/a | 133 added and 1,098 resized beyond the swaps (4,455 resized with them) by the round's count, about 1.8% of some 69,000 instances; own check not run |
 | ECO: outline, macros, pins | unchanged | n/a | not run |
 
 ## RTL freeze
@@ -136,47 +134,40 @@ the south margin for row A's capture registers (runs/x2_x3_bands_and_capture.rst
 Closed: the specification, reference model, full RTL at size, the self-checking testbench with coverage and
 mutants and formal proofs for the two surviving mutants, the constraints of both modes, a synthesis that writes the
 same netlist at every run, the flow from synthesis to a routed database with no router marker and no antenna net,
-the ECO round on the routed database as the stage that the finish stage reads (make route_eco), fill, DEF, netlists
-and a GDS that streams with its vias, labels and cells, scan stitching with its shift simulation, the four-state,
-floorplan, clock tree and latency checks, the frozen level of `make signoff` (flow/signoff.sh, run s13) and its
-record runs/signoff.csv, and the hand-off views (the command of `make handoff`, doc/integration.rst). The ECO level
-is written (`make eco`, `make signoff_eco` with LEVEL=eco and the checks in eco/checks, `make handoff_eco`), and
-`make signoff` now reaches it (up to commit fb7f57b the Makefile named the ECO folder before defining it, so the ECO
-level never ran under `make signoff`).
+with the clock nets routed first (make route_clock), the ECO round on the routed database as the stage that the
+finish stage reads (make route_eco), fill, DEF, netlists and a GDS that streams with its vias, labels and cells, scan
+stitching with its shift simulation, the four-state, floorplan, clock tree and latency checks, the frozen level of
+`make signoff` (flow/signoff.sh, run s14) and its record runs/signoff.csv, and the hand-off views (the command of
+`make handoff`, doc/integration.rst). The ECO level is written (`make eco`, `make signoff_eco` with LEVEL=eco and
+the checks in eco/checks, `make handoff_eco`).
+
+Failed on the frozen design (s14), with no pending row:
+- Setup at ss (-19.173 ns) and tt (-3.700 ns) on five u_ct_addr endpoints. The ECO round's second pass and its
+  detour step route nets of the read gaps again on what the wires left in place leave, and 19 came back 1,959 to
+  2,594 um long; the worst path crosses three of them at about 0.5 pF each. f12 met setup with +0.357 ns, without
+  the room for the kit update and with the clock nets routed among the rest. The round's rip-up, which gave such
+  nets room, kept f13's detailed route in stubborn-tile iterations for hours, so it now runs only above 1,000
+  congested GCells or detoured nets. The next fix is at the cause: give the read gaps' nets their tracks before the
+  round (less of u_ct_addr and u_out_stage in the gaps, or the room for the kit update only where the gaps have
+  tracks to spare).
 
 Open on the frozen design, each with its row in signoff/pending:
 - Capacitance over 27.56 fF at the 64 dout1 pins of row C, whose north margin has no rows. Four attempts failed:
   north bands (runs x2, x3, f8) overflowed the global route, and row C mirrored (run fc2) routed but put its write
   inputs at the rowless margin, where their antenna diodes could not be placed.
-- Slew over 0.5 ns at 160 pins at ss on 34 nets. The tree stage now splits every net over 300 um, and the ECO round
-  upsizes drivers of nets over the limit on extracted parasitics; together they took s12's 838 pins to 160. The
-  worst nets left are detours that the router made after the round's detour check (up to 2,394 um routed on a net
-  of 261 um between its pins, on met1 and met2). The round now routes such nets once more at its end (148 misses on
-  f12's database in trial d1, not yet in a frozen run); the three that stay detoured lie in the east read gap, whose
-  horizontal tracks are full.
-- Clock pin slew at tt of 167.2 ps against sign-off's 150 at 20 registers of one leaf, and the own clock slew check
-  at one pin (0.539 ns at ss, the input of bank 1's capture stage). The own clock skew (0.610 ns) passes again.
-  The leaf is routed 503 um over registers 148 um apart; the ECO round now routes such a clock net again (commit
-  5da80ca), which no frozen run has yet done. Bank 1's capture feed is not a detour (1,386 um routed over 1,352 um
-  between its pins): the feed crosses the die from the west branch node, which only the tree stage can change.
+- Slew over 0.5 ns at 282 pins at ss, most on the detours above (f12: 160 pins, on detours made after the round's
+  detour check).
+- Clock pin slew at tt of 153.97 ps against sign-off's 150 at the 20 registers of one leaf (f12: 167.2 ps). With
+  the clock nets routed first, that leaf's net is straight (261 um, f12 503 um), so what is left is its load: the
+  tree stage has to split it.
 
-The kit-update ECO has not reached its sign-off. Its legalization, with every other cell locked, moved 1,708 of
-the swapped and resized cells 20 um or more, mostly out of the west read gap, because xor2_2 and xnor2_2 are
-2.76 um wider than the cells they replace. Its route then stalled: routing the changed nets stopped at 21,129
-violations (b6), and routing every net again at 6,337 congested GCells (b7). The frozen flow now keeps 6 sites free
-beside each xor2_1 and xnor2_1 from the tree stage on; on f11's final database that let the swaps stay in place
-and took the ECO's global route to 27 congested GCells (trial p1). Run f13 rebuilds the frozen design with it. Its routed
-database had -0.118 ns at ss before the ECO round, where f12 had +0.476 ns, so the room costs setup that the round
-has to win back (runs/f12_rebuild.rst). Its global route also detoured the clock trunk and four capture feeds (0.87 ns
-of slew at tt at the pipe gate), so the ECO round now routes a clock net again when it is over 1.5 times its
-half-perimeter; the same rule takes f12's leaf that misses sign-off's 150 ps at tt. f13's ECO round with that rule
-did not finish its first pass: its detailed route stood at 14 violations from the 43rd iteration on, each of the last
-ones taking 10 to 40 minutes, and was stopped in the 60th. Trial e9p ran the kit ECO on f13's routed database: none of the 3,389 swapped
-cells moved, and its second global route had no congested GCell; its detailed route was stopped unfinished too. Trials
-gc1 and gc3 routed the clock nets first, globally and in detail, and then the rest: every clock net stayed straight
-(trunk 843 um, f12's failing leaf 274 um), the detailed route reached 0 markers in 32 minutes over 13 congested
-GCells at row C's dout1 pins, no register clock pin was over 150 ps at tt, and the own clock checks passed but for
-0.523 ns of slew at bank 3's capture stage input (runs/f13_clock_detours.rst). That is the route for the next
-frozen run; the flow at this commit does not yet do it. The
+The own clock slew check passes now (0.485 ns at ss, f12 0.539 ns), with the clock nets routed first and the four
+longest given twice the spacing; every own check passes on the frozen design.
+
+The kit-update ECO has not reached its sign-off. With the room that the frozen flow keeps beside each xor2_1 and
+xnor2_1 (runs/f12_rebuild.rst), k14 swapped all 3,357 banned cells of f14 without moving one; its first global
+route had 1,669 congested GCells, so 9,305 nets were added around them, and the second had 3. Its detailed route was
+running when this commit was made, and its figures after repair and route, its sign-off and its own checks are not
+measured. Earlier kit-ECO trials (b6, b7, e9p) are in runs/f12_rebuild.rst and runs/f13_clock_detours.rst. The
 CORDIC's slowest stage is still below the rest of the pipeline at placement (run x3). Release 1.0 is not declared,
 because neither level passes.
