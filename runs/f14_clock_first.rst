@@ -228,4 +228,5 @@ With the clock nets routed first, the own clock slew miss is gone and the one
 leaf over 150 ps at tt is 13 ps nearer; that leaf's net is now straight, so what
 is left there is its load. The setup miss is the ECO round's (above). The pending
 list was renewed after s14: the own clock_slew row went, and the clocks and
-electrical rows carry s14's figures.
+electrical rows carry s14's figures. Run s14p (signoff run --only
+clocks,electrical on f14 with that list) gave both OPEN on their rows.

@@ -580,3 +580,13 @@ Area is standard-cell area after repair, without taps and SRAMs.
      - DRC and LVS clean
      - SIGNOFF FAIL: slack failed; clocks (153.97 ps at tt, one leaf) and electrical open; every own check passes
      - f14_clock_first.rst
+   * - s14p
+     - cc91019
+     - signoff run --only clocks,electrical on f14 with the pending list renewed after s14
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - clocks and electrical OPEN on their rows
+     - f14_clock_first.rst
