@@ -230,3 +230,38 @@ is left there is its load. The setup miss is the ECO round's (above). The pendin
 list was renewed after s14: the own clock_slew row went, and the clocks and
 electrical rows carry s14's figures. Run s14p (signoff run --only
 clocks,electrical on f14 with that list) gave both OPEN on their rows.
+
+Kit ECO on f14 (run k14)
+========================
+
+make eco in the same clone (eco/eco.sh at 62d9f80, 8 threads), beside s14.
+Stopped in its detailed route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - k14
+   * - banned cells before
+     - 3,357
+   * - at the new RC, before the swaps
+     - -21.541 ns at ss (f14's detours), hold +0.107 ns at ff; 417 slew and
+       70 capacitance misses
+   * - swaps, one for one
+     - 2,855 xor2_1, 481 xnor2_1 and 21 mux2_1 to their x2 cells; none moved
+   * - after the swaps
+     - -21.120 ns at ss; 3,241 slew misses
+   * - repair
+     - 133 added, 4,455 resized with the swaps (1,098 beyond them), 0 moved
+   * - first global route
+     - 10,392 nets; 1,669 congested GCells, 42 detoured nets
+   * - rip-up (over the limit of 1,000)
+     - 9,305 nets added; second global route of 19,697 nets: 3 congested
+       GCells, 37 detoured
+   * - detailed route
+     - 43,895, 29,325, 25,096, 14,512, 9,943 and 8,313 violations after
+       iterations 0 to 5, about 6 minutes each; stopped in the 7th, 50
+       minutes in
+
+Neither the ECO's timing after repair and route, its banned-cell count after,
+its own checks nor its sign-off were measured.

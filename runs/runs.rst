@@ -590,3 +590,13 @@ Area is standard-cell area after repair, without taps and SRAMs.
      - n/a
      - clocks and electrical OPEN on their rows
      - f14_clock_first.rst
+   * - k14
+     - cc91019
+     - kit ECO (make eco at 62d9f80, 8 threads) on f14's final database; stopped in its detailed route (8,313 violations after the 6th iteration)
+     - -21.541 before, -21.120 after the swaps (new RC)
+     - -52.334 after the swaps
+     - +0.107 (ff) before
+     - 1,669 GCells in the first route; 3 after 9,305 nets were added around them
+     - 8,313 violations
+     - 3,357 banned cells swapped, 0 moved
+     - f14_clock_first.rst

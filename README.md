@@ -15,8 +15,8 @@ Neither level is signed off. The frozen design's whole sign-off run (s14) ends S
 19.173 ns and at tt by 3.700 ns on five u_ct_addr paths through nets that the ECO round routed again 2,000 to 2,600 um
 long; clocks (one leaf at 154 ps at tt) and electrical (row C's dout1 load and the same detours) are open on their
 pending rows. Every own check passes, the clock slew among them; antennas, routing, DRC, LVS, IR and the rtl and
-equiv checks pass. The kit-update ECO on f14 (run k14) swapped all 3,357 banned cells without moving one and was
-still in its detailed route when this commit was made. Release 1.0 is not declared (runs/f14_clock_first.rst).
+equiv checks pass. The kit-update ECO on f14 (run k14) swapped all 3,357 banned cells without moving one; its detailed
+route was stopped unfinished (8,313 violations after six iterations). Release 1.0 is not declared (runs/f14_clock_first.rst).
 
 The specification (doc/specification.rst) gives the function, the arithmetic, the schedule and the physical plan.
 The interface description (doc/interface.rst) gives what is seen at the ports and registers, and the design review
@@ -86,7 +86,7 @@ the command compared no lock there. make at this commit rebuilds f14. The README
 at the commit that carries this text. Where f12 and s13 (runs/f12_rebuild.rst, the flow before the room for the kit
 update and before the clock route) did better, its figure is given too. Timing is on parasitics extracted at ss,
 1.60 V, 100 C with 5% OCV, hold at every corner. The ECO column gives what the kit-update ECO on f14 (run k14)
-measured before its detailed route, at the kit update's RC; that route had not finished at this commit.
+measured before its detailed route, at the kit update's RC; that route was stopped unfinished.
 
 | target | specification | frozen (f14, s14) | ECO (k14 on f14) |
 |---|---|---|---|
@@ -166,8 +166,8 @@ longest given twice the spacing; every own check passes on the frozen design.
 
 The kit-update ECO has not reached its sign-off. With the room that the frozen flow keeps beside each xor2_1 and
 xnor2_1 (runs/f12_rebuild.rst), k14 swapped all 3,357 banned cells of f14 without moving one; its first global
-route had 1,669 congested GCells, so 9,305 nets were added around them, and the second had 3. Its detailed route was
-running when this commit was made, and its figures after repair and route, its sign-off and its own checks are not
-measured. Earlier kit-ECO trials (b6, b7, e9p) are in runs/f12_rebuild.rst and runs/f13_clock_detours.rst. The
+route had 1,669 congested GCells, so 9,305 nets were added around them, and the second had 3. Its detailed route
+was stopped in its 7th iteration at 8,313 violations (about 6 minutes an iteration), so its figures after repair
+and route, its sign-off and its own checks are not measured. Earlier kit-ECO trials (b6, b7, e9p) are in runs/f12_rebuild.rst and runs/f13_clock_detours.rst. The
 CORDIC's slowest stage is still below the rest of the pipeline at placement (run x3). Release 1.0 is not declared,
 because neither level passes.
