@@ -819,9 +819,14 @@ the west read gap, where the second drives east. Each register group gets
 its own tree by recursive bisection, a stage for about 40 registers or
 150 x 150 um, so that every path has the same number of stages. Sign-off
 holds register clock pins to 0.15 ns at tt, and r5's leaves gave 0.29 ns
-there, so a leaf whose estimated load (2 fF a pin and 0.215 fF/um over half
-the Chung-Graham Steiner length) is over 100 fF is split into stages at the
-centroids of its halves, and a stage whose children lie over 1200 um from it
+there, so a leaf whose estimated load is over 95 fF is split into stages at
+the centroids of its halves. The estimate is 2.5 fF a pin and 0.17 fF for
+each um of the rectilinear spanning tree over the registers and the stage:
+on f14's 338 leaves the routed wire gave 0.12 to 0.17 fF for each um of that
+tree, and the pin slew at tt followed 0.022 ns plus 0.97 ns a pF, so 150 ps
+is 132 fF. The earlier estimate (half the Chung-Graham length at 0.215
+fF/um, held to 100 fF) read 72 fF for f14's one leaf over the limit, 20
+registers in two groups 70 um apart with 136 fF extracted and 154 ps; and a stage whose children lie over 1200 um from it
 in sum is halved into stages side by side. The pipe gate's root is halved
 once only, because the gate is a weak driver. Every clock
 gate moves to the centroid of its registers. Branch nodes in the west read
@@ -999,6 +1004,20 @@ every unresized cell on a routed net while it legalizes, and destroys the
 wire of any such net whose pins it still changed; unlocked, the
 legalization had moved cells on 560 of the 646 nets (run f14's first
 start).
+
+The route-repair stage also repairs slew and load on the global route
+before its setup rounds. Until f14 nothing did between the tree stage's
+placement estimates and the ECO round: f14's global route had 547 pins over
+the slew limit and 70 over the load limit at ss, most on nets taken round
+the SRAMs, and the ECO round's reroutes of them on the routed database
+detoured in the read gaps (s14). Repair on the global route's own parasitics
+stops with DPL-0036, because the incremental router legalizes new buffers
+within 500 sites and 100 rows, which a buffer over a write channel does not
+reach. The stage therefore writes the global route's parasitics as SPEF,
+reads them back, times changed nets on placement estimates as the ECO round
+does, and legalizes the buffers itself before the incremental route takes
+the changed nets. On f14's global route one pass took the misses to 89 and 0
+(trial t15); a second pass repairs what the new routes show.
 
 The tree stage puts the capture registers of banks 0 to 3 at their dout1
 pins before it builds the tree (flow/satun_wf/capture.tcl): the repair

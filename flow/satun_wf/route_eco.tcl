@@ -832,7 +832,13 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     # route detours them again (eco_route).
     set detoured [eco_detoured route_eco [lmap net [[ord::get_db_block] getNets] {$net getName}] detailed]
     eco_summary route_eco "detoured nets before: [llength $detoured]"
-    eco_route route_eco [lsort -unique [concat $nets $detoured]] @END@
+    # A pass with nothing to change keeps the database as it is
+    set nets [lsort -unique [concat $nets $detoured]]
+    if {[llength $nets] > 0} {
+      eco_route route_eco $nets @END@
+    } else {
+      eco_summary route_eco "nothing to route again"
+    }
     save_stage route_eco
   }]
   eco_antenna_rounds route_eco $antenna_rounds $end_iteration

@@ -128,6 +128,86 @@ proc unwire_changed {before} {
   return $count
 }
 
+# Slew and load repair on the global route
+# Nothing repaired slew and load between the tree stage's placement estimates and the detailed route,
+# and f14's global route had 547 pins over the slew limit and 70 over the load limit at ss, most on
+# nets that the route takes round the SRAMs and through the read gaps. The ECO round then repaired
+# them on the routed database (631 pins on extracted parasitics), where its global router can only use
+# what the wires left in place leave, and 19 of its nets came back 2,000 to 2,600 um long (s14: setup
+# -19.173 ns at ss). Here the changed nets are routed again with the rest still global.
+# repair_design on global-route parasitics stops with DPL-0036: the incremental router legalizes its
+# new buffers itself, within 500 sites and 100 rows, which a buffer on a long wire over the write
+# channels does not reach. So the global route's parasitics are written out and read back as SPEF, the
+# repair times changed nets on placement estimates (as the ECO round does), and the buffers are legalized
+# here at the wider displacement before the incremental route takes them. On f14's global route one
+# pass took the misses from 547 and 70 to 89 and 0 (trial t15); a second pass repairs what the new
+# routes of the changed nets show.
+proc slew_summary {label} {
+  set line [format "%-12s slew misses %d, capacitance misses %d" $label \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  set summary [open [report_file route_repair summary.txt] a]
+  puts $summary $line
+  close $summary
+  puts $line
+}
+
+proc design_repair {pass max_displacement} {
+  set wired [wired_pins]
+  set masters [wired_masters]
+  global_route -start_incremental
+  set spef $::build/route_repair/global_route.spef
+  foreach corner $::corners {
+    file delete [file rootname $spef]_$corner.spef
+  }
+  estimate_parasitics -global_routing -spef_file $spef
+  foreach corner $::corners {
+    set file [file rootname $spef]_$corner.spef
+    if {![file exists $file]} {
+      error "route_repair: estimate_parasitics wrote no $file"
+    }
+    read_spef -corner $corner $file
+  }
+  est::set_parasitics_src placement
+  rename ::design_is_routed ::global_design_is_routed
+  proc ::design_is_routed {args} { return 0 }
+  set protected [protect_read_data]
+  catch {repair_design -slew_margin 10 -cap_margin 10} message options
+  unset_dont_touch $protected
+  rename ::design_is_routed {}
+  rename ::global_design_is_routed ::design_is_routed
+  if {[dict get $options -code] != 0} {
+    return -options $options $message
+  }
+  set locked [lock_wired_cells $masters]
+  detailed_placement -max_displacement $max_displacement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set unwired [unwire_changed $wired]
+  global_route -end_incremental -congestion_report_file [report_file route_repair congestion.rpt]
+  est::set_parasitics_src global_routing
+  estimate_parasitics -global_routing
+  set summary [open [report_file route_repair summary.txt] a]
+  puts $summary "design pass $pass: [llength $locked] cells on routed nets locked, wires of $unwired of\
+    [dict size $wired] routed nets destroyed, their pins changed"
+  close $summary
+  slew_summary "design $pass"
+  report_corners "design $pass"
+  if {[file exists [report_file route_repair congestion.rpt]]} {
+    error "route_repair: the incremental route left overflow, listed in [report_file route_repair congestion.rpt]"
+  }
+}
+
+slew_summary "before"
+if {$rounds > 0} {
+  foreach pass {1 2} {
+    design_repair $pass $max_displacement
+    if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+      break
+    }
+  }
+}
+
 for {set round 1} {$round <= $rounds} {incr round} {
   set wired [wired_pins]
   set masters [wired_masters]
@@ -150,6 +230,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   global_route -end_incremental -congestion_report_file [report_file route_repair congestion.rpt]
   estimate_parasitics -global_routing
   report_corners "round $round"
+  slew_summary "round $round"
   if {[file exists [report_file route_repair congestion.rpt]]} {
     error "route_repair: the incremental route left overflow, listed in [report_file route_repair congestion.rpt]"
   }
