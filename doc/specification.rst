@@ -826,8 +826,12 @@ on f14's 338 leaves the routed wire gave 0.12 to 0.17 fF for each um of that
 tree, and the pin slew at tt followed 0.022 ns plus 0.97 ns a pF, so 150 ps
 is 132 fF. The earlier estimate (half the Chung-Graham length at 0.215
 fF/um, held to 100 fF) read 72 fF for f14's one leaf over the limit, 20
-registers in two groups 70 um apart with 136 fF extracted and 154 ps; and a stage whose children lie over 1200 um from it
-in sum is halved into stages side by side. The pipe gate's root is halved
+registers in two groups 70 um apart with 136 fF extracted and 154 ps. The
+read gaps' leaves are held to 120 fF instead, which splits none of them: at
+95 fF all 32 split, and their extra clock wires overflowed the global route
+in both gaps (88 GCells, f15's first start); in f14 they measured 101 to
+140 ps at tt. A stage whose children lie over 1200 um from it in sum is
+halved into stages side by side. The pipe gate's root is halved
 once only, because the gate is a weak driver. Every clock
 gate moves to the centroid of its registers. Branch nodes in the west read
 gap, each outer strip, beside the pipe gate and in the east read gap carry

@@ -290,7 +290,12 @@ proc stage_drivers {name children location {levels 8}} {
 # box at 0.215 fF/um, read 0.072 pF for the one leaf over the limit (20 registers in two groups 70 um
 # apart, 440 um routed, 0.136 pF, 154 ps). At 0.095 pF this model splits 45 of the 338 leaves, among
 # them the three over 138 ps, and leaves none over 140 ps unsplit.
-set leaf_load 0.095
+# The read gaps are held to 0.120 pF, which splits none of their leaves: at 0.095 every one of their 32
+# leaves split, and the extra stages' clock wires overflowed the global route in both gaps by 88 GCells
+# (f15's first start). Their leaves measured 101 to 140 ps at tt in f14.
+set leaf_load_default 0.095
+set leaf_load_regions {read_gap_west 0.120 read_gap_east 0.120}
+set leaf_load $leaf_load_default
 proc spanning_length {points} {
   set count [llength $points]
   if {$count < 2} {
@@ -500,8 +505,10 @@ set local_loads {}
 set branch_buffers [dict create clk_pipe_tree [$pipe_gate getInst]]
 dict for {region loads} $register_groups {
   set name clk_tree_$region
+  set leaf_load [expr {[dict exists $leaf_load_regions $region] ? [dict get $leaf_load_regions $region] : $leaf_load_default}]
   dict set branch_buffers $name [register_tree $name $loads]
 }
+set leaf_load $leaf_load_default
 dict for {name branch} $branches {
   lassign $branch loads location
   set cell [expr {[string match clk_capture* $name] ? $trunk_cell : $branch_cell}]

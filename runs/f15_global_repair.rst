@@ -1,0 +1,86 @@
+=====================================================
+f15: slew and load repaired on the global route
+=====================================================
+
+Run f15 rebuilds the frozen design from f14's stitched database with two
+changes (commit 2629714; the specification, sections Clock tree and Closure
+on the routed database):
+
+- the route-repair stage repairs slew and load on the global route before its
+  setup rounds;
+- the tree stage estimates a leaf's load from the rectilinear spanning tree
+  over its registers and splits leaves over 95 fF.
+
+Cause
+=====
+
+f14's setup miss (s14: -19.173 ns at ss) came from the ECO round. Its first
+pass began at -0.096 ns with 631 pins over the slew limit on extracted
+parasitics, repaired them, and routed 1,932 nets again on what the wires left
+in place leave; nets in the read gaps came back up to 2,594 um long. Those
+misses were already on f14's global route: with its estimates, 541 pins were
+over the slew limit and 70 over the load limit at ss, because no stage repaired
+slew or load between the tree stage's placement estimates and the ECO round.
+The worst were u_out_stage._2986_/A (2.82 ns), repair buffers on long nets and
+u_ct_addr registers' scan inputs.
+
+Trial t15: design repair on f14's global route
+===============================================
+
+route_repair with repair_design added, on f14's route_global database, 8
+threads.
+
+- repair_design on the global route's own parasitics, inside the incremental
+  route, stopped with DPL-0036 at four of its wire buffers (wire26771 and three
+  more): the incremental router legalizes new cells itself within 500 sites
+  and 100 rows, which a buffer over a write channel does not reach.
+- The stage now writes the global route's parasitics as SPEF and reads them
+  back, repairs with changed nets on placement estimates, and legalizes at
+  700 x 300 um before the incremental route takes the changed nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (ss, global-route estimates)
+     - slew misses
+     - capacitance misses
+     - setup WNS (ns)
+   * - before
+     - 541
+     - 70
+     - -0.653
+   * - design pass 1 (363 resized, 31 buffers)
+     - 89
+     - 0
+     - -0.754
+   * - design pass 2
+     - 50
+     - 0
+     - -0.754
+   * - setup round 1
+     - 50
+     - 0 (64 row C dout1 pins, kept from repair, counted apart)
+     - +0.057
+
+The 50 left are mostly repair buffers on long nets (wire25064/A 1.23 ns) and
+the scan enable tree's stages; the ECO round takes what the extraction shows.
+
+Leaf load
+=========
+
+On f14's final database with sign-off's tt extraction, the 338 leaves that
+drive only registers:
+
+- routed wire capacitance per um of the rectilinear spanning tree over the
+  registers and the stage: 0.120 to 0.309 fF (10th percentile 0.143, median
+  0.159, 90th percentile 0.173);
+- pin slew against total load: about 0.022 ns plus 0.97 ns per pF, so 150 ps
+  at 0.132 pF;
+- the failing leaf, clk_tree_centre_strip_1010124226: 20 registers in two
+  groups 70 um apart, spanning tree 275 um, routed 440 um (met1 58, met2 167,
+  met3 120, met4 95), 0.085 pF of wire, 0.136 pF in all, 154 ps. The old
+  estimate read 0.072 pF.
+
+At 2.5 fF a pin and 0.17 fF/um of spanning tree, a limit of 0.095 pF splits 45
+of the 338 leaves, the three at 138 ps and over among them, and leaves no leaf
+over 140 ps unsplit. At 0.100 pF it would leave one.
