@@ -819,19 +819,17 @@ the west read gap, where the second drives east. Each register group gets
 its own tree by recursive bisection, a stage for about 40 registers or
 150 x 150 um, so that every path has the same number of stages. Sign-off
 holds register clock pins to 0.15 ns at tt, and r5's leaves gave 0.29 ns
-there, so a leaf whose estimated load is over 95 fF is split into stages at
-the centroids of its halves. The estimate is 2.5 fF a pin and 0.17 fF for
-each um of the rectilinear spanning tree over the registers and the stage:
-on f14's 338 leaves the routed wire gave 0.12 to 0.17 fF for each um of that
-tree, and the pin slew at tt followed 0.022 ns plus 0.97 ns a pF, so 150 ps
-is 132 fF. The earlier estimate (half the Chung-Graham length at 0.215
-fF/um, held to 100 fF) read 72 fF for f14's one leaf over the limit, 20
-registers in two groups 70 um apart with 136 fF extracted and 154 ps. The
-read gaps' leaves are held to 120 fF instead, which splits none of them: at
-95 fF all 32 split, and their extra clock wires overflowed the global route
-in both gaps (88 GCells, f15's first start); in f14 they measured 101 to
-140 ps at tt. A stage whose children lie over 1200 um from it in sum is
-halved into stages side by side. The pipe gate's root is halved
+there, so a leaf whose estimated load (2 fF a pin and 0.215 fF/um over half
+the Chung-Graham Steiner length) is over 100 fF is split into stages at the
+centroids of its halves, and a stage whose children lie over 1200 um from it
+in sum is halved into stages side by side. That estimate reads 72 fF for
+f14's one leaf over 150 ps at tt (20 registers in two groups 70 um apart,
+136 fF extracted, 154 ps). An estimate from the rectilinear spanning tree at
+0.17 fF/um held to 95 fF split it, but split 44 other leaves too, and the
+extra clock wires overflowed the read gaps' global route: by 88 GCells with
+every leaf under the rule, by 6 in the east read gap with the read gaps'
+leaves left whole (f15's first two starts, runs/f15_global_repair.rst). The
+f14 rule stands. The pipe gate's root is halved
 once only, because the gate is a weak driver. Every clock
 gate moves to the centroid of its registers. Branch nodes in the west read
 gap, each outer strip, beside the pipe gate and in the east read gap carry

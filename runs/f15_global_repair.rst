@@ -84,3 +84,31 @@ drive only registers:
 At 2.5 fF a pin and 0.17 fF/um of spanning tree, a limit of 0.095 pF splits 45
 of the 338 leaves, the three at 138 ps and over among them, and leaves no leaf
 over 140 ps unsplit. At 0.100 pF it would leave one.
+
+First start
+===========
+
+make at 2629714 in a clone, from f14's stitched database. The tree stage
+passed every own clock check on estimates (clk at ss: insertion 3.282 ns,
+skew 0.614 ns). Its new leaf rule split all 32 leaves in the read gaps, and
+the global route then had 88 congested GCells, all in the two read gaps (east
+x 1,530 to 1,730 um, y 450 to 540 um among u_out_stage's nets; west x 380 to
+545 um, y 510 to 525 um among u_ct_addr's), where f14 had none. route_repair
+skipped its repair on that overflow (-0.846 ns at ss, 581 slew misses), and
+the detailed route was stopped by its process ids. The read gaps' leaves are
+now held to 0.120 pF, which splits none of them (commit 7a19d93); 13 leaves
+elsewhere split.
+
+Second start
+============
+
+make at 7a19d93: the read gaps' leaves held to 0.120 pF, so that none of them
+split; 13 leaves elsewhere split. The tree stage again passed every own clock
+check, but the global route had 6 congested GCells, all horizontal, in the
+east read gap (x 1,470 to 1,732 um, y 441 to 517 um, among u_out_stage's
+nets), where f14 had none. route_repair skipped its repair again, and the
+detailed route was stopped by its process ids. The tree stage's repair and
+legalization move cells in the read gaps whatever leaves split, and the east
+gap has no track to spare. The f14 rule is back (commit after 7a19d93), and
+f15 takes f14's tree, clock route and global route, whose inputs are the
+same.

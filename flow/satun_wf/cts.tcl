@@ -282,56 +282,18 @@ proc stage_drivers {name children location {levels 8}} {
 # Leaves
 # A leaf whose estimated load is over leaf_load is driven by two stages, each at the centroid of its half,
 # and so on down. The sign-off clocks check holds register clock pins to 0.15 ns at tt, and run r5's leaves of
-# 40 registers over up to 150 x 150 um gave 0.29 ns there at 1,940 pins.
-# The load is 2.5 fF a pin and 0.17 fF for each um of the rectilinear spanning tree over the registers and
-# the stage. On f14's 338 register leaves at tt (sign-off's extraction) the routed wire gave 0.12 to 0.17 fF
-# for each um of that tree (median 0.159, 90% below 0.173), and the pin slew followed 0.022 ns plus 0.97 ns
-# a pF of total load, so 150 ps is 0.132 pF. The earlier estimate, half the Chung-Graham length of the
-# box at 0.215 fF/um, read 0.072 pF for the one leaf over the limit (20 registers in two groups 70 um
-# apart, 440 um routed, 0.136 pF, 154 ps). At 0.095 pF this model splits 45 of the 338 leaves, among
-# them the three over 138 ps, and leaves none over 140 ps unsplit.
-# The read gaps are held to 0.120 pF, which splits none of their leaves: at 0.095 every one of their 32
-# leaves split, and the extra stages' clock wires overflowed the global route in both gaps by 88 GCells
-# (f15's first start). Their leaves measured 101 to 140 ps at tt in f14.
-set leaf_load_default 0.095
-set leaf_load_regions {read_gap_west 0.120 read_gap_east 0.120}
-set leaf_load $leaf_load_default
-proc spanning_length {points} {
-  set count [llength $points]
-  if {$count < 2} {
-    return 0.0
-  }
-  set inside [lrepeat $count 0]
-  lset inside 0 1
-  set reach [lmap point $points {expr {abs([lindex $point 0] - [lindex $points 0 0]) + abs([lindex $point 1] - [lindex $points 0 1])}}]
-  set total 0.0
-  for {set step 1} {$step < $count} {incr step} {
-    set next -1
-    set best Inf
-    for {set i 0} {$i < $count} {incr i} {
-      if {![lindex $inside $i] && [lindex $reach $i] < $best} {
-        set best [lindex $reach $i]
-        set next $i
-      }
-    }
-    lset inside $next 1
-    set total [expr {$total + $best}]
-    lassign [lindex $points $next] x0 y0
-    for {set i 0} {$i < $count} {incr i} {
-      if {![lindex $inside $i]} {
-        set length [expr {abs([lindex $points $i 0] - $x0) + abs([lindex $points $i 1] - $y0)}]
-        if {$length < [lindex $reach $i]} {
-          lset reach $i $length
-        }
-      }
-    }
-  }
-  return $total
-}
+# 40 registers over up to 150 x 150 um gave 0.29 ns there at 1,940 pins. A leaf buf_16 gives about 0.15 ns
+# at tt on 140 fF of extracted load, so the estimate (2 fF a pin and 0.215 fF/um of clock wire over half the
+# Chung-Graham Steiner length, which reads about 30% over the extracted load) is held to 100 fF.
+set leaf_load 0.100
 proc leaf_estimate {items} {
-  set points [lmap item $items {lrange $item 1 2}]
-  lappend points [centroid $points]
-  return [expr {[llength $items] * 0.0025 + 0.00017 * [spanning_length $points]}]
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [llength $items]
+  set wire [expr {max(0.5 * sqrt($count * $width * $height), $width + $height)}]
+  return [expr {$count * 0.002 + 0.000215 * $wire}]
 }
 
 proc leaf_drivers {name items} {
@@ -505,10 +467,8 @@ set local_loads {}
 set branch_buffers [dict create clk_pipe_tree [$pipe_gate getInst]]
 dict for {region loads} $register_groups {
   set name clk_tree_$region
-  set leaf_load [expr {[dict exists $leaf_load_regions $region] ? [dict get $leaf_load_regions $region] : $leaf_load_default}]
   dict set branch_buffers $name [register_tree $name $loads]
 }
-set leaf_load $leaf_load_default
 dict for {name branch} $branches {
   lassign $branch loads location
   set cell [expr {[string match clk_capture* $name] ? $trunk_cell : $branch_cell}]
