@@ -105,6 +105,11 @@ common-path credit on the capture rule) on f14's route_detail database:
 Bank 3's capture stage input, 0.523 ns at ss in trial gc3, is now under the
 limit with the double spacing on its feed.
 
+The leaf clk_tree_centre_strip_1010124226 measures 440 um in f14's final
+database (report_wire_length -detailed_route: met1 58, met2 167, met3 120,
+met4 95 um), not the 261 um it had after route_clock; which later stage
+routed it again was not traced (runs/f15_global_repair.rst, Leaf load).
+
 Trials
 ======
 
@@ -265,3 +270,43 @@ Stopped in its detailed route.
 
 Neither the ECO's timing after repair and route, its banned-cell count after,
 its own checks nor its sign-off were measured.
+
+Kit ECO k14b
+============
+
+eco/eco.sh on f14's final database at 6 threads in the clone at 62d9f80 (the
+same scripts as k14, whose detailed route was stopped at 8,313 violations after
+its 6th iteration), left to run while f15 was built. Its swaps, repair and
+global routes repeated k14's (3,357 swaps, none moved; 133 added and 1,098
+resized beyond them; 1,669 congested GCells, 9,305 nets added, then 3 congested
+GCells and 19,697 nets routed again). Its detailed route on those nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations
+   * - 0
+     - 40,196
+   * - 4
+     - 9,943
+   * - 9
+     - 4,134
+   * - 14
+     - 1,285
+   * - 19
+     - 729
+   * - 29
+     - 382
+   * - 39
+     - 312
+   * - 48
+     - 87
+   * - 50 (guides tiles)
+     - 65
+
+Iterations 0 to 50 took about 4 hours 10 minutes (09:13 to 13:20); from the
+50th the router was in its guides-tiles iterations of about 25 minutes each.
+The rerouting of 19,697 of about 75,000 nets among the wires left in place
+converges, but far more slowly than the frozen design's detailed route of all
+nets (0 markers after 13 iterations in f14).

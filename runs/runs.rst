@@ -600,3 +600,43 @@ Area is standard-cell area after repair, without taps and SRAMs.
      - 8,313 violations
      - 3,357 banned cells swapped, 0 moved
      - f14_clock_first.rst
+   * - t15
+     - cc91019
+     - f14's global route; route_repair with slew and load repair on the global route before its setup rounds (8 threads, scratch)
+     - +0.057 (global-route estimates)
+     - 0.000
+     - +0.101 (ff)
+     - 0 GCells after the incremental routes
+     - n/a
+     - slew misses 541 to 50, capacitance 70 to 0 (64 row C dout1 pins kept apart)
+     - f15_global_repair.rst
+   * - f15a
+     - cc91019
+     - make at 2629714 from f14's stitched database: leaves split above 95 fF on the spanning-tree estimate; stopped in the detailed route
+     - -0.846 (global route, repair skipped)
+     - -16.006
+     - +0.102 (ff)
+     - 88 GCells, all in the read gaps
+     - n/a
+     - n/a
+     - f15_global_repair.rst
+   * - f15b
+     - cc91019
+     - make at 7a19d93: the same with the read gaps' leaves left whole; stopped in the detailed route
+     - n/a (repair skipped)
+     - n/a
+     - n/a
+     - 6 GCells, east read gap
+     - n/a
+     - n/a
+     - f15_global_repair.rst
+   * - f15c
+     - cc91019
+     - make at c844c54: f14's tree, clock route and global route, t15's route_repair; the detailed route stopped on the placement check
+     - n/a
+     - n/a
+     - n/a
+     - 0 GCells
+     - 0 markers and 0 antenna nets after three rounds; DPL-0011 at two cells' padding, no database written (116 min)
+     - n/a
+     - f15_global_repair.rst

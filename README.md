@@ -15,8 +15,10 @@ Neither level is signed off. The frozen design's whole sign-off run (s14) ends S
 19.173 ns and at tt by 3.700 ns on five u_ct_addr paths through nets that the ECO round routed again 2,000 to 2,600 um
 long; clocks (one leaf at 154 ps at tt) and electrical (row C's dout1 load and the same detours) are open on their
 pending rows. Every own check passes, the clock slew among them; antennas, routing, DRC, LVS, IR and the rtl and
-equiv checks pass. The kit-update ECO on f14 (run k14) swapped all 3,357 banned cells without moving one; its detailed
-route was stopped unfinished (8,313 violations after six iterations). Release 1.0 is not declared (runs/f14_clock_first.rst).
+equiv checks pass. The kit-update ECO on f14 (runs k14 and k14b) swapped all 3,357 banned cells without moving one;
+its detailed route of 19,697 nets among the wires left in place had not converged after 51 iterations (65
+violations, k14b). Release 1.0 is not declared (runs/f14_clock_first.rst). Run f15, the frozen design rebuilt with
+slew and load repaired on the global route, was still in its stages at this commit (runs/f15_global_repair.rst).
 
 The specification (doc/specification.rst) gives the function, the arithmetic, the schedule and the physical plan.
 The interface description (doc/interface.rst) gives what is seen at the ports and registers, and the design review
@@ -145,11 +147,11 @@ Failed on the frozen design (s14), with no pending row:
 - Setup at ss (-19.173 ns) and tt (-3.700 ns) on five u_ct_addr endpoints. The ECO round's second pass and its
   detour step route nets of the read gaps again on what the wires left in place leave, and 19 came back 1,959 to
   2,594 um long; the worst path crosses three of them at about 0.5 pF each. f12 met setup with +0.357 ns, without
-  the room for the kit update and with the clock nets routed among the rest. The round's rip-up, which gave such
-  nets room, kept f13's detailed route in stubborn-tile iterations for hours, so it now runs only above 1,000
-  congested GCells or detoured nets. The next fix is at the cause: give the read gaps' nets their tracks before the
-  round (less of u_ct_addr and u_out_stage in the gaps, or the room for the kit update only where the gaps have
-  tracks to spare).
+  the room for the kit update and with the clock nets routed among the rest. The round had that much to route
+  because nothing repaired slew and load between the tree stage and the round: f14's global route already had 541
+  pins over the slew limit and 70 over the load limit at ss. The route-repair stage now repairs them on the global
+  route (trial t15 on f14's global route: 50 and 0 left, setup +0.057 ns on its estimates). Run f15 rebuilds the
+  frozen design with it (runs/f15_global_repair.rst); its detailed route was in its antenna rounds at this commit.
 
 Open on the frozen design, each with its row in signoff/pending:
 - Capacitance over 27.56 fF at the 64 dout1 pins of row C, whose north margin has no rows. Four attempts failed:
@@ -157,9 +159,12 @@ Open on the frozen design, each with its row in signoff/pending:
   inputs at the rowless margin, where their antenna diodes could not be placed.
 - Slew over 0.5 ns at 282 pins at ss, most on the detours above (f12: 160 pins, on detours made after the round's
   detour check).
-- Clock pin slew at tt of 153.97 ps against sign-off's 150 at the 20 registers of one leaf (f12: 167.2 ps). With
-  the clock nets routed first, that leaf's net is straight (261 um, f12 503 um), so what is left is its load: the
-  tree stage has to split it.
+- Clock pin slew at tt of 153.97 ps against sign-off's 150 at the 20 registers of one leaf: two groups 70 um apart,
+  440 um of routed wire in f14's final database over a spanning tree of 275 um. Three attempts missed: f12 (167.2
+  ps, clock nets routed among the rest), f14 (153.97 ps, clock nets routed first), and a leaf estimate from the
+  spanning tree held to 95 fF (f15a, f15b), which split this leaf but overflowed the read gaps' global route by 88
+  and by 6 GCells. What limits it is the read gaps' tracks: any change to the tree stage moves cells there, and the
+  east gap has none to spare.
 
 The own clock slew check passes now (0.485 ns at ss, f12 0.539 ns), with the clock nets routed first and the four
 longest given twice the spacing; every own check passes on the frozen design.
@@ -167,7 +172,9 @@ longest given twice the spacing; every own check passes on the frozen design.
 The kit-update ECO has not reached its sign-off. With the room that the frozen flow keeps beside each xor2_1 and
 xnor2_1 (runs/f12_rebuild.rst), k14 swapped all 3,357 banned cells of f14 without moving one; its first global
 route had 1,669 congested GCells, so 9,305 nets were added around them, and the second had 3. Its detailed route
-was stopped in its 7th iteration at 8,313 violations (about 6 minutes an iteration), so its figures after repair
-and route, its sign-off and its own checks are not measured. Earlier kit-ECO trials (b6, b7, e9p) are in runs/f12_rebuild.rst and runs/f13_clock_detours.rst. The
+was stopped in its 7th iteration at 8,313 violations (about 6 minutes an iteration). k14b, the same at 6 threads, went
+from 40,196 violations to 65 in 51 iterations over 4 hours 10 minutes and was then in guides-tiles iterations of
+about 25 minutes each, so the ECO's figures after repair and route, its sign-off and its own checks are not
+measured. Earlier kit-ECO trials (b6, b7, e9p) are in runs/f12_rebuild.rst and runs/f13_clock_detours.rst. The
 CORDIC's slowest stage is still below the rest of the pipeline at placement (run x3). Release 1.0 is not declared,
 because neither level passes.
