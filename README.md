@@ -84,7 +84,7 @@ which includes the specification's limits in signoff/satun_wf.limits.toml.
 Frozen figures come from runs f14 and s14 (runs/f14_clock_first.rst): the RTL of commit cc91019; synthesis to the
 tree stage as built for f13 (whose inputs are those of this commit's flow); the route stages by make at commits
 f1e608a to 62d9f80, whose scripts are this commit's; sign-off run s14 with SIGNOFF_RECORD=1 on it, in a clone, so
-the command compared no lock there. make at this commit rebuilds f14. The README and records were brought up to date
+the command compared no lock there. make at commit 60c5f76 rebuilds f14; from 2629714 on, route_repair and route_detail have changed, and make builds f15 instead. The README and records were brought up to date
 at the commit that carries this text. Where f12 and s13 (runs/f12_rebuild.rst, the flow before the room for the kit
 update and before the clock route) did better, its figure is given too. Timing is on parasitics extracted at ss,
 1.60 V, 100 C with 5% OCV, hold at every corner. The ECO column gives what the kit-update ECO on f14 (run k14)
