@@ -145,3 +145,47 @@ two cells, the antenna rounds' diodes standing in the kit update's room or
 beside a conb_1. No database was written (116 minutes). The check now judges
 the rows alone and reports the padding check as a warning (commit 37e22ed),
 and the detailed route was started again.
+
+Fourth start
+============
+
+make at 37e22ed in the same clone, from route_detail on (the stages before it
+kept). The detailed route repeated the third start's rounds exactly (282, 28, 3
+and 0 antenna nets, 0 markers), reported the padding check (DPL-0011 at two
+cells) as a warning and wrote its database; 121 minutes, with the CI run of
+37e22ed beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the detailed route, ss
+     - f15
+     - f14
+   * - setup WNS, the stage's own extraction (platform rules)
+     - -0.384 ns, one endpoint (u_ct_addr.group_last_addr[11], from
+       u_regs.cfg_pulses[2] through u_ct_addr's adder chain)
+     - +0.098 ns
+   * - setup WNS, sign-off's extraction rules (ECO round, before pass 1)
+     - -0.573 ns (TNS -0.645 ns)
+     - -0.096 ns
+   * - slew misses, sign-off's rules
+     - 284
+     - 631
+   * - capacitance misses, sign-off's rules
+     - 64 (row C's dout1 pins only)
+     - 67
+   * - hold WNS at ff
+     - +0.107 ns
+     - +0.105 ns
+
+The repair on the global route halved the slew misses that reach the ECO round
+and left only row C's load misses; the global route's estimates (50 misses)
+still read low against the extraction (284). Setup at ss is 0.48 ns worse than
+f14's before the round: route_repair's setup round stopped at +0.057 ns on its
+estimates (f14: +0.106 ns), and the extraction costs the u_ct_addr chain more.
+
+The ECO round's first pass then upsized 66 drivers, added 19 cells and resized
+377, and routed 1,341 nets again (f14: 1,932); its global route had 37
+congested GCells and 41 detoured nets (f14: 28 and 50). The round, the finish
+stage and sign-off had not run when the session's runs were stopped, so f15
+has no sign-off figure.

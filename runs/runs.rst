@@ -640,3 +640,23 @@ Area is standard-cell area after repair, without taps and SRAMs.
      - 0 markers and 0 antenna nets after three rounds; DPL-0011 at two cells' padding, no database written (116 min)
      - n/a
      - f15_global_repair.rst
+   * - f15
+     - cc91019
+     - make at 37e22ed from route_detail on, after f15c; stopped in the ECO round's first pass
+     - -0.573 before the ECO round (sign-off's rules); -0.384 on the stage's own extraction
+     - -0.645
+     - +0.107 (ff)
+     - 0 GCells at the global route; 37 in the ECO round's first pass
+     - 0 markers; 0 antenna nets after three rounds
+     - slew misses 284 (f14: 631), capacitance 64 (row C only)
+     - f15_global_repair.rst
+   * - k14b
+     - cc91019
+     - kit ECO (eco/eco.sh at 62d9f80, 6 threads) on f14's final database; stopped in its detailed route
+     - -21.541 before, -21.120 after the swaps (new RC)
+     - -52.334 after the swaps
+     - +0.107 (ff) before
+     - 1,669 GCells in the first route; 3 after 9,305 nets were added
+     - 40,196 violations at the first iteration, 65 after 51 (4 h 10 min), then guides-tiles iterations
+     - 3,357 swapped, 0 moved; 133 added, 1,098 resized beyond the swaps
+     - f14_clock_first.rst

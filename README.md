@@ -18,7 +18,7 @@ pending rows. Every own check passes, the clock slew among them; antennas, routi
 equiv checks pass. The kit-update ECO on f14 (runs k14 and k14b) swapped all 3,357 banned cells without moving one;
 its detailed route of 19,697 nets among the wires left in place had not converged after 51 iterations (65
 violations, k14b). Release 1.0 is not declared (runs/f14_clock_first.rst). Run f15, the frozen design rebuilt with
-slew and load repaired on the global route, was still in its stages at this commit (runs/f15_global_repair.rst).
+slew and load repaired on the global route, was stopped in its ECO round and has no sign-off (runs/f15_global_repair.rst).
 
 The specification (doc/specification.rst) gives the function, the arithmetic, the schedule and the physical plan.
 The interface description (doc/interface.rst) gives what is seen at the ports and registers, and the design review
@@ -151,7 +151,11 @@ Failed on the frozen design (s14), with no pending row:
   because nothing repaired slew and load between the tree stage and the round: f14's global route already had 541
   pins over the slew limit and 70 over the load limit at ss. The route-repair stage now repairs them on the global
   route (trial t15 on f14's global route: 50 and 0 left, setup +0.057 ns on its estimates). Run f15 rebuilds the
-  frozen design with it (runs/f15_global_repair.rst); its detailed route was in its antenna rounds at this commit.
+  frozen design with it (runs/f15_global_repair.rst): its detailed route reached 0 markers and 0 antenna nets, and
+  on sign-off's extraction rules it had 284 slew misses (f14: 631), only row C's 64 load misses, and setup at
+  -0.573 ns at ss on two endpoints (f14: -0.096 ns), since route_repair's setup round stopped at +0.057 ns on its
+  estimates. The ECO round's first pass routed 1,341 nets again (f14: 1,932), with 37 congested GCells and 41
+  detoured nets; the round, the finish stage and sign-off had not run when the session's runs were stopped.
 
 Open on the frozen design, each with its row in signoff/pending:
 - Capacitance over 27.56 fF at the 64 dout1 pins of row C, whose north margin has no rows. Four attempts failed:
