@@ -155,7 +155,8 @@ Failed on the frozen design (s14), with no pending row:
   on sign-off's extraction rules it had 284 slew misses (f14: 631), only row C's 64 load misses, and setup at
   -0.573 ns at ss on two endpoints (f14: -0.096 ns), since route_repair's setup round stopped at +0.057 ns on its
   estimates. The ECO round's first pass routed 1,341 nets again (f14: 1,932), with 37 congested GCells and 41
-  detoured nets; the round, the finish stage and sign-off had not run when the session's runs were stopped.
+  detoured nets, and its detailed route ended with 0 markers and 20 antenna nets; the rest of the round, the finish
+  stage and sign-off had not run when the session's runs were stopped.
 
 Open on the frozen design, each with its row in signoff/pending:
 - Capacitance over 27.56 fF at the 64 dout1 pins of row C, whose north margin has no rows. Four attempts failed:
