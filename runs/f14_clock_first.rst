@@ -276,7 +276,7 @@ Kit ECO k14b
 
 eco/eco.sh on f14's final database at 6 threads in the clone at 62d9f80 (the
 same scripts as k14, whose detailed route was stopped at 8,313 violations after
-its 6th iteration), left to run while f15 was built. Its swaps, repair and
+its 6th iteration), run beside f15. Its swaps, repair and
 global routes repeated k14's (3,357 swaps, none moved; 133 added and 1,098
 resized beyond them; 1,669 congested GCells, 9,305 nets added, then 3 congested
 GCells and 19,697 nets routed again). Its detailed route on those nets:

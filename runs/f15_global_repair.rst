@@ -188,5 +188,5 @@ The ECO round's first pass then upsized 66 drivers, added 19 cells and resized
 377, and routed 1,341 nets again (f14: 1,932); its global route had 37
 congested GCells and 41 detoured nets (f14: 28 and 50), and its detailed route
 ended with 0 markers and 20 antenna nets (f14: 44). The rest of the round, the
-finish stage and sign-off had not run when the session's runs were stopped, so
+finish stage and sign-off had not run when the runs were stopped, so
 f15 has no sign-off figure.

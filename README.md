@@ -156,7 +156,7 @@ Failed on the frozen design (s14), with no pending row:
   -0.573 ns at ss on two endpoints (f14: -0.096 ns), since route_repair's setup round stopped at +0.057 ns on its
   estimates. The ECO round's first pass routed 1,341 nets again (f14: 1,932), with 37 congested GCells and 41
   detoured nets, and its detailed route ended with 0 markers and 20 antenna nets; the rest of the round, the finish
-  stage and sign-off had not run when the session's runs were stopped.
+  stage and sign-off had not run when the runs were stopped.
 
 Open on the frozen design, each with its row in signoff/pending:
 - Capacitance over 27.56 fF at the 64 dout1 pins of row C, whose north margin has no rows. Four attempts failed:
