@@ -11,6 +11,20 @@ source flow/satun_wf/capture.tcl
 source flow/satun_wf/eco_room.tcl
 set eco_round_script [file normalize [info script]]
 
+# Work database
+# The stage's sessions save under work/, and the database takes the stage's name only once the stage
+# has passed, so that a stage stopped between sessions leaves nothing that make would take as done
+# (f15's round was stopped after its first pass, and make then ran the finish stage on that database).
+if {[info procs flow_stage_path] eq ""} {
+  rename stage_path flow_stage_path
+  proc stage_path {stage} {
+    if {$stage eq "route_eco"} {
+      return $::build/route_eco/work/$::block.odb
+    }
+    return [flow_stage_path $stage]
+  }
+}
+
 # Parasitics at the sign-off command's rules: max RC at the slow corner, min RC at the fast one
 set eco_rules [dict create \
   ss_100C_1v60 $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
@@ -781,6 +795,7 @@ if {[info exists ::eco_library]} {
 set start_time [clock seconds]
 file mkdir $build/route_eco
 file delete [report_file route_eco summary.txt] $build/route_eco/access_pins.txt
+file delete -force $build/route_eco/work [flow_stage_path route_eco]
 # The detailed route runs to its own end, as in the route_detail stage, and the stage fails on any marker.
 set end_iteration 64
 set antenna_rounds 3
@@ -882,4 +897,5 @@ puts [exec cat [report_file route_eco summary.txt]]
 if {$markers > 0} {
   error "route_eco: $markers router markers remain"
 }
+file rename -force [stage_path route_eco] [flow_stage_path route_eco]
 exit
