@@ -21,6 +21,9 @@ THREADS := 8
 # a second routing run of 7 threads beside it on 15 cores. The count goes into the routing stages' stamps,
 # since a route repeats exactly only at the same count.
 ROUTE_THREADS := 8
+# The kit-update ECO runs on its own after the frozen design, so its route takes 14 threads: its detailed
+# route of 19,697 nets took 4 h 10 min to 65 violations at 6 threads (run k14b).
+ECO_THREADS := 14
 
 include flow/satun_wf/config.mk
 
@@ -233,11 +236,11 @@ kit_update_timing: kit_update | $(BUILD)/finish/$(BLOCK).gds
 # the changed nets routed again, then the finish stage's fill, views and GDS under $(ECO)/finish
 ECO_SCRIPTS := eco/eco.sh eco/eco.tcl eco/banned_cells.tcl eco/supply_netlist.tcl $(BLOCK_FLOW)/route_eco.tcl $(BLOCK_FLOW)/eco_room.tcl $(BLOCK_FLOW)/capture.tcl \
   $(BLOCK_FLOW)/config.tcl $(BLOCK_FLOW)/finish.tcl flow/checks/gds.py $(LIBRARY) $(SDC)
-$(ECO)/inputs.sha: private STAMP_SETTINGS = route threads $(ROUTE_THREADS)
+$(ECO)/inputs.sha: private STAMP_SETTINGS = route threads $(ECO_THREADS)
 $(ECO)/inputs.sha: $(ECO_SCRIPTS) $(KIT_UPDATE)/inputs.sha $(BUILD)/finish/inputs.sha FORCE ; $(stamp)
 $(ECO)/finish/$(BLOCK).gds: $(ECO)/inputs.sha | $(BUILD)/finish/$(BLOCK).gds $(KIT_UPDATE)/done
 	eco/eco.sh --start $(BUILD)/finish/$(BLOCK).odb --kit $(KIT_UPDATE) --views $(BUILD)/views --out $(ECO) \
-	  --sdc $(SDC) --threads $(ROUTE_THREADS)
+	  --sdc $(SDC) --threads $(ECO_THREADS)
 eco: $(ECO)/finish/$(BLOCK).gds
 
 # CI: sources, bench, mutants and coverage, the flow through global placement and its checks
