@@ -190,3 +190,38 @@ congested GCells and 41 detoured nets (f14: 28 and 50), and its detailed route
 ended with 0 markers and 20 antenna nets (f14: 44). The rest of the round, the
 finish stage and sign-off had not run when the runs were stopped, so
 f15 has no sign-off figure.
+
+Trial t16: setup repair to a margin
+===================================
+
+f15's setup miss before the ECO round (-0.573 ns at ss on sign-off's rules)
+sits on the path that route_repair left at +0.057 ns on the global route's
+estimates: the extraction costs the u_ct_addr adder chain about 0.6 ns more
+than the estimate. route_repair's setup round asks for 0.1 ns of margin. t16
+ran route_repair on f15's global route (4 threads, scratch folder, scripts of
+d95a78c) with the two setup repairs asking for 0.6 ns instead, to see what that
+costs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after route_repair, ss, global-route estimates
+     - f15 (margin 0.1 ns)
+     - t16 (margin 0.6 ns)
+   * - setup WNS
+     - +0.057 ns
+     - +0.530 ns
+   * - hold WNS at ff
+     - +0.101 ns
+     - +0.101 ns
+   * - slew misses
+     - 50
+     - 73
+   * - setup repair's changes
+     - n/a
+     - 114 resized, 27 buffers, 2 clones, 13 hold buffers
+
+The larger margin costs little and holds the whole estimated-to-extracted gap
+seen on f15. It is not in the flow at this commit: a frozen design built with
+it needs the detailed route, the ECO round and sign-off again (about 3.5
+hours), and the kit-update ECO ran on f15 first.

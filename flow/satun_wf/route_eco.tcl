@@ -787,6 +787,76 @@ proc eco_report_route {stage} {
   return $total
 }
 
+# Figures of a state: worst setup and hold slack over the corners, slew and load misses, and the
+# router markers of the detailed route that made it, written to STAGE/figures_LABEL.txt
+proc eco_figures {stage label} {
+  set setup {}
+  set hold {}
+  foreach corner $::corners {
+    lappend setup [sta::worst_slack -corner $corner -max]
+    lappend hold [sta::worst_slack -corner $corner -min]
+  }
+  set channel [open $::build/$stage/figures_$label.txt w]
+  puts $channel [list setup [tcl::mathfunc::min {*}$setup] hold [tcl::mathfunc::min {*}$hold] \
+    misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
+  close $channel
+}
+
+proc eco_read_figures {stage label} {
+  set channel [open $::build/$stage/figures_$label.txt r]
+  set figures [string trim [read $channel]]
+  close $channel
+  foreach key {setup hold misses} {
+    if {![dict exists $figures $key] || ![string is double -strict [dict get $figures $key]]} {
+      error "$stage: figures_$label.txt has no $key"
+    }
+  }
+  return $figures
+}
+
+# A step of the round is kept when its detailed route left no marker, setup and hold are each met or
+# no worse than before it, and it left no more slew and load misses. On f15, the first pass took setup
+# at ss from -0.573 to -8.608 ns and the slew misses from 284 to 403, the second pass and the detour
+# step brought them to -4.096 ns and 237, and the round ended worse than the detailed route it started
+# from (runs/f15_global_repair.rst).
+proc eco_kept {before after markers} {
+  if {$markers > 0} {
+    return 0
+  }
+  foreach check {setup hold} {
+    set old [dict get $before $check]
+    set new [dict get $after $check]
+    if {$new < 0 && $new < $old} {
+      return 0
+    }
+  }
+  return [expr {[dict get $after misses] <= [dict get $before misses]}]
+}
+
+# Extraction and figures of a saved database
+proc eco_measure {stage label odb} {
+  eco_extract_saved $stage $label $::eco_rules $odb
+  eco_session $stage measure_$label [string map [list @ODB@ $odb @LABEL@ $label @STAGE@ $stage] {
+    read_db @ODB@
+    read_timing_views
+    read_constraints
+    set ::clock_tree_built 1
+    source $::env(FLOW_SDC)
+    eco_read_parasitics @STAGE@ @LABEL@
+    eco_report_corners @STAGE@ @LABEL@
+    eco_figures @STAGE@ @LABEL@
+  }]
+  return [eco_read_figures $stage $label]
+}
+
+proc eco_markers_total {stage} {
+  set total 0
+  dict for {type count} [eco_count_markers $stage] {
+    incr total $count
+  }
+  return $total
+}
+
 if {[info exists ::eco_library]} {
   return
 }
@@ -800,23 +870,55 @@ file delete -force $build/route_eco/work [flow_stage_path route_eco]
 set end_iteration 64
 set antenna_rounds 3
 
-# Two passes
+# Two passes and the detour step, each kept only if it does better (eco_kept)
 # Each pass repairs on the extraction of the database before it, routes the changed nets again and
 # runs the antenna rounds. The first does the bulk. Its antenna rounds add diodes after its repair, and
 # its new wires differ from the estimates that repair saw (run e4: 1,824 slew misses after one pass, 769
-# of them at diodes), so a second pass repairs what the first left, on a much smaller set of nets.
+# of them at diodes), so a second pass repairs what the first left, on a much smaller set of nets. A
+# step that is not kept gives the database back as it was before the step, and the passes stop there.
+file mkdir $build/route_eco/work
+set kept_odb [flow_stage_path route_detail]
+set kept_drc [report_file route_detail drc.rpt]
+set kept_label state0
+set kept [eco_measure route_eco state0 $kept_odb]
+# A step that routes nothing leaves the markers of the state before it
+file copy -force $kept_drc [report_file route_eco drc.rpt]
 set source route_detail
+
+proc eco_keep_step {step label} {
+  upvar kept kept kept_odb kept_odb kept_drc kept_drc kept_label kept_label
+  set figures [eco_measure route_eco $label [stage_path route_eco]]
+  set markers [eco_markers_total route_eco]
+  if {[eco_kept $kept $figures $markers]} {
+    eco_summary route_eco "$step kept: setup [dict get $figures setup] ns, hold [dict get $figures hold] ns,\
+      [dict get $figures misses] slew and load misses, $markers markers"
+    set kept $figures
+    set kept_label $label
+    set kept_odb $::build/route_eco/work/kept.odb
+    set kept_drc $::build/route_eco/work/kept_drc.rpt
+    file copy -force [stage_path route_eco] $kept_odb
+    file copy -force [report_file route_eco drc.rpt] $kept_drc
+    return 1
+  }
+  eco_summary route_eco "$step not kept: setup [dict get $figures setup] ns, hold [dict get $figures hold] ns,\
+    [dict get $figures misses] slew and load misses, $markers markers, against [dict get $kept setup],\
+    [dict get $kept hold] and [dict get $kept misses] before it; the database before it is taken back"
+  file copy -force $kept_odb [stage_path route_eco]
+  file copy -force $kept_drc [report_file route_eco drc.rpt]
+  return 0
+}
+
 for {set pass 1} {$pass <= 2} {incr pass} {
   eco_summary route_eco "pass $pass"
-  eco_extract_saved route_eco before$pass $eco_rules [stage_path $source]
 
   # Repair, legalization, and the changed nets routed again
-  eco_session route_eco round$pass [string map [list @END@ $end_iteration @PASS@ $pass @SOURCE@ $source] {
+  eco_session route_eco round$pass [string map [list @END@ $end_iteration @PASS@ $pass @SOURCE@ $source \
+    @STATE@ $kept_label] {
     load_stage @SOURCE@
     set ::clock_tree_built 1
     source $::env(FLOW_SDC)
     eco_route_settings
-    eco_read_parasitics route_eco before@PASS@
+    eco_read_parasitics route_eco @STATE@
     eco_report_corners route_eco "before @PASS@"
     eco_summary route_eco "antenna nets before: [check_antennas -report_file [report_file route_eco antennas_before.txt]]"
     eco_snapshot
@@ -857,6 +959,9 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     save_stage route_eco
   }]
   eco_antenna_rounds route_eco $antenna_rounds $end_iteration
+  if {![eco_keep_step "pass $pass" state$pass]} {
+    break
+  }
   set source route_eco
 }
 
@@ -865,7 +970,8 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 # far round: in run f12, u_out_stage._1315_ (261 um between its pins) came out of pass 2's route at 402
 # um and out of its antenna round at 2,394 um on met1 and met2, with a slew of 2.254 ns at ss. Nets
 # detoured after the last pass are routed once more on their own, and any antenna round after that runs
-# as before.
+# as before. The step is kept on the same terms as a pass.
+file delete $build/route_eco/detours_routed
 eco_session route_eco detours [string map [list @END@ $end_iteration] {
   load_stage route_eco
   eco_route_settings
@@ -877,21 +983,24 @@ eco_session route_eco detours [string map [list @END@ $end_iteration] {
     set left [eco_detoured route_eco $detoured detailed]
     eco_summary route_eco "detoured nets once routed again: [llength $left]"
     save_stage route_eco
+    close [open $::build/route_eco/detours_routed w]
   }
 }]
-eco_antenna_rounds route_eco $antenna_rounds $end_iteration
+if {[file exists $build/route_eco/detours_routed]} {
+  eco_antenna_rounds route_eco $antenna_rounds $end_iteration
+  eco_keep_step "detour step" detours
+}
 set markers [eco_report_route route_eco]
 
-# Timing on extracted parasitics
-eco_extract_saved route_eco after $eco_rules [stage_path route_eco]
-eco_session route_eco timing {
+# Timing of the database that the stage gives, on the extraction of its state
+eco_session route_eco timing [string map [list @LABEL@ $kept_label] {
   load_stage route_eco
   set ::clock_tree_built 1
   source $::env(FLOW_SDC)
-  eco_read_parasitics route_eco after
+  eco_read_parasitics route_eco @LABEL@
   eco_report_corners route_eco after
   eco_report_paths route_eco
-}
+}]
 eco_summary route_eco "runtime [expr {([clock seconds] - $start_time) / 60}] min"
 puts [exec cat [report_file route_eco summary.txt]]
 if {$markers > 0} {

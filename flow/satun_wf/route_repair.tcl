@@ -213,8 +213,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set masters [wired_masters]
   global_route -start_incremental
   set protected [protect_read_data]
-  repair_timing -setup -setup_margin 0.1 -skip_last_gasp -max_passes 10
-  repair_timing -setup -setup_margin 0.1 -max_passes 40
+  # Setup is repaired to 0.6 ns on the global route's estimates, since the extraction of the routed
+  # database costs the u_ct_addr adder chain about 0.6 ns more at ss: f15 stopped at +0.057 ns here
+  # and measured -0.573 ns after its detailed route. On f15's global route the margin took the
+  # estimate to +0.530 ns for 114 resized cells, 27 buffers and 2 clones (trial t16).
+  repair_timing -setup -setup_margin 0.6 -skip_last_gasp -max_passes 10
+  repair_timing -setup -setup_margin 0.6 -max_passes 40
   repair_timing -hold -hold_margin 0.1
   unset_dont_touch $protected
   set locked [lock_wired_cells $masters]
