@@ -188,8 +188,111 @@ The ECO round's first pass then upsized 66 drivers, added 19 cells and resized
 377, and routed 1,341 nets again (f14: 1,932); its global route had 37
 congested GCells and 41 detoured nets (f14: 28 and 50), and its detailed route
 ended with 0 markers and 20 antenna nets (f14: 44). The rest of the round, the
-finish stage and sign-off had not run when the runs were stopped, so
-f15 has no sign-off figure.
+finish stage and sign-off had not run when the runs were stopped.
+
+Fifth start: the ECO round, finish and sign-off s15
+===================================================
+
+The stop had left pass 1's database under the stage's own name, and make took
+the stage as done and ran the finish stage on it. The stage now keeps its
+sessions' databases under work/ and names the database only when it passes
+(commit d95a78c). make finish at d95a78c in the same clone then ran the whole
+round again (8 threads, 88 minutes); pass 1 repeated the fourth start's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO round, sign-off's rules, ss
+     - setup WNS
+     - TNS
+     - slew misses
+     - capacitance misses
+   * - before pass 1 (the detailed route)
+     - -0.573 ns
+     - -0.645 ns
+     - 284
+     - 64
+   * - before pass 2
+     - -8.608 ns
+     - -9.007 ns
+     - 403
+     - 68
+   * - after pass 2 and the detour step
+     - -4.096 ns
+     - -8.699 ns
+     - 237
+     - 68
+
+Pass 2 routed 496 nets again, with 120 congested GCells and 38 detoured nets in
+its global route. The detour step found 18 detoured nets, routed them again and
+left 11 detoured. The round ended with 0 markers and 0 antenna nets, but worse
+than the detailed route it started from.
+
+Sign-off s15 (`SIGNOFF_RECORD=1 make signoff_frozen` at 6b7e6c9 on f15's build
+folder, whose stages are those of d95a78c) ends SIGNOFF FAIL: 26 checks pass;
+slack fails; clocks and electrical are open on their pending rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - s15 on f15
+     - figure
+   * - setup, func, ss
+     - -4.096 ns on 6 of 20,617 endpoints (TNS -8.609 ns),
+       u_regs.cfg_pulses[2] to u_ct_addr.group_last_addr[11]
+   * - recovery, func, ss
+     - -0.095 ns on 2 of 1,014 endpoints, scan_mode to u_ct_addr.wr_count[3]
+       reset pin
+   * - hold
+     - +0.051 ns
+   * - slew misses
+     - 237 at ss, worst u_ct_addr._4526_/A2 3.665 ns; 32 at tt; 24 at ff
+   * - capacitance misses
+     - 68 at ss: row C's 64 dout1 pins (worst 111.9 fF) and u_ct_addr._4425_/Y
+       at 471 fF
+   * - clock pin slew at tt
+     - 154.82 ps at the 20 registers of the leaf of u_regs.basis
+   * - IR drop
+     - VDD 7.84 mV (0.44%), VSS 7.22 mV (0.40%)
+   * - power
+     - 117.94 mW
+   * - own checks
+     - all pass but clock_slew: 0.562 ns at ss against 0.5, at
+       clk_capture324319/A (f14: 0.485 ns)
+
+The worst path runs through u_ct_addr's adder chain, whose cells stand over
+about 200 um of the centre strip: xor2_1 u_ct_addr._4482_ drives 63 fF on
+u_ct_addr._122_ (131 um between pins, 246 um routed) with a slew of 1.99 ns,
+and the two full adders after it take 2.09 and 1.95 ns. No net on the path is
+detoured by the round's rule; the round's reroutes lengthened several of them,
+and its last steps repair nothing after they route.
+
+The own clock slew miss is on bank 3's capture feed, clk_feed_capture324325: it
+has 1,432.7 um of wire in f15 (met1 247.1 um, met3 681.8 um, met4 464.7 um)
+against f14's 1,404.9 um (met1 134.4 um). After the clock route, which both
+runs share, it had 1,371.7 um with 2.3 um of met1 and no diode. It is already
+as in f15's final database after f15's detailed route, whose antenna rounds
+gave it a diode (ANTENNA_361) and routed it again, partly on met1; f14's
+detailed route did the same with less met1. The ECO round did not touch it.
+The clock nets' antenna repair belongs in the clock route stage, before the
+other nets are routed; that is not done yet.
+
+The round now keeps a pass or the detour step only if its markers stay at 0,
+setup and hold are met or no worse, and slew and load misses do not grow;
+otherwise it takes the database before the step back (commit 6b7e6c9). On
+f15 that would have kept the detailed route's database.
+
+Trial t17: rip-up around detoured nets
+======================================
+
+Before that rule, t17 tried the other way: the round's global route ripped up
+the neighbours of every detoured net, not only above 1,000 congested GCells,
+taking a long net's neighbours around each of its pins. On f15's detailed
+route, pass 1's 41 detoured nets (clock, scan enable, reset tree, cfg_basis
+and a few u_out_stage and u_regs nets) brought 8,624 more nets to route again,
+after which the global route had 0 congested GCells and 4 detoured clock nets.
+A detailed route of 9,965 nets among the wires left in place is the kit ECO's
+slow case (k14b), so t17 was stopped there and the change was not taken.
 
 Trial t16: setup repair to a margin
 ===================================

@@ -642,13 +642,33 @@ Area is standard-cell area after repair, without taps and SRAMs.
      - f15_global_repair.rst
    * - f15
      - cc91019
-     - make at 37e22ed from route_detail on, after f15c; stopped in the ECO round's first pass
-     - -0.573 before the ECO round (sign-off's rules); -0.384 on the stage's own extraction
-     - -0.645
-     - +0.107 (ff)
-     - 0 GCells at the global route; 37 in the ECO round's first pass
-     - 0 markers; 0 antenna nets after three rounds
-     - slew misses 284 (f14: 631), capacitance 64 (row C only)
+     - make at 37e22ed from route_detail on, after f15c; then at d95a78c the ECO round and the finish stage; sign-off s15 (SIGNOFF FAIL: slack; clocks and electrical open)
+     - -4.096 (s15); -0.573 before the ECO round, -8.608 after its first pass
+     - -8.609 (s15)
+     - +0.051 (s15)
+     - 0 GCells at the global route; 37 and 120 in the ECO round's passes
+     - 0 markers, 0 antenna nets; DRC and LVS pass in s15
+     - 638,198 (s15); slew misses 237, capacitance 68 at ss
+     - f15_global_repair.rst
+   * - t16
+     - cc91019
+     - f15's global route; route_repair with setup repaired to 0.6 ns (4 threads, scratch)
+     - +0.530 (global-route estimates; f15: +0.057)
+     - 0.000
+     - +0.101 (ff)
+     - 0 GCells after the incremental route
+     - n/a
+     - slew misses 73; 114 resized, 27 buffers, 2 clones
+     - f15_global_repair.rst
+   * - t17
+     - cc91019
+     - f15's detailed route; ECO round with rip-up around every detoured net (7 threads, scratch); stopped before its detailed route
+     - n/a
+     - n/a
+     - n/a
+     - 0 GCells after 8,624 nets were added around 41 detoured nets
+     - n/a
+     - n/a
      - f15_global_repair.rst
    * - k14b
      - cc91019

@@ -5,20 +5,20 @@ velocity estimator. It turns beamformed samples into ensembles in a corner-turn 
 ensemble down by its tissue phase and removes the clutter with an adaptive polynomial regression, at one complex
 sample per cycle of its 75 MHz clock on sky130hd. It is built with NUM_BASIS = 2, so the regression order is 0 or 1.
 
-![Routed layout, frozen design of run f14](runs/routed_layout.png)
+![Routed layout, frozen design of run f15](runs/routed_layout.png)
 
-The picture is the frozen design of run f14: the stages up to the tree stage as in f13, then make from the clock
-route on, with the clock nets routed first, taken through the ECO round and the finish stage. The two SRAM columns
-stand against the west and east edges, each with a read gap between its lower rows and a write channel between its
-upper rows, and the filter pipeline fills the centre strip (the specification, section Floorplan and physical plan).
-Neither level is signed off. The frozen design's whole sign-off run (s14) ends SIGNOFF FAIL: setup misses at ss by
-19.173 ns and at tt by 3.700 ns on five u_ct_addr paths through nets that the ECO round routed again 2,000 to 2,600 um
-long; clocks (one leaf at 154 ps at tt) and electrical (row C's dout1 load and the same detours) are open on their
-pending rows. Every own check passes, the clock slew among them; antennas, routing, DRC, LVS, IR and the rtl and
-equiv checks pass. The kit-update ECO on f14 (runs k14 and k14b) swapped all 3,357 banned cells without moving one;
-its detailed route of 19,697 nets among the wires left in place had not converged after 51 iterations (65
-violations, k14b). Release 1.0 is not declared (runs/f14_clock_first.rst). Run f15, the frozen design rebuilt with
-slew and load repaired on the global route, was stopped in its ECO round and has no sign-off (runs/f15_global_repair.rst).
+The picture is the frozen design of run f15: f14's tree, clock route and global route, then make from the route-repair
+stage on, with slew and load repaired on the global route, taken through the ECO round and the finish stage. The two
+SRAM columns stand against the west and east edges, each with a read gap between its lower rows and a write channel
+between its upper rows, and the filter pipeline fills the centre strip (the specification, section Floorplan and
+physical plan). Neither level is signed off. The frozen design's whole sign-off run (s15) ends SIGNOFF FAIL: setup
+misses at ss by 4.096 ns on six u_ct_addr endpoints and recovery by 0.095 ns on two; clocks (one leaf at 154.8 ps
+at tt) and electrical (row C's dout1 load, and slew and load on u_ct_addr nets that the ECO round routed again) are
+open on their pending rows. The own clock slew check misses too (0.562 ns at ss on bank 3's capture feed); every other
+own check passes, and antennas, routing, DRC, LVS, IR and the rtl and equiv checks pass. The ECO round made f15
+worse: its detailed route had -0.573 ns at ss and 284 slew misses, and the round ended at -4.096 ns and 237
+(runs/f15_global_repair.rst). The kit-update ECO has run only on f14 (k14, k14b), where its detailed route of 19,697
+nets had not converged after 51 iterations. Release 1.0 is not declared.
 
 The specification (doc/specification.rst) gives the function, the arithmetic, the schedule and the physical plan.
 The interface description (doc/interface.rst) gives what is seen at the ports and registers, and the design review
@@ -81,41 +81,42 @@ which includes the specification's limits in signoff/satun_wf.limits.toml.
 
 ## Targets
 
-Frozen figures come from runs f14 and s14 (runs/f14_clock_first.rst): the RTL of commit cc91019; synthesis to the
-tree stage as built for f13 (whose inputs are those of this commit's flow); the route stages by make at commits
-f1e608a to 62d9f80, whose scripts are this commit's; sign-off run s14 with SIGNOFF_RECORD=1 on it, in a clone, so
-the command compared no lock there. make at commit 60c5f76 rebuilds f14; from 2629714 on, route_repair and route_detail have changed, and make builds f15 instead. The README and records were brought up to date
-at the commit that carries this text. Where f12 and s13 (runs/f12_rebuild.rst, the flow before the room for the kit
-update and before the clock route) did better, its figure is given too. Timing is on parasitics extracted at ss,
-1.60 V, 100 C with 5% OCV, hold at every corner. The ECO column gives what the kit-update ECO on f14 (run k14)
-measured before its detailed route, at the kit update's RC; that route was stopped unfinished.
+Frozen figures come from runs f15 and s15 (runs/f15_global_repair.rst): the RTL of commit cc91019; synthesis to the
+tree stage as built for f13, the clock route and global route as built for f14 (their inputs are those of this
+commit's flow); route_repair and route_detail by make at 37e22ed, the ECO round and the finish stage at d95a78c;
+sign-off run s15 by `SIGNOFF_RECORD=1 make signoff_frozen` at 6b7e6c9 on that build folder, which wrote
+runs/signoff.csv. make at d95a78c rebuilds f15; from 6b7e6c9 on, route_repair repairs setup to 0.6 ns and the ECO
+round keeps only the steps that do better, and make builds another frozen design. The README and records were brought
+up to date at the commit that carries this text. Timing is on parasitics extracted at ss, 1.60 V, 100 C with 5% OCV,
+hold at every corner. The ECO column gives what the kit-update ECO on f14 (run k14) measured before its detailed
+route, at the kit update's RC; that route was stopped unfinished.
 
-| target | specification | frozen (f14, s14) | ECO (k14 on f14) |
+| target | specification | frozen (f15, s15) | ECO (k14 on f14) |
 |---|---|---|---|
-| core clock `clk` | 75 MHz (13.333 ns) | -19.173 ns worst setup at ss, -3.700 ns at tt, on 5 u_ct_addr endpoints: missed (f12: +0.357 ns) | before the swaps -21.541 ns; after them -21.120 ns; after repair and route: not measured |
+| core clock `clk` | 75 MHz (13.333 ns) | -4.096 ns worst setup at ss on 6 u_ct_addr endpoints (TNS -8.609 ns) and -0.095 ns recovery on 2: missed; +3.219 ns at tt (f12: +0.357 ns at ss) | before the swaps -21.541 ns; after them -21.120 ns; after repair and route: not measured |
 | register bus clock `s_axil_aclk` | 37.5 MHz (26.666 ns), asynchronous to `clk` | within the clk figure | not run |
-| scan shift clock | 25 MHz (40 ns) | +3.619 ns setup at ss | not run |
-| hold | no negative slack at any corner | +0.040 ns worst (shift, ff); func +0.105 ns at ff | +0.107 ns (func, ff) before repair |
+| scan shift clock | 25 MHz (40 ns) | +3.684 ns setup at ss | not run |
+| hold | no negative slack at any corner | +0.051 ns worst (shift, ff); func +0.106 ns at ff | +0.107 ns (func, ff) before repair |
 | port budgets | 5.3, 6.0 and 13.3 ns | sign-off's constrained and sdc checks pass | not run |
 | modes | functional and scan shift, full scan | both timed; eight chains shift 6,763 flops on the final netlist | not run |
-| clock insertion delay | at most 4.0 ns from the corner pin | 3.414 ns at ss | not run |
-| clock skew | at most 0.7 ns | 0.596 ns at ss | not run |
-| clock slew | SDC 0.5 ns at every tree pin; sign-off 150 ps at clock pins at tt | own: 0.485 ns at ss; sign-off's clocks check: 153.97 ps at tt at the 20 registers of one leaf: missed (f12: 167.2 ps) | not run |
-| SRAM capture | clk1 after the capture registers by their hold | +0.016 ns (bank 5, ff) | not run |
+| clock insertion delay | at most 4.0 ns from the corner pin | 3.447 ns at ss | not run |
+| clock skew | at most 0.7 ns | 0.666 ns at ss | not run |
+| clock slew | SDC 0.5 ns at every tree pin; sign-off 150 ps at clock pins at tt | own: 0.562 ns at ss on bank 3's capture feed: missed (f14: 0.485 ns); sign-off's clocks check: 154.82 ps at tt at the 20 registers of one leaf: missed (f12: 167.2 ps, f14: 153.97 ps) | not run |
+| SRAM capture | clk1 after the capture registers by their hold | +0.018 ns (bank 5, ff) | not run |
 | outline | 1.4:1 rectangle, 46% starting utilization | die 2018.24 x 1441.60 um (1.400:1, 2,909,495 um2), 46.15% | not run |
 | pin edges | input west, output east, register bus south, `clk` southwest | floorplan check passes | not run |
 | routing layers | signals met1 to met4, power met4 and met5 | no signal wire outside met1 to met4 | not run |
 | routing, DRC, LVS | clean | 0 router markers, 0 DRC results, LVS clean | not run |
 | antennas | no net over the ratio | 0 nets | not run |
-| slew, load | Liberty's and the SDC's limits | 282 slew misses at ss, worst 9.024 ns on the ECO round's detours; 70 capacitance misses, 64 of them row C dout1 (worst 101.1 fF at ff): missed (f12: 160 and 65) | 3,241 slew misses after the swaps, before repair |
+| slew, load | Liberty's and the SDC's limits | 237 slew misses at ss, worst 3.665 ns on u_ct_addr nets that the ECO round routed again; 68 capacitance misses, 64 of them row C dout1 (worst 111.9 fF at ss): missed (f14: 282 and 70) | 3,241 slew misses after the swaps, before repair |
 | static IR drop | within 3% per rail, 5 mW per SRAM | VDD 7.84 mV (0.44%), VSS 7.22 mV (0.40%) | not run |
-| power | no target; the grid was sized for about 110 mW | 117.96 mW on the workload | not run |
+| power | no target; the grid was sized for about 110 mW | 117.94 mW on the workload | not run |
 | latency | at most 2N + 41 cycles | worst 45 cycles against 60 (lat_n8_g1) | not run |
 | throughput | at least 990 samples per 1000 cycles | 1000 on the workload run | not run |
 | size | about 64,000 cells at NUM_BASIS 2, at most 80,000 | 64,631 cells at synthesis | same netlist source |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.46% and 98.32%; 28 of 30 and 20 of 20; the two survivors proved to change no output | RTL checks not repeated |
-| equivalence to the RTL | every register | the rtl and equiv checks pass; 296 of 20,922 compare points rest on 20,000 random cycles, not a proof | not run |
-| ECO: banned cells | no x1 mux2, mux4, xor2 or xnor2 and no clkdlybuf4s | 3,357 in f14 | all 3,357 swapped one for one (2,855 xor2, 481 xnor2, 21 mux2), none moved; after: not counted |
+| equivalence to the RTL | every register | the rtl and equiv checks pass; 323 of 20,922 compare points rest on 20,000 random cycles, not a proof | not run |
+| ECO: banned cells | no x1 mux2, mux4, xor2 or xnor2 and no clkdlybuf4s | 3,357 in f14; f15 not counted | all 3,357 swapped one for one (2,855 xor2, 481 xnor2, 21 mux2), none moved; after: not counted |
 | ECO: changes | under 5% changed beyond the swaps | n/a | 133 added and 1,098 resized beyond the swaps (4,455 resized with them) by the round's count, about 1.8% of some 69,000 instances; own check not run |
 | ECO: outline, macros, pins | unchanged | n/a | not run |
 
@@ -139,40 +140,34 @@ same netlist at every run, the flow from synthesis to a routed database with no 
 with the clock nets routed first (make route_clock), the ECO round on the routed database as the stage that the
 finish stage reads (make route_eco), fill, DEF, netlists and a GDS that streams with its vias, labels and cells, scan
 stitching with its shift simulation, the four-state, floorplan, clock tree and latency checks, the frozen level of
-`make signoff` (flow/signoff.sh, run s14) and its record runs/signoff.csv, and the hand-off views (the command of
+`make signoff` (flow/signoff.sh, run s15) and its record runs/signoff.csv, and the hand-off views (the command of
 `make handoff`, doc/integration.rst). The ECO level is written (`make eco`, `make signoff_eco` with LEVEL=eco and
 the checks in eco/checks, `make handoff_eco`).
 
-Failed on the frozen design (s14), with no pending row:
-- Setup at ss (-19.173 ns) and tt (-3.700 ns) on five u_ct_addr endpoints. The ECO round's second pass and its
-  detour step route nets of the read gaps again on what the wires left in place leave, and 19 came back 1,959 to
-  2,594 um long; the worst path crosses three of them at about 0.5 pF each. f12 met setup with +0.357 ns, without
-  the room for the kit update and with the clock nets routed among the rest. The round had that much to route
-  because nothing repaired slew and load between the tree stage and the round: f14's global route already had 541
-  pins over the slew limit and 70 over the load limit at ss. The route-repair stage now repairs them on the global
-  route (trial t15 on f14's global route: 50 and 0 left, setup +0.057 ns on its estimates). Run f15 rebuilds the
-  frozen design with it (runs/f15_global_repair.rst): its detailed route reached 0 markers and 0 antenna nets, and
-  on sign-off's extraction rules it had 284 slew misses (f14: 631), only row C's 64 load misses, and setup at
-  -0.573 ns at ss on two endpoints (f14: -0.096 ns), since route_repair's setup round stopped at +0.057 ns on its
-  estimates. The ECO round's first pass routed 1,341 nets again (f14: 1,932), with 37 congested GCells and 41
-  detoured nets, and its detailed route ended with 0 markers and 20 antenna nets; the rest of the round, the finish
-  stage and sign-off had not run when the runs were stopped.
+Failed on the frozen design (s15), with no pending row:
+- Setup at ss (-4.096 ns on six u_ct_addr endpoints) and recovery at ss (-0.095 ns, scan_mode to two u_ct_addr
+  reset pins). The detailed route of f15 left -0.573 ns at ss, because route_repair stopped its setup rounds at
+  +0.057 ns on the global route's estimates and the extraction costs the u_ct_addr adder chain about 0.6 ns more.
+  The ECO round then made it worse: pass 1 went to -8.608 ns and 403 slew misses, and pass 2 and the detour step
+  ended at -4.096 ns, since each step repairs before it routes and nothing repairs what its routes lengthen. f14 had
+  the same (-19.173 ns). From commit 6b7e6c9, route_repair repairs setup to 0.6 ns (trial t16 on f15's global route:
+  +0.530 ns on the estimates for 114 resized cells, 27 buffers and 2 clones) and the round keeps a step only if
+  setup, hold, slew and load come out no worse and no marker is left; not yet measured on a full run.
+- The own clock slew check: 0.562 ns at ss at bank 3's capture feed against the SDC's 0.5 ns (f14: 0.485 ns). The
+  detailed route's antenna rounds gave that 1.4 mm clock net a diode and routed it again with 247 um on met1, where
+  the clock route had left 2.3 um; the clock nets' antenna repair belongs in the clock route stage.
 
 Open on the frozen design, each with its row in signoff/pending:
 - Capacitance over 27.56 fF at the 64 dout1 pins of row C, whose north margin has no rows. Four attempts failed:
   north bands (runs x2, x3, f8) overflowed the global route, and row C mirrored (run fc2) routed but put its write
   inputs at the rowless margin, where their antenna diodes could not be placed.
-- Slew over 0.5 ns at 282 pins at ss, most on the detours above (f12: 160 pins, on detours made after the round's
-  detour check).
-- Clock pin slew at tt of 153.97 ps against sign-off's 150 at the 20 registers of one leaf: two groups 70 um apart,
+- Slew over 0.5 ns at 237 pins at ss, most on u_ct_addr nets that the ECO round routed again (f14: 282; f12: 160).
+- Clock pin slew at tt of 154.82 ps in s15 (153.97 ps in f14) against sign-off's 150 at the 20 registers of one leaf: two groups 70 um apart,
   440 um of routed wire in f14's final database over a spanning tree of 275 um. Three attempts missed: f12 (167.2
   ps, clock nets routed among the rest), f14 (153.97 ps, clock nets routed first), and a leaf estimate from the
   spanning tree held to 95 fF (f15a, f15b), which split this leaf but overflowed the read gaps' global route by 88
   and by 6 GCells. What limits it is the read gaps' tracks: any change to the tree stage moves cells there, and the
   east gap has none to spare.
-
-The own clock slew check passes now (0.485 ns at ss, f12 0.539 ns), with the clock nets routed first and the four
-longest given twice the spacing; every own check passes on the frozen design.
 
 The kit-update ECO has not reached its sign-off. With the room that the frozen flow keeps beside each xor2_1 and
 xnor2_1 (runs/f12_rebuild.rst), k14 swapped all 3,357 banned cells of f14 without moving one; its first global
