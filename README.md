@@ -70,7 +70,7 @@ kit-update ECO to build/flow/handoff_eco, extracted at the kit update's rules. N
 | pin table | pins.rst |
 
 doc/integration.rst says how chip integration places, powers and times the block, and which database to take
-before and after the kit update. Its figures are from f12, s13 and f12's hand-off views; f14's views were not built.
+before and after the kit update. Its figures are from f15, s15 and f15's hand-off views (`make handoff` on f15's build folder).
 
 ## Tools
 
