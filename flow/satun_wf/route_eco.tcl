@@ -890,8 +890,8 @@ proc eco_keep_step {step label} {
   set figures [eco_measure route_eco $label [stage_path route_eco]]
   set markers [eco_markers_total route_eco]
   if {[eco_kept $kept $figures $markers]} {
-    eco_summary route_eco "$step kept: setup [dict get $figures setup] ns, hold [dict get $figures hold] ns,\
-      [dict get $figures misses] slew and load misses, $markers markers"
+    eco_summary route_eco [format "%s kept: setup %.3f ns, hold %.3f ns, %d slew and load misses, %d markers" \
+      $step [dict get $figures setup] [dict get $figures hold] [dict get $figures misses] $markers]
     set kept $figures
     set kept_label $label
     set kept_odb $::build/route_eco/work/kept.odb
@@ -900,9 +900,10 @@ proc eco_keep_step {step label} {
     file copy -force [report_file route_eco drc.rpt] $kept_drc
     return 1
   }
-  eco_summary route_eco "$step not kept: setup [dict get $figures setup] ns, hold [dict get $figures hold] ns,\
-    [dict get $figures misses] slew and load misses, $markers markers, against [dict get $kept setup],\
-    [dict get $kept hold] and [dict get $kept misses] before it; the database before it is taken back"
+  eco_summary route_eco [format "%s not kept: setup %.3f ns, hold %.3f ns, %d slew and load misses, %d markers,\
+    against %.3f, %.3f and %d before it; the database before it is taken back" $step [dict get $figures setup] \
+    [dict get $figures hold] [dict get $figures misses] $markers [dict get $kept setup] [dict get $kept hold] \
+    [dict get $kept misses]]
   file copy -force $kept_odb [stage_path route_eco]
   file copy -force $kept_drc [report_file route_eco drc.rpt]
   return 0
