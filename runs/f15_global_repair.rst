@@ -328,3 +328,43 @@ The larger margin costs little and holds the whole estimated-to-extracted gap
 seen on f15. It is not in the flow at this commit: a frozen design built with
 it needs the detailed route, the ECO round and sign-off again (about 3.5
 hours), and the kit-update ECO ran on f15 first.
+
+Trial t18: the round keeps only what does better
+================================================
+
+The ECO round at 6b7e6c9 (7 threads, scratch folder) on f15's detailed route.
+Pass 1 repeated f15's pass 1 and was taken back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup WNS, ss
+     - hold WNS
+     - slew and load misses
+     - kept
+   * - detailed route (start)
+     - -0.573 ns
+     - +0.107 ns
+     - 348 (284 and 64)
+     - n/a
+   * - pass 1
+     - -8.608 ns
+     - +0.106 ns
+     - 471 (403 and 68)
+     - no
+   * - detour step, on the detailed route
+     - -0.571 ns
+     - +0.106 ns
+     - 320 (256 and 64)
+     - yes
+
+Pass 1's worst path is f15's, with one net changed: u_ct_addr._2709_ (a21oi_2)
+drives 0.525 pF after pass 1's route, at a slew of 9.8 ns, where the detailed
+route had it short. Its net is one of the 41 that pass 1's global route
+detoured (u_ct_addr._786_ among them in t17's list): the round's global router
+sees the wires left in place as full, and the changed nets in the dense centre
+strip go round. The detour step then routed the detailed route's 7 detoured
+nets again (with one more after DRT-1231), kept 2 detoured, and took the slew
+misses from 284 to 256. The round ran 84 minutes and ended at -0.571 ns with 0
+markers and 0 antenna nets.

@@ -670,6 +670,16 @@ Area is standard-cell area after repair, without taps and SRAMs.
      - n/a
      - n/a
      - f15_global_repair.rst
+   * - t18
+     - cc91019
+     - f15's detailed route; ECO round at 6b7e6c9, each step kept only if it does better (7 threads, scratch)
+     - -0.571 (pass 1 at -8.608 taken back; detour step kept)
+     - -0.644
+     - +0.106 (ff)
+     - 37 GCells in pass 1 (taken back); 0 in the detour step
+     - 0 markers, 0 antenna nets
+     - slew misses 256, capacitance 64
+     - f15_global_repair.rst
    * - k14b
      - cc91019
      - kit ECO (eco/eco.sh at 62d9f80, 6 threads) on f14's final database; stopped in its detailed route
