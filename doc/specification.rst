@@ -968,7 +968,19 @@ and the repair's own default length is longer than these nets.
     routed again on their own, and the antenna rounds repeat if needed
     (run f12: a 261 um net had come out of an antenna round at 2,394 um).
     The stage fails on any router marker.
+7   Each pass and the detour step is extracted and kept only if it leaves
+    no router marker, setup and hold each met or no worse than before it,
+    and no more slew and load misses; otherwise the database before it is
+    taken back and the passes stop.
 ==  ==========================================================================
+
+Step 7 is there because each step repairs before it routes, and nothing
+repairs what its own routes lengthen. On f15 the first pass took setup at
+ss from -0.573 to -8.608 ns: one changed u_ct_addr net that its global
+route detoured came out with 0.525 pF and a slew of 9.8 ns, and the round
+ended at -4.096 ns, worse than the detailed route it started from. With
+step 7 the same round (trial t18) took that pass back and kept the detour
+step, -0.571 ns with 320 misses against 348.
 
 Detours are what the repair does not see. It times changed nets on
 placement estimates, and on the frozen design of run e5 those estimates
@@ -1019,7 +1031,13 @@ reach. The stage therefore writes the global route's parasitics as SPEF,
 reads them back, times changed nets on placement estimates as the ECO round
 does, and legalizes the buffers itself before the incremental route takes
 the changed nets. On f14's global route one pass took the misses to 89 and 0
-(trial t15); a second pass repairs what the new routes show.
+(trial t15); a second pass repairs what the new routes show. Its setup
+rounds then repair to 0.6 ns on the global route's estimates, since the
+extraction of the routed database costs the u_ct_addr adder chain about
+0.6 ns more at ss: f15's rounds stopped at +0.057 ns with 0.1 ns asked
+and measured -0.573 ns after the detailed route, and on f15's global route
+the 0.6 ns margin reached +0.530 ns for 114 resized cells, 27 buffers and
+2 clones (trial t16).
 
 The tree stage puts the capture registers of banks 0 to 3 at their dout1
 pins before it builds the tree (flow/satun_wf/capture.tcl): the repair
