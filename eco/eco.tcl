@@ -39,7 +39,12 @@ set count_banned {
 }
 
 # Swaps, repair at the new RC, legalization, and the changed nets routed again
+# No rip-up around the global route's overflow here: with it, k14b added 9,305 nets to the 10,392 changed
+# ones and its detailed route stood at 1,006 violations after 17 iterations in 102 minutes (6 threads);
+# without it, k15n on f15 (1,464 congested GCells, 10,308 nets) stood at 828 after 17 iterations in 52
+# minutes (7 threads).
 eco_session eco round [string cat $count_banned [string map [list @END@ $end_iteration] {
+  set ::eco_ripup_limit 1000000000
   read_db $::env(ECO_START)
   read_timing_views
   set_dont_use $dont_use_cells
