@@ -680,6 +680,26 @@ Area is standard-cell area after repair, without taps and SRAMs.
      - 0 markers, 0 antenna nets
      - slew misses 256, capacitance 64
      - f15_global_repair.rst
+   * - f16
+     - cc91019
+     - make at 6b7e6c9 from route_repair on, over f15's stages to the global route; setup repaired to 0.6 ns; the ECO round kept nothing; sign-off s16 (SIGNOFF FAIL: slack; electrical open)
+     - -0.530 (s16); +0.530 on the global route's estimates
+     - -0.596 (s16)
+     - +0.057 (s16)
+     - 0 GCells at the global route; 85 in the round's pass 1, taken back
+     - 0 markers, 0 antenna nets; DRC and LVS pass in s16
+     - 635,235 (s16); slew misses 315, capacitance 64 (row C only); clock pin slew 135.9 ps at tt
+     - f16_setup_margin.rst
+   * - k15n
+     - cc91019
+     - kit ECO (eco/eco.sh at 2929746, 7 threads, scratch) on f15's final database, without rip-up; stopped in its detailed route
+     - -3.859 after the swaps (new RC)
+     - -12.729 after the swaps
+     - +0.109 (ff) after the swaps
+     - 1,464 GCells, 37 detoured nets; no net added
+     - 27,380 violations at the first iteration, 828 after 17 (52 min)
+     - 3,354 swapped, 0 moved; 133 added, 1,035 resized beyond the swaps
+     - f16_setup_margin.rst
    * - k14b
      - cc91019
      - kit ECO (eco/eco.sh at 62d9f80, 6 threads) on f14's final database; stopped in its detailed route

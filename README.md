@@ -5,20 +5,20 @@ velocity estimator. It turns beamformed samples into ensembles in a corner-turn 
 ensemble down by its tissue phase and removes the clutter with an adaptive polynomial regression, at one complex
 sample per cycle of its 75 MHz clock on sky130hd. It is built with NUM_BASIS = 2, so the regression order is 0 or 1.
 
-![Routed layout, frozen design of run f15](runs/routed_layout.png)
+![Routed layout, frozen design of run f16](runs/routed_layout.png)
 
-The picture is the frozen design of run f15: f14's tree, clock route and global route, then make from the route-repair
-stage on, with slew and load repaired on the global route, taken through the ECO round and the finish stage. The two
-SRAM columns stand against the west and east edges, each with a read gap between its lower rows and a write channel
-between its upper rows, and the filter pipeline fills the centre strip (the specification, section Floorplan and
-physical plan). Neither level is signed off. The frozen design's whole sign-off run (s15) ends SIGNOFF FAIL: setup
-misses at ss by 4.096 ns on six u_ct_addr endpoints and recovery by 0.095 ns on two; clocks (one leaf at 154.8 ps
-at tt) and electrical (row C's dout1 load, and slew and load on u_ct_addr nets that the ECO round routed again) are
-open on their pending rows. The own clock slew check misses too (0.562 ns at ss on bank 3's capture feed); every other
-own check passes, and antennas, routing, DRC, LVS, IR and the rtl and equiv checks pass. The ECO round made f15
-worse: its detailed route had -0.573 ns at ss and 284 slew misses, and the round ended at -4.096 ns and 237
-(runs/f15_global_repair.rst). The kit-update ECO has run only on f14 (k14, k14b), where its detailed route of 19,697
-nets had not converged after 51 iterations. Release 1.0 is not declared.
+The picture is the frozen design of run f16: f14's tree, clock route and global route, then make from the route-repair
+stage on, with slew and load repaired on the global route and setup repaired there to 0.6 ns, taken through the ECO
+round (which kept none of its steps) and the finish stage. The two SRAM columns stand against the west and east edges,
+each with a read gap between its lower rows and a write channel between its upper rows, and the filter pipeline fills
+the centre strip (the specification, section Floorplan and physical plan). Neither level is signed off. The frozen
+design's whole sign-off run (s16) ends SIGNOFF FAIL on one check: setup misses at ss by 0.530 ns on two u_ct_addr
+endpoints, the shape registers' one-cycle multiply. Electrical is open on its pending row (row C's dout1 load, and
+315 slew misses at ss); the clocks check now passes (135.9 ps at tt against 150). The own clock slew check misses
+(0.592 ns at ss on bank 1's capture feed, which the detailed route's antenna rounds moved to met1 and met2); every
+other own check passes, and antennas, routing, DRC, LVS, IR and the rtl and equiv checks pass (runs/f16_setup_margin.rst).
+The kit-update ECO has not finished on any frozen design: its detailed route without rip-up (k15n on f15) reached
+549 violations in 66 minutes and was still running. Release 1.0 is not declared.
 
 The specification (doc/specification.rst) gives the function, the arithmetic, the schedule and the physical plan.
 The interface description (doc/interface.rst) gives what is seen at the ports and registers, and the design review
@@ -70,7 +70,7 @@ kit-update ECO to build/flow/handoff_eco, extracted at the kit update's rules. N
 | pin table | pins.rst |
 
 doc/integration.rst says how chip integration places, powers and times the block, and which database to take
-before and after the kit update. Its figures are from f15, s15 and f15's hand-off views (`make handoff` on f15's build folder).
+before and after the kit update. Its figures are from f16, s16 and f16's hand-off views (`make handoff` on f16's build folder).
 
 ## Tools
 
@@ -81,42 +81,42 @@ which includes the specification's limits in signoff/satun_wf.limits.toml.
 
 ## Targets
 
-Frozen figures come from runs f15 and s15 (runs/f15_global_repair.rst): the RTL of commit cc91019; synthesis to the
+Frozen figures come from runs f16 and s16 (runs/f16_setup_margin.rst): the RTL of commit cc91019; synthesis to the
 tree stage as built for f13, the clock route and global route as built for f14 (their inputs are those of this
-commit's flow); route_repair and route_detail by make at 37e22ed, the ECO round and the finish stage at d95a78c;
-sign-off run s15 by `SIGNOFF_RECORD=1 make signoff_frozen` at 6b7e6c9 on that build folder, which wrote
-runs/signoff.csv. make at d95a78c rebuilds f15; from 6b7e6c9 on, route_repair repairs setup to 0.6 ns and the ECO
-round keeps only the steps that do better, and make builds another frozen design. The README and records were brought
-up to date at the commit that carries this text. Timing is on parasitics extracted at ss, 1.60 V, 100 C with 5% OCV,
-hold at every corner. The ECO column gives what the kit-update ECO on f14 (run k14) measured before its detailed
-route, at the kit update's RC; that route was stopped unfinished.
+commit's flow); route_repair, route_detail and the ECO round by make at 6b7e6c9 (the round's script as at 5af8670,
+which changed only the wording of two summary lines), the finish stage at 5af8670; sign-off run s16 by
+`SIGNOFF_RECORD=1 make signoff_frozen` at the commit that removed the clocks pending row, on that build folder, which
+wrote runs/signoff.csv. make at this commit rebuilds f16. The README and records were brought up to date at the
+commit that carries this text. Timing is on parasitics extracted at ss, 1.60 V, 100 C with 5% OCV, hold at every
+corner. The ECO column gives what the kit-update ECO on f14 (run k14) measured before its detailed route, at the kit
+update's RC; that route was stopped unfinished (k15n on f15: -3.859 ns after the swaps).
 
-| target | specification | frozen (f15, s15) | ECO (k14 on f14) |
+| target | specification | frozen (f16, s16) | ECO (k14 on f14) |
 |---|---|---|---|
-| core clock `clk` | 75 MHz (13.333 ns) | -4.096 ns worst setup at ss on 6 u_ct_addr endpoints (TNS -8.609 ns) and -0.095 ns recovery on 2: missed; +3.219 ns at tt (f12: +0.357 ns at ss) | before the swaps -21.541 ns; after them -21.120 ns; after repair and route: not measured |
+| core clock `clk` | 75 MHz (13.333 ns) | -0.530 ns worst setup at ss on 2 u_ct_addr endpoints (TNS -0.596 ns): missed; +3.245 ns at tt; recovery +1.053 ns at ss (f15: -4.096 ns; f12: +0.357 ns) | before the swaps -21.541 ns; after them -21.120 ns; after repair and route: not measured |
 | register bus clock `s_axil_aclk` | 37.5 MHz (26.666 ns), asynchronous to `clk` | within the clk figure | not run |
-| scan shift clock | 25 MHz (40 ns) | +3.684 ns setup at ss | not run |
-| hold | no negative slack at any corner | +0.051 ns worst (shift, ff); func +0.106 ns at ff | +0.107 ns (func, ff) before repair |
+| scan shift clock | 25 MHz (40 ns) | +3.679 ns setup at ss | not run |
+| hold | no negative slack at any corner | +0.057 ns worst (shift, ff); func +0.104 ns at ff | +0.107 ns (func, ff) before repair |
 | port budgets | 5.3, 6.0 and 13.3 ns | sign-off's constrained and sdc checks pass | not run |
 | modes | functional and scan shift, full scan | both timed; eight chains shift 6,763 flops on the final netlist | not run |
-| clock insertion delay | at most 4.0 ns from the corner pin | 3.447 ns at ss | not run |
-| clock skew | at most 0.7 ns | 0.666 ns at ss | not run |
-| clock slew | SDC 0.5 ns at every tree pin; sign-off 150 ps at clock pins at tt | own: 0.562 ns at ss on bank 3's capture feed: missed (f14: 0.485 ns); sign-off's clocks check: 154.82 ps at tt at the 20 registers of one leaf: missed (f12: 167.2 ps, f14: 153.97 ps) | not run |
-| SRAM capture | clk1 after the capture registers by their hold | +0.018 ns (bank 5, ff) | not run |
+| clock insertion delay | at most 4.0 ns from the corner pin | 3.406 ns at ss | not run |
+| clock skew | at most 0.7 ns | 0.629 ns at ss | not run |
+| clock slew | SDC 0.5 ns at every tree pin; sign-off 150 ps at clock pins at tt | own: 0.592 ns at ss on bank 1's capture feed: missed (f14: 0.485 ns); sign-off's clocks check: 135.9 ps at tt, met (f15: 154.82 ps) | not run |
+| SRAM capture | clk1 after the capture registers by their hold | +0.012 ns (bank 5, ff) | not run |
 | outline | 1.4:1 rectangle, 46% starting utilization | die 2018.24 x 1441.60 um (1.400:1, 2,909,495 um2), 46.15% | not run |
 | pin edges | input west, output east, register bus south, `clk` southwest | floorplan check passes | not run |
 | routing layers | signals met1 to met4, power met4 and met5 | no signal wire outside met1 to met4 | not run |
 | routing, DRC, LVS | clean | 0 router markers, 0 DRC results, LVS clean | not run |
 | antennas | no net over the ratio | 0 nets | not run |
-| slew, load | Liberty's and the SDC's limits | 237 slew misses at ss, worst 3.665 ns on u_ct_addr nets that the ECO round routed again; 68 capacitance misses, 64 of them row C dout1 (worst 111.9 fF at ss): missed (f14: 282 and 70) | 3,241 slew misses after the swaps, before repair |
-| static IR drop | within 3% per rail, 5 mW per SRAM | VDD 7.84 mV (0.44%), VSS 7.22 mV (0.40%) | not run |
-| power | no target; the grid was sized for about 110 mW | 117.94 mW on the workload | not run |
+| slew, load | Liberty's and the SDC's limits | 315 slew misses at ss, worst 1.554 ns on the scan-enable tree; 64 capacitance misses, all row C dout1 (worst 116.2 fF at ss): missed (f15: 237 and 68) | 3,241 slew misses after the swaps, before repair |
+| static IR drop | within 3% per rail, 5 mW per SRAM | VDD 7.81 mV (0.43%), VSS 7.18 mV (0.40%) | not run |
+| power | no target; the grid was sized for about 110 mW | 117.67 mW on the workload | not run |
 | latency | at most 2N + 41 cycles | worst 45 cycles against 60 (lat_n8_g1) | not run |
 | throughput | at least 990 samples per 1000 cycles | 1000 on the workload run | not run |
 | size | about 64,000 cells at NUM_BASIS 2, at most 80,000 | 64,631 cells at synthesis | same netlist source |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.46% and 98.32%; 28 of 30 and 20 of 20; the two survivors proved to change no output | RTL checks not repeated |
-| equivalence to the RTL | every register | the rtl and equiv checks pass; 323 of 20,922 compare points rest on 20,000 random cycles, not a proof | not run |
-| ECO: banned cells | no x1 mux2, mux4, xor2 or xnor2 and no clkdlybuf4s | 3,357 in f14; f15 not counted | all 3,357 swapped one for one (2,855 xor2, 481 xnor2, 21 mux2), none moved; after: not counted |
+| equivalence to the RTL | every register | the rtl and equiv checks pass; 309 of 20,922 compare points rest on 20,000 random cycles, not a proof | not run |
+| ECO: banned cells | no x1 mux2, mux4, xor2 or xnor2 and no clkdlybuf4s | 3,357 in f14, 3,354 in f15; f16 not counted | all 3,357 swapped one for one (2,855 xor2, 481 xnor2, 21 mux2), none moved; after: not counted |
 | ECO: changes | under 5% changed beyond the swaps | n/a | 133 added and 1,098 resized beyond the swaps (4,455 resized with them) by the round's count, about 1.8% of some 69,000 instances; own check not run |
 | ECO: outline, macros, pins | unchanged | n/a | not run |
 
@@ -140,41 +140,41 @@ same netlist at every run, the flow from synthesis to a routed database with no 
 with the clock nets routed first (make route_clock), the ECO round on the routed database as the stage that the
 finish stage reads (make route_eco), fill, DEF, netlists and a GDS that streams with its vias, labels and cells, scan
 stitching with its shift simulation, the four-state, floorplan, clock tree and latency checks, the frozen level of
-`make signoff` (flow/signoff.sh, run s15) and its record runs/signoff.csv, and the hand-off views (the command of
+`make signoff` (flow/signoff.sh, run s16) and its record runs/signoff.csv, and the hand-off views (the command of
 `make handoff`, doc/integration.rst). The ECO level is written (`make eco`, `make signoff_eco` with LEVEL=eco and
 the checks in eco/checks, `make handoff_eco`).
 
-Failed on the frozen design (s15), with no pending row:
-- Setup at ss (-4.096 ns on six u_ct_addr endpoints) and recovery at ss (-0.095 ns, scan_mode to two u_ct_addr
-  reset pins). The detailed route of f15 left -0.573 ns at ss, because route_repair stopped its setup rounds at
-  +0.057 ns on the global route's estimates and the extraction costs the u_ct_addr adder chain about 0.6 ns more.
-  The ECO round then made it worse: pass 1 went to -8.608 ns and 403 slew misses, and pass 2 and the detour step
-  ended at -4.096 ns, since each step repairs before it routes and nothing repairs what its routes lengthen. f14 had
-  the same (-19.173 ns). From commit 6b7e6c9, route_repair repairs setup to 0.6 ns (trial t16 on f15's global route:
-  +0.530 ns on the estimates for 114 resized cells, 27 buffers and 2 clones) and the round keeps a step only if
-  setup, hold, slew and load come out no worse and no marker is left; not yet measured on a full run.
-- The own clock slew check: 0.562 ns at ss at bank 3's capture feed against the SDC's 0.5 ns (f14: 0.485 ns). The
-  detailed route's antenna rounds gave that 1.4 mm clock net a diode and routed it again with 247 um on met1, where
-  the clock route had left 2.3 um; the clock nets' antenna repair belongs in the clock route stage.
+Failed on the frozen design (s16), with no pending row:
+- Setup at ss, -0.530 ns on two endpoints: u_ct_addr.group_last_addr[11] and [10] from u_regs.cfg_pulses. That
+  register takes cfg_pulses times twice cfg_gates, less one, in one cycle, 19 cells of half and full adders deep. The
+  global route's estimates see it about 0.6 ns faster than the extraction; route_repair now repairs setup to 0.6 ns
+  there (+0.530 ns on the estimates), which gained only 0.06 ns after the detailed route. A second register stage or
+  a two-cycle path with its proof would close it; neither is in the design yet. f15's round had taken this path to
+  -4.096 ns; the round now keeps only steps that do better, and on f16 it kept none.
+- The own clock slew check: 0.592 ns at ss at bank 1's capture feed against the SDC's 0.5 ns (f14: 0.485 ns). The
+  detailed route's antenna rounds gave that 1.36 mm clock net a diode and routed it again with 590 um on met1 and 458
+  um on met2, where the clock route had laid it on met3 and met4. The clock nets' antenna repair belongs in the clock
+  route stage, before the other nets are routed.
 
-Open on the frozen design, each with its row in signoff/pending:
+Open on the frozen design, with its row in signoff/pending:
 - Capacitance over 27.56 fF at the 64 dout1 pins of row C, whose north margin has no rows. Four attempts failed:
   north bands (runs x2, x3, f8) overflowed the global route, and row C mirrored (run fc2) routed but put its write
-  inputs at the rowless margin, where their antenna diodes could not be placed.
-- Slew over 0.5 ns at 237 pins at ss, most on u_ct_addr nets that the ECO round routed again (f14: 282; f12: 160).
-- Clock pin slew at tt of 154.82 ps in s15 (153.97 ps in f14) against sign-off's 150 at the 20 registers of one leaf: two groups 70 um apart,
-  440 um of routed wire in f14's final database over a spanning tree of 275 um. Three attempts missed: f12 (167.2
-  ps, clock nets routed among the rest), f14 (153.97 ps, clock nets routed first), and a leaf estimate from the
-  spanning tree held to 95 fF (f15a, f15b), which split this leaf but overflowed the read gaps' global route by 88
-  and by 6 GCells. What limits it is the read gaps' tracks: any change to the tree stage moves cells there, and the
-  east gap has none to spare.
+  inputs at the rowless margin, where their antenna diodes could not be placed. The same row covers the slew
+  misses, 315 pins at ss (worst 1.554 ns on the scan-enable tree), which the ECO round no longer repairs when its
+  repair costs more than it gains (f16's pass 1: 485).
+
+Closed since s15: the sign-off clocks check passes (135.9 ps at tt against 150). Its miss in f14 and f15 (154 ps at
+one leaf of 20 registers) came from the ECO round, which upsized six of the leaf's registers and routed the leaf
+again at 442 um; in f16 the round kept nothing and the leaf has the clock route's 270 um. Its pending row is removed.
 
 The kit-update ECO has not reached its sign-off. With the room that the frozen flow keeps beside each xor2_1 and
 xnor2_1 (runs/f12_rebuild.rst), k14 swapped all 3,357 banned cells of f14 without moving one; its first global
 route had 1,669 congested GCells, so 9,305 nets were added around them, and the second had 3. Its detailed route
 was stopped in its 7th iteration at 8,313 violations (about 6 minutes an iteration). k14b, the same at 6 threads, went
 from 40,196 violations to 65 in 51 iterations over 4 hours 10 minutes and was then in guides-tiles iterations of
-about 25 minutes each, so the ECO's figures after repair and route, its sign-off and its own checks are not
-measured. Earlier kit-ECO trials (b6, b7, e9p) are in runs/f12_rebuild.rst and runs/f13_clock_detours.rst. The
+about 25 minutes each. k15n, the ECO on f15 without the rip-up (7 threads), routed 10,308 nets and reached 828
+violations after 17 iterations in 52 minutes (k14b: 1,006 in 102), and 549 after 21; eco/eco.tcl now turns the
+rip-up off (runs/f16_setup_margin.rst). The ECO's figures after repair and route, its sign-off and its own checks
+are still not measured, and it has not run on f16. Earlier kit-ECO trials (b6, b7, e9p) are in runs/f12_rebuild.rst and runs/f13_clock_detours.rst. The
 CORDIC's slowest stage is still below the rest of the pipeline at placement (run x3). Release 1.0 is not declared,
 because neither level passes.
