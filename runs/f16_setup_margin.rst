@@ -170,7 +170,7 @@ Without the rip-up the route has half the nets and reaches each count in
 about half the iterations and half the time, so eco/eco.tcl now turns the
 rip-up off for the kit ECO (commit 0402d4b); the flow's own ECO round keeps
 it above 1,000 congested GCells, which it has not reached since f13. k15n
-stood at 549 violations after 21 iterations, 66 minutes into its detailed
-route, when this record was written; it is not converged, and the ECO's
-figures after its route, its sign-off and its own checks are still not
-measured.
+stood at 549 violations after 21 iterations (66 minutes) and at 119 after
+38 (107 minutes; k14b: 310 after 41 in 170 minutes) when this record
+was written; it is not converged, and the ECO's figures after its route,
+its sign-off and its own checks are still not measured.

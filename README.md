@@ -18,7 +18,7 @@ endpoints, the shape registers' one-cycle multiply. Electrical is open on its pe
 (0.592 ns at ss on bank 1's capture feed, which the detailed route's antenna rounds moved to met1 and met2); every
 other own check passes, and antennas, routing, DRC, LVS, IR and the rtl and equiv checks pass (runs/f16_setup_margin.rst).
 The kit-update ECO has not finished on any frozen design: its detailed route without rip-up (k15n on f15) reached
-549 violations in 66 minutes and was still running. Release 1.0 is not declared.
+119 violations after 38 iterations in 107 minutes and was still running. Release 1.0 is not declared.
 
 The specification (doc/specification.rst) gives the function, the arithmetic, the schedule and the physical plan.
 The interface description (doc/interface.rst) gives what is seen at the ports and registers, and the design review
@@ -173,7 +173,7 @@ route had 1,669 congested GCells, so 9,305 nets were added around them, and the 
 was stopped in its 7th iteration at 8,313 violations (about 6 minutes an iteration). k14b, the same at 6 threads, went
 from 40,196 violations to 65 in 51 iterations over 4 hours 10 minutes and was then in guides-tiles iterations of
 about 25 minutes each. k15n, the ECO on f15 without the rip-up (7 threads), routed 10,308 nets and reached 828
-violations after 17 iterations in 52 minutes (k14b: 1,006 in 102), and 549 after 21; eco/eco.tcl now turns the
+violations after 17 iterations in 52 minutes (k14b: 1,006 in 102), and 119 after 38; eco/eco.tcl now turns the
 rip-up off (runs/f16_setup_margin.rst). The ECO's figures after repair and route, its sign-off and its own checks
 are still not measured, and it has not run on f16. Earlier kit-ECO trials (b6, b7, e9p) are in runs/f12_rebuild.rst and runs/f13_clock_detours.rst. The
 CORDIC's slowest stage is still below the rest of the pipeline at placement (run x3). Release 1.0 is not declared,
