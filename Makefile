@@ -43,7 +43,7 @@ BLOCK_FLOW := flow/$(BLOCK)
 
 .PHONY: all views synth scan floorplan pdn place_global place_repair place_detail place report
 .PHONY: cts route_clock route_global route_repair route route_eco finish handoff handoff_eco signoff signoff_frozen signoff_eco eco FORCE
-.PHONY: scan_stitch scan_shift scan_shift_fault xprop formal floorplan_check kit_update kit_update_timing ci
+.PHONY: scan_stitch scan_shift scan_shift_fault shape_settle_fault xprop formal floorplan_check kit_update kit_update_timing ci
 
 all: place
 
@@ -100,12 +100,12 @@ $(BUILD)/pdn/$(BLOCK).odb: $(BUILD)/pdn/inputs.sha | $(BUILD)/floorplan/$(BLOCK)
 pdn: $(BUILD)/pdn/$(BLOCK).odb
 
 # Placement
-$(BUILD)/place_global/inputs.sha: $(BLOCK_FLOW)/place_global.tcl $(BLOCK_FLOW)/config.tcl $(LIBRARY) $(SDC) $(BUILD)/pdn/inputs.sha FORCE ; $(stamp)
+$(BUILD)/place_global/inputs.sha: $(BLOCK_FLOW)/place_global.tcl $(BLOCK_FLOW)/config.tcl $(LIBRARY) $(CONSTRAINTS) $(BUILD)/pdn/inputs.sha FORCE ; $(stamp)
 $(BUILD)/place_global/$(BLOCK).odb: $(BUILD)/place_global/inputs.sha | $(BUILD)/pdn/$(BLOCK).odb
 	$(call openroad_stage,place_global)
 place_global: $(BUILD)/place_global/$(BLOCK).odb
 
-$(BUILD)/place_repair/inputs.sha: $(BLOCK_FLOW)/place_repair.tcl $(LIBRARY) $(SDC) $(BUILD)/place_global/inputs.sha FORCE ; $(stamp)
+$(BUILD)/place_repair/inputs.sha: $(BLOCK_FLOW)/place_repair.tcl $(LIBRARY) $(CONSTRAINTS) $(BUILD)/place_global/inputs.sha FORCE ; $(stamp)
 $(BUILD)/place_repair/$(BLOCK).odb: $(BUILD)/place_repair/inputs.sha | $(BUILD)/place_global/$(BLOCK).odb
 	$(call openroad_stage,place_repair)
 place_repair: $(BUILD)/place_repair/$(BLOCK).odb
@@ -116,7 +116,7 @@ $(BUILD)/place_detail/$(BLOCK).odb: $(BUILD)/place_detail/inputs.sha | $(BUILD)/
 place_detail: $(BUILD)/place_detail/$(BLOCK).odb
 
 # Placed reports: utilization, region density, timing at both corners, picture
-$(BUILD)/report_place/inputs.sha: $(BLOCK_FLOW)/report_place.tcl $(BLOCK_FLOW)/image.tcl $(BLOCK_FLOW)/regions.tcl $(BLOCK_FLOW)/config.tcl $(LIBRARY) $(SDC) $(BUILD)/place_detail/inputs.sha FORCE ; $(stamp)
+$(BUILD)/report_place/inputs.sha: $(BLOCK_FLOW)/report_place.tcl $(BLOCK_FLOW)/image.tcl $(BLOCK_FLOW)/regions.tcl $(BLOCK_FLOW)/config.tcl $(LIBRARY) $(CONSTRAINTS) $(BUILD)/place_detail/inputs.sha FORCE ; $(stamp)
 $(BUILD)/report_place/done: $(BUILD)/report_place/inputs.sha | $(BUILD)/place_detail/$(BLOCK).odb
 	$(call openroad_stage,report_place)
 	@$(OPENROAD_GUI) $(BLOCK_FLOW)/image.tcl > $(BUILD)/report_place/image_log.txt 2>&1 \
@@ -134,7 +134,7 @@ scan_stitch: $(BUILD)/scan_stitch/$(BLOCK).odb
 
 # Clock trees and repair against the propagated clocks, then insertion and skew on estimated parasitics
 CLOCK_CHECK_SDC := --sdc func=$(abspath $(SDC)) --sdc shift=$(abspath constraints/$(BLOCK)_shift.sdc)
-$(BUILD)/cts/inputs.sha: $(BLOCK_FLOW)/cts.tcl $(BLOCK_FLOW)/capture.tcl $(BLOCK_FLOW)/eco_room.tcl $(BLOCK_FLOW)/regions.tcl $(BLOCK_FLOW)/config.tcl $(LIBRARY) $(SDC) $(BUILD)/scan_stitch/inputs.sha FORCE ; $(stamp)
+$(BUILD)/cts/inputs.sha: $(BLOCK_FLOW)/cts.tcl $(BLOCK_FLOW)/capture.tcl $(BLOCK_FLOW)/eco_room.tcl $(BLOCK_FLOW)/regions.tcl $(BLOCK_FLOW)/config.tcl $(LIBRARY) $(CONSTRAINTS) $(BUILD)/scan_stitch/inputs.sha FORCE ; $(stamp)
 $(BUILD)/cts/$(BLOCK).odb: $(BUILD)/cts/inputs.sha | $(BUILD)/scan_stitch/$(BLOCK).odb
 	$(call openroad_stage,cts)
 	-@flow/checks/clock_tree.sh --odb $(BUILD)/cts/$(BLOCK).odb $(CLOCK_CHECK_SDC) --estimate --hazard-crpr \
@@ -144,13 +144,13 @@ cts: $(BUILD)/cts/$(BLOCK).odb
 
 # Clock nets and row C's read data routed first, globally and in detail
 $(BUILD)/route_clock/inputs.sha: private STAMP_SETTINGS = route threads $(ROUTE_THREADS)
-$(BUILD)/route_clock/inputs.sha: $(BLOCK_FLOW)/route_clock.tcl $(BLOCK_FLOW)/eco_room.tcl $(LIBRARY) $(SDC) $(BUILD)/cts/inputs.sha FORCE ; $(stamp)
+$(BUILD)/route_clock/inputs.sha: $(BLOCK_FLOW)/route_clock.tcl $(BLOCK_FLOW)/eco_room.tcl $(LIBRARY) $(CONSTRAINTS) $(BUILD)/cts/inputs.sha FORCE ; $(stamp)
 $(BUILD)/route_clock/$(BLOCK).odb: $(BUILD)/route_clock/inputs.sha | $(BUILD)/cts/$(BLOCK).odb
 	$(call openroad_stage,route_clock,FLOW_THREADS=$(ROUTE_THREADS))
 route_clock: $(BUILD)/route_clock/$(BLOCK).odb
 
 # Global route of the other nets under the offscreen GUI, which draws the congestion map
-$(BUILD)/route_global/inputs.sha: $(BLOCK_FLOW)/route_global.tcl $(BLOCK_FLOW)/eco_room.tcl $(LIBRARY) $(SDC) $(BUILD)/route_clock/inputs.sha FORCE ; $(stamp)
+$(BUILD)/route_global/inputs.sha: $(BLOCK_FLOW)/route_global.tcl $(BLOCK_FLOW)/eco_room.tcl $(LIBRARY) $(CONSTRAINTS) $(BUILD)/route_clock/inputs.sha FORCE ; $(stamp)
 $(BUILD)/route_global/$(BLOCK).odb: $(BUILD)/route_global/inputs.sha | $(BUILD)/route_clock/$(BLOCK).odb
 	@mkdir -p $(BUILD)/route_global
 	@echo "== route_global"
@@ -162,14 +162,14 @@ $(BUILD)/route_global/$(BLOCK).odb: $(BUILD)/route_global/inputs.sha | $(BUILD)/
 route_global: $(BUILD)/route_global/$(BLOCK).odb
 
 # Timing repair on the global route
-$(BUILD)/route_repair/inputs.sha: $(BLOCK_FLOW)/route_repair.tcl $(BLOCK_FLOW)/eco_room.tcl $(BLOCK_FLOW)/capture.tcl $(LIBRARY) $(SDC) $(BUILD)/route_global/inputs.sha FORCE ; $(stamp)
+$(BUILD)/route_repair/inputs.sha: $(BLOCK_FLOW)/route_repair.tcl $(BLOCK_FLOW)/eco_room.tcl $(BLOCK_FLOW)/capture.tcl $(LIBRARY) $(CONSTRAINTS) $(BUILD)/route_global/inputs.sha FORCE ; $(stamp)
 $(BUILD)/route_repair/$(BLOCK).odb: $(BUILD)/route_repair/inputs.sha | $(BUILD)/route_global/$(BLOCK).odb
 	$(call openroad_stage,route_repair)
 route_repair: $(BUILD)/route_repair/$(BLOCK).odb
 
 # Detailed route with antenna rounds
 $(BUILD)/route_detail/inputs.sha: private STAMP_SETTINGS = route threads $(ROUTE_THREADS)
-$(BUILD)/route_detail/inputs.sha: $(BLOCK_FLOW)/route_detail.tcl $(BLOCK_FLOW)/eco_room.tcl $(LIBRARY) $(SDC) $(BUILD)/route_repair/inputs.sha FORCE ; $(stamp)
+$(BUILD)/route_detail/inputs.sha: $(BLOCK_FLOW)/route_detail.tcl $(BLOCK_FLOW)/eco_room.tcl $(LIBRARY) $(CONSTRAINTS) $(BUILD)/route_repair/inputs.sha FORCE ; $(stamp)
 $(BUILD)/route_detail/$(BLOCK).odb: $(BUILD)/route_detail/inputs.sha | $(BUILD)/route_repair/$(BLOCK).odb
 	$(call openroad_stage,route_detail,FLOW_THREADS=$(ROUTE_THREADS))
 route: $(BUILD)/route_detail/$(BLOCK).odb
@@ -178,7 +178,7 @@ route: $(BUILD)/route_detail/$(BLOCK).odb
 # command's rules, capture registers moved to their dout1 pins, buffers at SRAM inputs that break the
 # antenna rule, the changed nets routed again, antenna rounds. It runs at the detailed route's thread count.
 $(BUILD)/route_eco/inputs.sha: private STAMP_SETTINGS = route threads $(ROUTE_THREADS)
-$(BUILD)/route_eco/inputs.sha: $(BLOCK_FLOW)/route_eco.tcl $(BLOCK_FLOW)/eco_room.tcl $(BLOCK_FLOW)/capture.tcl $(BLOCK_FLOW)/config.tcl $(LIBRARY) $(SDC) $(BUILD)/route_detail/inputs.sha FORCE ; $(stamp)
+$(BUILD)/route_eco/inputs.sha: $(BLOCK_FLOW)/route_eco.tcl $(BLOCK_FLOW)/eco_room.tcl $(BLOCK_FLOW)/capture.tcl $(BLOCK_FLOW)/config.tcl $(LIBRARY) $(CONSTRAINTS) $(BUILD)/route_detail/inputs.sha FORCE ; $(stamp)
 $(BUILD)/route_eco/$(BLOCK).odb: $(BUILD)/route_eco/inputs.sha | $(BUILD)/route_detail/$(BLOCK).odb
 	$(call openroad_stage,route_eco,FLOW_THREADS=$(ROUTE_THREADS))
 route_eco: $(BUILD)/route_eco/$(BLOCK).odb
@@ -203,6 +203,10 @@ scan_shift_fault: $(BUILD)/scan_stitch/$(BLOCK).odb
 	  --order $(SCAN_REPORTS)/order.txt --out $(BUILD)/scan_shift_fault
 xprop:
 	flow/checks/xprop.sh --out $(BUILD)/xprop
+
+# The shape assertion of the corner turn on a broken register file, where it must fire
+shape_settle_fault:
+	tests/shape_settle_fault.sh --out $(BUILD)/shape_settle_fault
 
 # Formal proofs that the two surviving mutants cannot change an output
 formal:
@@ -235,7 +239,7 @@ kit_update_timing: kit_update | $(BUILD)/finish/$(BLOCK).gds
 # Kit-update ECO from the frozen final database: banned cells swapped one for one, repair at the new RC,
 # the changed nets routed again, then the finish stage's fill, views and GDS under $(ECO)/finish
 ECO_SCRIPTS := eco/eco.sh eco/eco.tcl eco/banned_cells.tcl eco/supply_netlist.tcl $(BLOCK_FLOW)/route_eco.tcl $(BLOCK_FLOW)/eco_room.tcl $(BLOCK_FLOW)/capture.tcl \
-  $(BLOCK_FLOW)/config.tcl $(BLOCK_FLOW)/finish.tcl flow/checks/gds.py $(LIBRARY) $(SDC)
+  $(BLOCK_FLOW)/config.tcl $(BLOCK_FLOW)/finish.tcl flow/checks/gds.py $(LIBRARY) $(CONSTRAINTS)
 $(ECO)/inputs.sha: private STAMP_SETTINGS = route threads $(ECO_THREADS)
 $(ECO)/inputs.sha: $(ECO_SCRIPTS) $(KIT_UPDATE)/inputs.sha $(BUILD)/finish/inputs.sha FORCE ; $(stamp)
 $(ECO)/finish/$(BLOCK).gds: $(ECO)/inputs.sha | $(BUILD)/finish/$(BLOCK).gds $(KIT_UPDATE)/done
@@ -254,6 +258,7 @@ ci:
 	$(call ci_step,model,(python3 -m pytest -q -p no:cacheprovider model > $(CI_OUT)/model.log 2>&1; s=$$?; tail -3 $(CI_OUT)/model.log; exit $$s))
 	$(call ci_step,signoff-front,signoff run signoff/$(BLOCK).toml --only $(FRONT_CHECKS) --out $(CI_OUT)/front -j 4)
 	$(call ci_step,formal,(tests/formal/mutants.sh --out $(CI_OUT)/formal > $(CI_OUT)/formal.log 2>&1; s=$$?; tail -1 $(CI_OUT)/formal.log; exit $$s))
+	$(call ci_step,shape-settle-fault,(tests/shape_settle_fault.sh --out $(CI_OUT)/shape_settle_fault > $(CI_OUT)/shape_settle_fault.log 2>&1; s=$$?; tail -1 $(CI_OUT)/shape_settle_fault.log; exit $$s))
 	$(call ci_step,xprop,(flow/checks/xprop.sh --out $(CI_OUT)/xprop > $(CI_OUT)/xprop.log 2>&1; s=$$?; tail -1 $(CI_OUT)/xprop.log; exit $$s))
 	$(call ci_step,place-global,$(MAKE) --no-print-directory place_global)
 	$(call ci_step,signoff-early,signoff run signoff/$(BLOCK).toml --early $(BUILD)/place_global/$(BLOCK).odb --out $(CI_OUT)/early -j 4)

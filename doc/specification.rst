@@ -544,6 +544,19 @@ STATUS.CONFIG_ERROR. Ensembles in flight therefore always see one
 configuration. Clearing ENABLE lets the group being written finish, and the
 block then discards input and drains.
 
+The corner turn keeps two products of the shape in registers,
+group_last_addr (N x 2G - 1) and last_row_start ((N - 1) x 2G). Their
+multiplies are about 12 ns of adders at ss, against the 12.9 ns that a cycle
+leaves after the setup uncertainty, so the functional constraints give the
+paths from SHAPE into these two registers two cycles, and hold stays at the
+launch edge. This holds because SHAPE changes only while the block is idle
+and disabled, and the next register write that could set ENABLE reaches the
+core through the crossing several cycles later. An assertion in wf_ct_addr
+checks it in every testbench run: at the two edges after SHAPE changes, no
+write is requested, no read is loaded and the stride multiplier is idle.
+tests/shape_settle_fault.sh builds the testbench on a copy of the register
+file that takes SHAPE at any time, and passes only if the assertion fires.
+
 Test and clocking
 =================
 

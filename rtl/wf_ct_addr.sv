@@ -344,4 +344,15 @@ module wf_ct_addr (
     end
   end
 
+  // Shape registers settle in two cycles
+  // The constraints give the multiplies from cfg_pulses and cfg_gates into group_last_addr and
+  // last_row_start two cycles. SHAPE takes a write only while ENABLE is 0 and the block is idle, so at
+  // the two edges after a change no write is requested, no read is loaded and the stride multiplier
+  // stands.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (cfg_pulses != $past(cfg_pulses)) || (cfg_gates != $past(cfg_gates)) ||
+    ($past(cfg_pulses) != $past(cfg_pulses, 2)) || ($past(cfg_gates) != $past(cfg_gates, 2))
+    |-> !wr_req && !rd_load && (mul_bits == 8'd0))
+    else $error("corner-turn shape registers used within two cycles of a SHAPE change");
+
 endmodule
