@@ -441,6 +441,11 @@ foreach iterm $sram_pins {
 # round the macro: run f11's bank 2 stage stood below row B with its gate above it, 3,051 um of routed
 # wire, 0.956 ns of slew and 1.119 ns of skew at ss on extracted parasitics. There the stage stands on
 # the gate's side, beside the macro's edge that faces the centre strip.
+# That makes the feed to the stage the whole way, 1,347 and 1,386 um for banks 1 and 3 in run f16, and one
+# buf_16 at ss gives about 1.5 ns of slew per pF: 0.514 ns at bank 3's stage on met3 and met4, over the
+# 0.5 ns limit. A feed over 1,000 um gets a relay stage at the corner of its way, beside the same macro
+# edge at the node's height.
+set capture_relays [dict create]
 dict for {bank iterm} $capture_gates {
   set source [expr {[tree_levels [$iterm getInst]] > 1 ? $west_location : $pipe_location}]
   lassign [iterm_location $iterm] gate_x gate_y
@@ -454,6 +459,9 @@ dict for {bank iterm} $capture_gates {
   if {($gate_y > $my1 && $source_y < $my0) || ($gate_y < $my0 && $source_y > $my1)} {
     set edge_x [expr {abs($mx1 - $centre_x) < abs($mx0 - $centre_x) ? $mx1 + 6.0 : $mx0 - 6.0}]
     set location [list $edge_x $gate_y]
+    if {[distance $source $location] > 1000.0} {
+      dict set capture_relays $bank [list $edge_x $source_y]
+    }
   }
   dict set branches clk_capture$bank [list [list $iterm] $location]
 }
@@ -496,7 +504,12 @@ dict for {name buffer} $branch_buffers {
   } elseif {[regexp {^clk_capture([0-9])$} $name -> bank]} {
     if {[tree_levels [[dict get $capture_gates $bank] getInst]] > 1} {
       dict set nodes clk_feed_capture$bank [list $west_location clk_branch_west]
-      dict lappend node_loads clk_feed_capture$bank [$buffer findITerm A]
+      if {[dict exists $capture_relays $bank]} {
+        dict set nodes clk_relay_capture$bank [list [dict get $capture_relays $bank] clk_feed_capture$bank]
+        dict lappend node_loads clk_relay_capture$bank [$buffer findITerm A]
+      } else {
+        dict lappend node_loads clk_feed_capture$bank [$buffer findITerm A]
+      }
     } else {
       dict lappend local_loads clk_read_[lindex $read_rows [expr {$bank / 2}]] [$buffer findITerm A]
     }
