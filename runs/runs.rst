@@ -700,6 +700,26 @@ Area is standard-cell area after repair, without taps and SRAMs.
      - 27,380 violations at the first iteration, 828 after 17 (52 min)
      - 3,354 swapped, 0 moved; 133 added, 1,035 resized beyond the swaps
      - f16_setup_margin.rst
+   * - s17
+     - d0ef3ce
+     - sign-off of f16's database with the two-cycle shape paths in the SDC (SIGNOFF OPEN: electrical on its pending row; own clock slew missed)
+     - +0.547
+     - 0.000
+     - +0.057 (shift, ff)
+     - n/a
+     - DRC and LVS pass
+     - 635,235; slew misses 315, capacitance 64 (row C only)
+     - s17_shape_paths.rst
+   * - t19
+     - d0ef3ce
+     - f16's routed database, bank 1's capture feed destroyed and routed again on met3 and met4 (scratch, 8 threads); not kept
+     - n/a
+     - n/a
+     - n/a
+     - 0 GCells; the net came back 2,322 um long against 1,365
+     - 0 markers, 0 antenna nets
+     - own clock slew 0.659 ns at ss against 0.592
+     - s17_shape_paths.rst
    * - k14b
      - cc91019
      - kit ECO (eco/eco.sh at 62d9f80, 6 threads) on f14's final database; stopped in its detailed route

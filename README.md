@@ -12,11 +12,12 @@ stage on, with slew and load repaired on the global route and setup repaired the
 round (which kept none of its steps) and the finish stage. The two SRAM columns stand against the west and east edges,
 each with a read gap between its lower rows and a write channel between its upper rows, and the filter pipeline fills
 the centre strip (the specification, section Floorplan and physical plan). Neither level is signed off. The frozen
-design's whole sign-off run (s16) ends SIGNOFF FAIL on one check: setup misses at ss by 0.530 ns on two u_ct_addr
-endpoints, the shape registers' one-cycle multiply. Electrical is open on its pending row (row C's dout1 load, and
-315 slew misses at ss); the clocks check now passes (135.9 ps at tt against 150). The own clock slew check misses
-(0.592 ns at ss on bank 1's capture feed, which the detailed route's antenna rounds moved to met1 and met2); every
-other own check passes, and antennas, routing, DRC, LVS, IR and the rtl and equiv checks pass (runs/f16_setup_margin.rst).
+design's whole sign-off run s17, on f16's database with the corner turn's shape multiplies given two cycles (the
+specification, section Registers and configuration), ends SIGNOFF OPEN: 28 checks pass, setup is met at +0.547 ns at
+ss, and electrical is open on its pending row (row C's dout1 load, and 315 slew misses at ss). The own clock slew check
+misses: 0.592 ns at ss at bank 1's capture stage and 0.514 ns at bank 3's, each at the end of a 1.4 mm feed from one
+buf_16; every other own check passes (runs/s17_shape_paths.rst). Run f18 rebuilds the frozen design with a relay on
+those two feeds.
 The kit-update ECO has not finished on any frozen design: its detailed route without rip-up (k15n on f15) reached
 119 violations after 38 iterations in 107 minutes and was still running. Release 1.0 is not declared.
 
@@ -30,7 +31,8 @@ records.
     make ci
 
 This runs the reference model's tests, `signoff run signoff/satun_wf.toml --only lock,design,bench,coverage,mutants`,
-the formal proofs of the two surviving mutants, the four-state check of the RTL, the flow through global placement, `signoff run --early` on the placed database
+the formal proofs of the two surviving mutants, tests/shape_settle_fault.sh (the corner turn's shape assertion, which
+must fire on a register file that takes SHAPE at any time), the four-state check of the RTL, the flow through global placement, `signoff run --early` on the placed database
 and the floorplan check. `.ci/run` installs what it needs and calls `make ci`.
 
 The flow runs in stages, each restarted only when the content of its inputs changes: `make place`, `make
@@ -81,19 +83,22 @@ which includes the specification's limits in signoff/satun_wf.limits.toml.
 
 ## Targets
 
-Frozen figures come from runs f16 and s16 (runs/f16_setup_margin.rst): the RTL of commit cc91019; synthesis to the
+Frozen figures come from runs f16 and s17 (runs/f16_setup_margin.rst, runs/s17_shape_paths.rst); s17 is the
+sign-off of f16's database with the constraints of commit d0ef3ce, and every other figure is the same in s16. f16 has
+the RTL of commit cc91019; synthesis to the
 tree stage as built for f13, the clock route and global route as built for f14 (their inputs are those of this
 commit's flow); route_repair, route_detail and the ECO round by make at 6b7e6c9 (the round's script as at 5af8670,
-which changed only the wording of two summary lines), the finish stage at 5af8670; sign-off run s16 by
-`SIGNOFF_RECORD=1 make signoff_frozen` at the commit that removed the clocks pending row, on that build folder, which
-wrote runs/signoff.csv. make at this commit rebuilds f16. The README and records were brought up to date at the
+which changed only the wording of two summary lines), the finish stage at 5af8670; sign-off run s17 by
+`SIGNOFF_RECORD=1 THREADS=8 flow/signoff.sh` at d0ef3ce on a build folder of f16's stages, which wrote
+runs/signoff.csv. make at this commit does not rebuild f16: the new constraints and the clock tree's relay stage
+change every stage from synthesis on, and run f18 is that rebuild. The README and records were brought up to date at the
 commit that carries this text. Timing is on parasitics extracted at ss, 1.60 V, 100 C with 5% OCV, hold at every
 corner. The ECO column gives what the kit-update ECO on f14 (run k14) measured before its detailed route, at the kit
 update's RC; that route was stopped unfinished (k15n on f15: -3.859 ns after the swaps).
 
-| target | specification | frozen (f16, s16) | ECO (k14 on f14) |
+| target | specification | frozen (f16, s17) | ECO (k14 on f14) |
 |---|---|---|---|
-| core clock `clk` | 75 MHz (13.333 ns) | -0.530 ns worst setup at ss on 2 u_ct_addr endpoints (TNS -0.596 ns): missed; +3.245 ns at tt; recovery +1.053 ns at ss (f15: -4.096 ns; f12: +0.357 ns) | before the swaps -21.541 ns; after them -21.120 ns; after repair and route: not measured |
+| core clock `clk` | 75 MHz (13.333 ns) | +0.547 ns worst setup at ss, with the shape multiplies on two cycles (s16 without them: -0.530 ns on 2 u_ct_addr endpoints); recovery +1.053 ns at ss | before the swaps -21.541 ns; after them -21.120 ns; after repair and route: not measured |
 | register bus clock `s_axil_aclk` | 37.5 MHz (26.666 ns), asynchronous to `clk` | within the clk figure | not run |
 | scan shift clock | 25 MHz (40 ns) | +3.679 ns setup at ss | not run |
 | hold | no negative slack at any corner | +0.057 ns worst (shift, ff); func +0.104 ns at ff | +0.107 ns (func, ff) before repair |
@@ -101,7 +106,7 @@ update's RC; that route was stopped unfinished (k15n on f15: -3.859 ns after the
 | modes | functional and scan shift, full scan | both timed; eight chains shift 6,763 flops on the final netlist | not run |
 | clock insertion delay | at most 4.0 ns from the corner pin | 3.406 ns at ss | not run |
 | clock skew | at most 0.7 ns | 0.629 ns at ss | not run |
-| clock slew | SDC 0.5 ns at every tree pin; sign-off 150 ps at clock pins at tt | own: 0.592 ns at ss on bank 1's capture feed: missed (f14: 0.485 ns); sign-off's clocks check: 135.9 ps at tt, met (f15: 154.82 ps) | not run |
+| clock slew | SDC 0.5 ns at every tree pin; sign-off 150 ps at clock pins at tt | own: 0.592 ns at ss at bank 1's capture stage and 0.514 ns at bank 3's: missed (f14: 0.485 ns); sign-off's clocks check: 135.9 ps at tt, met (f15: 154.82 ps) | not run |
 | SRAM capture | clk1 after the capture registers by their hold | +0.012 ns (bank 5, ff) | not run |
 | outline | 1.4:1 rectangle, 46% starting utilization | die 2018.24 x 1441.60 um (1.400:1, 2,909,495 um2), 46.15% | not run |
 | pin edges | input west, output east, register bus south, `clk` southwest | floorplan check passes | not run |
@@ -140,21 +145,21 @@ same netlist at every run, the flow from synthesis to a routed database with no 
 with the clock nets routed first (make route_clock), the ECO round on the routed database as the stage that the
 finish stage reads (make route_eco), fill, DEF, netlists and a GDS that streams with its vias, labels and cells, scan
 stitching with its shift simulation, the four-state, floorplan, clock tree and latency checks, the frozen level of
-`make signoff` (flow/signoff.sh, run s16) and its record runs/signoff.csv, and the hand-off views (the command of
+`make signoff` (flow/signoff.sh, run s17) and its record runs/signoff.csv, and the hand-off views (the command of
 `make handoff`, doc/integration.rst). The ECO level is written (`make eco`, `make signoff_eco` with LEVEL=eco and
 the checks in eco/checks, `make handoff_eco`).
 
-Failed on the frozen design (s16), with no pending row:
-- Setup at ss, -0.530 ns on two endpoints: u_ct_addr.group_last_addr[11] and [10] from u_regs.cfg_pulses. That
-  register takes cfg_pulses times twice cfg_gates, less one, in one cycle, 19 cells of half and full adders deep. The
-  global route's estimates see it about 0.6 ns faster than the extraction; route_repair now repairs setup to 0.6 ns
-  there (+0.530 ns on the estimates), which gained only 0.06 ns after the detailed route. A second register stage or
-  a two-cycle path with its proof would close it; neither is in the design yet. f15's round had taken this path to
-  -4.096 ns; the round now keeps only steps that do better, and on f16 it kept none.
-- The own clock slew check: 0.592 ns at ss at bank 1's capture feed against the SDC's 0.5 ns (f14: 0.485 ns). The
-  detailed route's antenna rounds gave that 1.36 mm clock net a diode and routed it again with 590 um on met1 and 458
-  um on met2, where the clock route had laid it on met3 and met4. The clock nets' antenna repair belongs in the clock
-  route stage, before the other nets are routed.
+Failed on the frozen design (s17), with no pending row:
+- The own clock slew check: 0.592 ns at ss at bank 1's capture stage and 0.514 ns at bank 3's, against the SDC's
+  0.5 ns. Each is the end of a feed of about 1.4 mm from one buf_16, whose output slew at ss grows by about 1.5 ns per
+  pF; bank 1's feed was also moved to met1 and met2 by the detailed route's antenna rounds. Routing it again on met3
+  and met4 in the routed design sent it 2,322 um round taken tracks and made it 0.659 ns (trial t19), so the fix is in
+  the tree: commit f449132 puts a relay stage on a capture feed over 1,000 um, and run f18 rebuilds with it.
+
+Closed since s16: setup at ss (+0.547 ns in s17). The two registers that take N times 2G from SHAPE in one cycle
+(-0.530 ns in s16) have two cycles in the SDC, with an assertion in wf_ct_addr that nothing reads them at the two edges
+after SHAPE changes, and tests/shape_settle_fault.sh showing the assertion fire on a register file that takes SHAPE
+at any time.
 
 Open on the frozen design, with its row in signoff/pending:
 - Capacitance over 27.56 fF at the 64 dout1 pins of row C, whose north margin has no rows. Four attempts failed:
