@@ -579,8 +579,10 @@ report_corners cts tree
 # Balancing
 # Every branch but the read clocks is padded with clkbuf_8 stages at its top until its latest sink at the
 # slow corner comes within one stage of the latest register of any tree, overshooting by a fifth of a stage at
-# most. The capture branches are padded to the nearest stage to 0.4 ns short of that, because their clk1
-# must follow them and ends 0.2 to 0.5 ns later. Each bank's clk1 is then padded until the capture rule
+# most. The capture branches are padded to the nearest stage to 0.2 ns short of that, because their clk1
+# must follow them and ends 0.2 to 0.5 ns later. With banks 1 and 3 a relay stage later, 0.4 ns short left
+# banks 0, 2 and 4's capture registers 0.77 ns before bank 3's clk1 at ss (run f18's first tree, on
+# placement estimates), over the 0.7 ns skew limit. Each bank's clk1 is then padded until the capture rule
 # holds at both corners: the earliest edge at clk1 must follow the latest edge at the capture registers by their
 # hold time and the 0.05 ns hold uncertainty, with the early and late arrivals at the capture gate's stage
 # counted as one, and 0.01 ns kept. The hold time is the largest over both corners, the fast one's.
@@ -651,7 +653,7 @@ proc register_target {} {
 }
 
 set balance [open [report_file cts balance.txt] w]
-set capture_lead 0.4
+set capture_lead 0.2
 for {set round 1} {$round <= 3} {incr round} {
   measure
   set target [register_target]
