@@ -854,6 +854,15 @@ on the gate's side, by the macro edge that faces the centre strip, since a
 stage on the far side routes round the macro (run f11: 3,051 um at bank 2,
 1.119 ns of skew at ss).
 
+That leaves banks 1 and 3 a feed of about 1.4 mm from the west node to their
+capture stage. At ss one buf_16 adds about 1.5 ns of output slew per pF,
+and those feeds ended at 0.514 and 0.592 ns in run s17, over the 0.5 ns
+limit. A feed over 1,000 um therefore gets a relay stage where its way
+turns, by the same macro edge at the node's height. The relay makes those
+two capture branches, and their clk1, one stage later, so the other capture
+branches are padded to 0.2 ns short of the register target, not 0.4 ns, and
+their capture registers stay within the skew limit of bank 3's clk1.
+
 ==========================  ==============  ===================
 estimated, run c5           worst corner    limit
 ==========================  ==============  ===================
