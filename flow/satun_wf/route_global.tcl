@@ -34,11 +34,15 @@ file delete [report_file route_global summary.txt] [report_file route_global con
 # wire limit (run f12) the route overflowed by one track in 6 horizontal GCells of the east strip
 # (x 1684 to 1732 um, y 449 to 531 um), which skips the route's antenna and timing repair. With met3 at
 # 0.1 it had none (trial g13; met1 at 0.3 also had none, but met3 is the low-resistance layer that the
-# long nets should take).
+# long nets should take). On f18's rebuilt placement, 0.1 on met3 and met4 left one GCell over: the
+# west read gap was full on every layer for u_corner_turn's wire21165 net (143 um between its pins),
+# which went round the die's southwest corner and met bank 0's csb0 pin on met4, where the macro leaves
+# one track (30 and 100 extra iterations ended the same). With met3 and met4 unadjusted, which are 36%
+# and 21% used, the route had no overflow and 2.5% less wire (trial t22b).
 set_global_routing_layer_adjustment met1 0.35
 set_global_routing_layer_adjustment met2 0.3
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+set_global_routing_layer_adjustment met3 0.0
+set_global_routing_layer_adjustment met4 0.0
 
 # The nets without wires, on the capacity that the first nets' wires leave
 set routed 0
