@@ -35,7 +35,7 @@ file delete [report_file route_global summary.txt] [report_file route_global con
 # (x 1684 to 1732 um, y 449 to 531 um), which skips the route's antenna and timing repair. With met3 at
 # 0.1 it had none (trial g13; met1 at 0.3 also had none, but met3 is the low-resistance layer that the
 # long nets should take). On f18's rebuilt placement, 0.1 on met3 and met4 left one GCell over: the
-# west read gap was full on every layer for u_corner_turn's wire21165 net (143 um between its pins),
+# west read gap was full on every layer for the address generator's net21165 (143 um between its pins),
 # which went round the die's southwest corner and met bank 0's csb0 pin on met4, where the macro leaves
 # one track (30 and 100 extra iterations ended the same). With met3 and met4 unadjusted, which are 36%
 # and 21% used, the route had no overflow and 2.5% less wire (trial t22b).
