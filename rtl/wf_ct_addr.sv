@@ -350,9 +350,9 @@ module wf_ct_addr (
   // the two edges after a change no write is requested, no read is loaded and the stride multiplier
   // stands.
   assert property (@(posedge clk) disable iff (!rst_n)
-    (cfg_pulses != $past(cfg_pulses)) || (cfg_gates != $past(cfg_gates)) ||
-    ($past(cfg_pulses) != $past(cfg_pulses, 2)) || ($past(cfg_gates) != $past(cfg_gates, 2))
-    |-> !wr_req && !rd_load && (mul_bits == 8'd0))
+    !(((cfg_pulses != $past(cfg_pulses)) || (cfg_gates != $past(cfg_gates)) ||
+       ($past(cfg_pulses) != $past(cfg_pulses, 2)) || ($past(cfg_gates) != $past(cfg_gates, 2))) &&
+      (wr_req || rd_load || (mul_bits != 8'd0))))
     else $error("corner-turn shape registers used within two cycles of a SHAPE change");
 
 endmodule

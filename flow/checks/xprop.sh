@@ -74,9 +74,10 @@ sed -e '/^ *reg \[DATA_WIDTH-1:0\] *mem \[0:RAM_DEPTH-1\];/d' \
 grep -q 'parameter VERBOSE = 0' "$out/sram.v" || fail "SRAM model no longer has a VERBOSE parameter"
 
 # The testbench comes first, so that its timescale also holds for the RTL and the SRAM model, which have none.
-# UNIT_DELAY puts 1 ns on the flops' Q in a netlist.
+# UNIT_DELAY puts 1 ns on the flops' Q in a netlist. Icarus runs no concurrent assertion, so it is told to
+# skip them (the Verilator testbench runs wf_ct_addr's), and it still runs the immediate ones.
 start=$SECONDS
-iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -s xprop_tb -o "$out/xprop.vvp" \
+iverilog -g2012 -gsupported-assertions -DFUNCTIONAL -DUNIT_DELAY=#1 -s xprop_tb -o "$out/xprop.vvp" \
   tests/xprop_tb.sv "${design[@]}" "$out/sram.v" "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
   > "$out/compile.log" 2>&1 || { tail -20 "$out/compile.log"; fail "iverilog failed"; }
 echo "xprop: compiled in $((SECONDS - start)) s"
