@@ -720,6 +720,36 @@ Area is standard-cell area after repair, without taps and SRAMs.
      - 0 markers, 0 antenna nets
      - own clock slew 0.659 ns at ss against 0.592
      - s17_shape_paths.rst
+   * - t20
+     - d0ef3ce
+     - f18's first start by make at f449132: the tree with relays on the capture feeds of banks 1 and 3; stopped after the clock route
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - clk skew 0.770 ns at ss on estimates, over 0.7; clock slew 0.383 ns
+     - f18_rebuild.rst
+   * - t21, t22a, t22b
+     - d0ef3ce
+     - route_global on f18's clock route with 100 extra iterations (t21), met4 unadjusted (t22a), met3 and met4 unadjusted (t22b)
+     - -0.481 (t22b, estimates)
+     - -4.491 (t22b)
+     - +0.077 (t22b)
+     - 1 GCell (t21, t22a); 0 (t22b)
+     - n/a
+     - t22b: 3,607,589 um of wire against 3,699,759
+     - f18_rebuild.rst
+   * - k16
+     - cc91019
+     - kit ECO (eco/eco.sh at 199fdc0, 7 threads, scratch) on f16's final database, without rip-up; ended on 6 router markers, no finish stage
+     - -0.973 before the swaps, -17.413 at the end (new RC, one-cycle shape paths)
+     - -101.852 at the end
+     - +0.106 (ff) at the end
+     - 702 GCells, 47 detoured nets; 11,264 nets routed again
+     - 38 markers after 64 iterations (52 min); 6 shorts and 0 antenna nets after two antenna rounds (142 min in all)
+     - 3,376 swapped, 0 moved, 0 banned left; 159 added, 1,332 resized beyond the swaps; 1,327 slew and 78 capacitance misses
+     - f18_rebuild.rst
    * - k14b
      - cc91019
      - kit ECO (eco/eco.sh at 62d9f80, 6 threads) on f14's final database; stopped in its detailed route
