@@ -93,15 +93,16 @@ which changed only the wording of two summary lines), the finish stage at 5af867
 runs/signoff.csv. make at this commit does not rebuild f16: the new constraints and the clock tree's relay stage
 change every stage from synthesis on, and run f18 is that rebuild. The README and records were brought up to date at the
 commit that carries this text. Timing is on parasitics extracted at ss, 1.60 V, 100 C with 5% OCV, hold at every
-corner. The ECO column gives what the kit-update ECO on f14 (run k14) measured before its detailed route, at the kit
-update's RC; that route was stopped unfinished (k15n on f15: -3.859 ns after the swaps).
+corner. The ECO column gives what the kit-update ECO on f16 (run k16, runs/f18_rebuild.rst) measured at the kit
+update's RC, with the SDC before the two-cycle shape paths. It ran to its end and stopped there on 6 router markers, so
+it has no finish stage, sign-off or own checks.
 
-| target | specification | frozen (f16, s17) | ECO (k14 on f14) |
+| target | specification | frozen (f16, s17) | ECO (k16 on f16) |
 |---|---|---|---|
-| core clock `clk` | 75 MHz (13.333 ns) | +0.547 ns worst setup at ss, with the shape multiplies on two cycles (s16 without them: -0.530 ns on 2 u_ct_addr endpoints); recovery +1.053 ns at ss | before the swaps -21.541 ns; after them -21.120 ns; after repair and route: not measured |
+| core clock `clk` | 75 MHz (13.333 ns) | +0.547 ns worst setup at ss, with the shape multiplies on two cycles (s16 without them: -0.530 ns on 2 u_ct_addr endpoints); recovery +1.053 ns at ss | -0.973 ns before the swaps; -17.413 ns after repair and route, on the one-cycle shape path through detoured nets |
 | register bus clock `s_axil_aclk` | 37.5 MHz (26.666 ns), asynchronous to `clk` | within the clk figure | not run |
 | scan shift clock | 25 MHz (40 ns) | +3.679 ns setup at ss | not run |
-| hold | no negative slack at any corner | +0.057 ns worst (shift, ff); func +0.104 ns at ff | +0.107 ns (func, ff) before repair |
+| hold | no negative slack at any corner | +0.057 ns worst (shift, ff); func +0.104 ns at ff | +0.106 ns (func, ff) at the end |
 | port budgets | 5.3, 6.0 and 13.3 ns | sign-off's constrained and sdc checks pass | not run |
 | modes | functional and scan shift, full scan | both timed; eight chains shift 6,763 flops on the final netlist | not run |
 | clock insertion delay | at most 4.0 ns from the corner pin | 3.406 ns at ss | not run |
@@ -111,9 +112,9 @@ update's RC; that route was stopped unfinished (k15n on f15: -3.859 ns after the
 | outline | 1.4:1 rectangle, 46% starting utilization | die 2018.24 x 1441.60 um (1.400:1, 2,909,495 um2), 46.15% | not run |
 | pin edges | input west, output east, register bus south, `clk` southwest | floorplan check passes | not run |
 | routing layers | signals met1 to met4, power met4 and met5 | no signal wire outside met1 to met4 | not run |
-| routing, DRC, LVS | clean | 0 router markers, 0 DRC results, LVS clean | not run |
-| antennas | no net over the ratio | 0 nets | not run |
-| slew, load | Liberty's and the SDC's limits | 315 slew misses at ss, worst 1.554 ns on the scan-enable tree; 64 capacitance misses, all row C dout1 (worst 116.2 fF at ss): missed (f15: 237 and 68) | 3,241 slew misses after the swaps, before repair |
+| routing, DRC, LVS | clean | 0 router markers, 0 DRC results, LVS clean | 6 router markers (shorts) left: missed |
+| antennas | no net over the ratio | 0 nets | 0 nets after two antenna rounds |
+| slew, load | Liberty's and the SDC's limits | 315 slew misses at ss, worst 1.554 ns on the scan-enable tree; 64 capacitance misses, all row C dout1 (worst 116.2 fF at ss): missed (f15: 237 and 68) | 1,327 slew and 78 capacitance misses at ss at the end |
 | static IR drop | within 3% per rail, 5 mW per SRAM | VDD 7.81 mV (0.43%), VSS 7.18 mV (0.40%) | not run |
 | power | no target; the grid was sized for about 110 mW | 117.67 mW on the workload | not run |
 | latency | at most 2N + 41 cycles | worst 45 cycles against 60 (lat_n8_g1) | not run |
@@ -121,8 +122,8 @@ update's RC; that route was stopped unfinished (k15n on f15: -3.859 ns after the
 | size | about 64,000 cells at NUM_BASIS 2, at most 80,000 | 64,631 cells at synthesis | same netlist source |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.46% and 98.32%; 28 of 30 and 20 of 20; the two survivors proved to change no output | RTL checks not repeated |
 | equivalence to the RTL | every register | the rtl and equiv checks pass; 309 of 20,922 compare points rest on 20,000 random cycles, not a proof | not run |
-| ECO: banned cells | no x1 mux2, mux4, xor2 or xnor2 and no clkdlybuf4s | 3,357 in f14, 3,354 in f15; f16 not counted | all 3,357 swapped one for one (2,855 xor2, 481 xnor2, 21 mux2), none moved; after: not counted |
-| ECO: changes | under 5% changed beyond the swaps | n/a | 133 added and 1,098 resized beyond the swaps (4,455 resized with them) by the round's count, about 1.8% of some 69,000 instances; own check not run |
+| ECO: banned cells | no x1 mux2, mux4, xor2 or xnor2 and no clkdlybuf4s | 3,357 in f14, 3,354 in f15, 3,376 in f16 | all 3,376 swapped one for one (2,872 xor2, 483 xnor2, 21 mux2), none moved; 0 left |
+| ECO: changes | under 5% changed beyond the swaps | n/a | 159 added and 1,332 resized beyond the swaps by the round's count, about 2.2% of some 69,000 instances; own check not run |
 | ECO: outline, macros, pins | unchanged | n/a | not run |
 
 ## RTL freeze
@@ -179,7 +180,9 @@ was stopped in its 7th iteration at 8,313 violations (about 6 minutes an iterati
 from 40,196 violations to 65 in 51 iterations over 4 hours 10 minutes and was then in guides-tiles iterations of
 about 25 minutes each. k15n, the ECO on f15 without the rip-up (7 threads), routed 10,308 nets and reached 828
 violations after 17 iterations in 52 minutes (k14b: 1,006 in 102), and 119 after 38; eco/eco.tcl now turns the
-rip-up off (runs/f16_setup_margin.rst). The ECO's figures after repair and route, its sign-off and its own checks
-are still not measured, and it has not run on f16. Earlier kit-ECO trials (b6, b7, e9p) are in runs/f12_rebuild.rst and runs/f13_clock_detours.rst. The
+rip-up off (runs/f16_setup_margin.rst). k16, the ECO on f16, ran to its end in 142 minutes: 38 markers after 64
+iterations, then two antenna rounds to 6 shorts and 0 antenna nets, with no banned cell left. Its global route had 702
+congested GCells, and the detours that it left put the shape path at -17.413 ns at ss (runs/f18_rebuild.rst). It wrote
+no finish stage, so the ECO's sign-off and own checks are still not measured. Earlier kit-ECO trials (b6, b7, e9p) are in runs/f12_rebuild.rst and runs/f13_clock_detours.rst. The
 CORDIC's slowest stage is still below the rest of the pipeline at placement (run x3). Release 1.0 is not declared,
 because neither level passes.
