@@ -155,5 +155,88 @@ Detailed route
      - 125 min
      - 103 min
 
-The one antenna net left after the stage's three rounds goes to the ECO
-round, whose own antenna rounds follow each of its steps.
+The one antenna net left after the stage's three rounds went to the ECO
+round, whose own antenna rounds follow each of its steps. The route
+stages' own clock check on route_detail's database (extracted, every
+corner and mode) passed all 72 checks: clock slew 0.398 ns at ss, skew
+0.604 ns, insertion 3.507 ns, least SRAM capture margin +0.021 ns at ff.
+
+ECO round and finish
+====================
+
+.. list-table::
+   :header-rows: 1
+
+   * - route_eco (sign-off's rules)
+     - f18
+     - f16
+   * - start: setup at ss, slew and load misses
+     - +0.712 ns; 309 and 64
+     - -0.530 ns; 315 and 64
+   * - pass 1
+     - +0.702 ns; 451 misses with 206 diodes: not kept
+     - -0.459 ns; 553: not kept
+   * - detour step (3 nets, then 151, 7 and 1 diodes)
+     - +0.757 ns; 362 misses, 0 markers, 0 antenna nets: kept
+     - -0.542 ns; 381: not kept
+   * - end: setup and hold at ss and ff, misses at ss
+     - +0.757 ns, +0.110 ns; 298 slew and 64 capacitance
+     - -0.530 ns, +0.104 ns; 315 and 64
+   * - time
+     - 78 min
+     - 45 min
+
+The detour step is kept: its 362 slew and load misses are fewer than the
+373 of the start, and it took the last antenna net away (u_reconstructor.g_basis[1].low_re[8]
+at an fa_1's B pin, which needed a diode in its third round). The finish
+stage wrote the GDS with its vias, labels and cells found (gds check PASS).
+
+Sign-off s18
+============
+
+`SIGNOFF_RECORD=1 THREADS=14 flow/signoff.sh` at commit d128132 on f18's
+build folder. It wrote runs/signoff.csv. SIGNOFF OPEN: 28 checks pass and
+electrical is open on its pending row, whose wording was renewed to s18's
+figures after the run. Every own check passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - s18 on f18
+     - s17 on f16
+   * - setup at ss (func, shift)
+     - +0.760 ns, +4.299 ns
+     - +0.547 ns, +3.679 ns
+   * - hold
+     - +0.095 ns (shift, ff); func +0.110 ns at ff
+     - +0.057 ns; +0.104 ns
+   * - clock pin slew at tt (sign-off's 150 ps)
+     - 146.9 ps
+     - 135.9 ps
+   * - own clock slew, skew, insertion at ss
+     - 0.398 ns, 0.600 ns, 3.503 ns: met
+     - 0.592 ns (missed), 0.629 ns, 3.406 ns
+   * - least SRAM capture margin
+     - +0.020 ns (bank 4, ff)
+     - +0.012 ns (bank 5, ff)
+   * - slew misses
+     - 298 at ss (worst 0.629 ns at wire26469/A), none at tt or ff
+     - 315 at ss (worst 1.554 ns), 15 at tt, 12 at ff
+   * - capacitance misses
+     - 64, row C dout1 (worst 113.4 fF at ss)
+     - 64 (116.2 fF)
+   * - IR drop
+     - VDD 7.97 mV (0.44%), VSS 7.43 mV (0.41%)
+     - 7.81 and 7.18 mV
+   * - power
+     - 117.99 mW
+     - 117.67 mW
+   * - cell area, wire
+     - 636,423 um2, 2,639,640 um
+     - 635,235 um2, 2,663,850 um
+
+The clock pin slew at tt has 3.1 ps left under sign-off's 150 ps. The
+hand-off views of f18 read back in full; their timing models give clk's
+mean arrival from the pin as 2.839 ns at ss, and the pin table is the same
+as f16's.

@@ -750,6 +750,16 @@ Area is standard-cell area after repair, without taps and SRAMs.
      - 38 markers after 64 iterations (52 min); 6 shorts and 0 antenna nets after two antenna rounds (142 min in all)
      - 3,376 swapped, 0 moved, 0 banned left; 159 added, 1,332 resized beyond the swaps; 1,327 slew and 78 capacitance misses
      - f18_rebuild.rst
+   * - f18
+     - 965ba94 (netlist equal to cc91019's)
+     - make from synthesis at 965ba94 (8 threads): relayed capture feeds, capture lead 0.2 ns, global route without met3 and met4 adjustment; the ECO round kept its detour step; sign-off s18 (SIGNOFF OPEN: electrical on its pending row; every own check met)
+     - +0.760 (s18); +0.561 on the global route's estimates
+     - 0.000 (s18)
+     - +0.095 (s18)
+     - 0 GCells at the global route; 89 in the round's pass 1, taken back
+     - 0 markers, 0 antenna nets; DRC and LVS pass in s18
+     - 636,423 (s18); slew misses 298, capacitance 64 (row C only); clock pin slew 146.9 ps at tt
+     - f18_rebuild.rst
    * - k14b
      - cc91019
      - kit ECO (eco/eco.sh at 62d9f80, 6 threads) on f14's final database; stopped in its detailed route

@@ -5,21 +5,18 @@ velocity estimator. It turns beamformed samples into ensembles in a corner-turn 
 ensemble down by its tissue phase and removes the clutter with an adaptive polynomial regression, at one complex
 sample per cycle of its 75 MHz clock on sky130hd. It is built with NUM_BASIS = 2, so the regression order is 0 or 1.
 
-![Routed layout, frozen design of run f16](runs/routed_layout.png)
+![Routed layout, frozen design of run f18](runs/routed_layout.png)
 
-The picture is the frozen design of run f16: f14's tree, clock route and global route, then make from the route-repair
-stage on, with slew and load repaired on the global route and setup repaired there to 0.6 ns, taken through the ECO
-round (which kept none of its steps) and the finish stage. The two SRAM columns stand against the west and east edges,
-each with a read gap between its lower rows and a write channel between its upper rows, and the filter pipeline fills
-the centre strip (the specification, section Floorplan and physical plan). Neither level is signed off. The frozen
-design's whole sign-off run s17, on f16's database with the corner turn's shape multiplies given two cycles (the
-specification, section Registers and configuration), ends SIGNOFF OPEN: 28 checks pass, setup is met at +0.547 ns at
-ss, and electrical is open on its pending row (row C's dout1 load, and 315 slew misses at ss). The own clock slew check
-misses: 0.592 ns at ss at bank 1's capture stage and 0.514 ns at bank 3's, each at the end of a 1.4 mm feed from one
-buf_16; every other own check passes (runs/s17_shape_paths.rst). Run f18 rebuilds the frozen design with a relay on
-those two feeds.
-The kit-update ECO has not finished on any frozen design: its detailed route without rip-up (k15n on f15) reached
-119 violations after 38 iterations in 107 minutes and was still running. Release 1.0 is not declared.
+The picture is the frozen design of run f18, rebuilt by make from synthesis with the corner turn's shape multiplies
+on two cycles (the specification, section Registers and configuration), a relay stage on the two longest capture clock
+feeds (section Clock) and the global route without met3 and met4 adjustment. The two SRAM columns stand against the
+west and east edges, each with a read gap between its lower rows and a write channel between its upper rows, and the
+filter pipeline fills the centre strip (the specification, section Floorplan and physical plan). Neither level is
+signed off. The frozen design's whole sign-off run s18 ends SIGNOFF OPEN: 28 checks pass, setup is met at +0.760 ns at
+ss and hold at +0.095 ns, and electrical is open on its pending row (row C's dout1 load, and 298 slew misses at ss,
+worst 0.629 ns). Every own check passes, the clock slew among them (0.398 ns at ss against 0.5). The kit-update ECO has
+not reached its sign-off: k16 on f16 ended its route with 6 shorts and -17.413 ns on detoured nets (runs/f18_rebuild.rst).
+Release 1.0 is not declared.
 
 The specification (doc/specification.rst) gives the function, the arithmetic, the schedule and the physical plan.
 The interface description (doc/interface.rst) gives what is seen at the ports and registers, and the design review
@@ -72,7 +69,7 @@ kit-update ECO to build/flow/handoff_eco, extracted at the kit update's rules. N
 | pin table | pins.rst |
 
 doc/integration.rst says how chip integration places, powers and times the block, and which database to take
-before and after the kit update. Its figures are from f16, s16 and f16's hand-off views (`make handoff` on f16's build folder).
+before and after the kit update. Its figures are from f18, s18 and f18's hand-off views (the command of `make handoff` on f18's build folder).
 
 ## Tools
 
@@ -83,40 +80,37 @@ which includes the specification's limits in signoff/satun_wf.limits.toml.
 
 ## Targets
 
-Frozen figures come from runs f16 and s17 (runs/f16_setup_margin.rst, runs/s17_shape_paths.rst); s17 is the
-sign-off of f16's database with the constraints of commit d0ef3ce, and every other figure is the same in s16. f16 has
-the RTL of commit cc91019; synthesis to the
-tree stage as built for f13, the clock route and global route as built for f14 (their inputs are those of this
-commit's flow); route_repair, route_detail and the ECO round by make at 6b7e6c9 (the round's script as at 5af8670,
-which changed only the wording of two summary lines), the finish stage at 5af8670; sign-off run s17 by
-`SIGNOFF_RECORD=1 THREADS=8 flow/signoff.sh` at d0ef3ce on a build folder of f16's stages, which wrote
-runs/signoff.csv. make at this commit does not rebuild f16: the new constraints and the clock tree's relay stage
-change every stage from synthesis on, and run f18 is that rebuild. The README and records were brought up to date at the
+Frozen figures come from runs f18 and s18 (runs/f18_rebuild.rst). f18 was built by `make finish` from synthesis in a
+clone of commit 965ba94 at 8 threads, and s18 is `SIGNOFF_RECORD=1 THREADS=14 flow/signoff.sh` at commit d128132 on
+f18's build folder, which wrote runs/signoff.csv. The commits between change the RTL only in the form of the shape
+assertion, which synthesis ignores (its netlist is byte for byte the same), and the four-state check's Icarus flags.
+make at this commit therefore builds f18 again, though its stamps send it back to synthesis. The previous frozen
+design, f16, and its sign-off runs s16 and s17 are in runs/f16_setup_margin.rst and runs/s17_shape_paths.rst. The README and records were brought up to date at the
 commit that carries this text. Timing is on parasitics extracted at ss, 1.60 V, 100 C with 5% OCV, hold at every
 corner. The ECO column gives what the kit-update ECO on f16 (run k16, runs/f18_rebuild.rst) measured at the kit
 update's RC, with the SDC before the two-cycle shape paths. It ran to its end and stopped there on 6 router markers, so
 it has no finish stage, sign-off or own checks.
 
-| target | specification | frozen (f16, s17) | ECO (k16 on f16) |
+| target | specification | frozen (f18, s18) | ECO (k16 on f16) |
 |---|---|---|---|
-| core clock `clk` | 75 MHz (13.333 ns) | +0.547 ns worst setup at ss, with the shape multiplies on two cycles (s16 without them: -0.530 ns on 2 u_ct_addr endpoints); recovery +1.053 ns at ss | -0.973 ns before the swaps; -17.413 ns after repair and route, on the one-cycle shape path through detoured nets |
+| core clock `clk` | 75 MHz (13.333 ns) | +0.760 ns worst setup at ss, with the shape multiplies on two cycles (f16 in s16 without them: -0.530 ns); +3.281 ns at tt | -0.973 ns before the swaps; -17.413 ns after repair and route, on the one-cycle shape path through detoured nets |
 | register bus clock `s_axil_aclk` | 37.5 MHz (26.666 ns), asynchronous to `clk` | within the clk figure | not run |
-| scan shift clock | 25 MHz (40 ns) | +3.679 ns setup at ss | not run |
-| hold | no negative slack at any corner | +0.057 ns worst (shift, ff); func +0.104 ns at ff | +0.106 ns (func, ff) at the end |
+| scan shift clock | 25 MHz (40 ns) | +4.299 ns setup at ss | not run |
+| hold | no negative slack at any corner | +0.095 ns worst (shift, ff); func +0.110 ns at ff | +0.106 ns (func, ff) at the end |
 | port budgets | 5.3, 6.0 and 13.3 ns | sign-off's constrained and sdc checks pass | not run |
 | modes | functional and scan shift, full scan | both timed; eight chains shift 6,763 flops on the final netlist | not run |
-| clock insertion delay | at most 4.0 ns from the corner pin | 3.406 ns at ss | not run |
-| clock skew | at most 0.7 ns | 0.629 ns at ss | not run |
-| clock slew | SDC 0.5 ns at every tree pin; sign-off 150 ps at clock pins at tt | own: 0.592 ns at ss at bank 1's capture stage and 0.514 ns at bank 3's: missed (f14: 0.485 ns); sign-off's clocks check: 135.9 ps at tt, met (f15: 154.82 ps) | not run |
-| SRAM capture | clk1 after the capture registers by their hold | +0.012 ns (bank 5, ff) | not run |
+| clock insertion delay | at most 4.0 ns from the corner pin | 3.503 ns at ss | not run |
+| clock skew | at most 0.7 ns | 0.600 ns at ss | not run |
+| clock slew | SDC 0.5 ns at every tree pin; sign-off 150 ps at clock pins at tt | own: 0.398 ns at ss (f16: 0.592 ns at bank 1's capture stage); sign-off's clocks check: 146.9 ps at tt, met | not run |
+| SRAM capture | clk1 after the capture registers by their hold | +0.020 ns (bank 4, ff) | not run |
 | outline | 1.4:1 rectangle, 46% starting utilization | die 2018.24 x 1441.60 um (1.400:1, 2,909,495 um2), 46.15% | not run |
 | pin edges | input west, output east, register bus south, `clk` southwest | floorplan check passes | not run |
 | routing layers | signals met1 to met4, power met4 and met5 | no signal wire outside met1 to met4 | not run |
 | routing, DRC, LVS | clean | 0 router markers, 0 DRC results, LVS clean | 6 router markers (shorts) left: missed |
 | antennas | no net over the ratio | 0 nets | 0 nets after two antenna rounds |
-| slew, load | Liberty's and the SDC's limits | 315 slew misses at ss, worst 1.554 ns on the scan-enable tree; 64 capacitance misses, all row C dout1 (worst 116.2 fF at ss): missed (f15: 237 and 68) | 1,327 slew and 78 capacitance misses at ss at the end |
-| static IR drop | within 3% per rail, 5 mW per SRAM | VDD 7.81 mV (0.43%), VSS 7.18 mV (0.40%) | not run |
-| power | no target; the grid was sized for about 110 mW | 117.67 mW on the workload | not run |
+| slew, load | Liberty's and the SDC's limits | 298 slew misses at ss (worst 0.629 ns), none at tt or ff; 64 capacitance misses, all row C dout1 (worst 113.4 fF at ss): missed (f16: 315 and 64) | 1,327 slew and 78 capacitance misses at ss at the end |
+| static IR drop | within 3% per rail, 5 mW per SRAM | VDD 7.97 mV (0.44%), VSS 7.43 mV (0.41%) | not run |
+| power | no target; the grid was sized for about 110 mW | 117.99 mW on the workload | not run |
 | latency | at most 2N + 41 cycles | worst 45 cycles against 60 (lat_n8_g1) | not run |
 | throughput | at least 990 samples per 1000 cycles | 1000 on the workload run | not run |
 | size | about 64,000 cells at NUM_BASIS 2, at most 80,000 | 64,631 cells at synthesis | same netlist source |
@@ -146,30 +140,27 @@ same netlist at every run, the flow from synthesis to a routed database with no 
 with the clock nets routed first (make route_clock), the ECO round on the routed database as the stage that the
 finish stage reads (make route_eco), fill, DEF, netlists and a GDS that streams with its vias, labels and cells, scan
 stitching with its shift simulation, the four-state, floorplan, clock tree and latency checks, the frozen level of
-`make signoff` (flow/signoff.sh, run s17) and its record runs/signoff.csv, and the hand-off views (the command of
+`make signoff` (flow/signoff.sh, run s18) and its record runs/signoff.csv, and the hand-off views (the command of
 `make handoff`, doc/integration.rst). The ECO level is written (`make eco`, `make signoff_eco` with LEVEL=eco and
 the checks in eco/checks, `make handoff_eco`).
 
-Failed on the frozen design (s17), with no pending row:
-- The own clock slew check: 0.592 ns at ss at bank 1's capture stage and 0.514 ns at bank 3's, against the SDC's
-  0.5 ns. Each is the end of a feed of about 1.4 mm from one buf_16, whose output slew at ss grows by about 1.5 ns per
-  pF; bank 1's feed was also moved to met1 and met2 by the detailed route's antenna rounds. Routing it again on met3
-  and met4 in the routed design sent it 2,322 um round taken tracks and made it 0.659 ns (trial t19), so the fix is in
-  the tree: commit f449132 puts a relay stage on a capture feed over 1,000 um, and run f18 rebuilds with it.
+Failed on the frozen design (s18), with no pending row: nothing. Every own check passes.
 
-Closed since s16: setup at ss (+0.547 ns in s17). The two registers that take N times 2G from SHAPE in one cycle
-(-0.530 ns in s16) have two cycles in the SDC, with an assertion in wf_ct_addr that nothing reads them at the two edges
-after SHAPE changes, and tests/shape_settle_fault.sh showing the assertion fire on a register file that takes SHAPE
-at any time.
+Closed since s16 and s17: setup at ss (+0.760 ns in s18). The two registers that take N times 2G from SHAPE in one
+cycle (-0.530 ns in s16) have two cycles in the SDC, with an assertion in wf_ct_addr that nothing reads them at the two
+edges after SHAPE changes, and tests/shape_settle_fault.sh showing the assertion fire on a register file that takes
+SHAPE at any time. The own clock slew (0.592 ns in s17, 0.398 ns in s18): the capture feeds of banks 1 and 3 ran about
+1.4 mm from one buf_16 each, and now have a relay stage; rerouting bank 1's feed on met3 and met4 in the routed f16
+had made it worse (trial t19, runs/s17_shape_paths.rst).
 
 Open on the frozen design, with its row in signoff/pending:
 - Capacitance over 27.56 fF at the 64 dout1 pins of row C, whose north margin has no rows. Four attempts failed:
   north bands (runs x2, x3, f8) overflowed the global route, and row C mirrored (run fc2) routed but put its write
   inputs at the rowless margin, where their antenna diodes could not be placed. The same row covers the slew
-  misses, 315 pins at ss (worst 1.554 ns on the scan-enable tree), which the ECO round no longer repairs when its
-  repair costs more than it gains (f16's pass 1: 485).
+  misses, 298 pins at ss (worst 0.629 ns) and none at tt or ff, which the ECO round no longer repairs when its
+  repair costs more than it gains (f18's pass 1: 451 slew and load misses against 373).
 
-Closed since s15: the sign-off clocks check passes (135.9 ps at tt against 150). Its miss in f14 and f15 (154 ps at
+Closed since s15: the sign-off clocks check passes (146.9 ps at tt against 150 in s18, 135.9 ps in s16). Its miss in f14 and f15 (154 ps at
 one leaf of 20 registers) came from the ECO round, which upsized six of the leaf's registers and routed the leaf
 again at 442 um; in f16 the round kept nothing and the leaf has the clock route's 270 um. Its pending row is removed.
 
@@ -183,6 +174,6 @@ violations after 17 iterations in 52 minutes (k14b: 1,006 in 102), and 119 after
 rip-up off (runs/f16_setup_margin.rst). k16, the ECO on f16, ran to its end in 142 minutes: 38 markers after 64
 iterations, then two antenna rounds to 6 shorts and 0 antenna nets, with no banned cell left. Its global route had 702
 congested GCells, and the detours that it left put the shape path at -17.413 ns at ss (runs/f18_rebuild.rst). It wrote
-no finish stage, so the ECO's sign-off and own checks are still not measured. Earlier kit-ECO trials (b6, b7, e9p) are in runs/f12_rebuild.rst and runs/f13_clock_detours.rst. The
+no finish stage, so the ECO's sign-off and own checks are still not measured, and the ECO has not run on f18. Earlier kit-ECO trials (b6, b7, e9p) are in runs/f12_rebuild.rst and runs/f13_clock_detours.rst. The
 CORDIC's slowest stage is still below the rest of the pipeline at placement (run x3). Release 1.0 is not declared,
 because neither level passes.
