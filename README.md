@@ -84,7 +84,8 @@ Frozen figures come from runs f18 and s18 (runs/f18_rebuild.rst). f18 was built 
 clone of commit 965ba94 at 8 threads, and s18 is `SIGNOFF_RECORD=1 THREADS=14 flow/signoff.sh` at commit d128132 on
 f18's build folder, which wrote runs/signoff.csv. The commits between change the RTL only in the form of the shape
 assertion, which synthesis ignores (its netlist is byte for byte the same), and the four-state check's Icarus flags.
-make at this commit therefore builds f18 again, though its stamps send it back to synthesis. The previous frozen
+make at this commit runs f18's scripts on the same netlist, though its stamps send it back to synthesis; that
+rebuild was not run. The previous frozen
 design, f16, and its sign-off runs s16 and s17 are in runs/f16_setup_margin.rst and runs/s17_shape_paths.rst. The README and records were brought up to date at the
 commit that carries this text. Timing is on parasitics extracted at ss, 1.60 V, 100 C with 5% OCV, hold at every
 corner. The ECO column gives what the kit-update ECO on f16 (run k16, runs/f18_rebuild.rst) measured at the kit
