@@ -75,11 +75,9 @@ proc eco_session {stage name commands} {
   puts $channel [list source $::eco_round_script]
   puts $channel $commands
   close $channel
-  file delete $folder/${name}_ripup.txt
   # A detailed route that stops with DRT-1231 names a pin of an unchanged net that a changed
   # neighbour left without an access point (run f10). That net is routed again as well, and the
-  # session runs again from its start, up to three times. A global route that stops for rip-up
-  # (eco_route) runs again the same way with the nets that it listed.
+  # session runs again from its start, up to three times.
   for {set attempt 1} {1} {incr attempt} {
     set start [clock seconds]
     set ::env(ECO_ATTEMPT) $attempt
@@ -93,13 +91,9 @@ proc eco_session {stage name commands} {
     set text [read $channel]
     close $channel
     set pins [regexp -all -inline -line {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text]
-    set ripup [regexp -line {ECO-RIPUP} $text]
-    if {([llength $pins] == 0 && !$ripup) || $attempt > 3} {
+    if {[llength $pins] == 0 || $attempt > 3} {
       puts [exec tail -20 $folder/$name.log]
       error "$stage: session $name failed, see $folder/$name.log"
-    }
-    if {$ripup} {
-      eco_summary $stage "session $name runs again with the nets around its global route's overflow"
     }
     set channel [open $folder/access_pins.txt a]
     foreach {- pin} $pins {
@@ -129,39 +123,6 @@ proc eco_access_nets {stage} {
     }
   }
   close $channel
-  return $nets
-}
-
-# Rip-up around global-route overflow
-# The round's global router counts every wire left in place, so where changed nets are dense among
-# unchanged ones it can find no room, and sends them across the SRAMs, where there is no capacity (kit
-# ECO run b2: 3,562 congested GCells, most at capacity 0 over the west column, from nets of the address
-# generator in the write channel between rows A and B; its detailed route then converged slowly). The
-# unchanged nets with a pin within one GCell (7 um) of the pins of an overflowing net are added, and
-# the session runs again: on b2's legalized database, 9,007 nets were added and the global route kept
-# 11 congested GCells (3,723 without). A second global route in the same session stops with GRT-0228,
-# hence the new session. Clock nets are left alone.
-# The rip-up is kept for overflow of that size. Below it the detailed router clears the overflow by
-# itself, and the rip-up only slows it: trial e14u, the round on trial gc3's routed database without it,
-# had 16 congested GCells and 49 detoured nets and reached 0 violations in its 7th iteration, while
-# f13's round (96 congested, 9,805 nets added) and the kit ECO trial e9p (516 congested, 11,448 added)
-# stood at 7 to 15 violations after 50 iterations, the last ones in stubborn-tile iterations of up to
-# 74 minutes each.
-if {![info exists ::eco_ripup_limit]} {
-  set ::eco_ripup_limit 1000
-}
-
-proc eco_ripup_list {stage} {
-  set nets {}
-  if {![info exists ::eco_session_name]} {
-    return $nets
-  }
-  set path $::build/$stage/${::eco_session_name}_ripup.txt
-  if {[file exists $path]} {
-    set channel [open $path r]
-    set nets [split [string trim [read $channel]] "\n"]
-    close $channel
-  }
   return $nets
 }
 
@@ -231,79 +192,6 @@ proc eco_detoured {stage nets kind} {
   }
   close $channel
   return $detoured
-}
-
-proc eco_ripup {stage over routed} {
-  set chip [ord::get_db_block]
-  set margin [dbu 7.0]
-  set cell [dbu 50.0]
-  set boxes [dict create]
-  foreach name $over {
-    set net [$chip findNet $name]
-    if {$net eq "NULL"} {
-      error "$stage: $name is not a net"
-    }
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-    # A long net's box holds a whole region; its neighbours are taken only where it is local.
-    if {[llength $xs] == 0 || [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
-      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]] > 300.0} {
-      continue
-    }
-    set box [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
-      [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
-    for {set gx [expr {[lindex $box 0] / $cell}]} {$gx <= [lindex $box 2] / $cell} {incr gx} {
-      for {set gy [expr {[lindex $box 1] / $cell}]} {$gy <= [lindex $box 3] / $cell} {incr gy} {
-        dict lappend boxes $gx,$gy $box
-      }
-    }
-  }
-  set known [dict create]
-  foreach name [concat $routed [eco_ripup_list $stage]] {
-    dict set known $name 1
-  }
-  set added {}
-  foreach inst [$chip getInsts] {
-    lassign [$inst getLocation] x y
-    set key [expr {$x / $cell}],[expr {$y / $cell}]
-    if {![dict exists $boxes $key]} {
-      continue
-    }
-    set inside 0
-    foreach box [dict get $boxes $key] {
-      lassign $box x0 y0 x1 y1
-      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-        set inside 1
-        break
-      }
-    }
-    if {!$inside} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      set name [$net getName]
-      if {![dict exists $known $name]} {
-        dict set known $name 1
-        lappend added $name
-      }
-    }
-  }
-  set channel [open $::build/$stage/${::eco_session_name}_ripup.txt a]
-  foreach name $added {
-    puts $channel $name
-  }
-  close $channel
-  eco_summary $stage "rip-up: [llength $added] nets around [llength $over] overflowing or detoured nets added"
-  return [llength $added]
 }
 
 # Extraction for one corner into SPEF
@@ -644,35 +532,133 @@ proc eco_count_markers {stage} {
 }
 
 # Route the given nets again
-# The wires of these nets are destroyed first, and the global router then routes exactly these nets
-# on a grid that it builds from the wires left. global_route -start_incremental builds its grid when
-# it is called, from every wire then present: on a routed database that left a third of met1 and
-# met2 to the nets of the round, whose old wires still counted, and the round of run r5 stopped in
-# -end_incremental with GRT-0232. The router then knows only these nets, and repair_antennas in the
-# same session stops with signal 11, so the antenna rounds have sessions of their own.
+# The wires of these nets are destroyed, and the detailed route routes exactly these nets among the
+# wires left, on guides from a global route of every signal net with the flow's layer adjustments.
+# A global route of these nets alone, on the grid that the wires left, counts every wire as a full
+# blockage while the nets' own old wires, which held their room, are gone: the kit ECO k16 on f16
+# met 702 GCells without a free horizontal track in the address generator and the west read gap, and
+# its changed nets came back up to 2,487 um long for 176 um between their pins (u_ct_addr._2241_,
+# 0.6 pF, -17.4 ns of setup at ss); f18's first ECO pass met 89 and sent 36 nets round, and left 383
+# slew misses for 309. On f18 with the kit update's swaps alone, that grid gave 108 congested GCells
+# and 15 detoured nets, and the global route of every signal net gave 31 and none (trial exp). That
+# route needs every other wire gone, so it runs in an OpenROAD process of its own on a copy of the
+# database. The clock nets keep their wires there, as in the route_global stage.
 proc eco_route {stage nets end_iteration} {
-  set chip [ord::get_db_block]
   if {[llength $nets] == 0} {
     error "$stage: no net to route again"
   }
-  set nets [lsort -unique [concat $nets [eco_access_nets $stage] [eco_ripup_list $stage]]]
+  set nets [lsort -unique [concat $nets [eco_access_nets $stage]]]
+  set folder $::build/$stage/guides
+  file mkdir $folder
+  file delete $folder/guides_all.txt $folder/guides.txt $folder/guides_kept.txt
+  write_db $folder/placed.odb
+  set channel [open $folder/nets.txt w]
+  puts $channel [join $nets \n]
+  close $channel
+  set channel [open $folder/global.tcl w]
+  puts $channel "set ::eco_library 1"
+  puts $channel [list source $::eco_round_script]
+  puts $channel [list eco_full_guides $stage $folder]
+  close $channel
+  if {[catch {exec openroad -no_init -no_splash -threads $::env(FLOW_THREADS) -exit $folder/global.tcl \
+    >& $folder/global.log}]} {
+    puts [exec tail -20 $folder/global.log]
+    error "$stage: global route of every net failed, see $folder/global.log"
+  }
+  file delete $folder/placed.odb
+  if {![file exists $folder/guides_all.txt]} {
+    error "$stage: the global route of every net wrote no guides"
+  }
+
+  set chip [ord::get_db_block]
+  set keep [dict create]
   set destroyed 0
   foreach name $nets {
     set net [$chip findNet $name]
     if {$net eq "NULL"} {
       continue
     }
+    dict set keep $name 1
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr destroyed
     }
-    grt::add_net_to_route $net
   }
-  eco_summary $stage "[llength $nets] nets to route again, $destroyed wires destroyed"
+  # read_guides replaces the guides of every net, so its file holds the other nets' guides as the
+  # database keeps them and the new guides of these nets
+  write_guides $folder/guides_kept.txt
+  set guides [dict create]
+  foreach {file taken} [list $folder/guides_kept.txt 0 $folder/guides_all.txt 1] {
+    set channel [open $file r]
+    set name ""
+    while {[gets $channel line] >= 0} {
+      if {$name eq ""} {
+        set name $line
+        set take [expr {[dict exists $keep $name] == $taken}]
+        if {$take} {
+          dict set guides $name ""
+        }
+        continue
+      }
+      if {$line eq ")"} {
+        if {$take} {
+          dict append guides $name ")\n"
+        }
+        set name ""
+      } elseif {$take} {
+        dict append guides $name "$line\n"
+      }
+    }
+    close $channel
+  }
+  set guided 0
+  dict for {name -} $keep {
+    incr guided [dict exists $guides $name]
+  }
+  set channel [open $folder/guides.txt w]
+  dict for {name text} $guides {
+    puts -nonewline $channel "$name\n$text"
+  }
+  close $channel
+  eco_summary $stage "[dict size $keep] nets to route again, $destroyed wires destroyed, $guided with new guides"
+  read_guides $folder/guides.txt
 
+  detailed_route -output_drc [report_file $stage drc.rpt] -droute_end_iter $end_iteration
+  eco_summary $stage "detailed route: [drt::detailed_route_num_drvs] router markers,\
+    [check_antennas -report_file [report_file $stage antennas.txt]] antenna nets"
+  check_placement
+}
+
+# Guides for eco_route, in a process of its own: every signal net's wire is destroyed but the clock
+# nets' (unless routed again), every such net routed globally, and the guides written
+proc eco_full_guides {stage folder} {
+  read_db $folder/placed.odb
+  eco_route_settings
+  set_global_routing_layer_adjustment met1 0.35
+  set_global_routing_layer_adjustment met2 0.3
+  set channel [open $folder/nets.txt r]
+  set changed [dict create]
+  foreach name [split [string trim [read $channel]] \n] {
+    dict set changed $name 1
+  }
+  close $channel
+  set routed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK" && ![dict exists $changed [$net getName]]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    grt::add_net_to_route $net
+    incr routed
+  }
   set congestion [report_file $stage congestion.rpt]
   file delete $congestion
-  global_route -allow_congestion -congestion_report_file $congestion
+  global_route -allow_congestion -congestion_iterations 30 -congestion_report_file $congestion
   set overflow 0
   if {[file exists $congestion]} {
     set channel [open $congestion r]
@@ -683,26 +669,10 @@ proc eco_route {stage nets end_iteration} {
     }
     close $channel
   }
-  set detoured [eco_detoured $stage $nets global]
-  eco_summary $stage "global route: $overflow congested GCells, [llength $detoured] detoured nets"
-  if {($overflow > $::eco_ripup_limit || [llength $detoured] > $::eco_ripup_limit) \
-    && [info exists ::env(ECO_ATTEMPT)] && $::env(ECO_ATTEMPT) <= 2} {
-    set over $detoured
-    if {$overflow > 0} {
-      set channel [open $congestion r]
-      lappend over {*}[lmap {- name} [regexp -all -inline {net:(\S+)} [read $channel]] {set name}]
-      close $channel
-    }
-    set added [eco_ripup $stage [lsort -unique $over] $nets]
-    if {$added > 0} {
-      error "ECO-RIPUP: $overflow congested GCells and [llength $detoured] detoured nets, $added nets around them to route again"
-    }
-  }
-
-  detailed_route -output_drc [report_file $stage drc.rpt] -droute_end_iter $end_iteration
-  eco_summary $stage "detailed route: [drt::detailed_route_num_drvs] router markers,\
-    [check_antennas -report_file [report_file $stage antennas.txt]] antenna nets"
-  check_placement
+  set detoured [eco_detoured $stage [dict keys $changed] global]
+  eco_summary $stage "global route of every net: $routed nets, $overflow congested GCells,\
+    [llength $detoured] of the [dict size $changed] nets to route again detoured"
+  write_guides $folder/guides_all.txt
 }
 
 # Antenna round on a saved stage: diodes placed with every other cell locked, then the detailed route
