@@ -760,7 +760,27 @@ Area is standard-cell area after repair, without taps and SRAMs.
      - 0 markers, 0 antenna nets; DRC and LVS pass in s18
      - 636,423 (s18); slew misses 298, capacitance 64 (row C only); clock pin slew 146.9 ps at tt
      - f18_rebuild.rst
-   * - k14b
+   * - exp
+     - 965ba94 (netlist equal to cc91019's)
+     - trial: f18's final database with the kit update's swaps, global route of the 8,167 changed nets alone and of every net
+     - n/a
+     - n/a
+     - n/a
+     - alone: 108 GCells, 15 nets detoured; every net: 31 GCells, none detoured
+     - n/a
+     - n/a
+     - f19_guided_routes.rst
+   * - f19
+     - 965ba94 (netlist equal to cc91019's)
+     - f18 to route_detail, then route_eco and finish at b86fcb4 (t23, 7 threads): changed nets routed on a global route of every net; both passes and the detour step kept; sign-off s19 (SIGNOFF OPEN: electrical on its pending row; every own check met)
+     - +0.699 (s19)
+     - 0.000 (s19)
+     - +0.095 (s19)
+     - 30 and 42 GCells in the passes' routes of every net
+     - 0 markers, 0 antenna nets; DRC and LVS pass in s19
+     - 638,881 (s19); slew misses 76 at ss, 2 at tt and ff (worst 1.059 ns on net26542, detoured); capacitance 64 (row C only); clock pin slew 149.1 ps at tt
+     - f19_guided_routes.rst
+@K18_ROW@   * - k14b
      - cc91019
      - kit ECO (eco/eco.sh at 62d9f80, 6 threads) on f14's final database; stopped in its detailed route
      - -21.541 before, -21.120 after the swaps (new RC)
