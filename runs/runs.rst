@@ -780,7 +780,7 @@ Area is standard-cell area after repair, without taps and SRAMs.
      - 0 markers, 0 antenna nets; DRC and LVS pass in s19
      - 638,881 (s19); slew misses 76 at ss, 2 at tt and ff (worst 1.059 ns on net26542, detoured); capacitance 64 (row C only); clock pin slew 149.1 ps at tt
      - f19_guided_routes.rst
-@K18_ROW@   * - k14b
+   * - k14b
      - cc91019
      - kit ECO (eco/eco.sh at 62d9f80, 6 threads) on f14's final database; stopped in its detailed route
      - -21.541 before, -21.120 after the swaps (new RC)
