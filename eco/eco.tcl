@@ -112,57 +112,10 @@ eco_session eco round [string cat $count_banned [string map [list @END@ $end_ite
 eco_antenna_rounds eco $antenna_rounds $end_iteration
 set markers [eco_report_route eco]
 
-# Repair pass on the routed ECO, as in the flow's ECO round: repair on the extraction at the kit
-# update's rules, the changed and detoured nets routed again, antenna rounds, and the pass kept only
-# if it leaves no marker, setup and hold no worse where they miss, and no more slew and load misses.
-set ::eco_rules $kit_rules
-set kept [eco_measure eco state0 [stage_path eco]]
-file copy -force [stage_path eco] $build/eco/state0.odb
-file copy -force [report_file eco drc.rpt] $build/eco/state0_drc.rpt
-file delete $build/eco/access_pins.txt
-eco_session eco pass [string cat $count_banned [string map [list @END@ $end_iteration] {
-  read_db [stage_path eco]
-  read_timing_views
-  set_dont_use $dont_use_cells
-  source $::env(ECO_KIT)/dont_use.tcl
-  read_constraints
-  source $::env(ECO_KIT)/setRC.tcl
-  set ::clock_tree_built 1
-  source $::env(FLOW_SDC)
-  eco_route_settings
-  eco_read_parasitics eco state0
-  eco_snapshot
-  eco_upsize_slew_drivers eco
-  foreach step {1 2} {
-    eco_repair 0.1 0.05
-    eco_legalize detailed_placement -max_displacement {700 300}
-  }
-  check_placement
-  lassign [eco_changes] counts nets
-  eco_summary eco "pass: [dict get $counts added] added, [dict get $counts removed] removed,\
-    [dict get $counts resized] resized, [dict get $counts moved] moved"
-  set detoured [eco_detoured eco [lmap net [[ord::get_db_block] getNets] {$net getName}] detailed]
-  eco_summary eco "pass: detoured nets before: [llength $detoured]"
-  if {[llength $nets] + [llength $detoured] > 0} {
-    eco_route eco [lsort -unique [concat $nets $detoured]] @END@
-  }
-  save_stage eco
-}]]]
-eco_antenna_rounds eco $antenna_rounds $end_iteration
-set pass_markers [eco_markers_total eco]
-set figures [eco_measure eco pass [stage_path eco]]
-if {[eco_kept $kept $figures $pass_markers]} {
-  eco_summary eco [format "pass kept: setup %.3f ns, hold %.3f ns, %d slew and load misses, %d markers" \
-    [dict get $figures setup] [dict get $figures hold] [dict get $figures misses] $pass_markers]
-} else {
-  eco_summary eco [format "pass not kept: setup %.3f ns, hold %.3f ns, %d slew and load misses, %d markers,\
-    against %.3f, %.3f and %d before it; the database before it is taken back" [dict get $figures setup] \
-    [dict get $figures hold] [dict get $figures misses] $pass_markers [dict get $kept setup] \
-    [dict get $kept hold] [dict get $kept misses]]
-  file copy -force $build/eco/state0.odb [stage_path eco]
-  file copy -force $build/eco/state0_drc.rpt [report_file eco drc.rpt]
-}
-set markers [eco_report_route eco]
+# No repair pass follows the route here. In k18 on f18 (commit b86fcb4) a pass on the extraction at the kit
+# update's rules upsized 210 drivers and added 43 cells; the global route of every net then had 1,378 congested
+# GCells, most with no capacity over the west SRAMs, and sent 21 of the 1,380 nets to route again across them,
+# and the detailed route left 26 markers after 64 iterations (56 minutes at 8 threads).
 
 # Timing at the new RC, and the banned cells left
 eco_extract_saved eco after $kit_rules [stage_path eco]
