@@ -143,3 +143,56 @@ generator's u_ct_addr._2224_, an inv_2 with six loads (the net that k16's
 detours had taken to 0.6 pF). These figures are from an STA session on f19's
 final database with s19's SPEF. The round keeps a step on the count of slew and load
 misses and setup and hold, not on the worst slew, so the step stood.
+
+Kit ECO k18 on f18
+==================
+
+eco/eco.sh at b86fcb4 on f18's final database, 8 threads, in a scratch
+folder, beside t23. That script added a repair pass after the route, on the
+extraction at the kit update's rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kit ECO
+     - k18 on f18 (guides from every net)
+     - k16 on f16 (changed nets alone)
+   * - banned cells before; swaps
+     - 3,378; 2,877 xor2, 480 xnor2, 21 mux2, none moved
+     - 3,376; 2,872, 483, 21, none moved
+   * - beyond the swaps
+     - 153 added, 1,323 resized
+     - 159 added, 1,332 resized
+   * - global route
+     - every net: 157 congested GCells, 7 of 11,155 changed nets detoured
+     - changed nets alone: 702 congested GCells, 47 of 11,264 detoured
+   * - detailed route
+     - 27,661 violations at the first iteration, 0 after 28 (43 min); 22 antenna nets
+     - 27,906, 38 after 64 (52 min); 34 antenna nets
+   * - antenna rounds
+     - two, each after a buffer round at SRAM inputs (3 buffers): 36 diodes, 0 markers, 0 antenna nets
+     - two: 187 diodes, 6 shorts, 0 antenna nets
+   * - setup WNS at ss, new RC: before the swaps, after the swaps, after the route
+     - +0.351, +0.201, +0.250 ns
+     - -0.973, -1.157, -17.413 ns (one-cycle shape paths)
+   * - hold WNS at ff after the route
+     - +0.110 ns
+     - +0.106 ns
+   * - slew and capacitance misses at ss, new RC: before, after the route
+     - 1,003 and 64; 973 and 64
+     - 931 and 64; 1,327 and 78
+   * - time to the end of the antenna rounds
+     - 79 min (8 threads)
+     - 142 min (7 threads, with the shorts)
+
+k18's figures after the route are its state0, measured before the pass on
+the extraction at the kit update's rules. The pass then upsized 210 drivers
+of the 238 whose nets missed slew, added 43 cells and resized 408, so 1,380
+nets were to be routed again. The global route of every net on that
+placement had 1,378 congested GCells, most of them with no capacity over the
+west SRAMs, where 21 of those nets were sent; on state0's own placement the
+same route had 139 (trial exp2). The detailed route left 26 markers after 64
+iterations (56 minutes), and the session then stopped on a stray bracket in
+the generated script, so k18 wrote no finish stage. The pass is taken out
+of eco/eco.tcl (commit 6e653cb): the ECO ends after its antenna rounds, as
+k18's state0 did.

@@ -780,6 +780,16 @@ Area is standard-cell area after repair, without taps and SRAMs.
      - 0 markers, 0 antenna nets; DRC and LVS pass in s19
      - 638,881 (s19); slew misses 76 at ss, 2 at tt and ff (worst 1.059 ns on net26542, detoured); capacitance 64 (row C only); clock pin slew 149.1 ps at tt
      - f19_guided_routes.rst
+   * - k18
+     - 965ba94 (netlist equal to cc91019's)
+     - kit ECO (eco/eco.sh at b86fcb4, 8 threads, scratch) on f18's final database, guides from a route of every net; 0 markers after its antenna rounds; the repair pass after them stopped (stray bracket), so no finish stage
+     - +0.351 before the swaps, +0.250 after the route (new RC)
+     - 0.000 after the route
+     - +0.110 (ff) after the route
+     - 157 GCells in the route of every net, 7 of 11,155 changed nets detoured; the pass's: 1,378, 21
+     - 0 markers after 28 iterations (43 min), 0 antenna nets after two rounds; the pass: 26 markers after 64
+     - 3,378 swapped, 0 moved, 0 banned left; 153 added, 1,323 resized beyond the swaps; 973 slew and 64 capacitance misses at ss after the route
+     - f19_guided_routes.rst
    * - k14b
      - cc91019
      - kit ECO (eco/eco.sh at 62d9f80, 6 threads) on f14's final database; stopped in its detailed route
