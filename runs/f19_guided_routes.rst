@@ -196,3 +196,97 @@ iterations (56 minutes), and the session then stopped on a stray bracket in
 the generated script, so k18 wrote no finish stage. The pass is taken out
 of eco/eco.tcl (commit 6e653cb): the ECO ends after its antenna rounds, as
 k18's state0 did.
+
+Kit ECO k19 on f19
+==================
+
+eco/eco.sh at 6e653cb (without the repair pass) on f19's final database, 14
+threads (the Makefile's ECO_THREADS), in a scratch folder. It ran to its end
+in 93 minutes and wrote the finish stage; its GDS check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kit ECO
+     - k19 on f19
+   * - banned cells before; swaps
+     - 3,342; 2,850 xor2, 471 xnor2, 21 mux2, none moved
+   * - beyond the swaps (round's count)
+     - 119 added, 1,019 resized
+   * - global route of every net
+     - 146 congested GCells, 5 of 10,152 changed nets detoured
+   * - detailed route
+     - 22,343 violations at the first iteration, 0 after 34 (68 min; one marker from the 23rd to the 33rd); 7 antenna nets
+   * - antenna rounds
+     - one: 15 diodes, 0 markers, 0 antenna nets
+   * - setup WNS at ss, new RC: before the swaps, after them, at the end
+     - +0.344, +0.174, +0.211 ns
+   * - hold WNS at ff, new RC: before, at the end
+     - +0.109, +0.108 ns
+   * - slew and capacitance misses at ss, new RC: before, after the swaps, at the end
+     - 190 and 64; 2,804 and 64; 740 and 64
+   * - banned cells after
+     - 0
+
+The figures are the round's own, on its extraction at the kit update's
+rules, with the slew misses counted by the timer against the SDC's 0.5 ns.
+The swaps' wider xor2_2 and xnor2_2 load their drivers about twice as much;
+repair on placement estimates brought the 2,804 misses down, and the
+extraction after the route found 740, against 190 on f19 before the swaps.
+
+Sign-off sk19 on k19
+====================
+
+`THREADS=14 LEVEL=eco KIT=build/flow/kit_update flow/signoff.sh` at e5ac40d
+(the scripts of 6e653cb) on a build folder whose frozen stages are f19's and
+whose ECO folder is k19's, with a provisional pending row for the ECO's
+electrical items. SIGNOFF FAIL: 28 checks passed; clocks failed; record
+gave an error, since runs/signoff.csv has no row for satun_wf_eco (the run
+was made without --record); electrical open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (kit update's RC)
+     - sk19 on k19
+     - s19 on f19 (the kit's RC before the update)
+   * - setup at ss, func and shift
+     - +0.211 ns, +4.085 ns
+     - +0.699 ns, +4.289 ns
+   * - hold at ff, func and shift
+     - +0.108 ns, +0.098 ns
+     - +0.110 ns, +0.095 ns
+   * - sign-off clocks check, clock pin slew at tt
+     - 159.2 ps at 26 of 6,763 pins, u_ct_addr.rd_stride_wrap[12]: failed
+     - 149.1 ps
+   * - slew over 0.5 ns
+     - 740 pins at ss, 6 at tt, 2 at ff; worst 1.199 ns at u_in_stage._552_/B
+     - 76, 2, 2; 1.059 ns
+   * - capacitance over the limit
+     - 64 (row C dout1), worst 119.7 fF at ss
+     - 64, worst 107.8 fF
+   * - own clock checks at ss: insertion, skew, slew; SRAM capture (ff)
+     - 3.650, 0.611, 0.440 ns; +0.016 ns
+     - 3.532, 0.594, 0.395 ns; +0.019 ns
+   * - own ECO checks
+     - no banned instance in the database or the two netlists; 1.68% of instances changed beyond the swaps; die area, 6 macros and 220 pins unchanged
+     - n/a
+   * - frozen check (ports, logic, clock tree, pins, pin order, outline)
+     - 0 changes
+     - n/a
+   * - IR drop VDD, VSS; power
+     - 8.27, 7.72 mV; 121.5 mW
+     - 7.98, 7.44 mV; 118.20 mW
+   * - cell area
+     - 668,885 um2
+     - 638,881 um2
+   * - DRC, LVS, antennas, router markers
+     - clean, clean, 0, 0
+     - clean, clean, 0, 0
+
+The clocks miss is the leaf of u_ct_addr whose clock pin slew at tt was the
+frozen design's worst (149.1 ps, 0.9 ps under the limit): the ECO does not
+touch the clock nets, and the kit update's 12% more capacitance on met1 to
+met3 takes 26 of its pins over 150 ps. The frozen design leaves the leaf
+level no room for the kit update here; either its leaf or the ECO's repair
+of it is still to do.

@@ -790,6 +790,16 @@ Area is standard-cell area after repair, without taps and SRAMs.
      - 0 markers after 28 iterations (43 min), 0 antenna nets after two rounds; the pass: 26 markers after 64
      - 3,378 swapped, 0 moved, 0 banned left; 153 added, 1,323 resized beyond the swaps; 973 slew and 64 capacitance misses at ss after the route
      - f19_guided_routes.rst
+   * - k19, sk19
+     - 965ba94 (netlist equal to cc91019's)
+     - kit ECO (eco/eco.sh at 6e653cb, 14 threads, scratch) on f19's final database to its finish stage in 93 min; sign-off sk19 (SIGNOFF FAIL: clocks 159.2 ps at tt, record without a row; electrical open; every own check met)
+     - +0.344 before the swaps, +0.211 at the end (sk19, new RC)
+     - 0.000 (sk19)
+     - +0.098 (sk19)
+     - 146 GCells in the route of every net, 5 of 10,152 changed nets detoured
+     - 0 markers after 34 iterations, 0 antenna nets after one round; DRC and LVS pass in sk19
+     - 668,885 (sk19); 3,342 swapped, 0 banned left, 1.68% changed beyond the swaps; slew misses 740 at ss, capacitance 64
+     - f19_guided_routes.rst
    * - k14b
      - cc91019
      - kit ECO (eco/eco.sh at 62d9f80, 6 threads) on f14's final database; stopped in its detailed route

@@ -5,17 +5,22 @@ velocity estimator. It turns beamformed samples into ensembles in a corner-turn 
 ensemble down by its tissue phase and removes the clutter with an adaptive polynomial regression, at one complex
 sample per cycle of its 75 MHz clock on sky130hd. It is built with NUM_BASIS = 2, so the regression order is 0 or 1.
 
-![Routed layout, frozen design of run f18](runs/routed_layout.png)
+![Routed layout, frozen design of run f19](runs/routed_layout.png)
 
-The picture is the frozen design of run f18, rebuilt by make from synthesis with the corner turn's shape multiplies
-on two cycles (the specification, section Registers and configuration), a relay stage on the two longest capture clock
-feeds (section Clock) and the global route without met3 and met4 adjustment. The two SRAM columns stand against the
-west and east edges, each with a read gap between its lower rows and a write channel between its upper rows, and the
-filter pipeline fills the centre strip (the specification, section Floorplan and physical plan). Neither level is
-signed off. The frozen design's whole sign-off run s18 ends SIGNOFF OPEN: 28 checks pass, setup is met at +0.760 ns at
-ss and hold at +0.095 ns, and electrical is open on its pending row (row C's dout1 load, and 298 slew misses at ss,
-worst 0.629 ns). Every own check passes, the clock slew among them (0.398 ns at ss against 0.5). The kit-update ECO has
-not reached its sign-off: k16 on f16 ended its route with 6 shorts and -17.413 ns on detoured nets (runs/f18_rebuild.rst).
+The picture is the frozen design of run f19: f18, rebuilt by make from synthesis with the corner turn's shape
+multiplies on two cycles (the specification, section Registers and configuration), a relay stage on the two longest
+capture clock feeds (section Clock) and the global route without met3 and met4 adjustment, then its ECO round run
+again with the changed nets routed on a global route of the whole design (runs/f19_guided_routes.rst). The two SRAM
+columns stand against the west and east edges, each with a read gap between its lower rows and a write channel
+between its upper rows, and the filter pipeline fills the centre strip (the specification, section Floorplan and
+physical plan). Neither level is signed off. The frozen design's whole sign-off run s19 ends SIGNOFF OPEN: 28 checks
+pass, setup is met at +0.699 ns at ss and hold at +0.095 ns, and electrical is open on its pending row (row C's dout1
+load; 76 slew misses at ss, down from 298 in s18, and 2 at tt and at ff, worst 1.059 ns on one detoured net). Every
+own check passes. The kit-update ECO k19 on f19, whose changed nets now take their guides from a global route of
+every net, ran to its finish stage with no router marker and no banned cell (k16 on f16 had ended on 6 shorts and
+-17.413 ns at ss). Its sign-off sk19 ends SIGNOFF FAIL: 28 checks pass and every own check passes, setup is met at
++0.211 ns at ss at the new RC, but the sign-off clocks check reads 159.2 ps at tt on one leaf of 26 registers, the
+record check has no row for the ECO, and electrical is open (runs/f19_guided_routes.rst).
 Release 1.0 is not declared.
 
 The specification (doc/specification.rst) gives the function, the arithmetic, the schedule and the physical plan.
@@ -69,7 +74,7 @@ kit-update ECO to build/flow/handoff_eco, extracted at the kit update's rules. N
 | pin table | pins.rst |
 
 doc/integration.rst says how chip integration places, powers and times the block, and which database to take
-before and after the kit update. Its figures are from f18, s18 and f18's hand-off views (the command of `make handoff` on f18's build folder).
+before and after the kit update. Its figures are from f19, s19 and f19's hand-off views (the command of `make handoff` on f19's build folder).
 
 ## Tools
 
@@ -80,46 +85,50 @@ which includes the specification's limits in signoff/satun_wf.limits.toml.
 
 ## Targets
 
-Frozen figures come from runs f18 and s18 (runs/f18_rebuild.rst). f18 was built by `make finish` from synthesis in a
-clone of commit 965ba94 at 8 threads, and s18 is `SIGNOFF_RECORD=1 THREADS=14 flow/signoff.sh` at commit d128132 on
-f18's build folder, which wrote runs/signoff.csv. The commits between change the RTL only in the form of the shape
-assertion, which synthesis ignores (its netlist is byte for byte the same), and the four-state check's Icarus flags.
-make at this commit runs f18's scripts on the same netlist, though its stamps send it back to synthesis; that
-rebuild was not run. The previous frozen
-design, f16, and its sign-off runs s16 and s17 are in runs/f16_setup_margin.rst and runs/s17_shape_paths.rst. The README and records were brought up to date at the
-commit that carries this text. Timing is on parasitics extracted at ss, 1.60 V, 100 C with 5% OCV, hold at every
-corner. The ECO column gives what the kit-update ECO on f16 (run k16, runs/f18_rebuild.rst) measured at the kit
-update's RC, with the SDC before the two-cycle shape paths. It ran to its end and stopped there on 6 router markers, so
-it has no finish stage, sign-off or own checks.
+Frozen figures come from runs f19 and s19 (runs/f19_guided_routes.rst). f19 is f18 up to its detailed route, which
+make built from synthesis in a clone of commit 965ba94 at 8 threads (runs/f18_rebuild.rst), followed by the
+route_eco and finish stages of commit b86fcb4 (7 threads, in a scratch build folder that takes f18's earlier stages).
+s19 is `SIGNOFF_RECORD=1 THREADS=7 flow/signoff.sh` at commit b86fcb4 on that build folder, which wrote
+runs/signoff.csv. The commits between 965ba94 and b86fcb4 change, before the ECO round, only the form of the shape
+assertion, which synthesis ignores, and the four-state check's Icarus flags, so make at this commit runs f19's
+scripts on the same netlist, though its stamps send it back to synthesis; that rebuild was not run. The previous
+frozen designs, f18 and f16, and their sign-off runs s18, s16 and s17 are in runs/f18_rebuild.rst,
+runs/f16_setup_margin.rst and runs/s17_shape_paths.rst. The README and records were brought up to date at the commit
+that carries this text. Timing is on parasitics extracted at ss, 1.60 V, 100 C with 5% OCV, hold at every corner.
+The ECO column gives k19, the kit-update ECO on f19 by eco/eco.sh at commit 6e653cb (14 threads, the Makefile's
+ECO_THREADS, in a scratch folder), and its sign-off sk19, `THREADS=14 LEVEL=eco KIT=build/flow/kit_update
+flow/signoff.sh` at commit e5ac40d on a build folder that holds f19 and k19, timed and extracted at the kit update's
+RC. sk19 ran without --record and with a provisional pending row for the ECO's electrical items, renewed since
+in signoff/pending.
 
-| target | specification | frozen (f18, s18) | ECO (k16 on f16) |
+| target | specification | frozen (f19, s19) | ECO (k19 on f19, sk19) |
 |---|---|---|---|
-| core clock `clk` | 75 MHz (13.333 ns) | +0.760 ns worst setup at ss, with the shape multiplies on two cycles (f16 in s16 without them: -0.530 ns); +3.281 ns at tt | -0.973 ns before the swaps; -17.413 ns after repair and route, on the one-cycle shape path through detoured nets |
-| register bus clock `s_axil_aclk` | 37.5 MHz (26.666 ns), asynchronous to `clk` | within the clk figure | not run |
-| scan shift clock | 25 MHz (40 ns) | +4.299 ns setup at ss | not run |
-| hold | no negative slack at any corner | +0.095 ns worst (shift, ff); func +0.110 ns at ff | +0.106 ns (func, ff) at the end |
-| port budgets | 5.3, 6.0 and 13.3 ns | sign-off's constrained and sdc checks pass | not run |
-| modes | functional and scan shift, full scan | both timed; eight chains shift 6,763 flops on the final netlist | not run |
-| clock insertion delay | at most 4.0 ns from the corner pin | 3.503 ns at ss | not run |
-| clock skew | at most 0.7 ns | 0.600 ns at ss | not run |
-| clock slew | SDC 0.5 ns at every tree pin; sign-off 150 ps at clock pins at tt | own: 0.398 ns at ss (f16: 0.592 ns at bank 1's capture stage); sign-off's clocks check: 146.9 ps at tt, met | not run |
-| SRAM capture | clk1 after the capture registers by their hold | +0.020 ns (bank 4, ff) | not run |
-| outline | 1.4:1 rectangle, 46% starting utilization | die 2018.24 x 1441.60 um (1.400:1, 2,909,495 um2), 46.15% | not run |
-| pin edges | input west, output east, register bus south, `clk` southwest | floorplan check passes | not run |
-| routing layers | signals met1 to met4, power met4 and met5 | no signal wire outside met1 to met4 | not run |
-| routing, DRC, LVS | clean | 0 router markers, 0 DRC results, LVS clean | 6 router markers (shorts) left: missed |
-| antennas | no net over the ratio | 0 nets | 0 nets after two antenna rounds |
-| slew, load | Liberty's and the SDC's limits | 298 slew misses at ss (worst 0.629 ns), none at tt or ff; 64 capacitance misses, all row C dout1 (worst 113.4 fF at ss): missed (f16: 315 and 64) | 1,327 slew and 78 capacitance misses at ss at the end |
-| static IR drop | within 3% per rail, 5 mW per SRAM | VDD 7.97 mV (0.44%), VSS 7.43 mV (0.41%) | not run |
-| power | no target; the grid was sized for about 110 mW | 117.99 mW on the workload | not run |
-| latency | at most 2N + 41 cycles | worst 45 cycles against 60 (lat_n8_g1) | not run |
-| throughput | at least 990 samples per 1000 cycles | 1000 on the workload run | not run |
+| core clock `clk` | 75 MHz (13.333 ns) | +0.699 ns worst setup at ss, with the shape multiplies on two cycles (f16 in s16 without them: -0.530 ns); +3.290 ns at tt | +0.344 ns before the swaps, +0.174 ns after them, +0.211 ns at the end, all at ss; +3.204 ns at tt |
+| register bus clock `s_axil_aclk` | 37.5 MHz (26.666 ns), asynchronous to `clk` | within the clk figure | within the clk figure |
+| scan shift clock | 25 MHz (40 ns) | +4.289 ns setup at ss | +4.085 ns |
+| hold | no negative slack at any corner | +0.095 ns worst (shift, ff); func +0.110 ns at ff | +0.098 ns (shift, ff); func +0.108 ns |
+| port budgets | 5.3, 6.0 and 13.3 ns | sign-off's constrained and sdc checks pass | the same checks pass |
+| modes | functional and scan shift, full scan | both timed; eight chains shift 6,763 flops on the final netlist | the same |
+| clock insertion delay | at most 4.0 ns from the corner pin | 3.532 ns at ss | 3.650 ns |
+| clock skew | at most 0.7 ns | 0.594 ns at ss | 0.611 ns |
+| clock slew | SDC 0.5 ns at every tree pin; sign-off 150 ps at clock pins at tt | own: 0.395 ns at ss (f16: 0.592 ns at bank 1's capture stage); sign-off's clocks check: 149.1 ps at tt, met | own: 0.440 ns; sign-off's clocks check: 159.2 ps at tt at 26 pins of one leaf: missed |
+| SRAM capture | clk1 after the capture registers by their hold | +0.019 ns (bank 4, ff) | +0.016 ns |
+| outline | 1.4:1 rectangle, 46% starting utilization | die 2018.24 x 1441.60 um (1.400:1, 2,909,495 um2), 46.15% | unchanged |
+| pin edges | input west, output east, register bus south, `clk` southwest | floorplan check passes | the same, and 220 pins unchanged |
+| routing layers | signals met1 to met4, power met4 and met5 | no signal wire outside met1 to met4 | the same |
+| routing, DRC, LVS | clean | 0 router markers, 0 DRC results, LVS clean | the same |
+| antennas | no net over the ratio | 0 nets | 0 nets after one antenna round (15 diodes) |
+| slew, load | Liberty's and the SDC's limits | 76 slew misses at ss, 2 at tt and 2 at ff (worst 1.059 ns at ss, on one net routed 2,298 um long); 64 capacitance misses, all row C dout1 (worst 107.8 fF at ss): missed (f18: 298 slew misses at ss, worst 0.629 ns, none at tt or ff) | 740 slew misses at ss, 6 at tt, 2 at ff (worst 1.199 ns, the same net); 64 capacitance misses (worst 119.7 fF): missed |
+| static IR drop | within 3% per rail, 5 mW per SRAM | VDD 7.98 mV (0.44%), VSS 7.44 mV (0.41%) | VDD 8.27 mV (0.46%), VSS 7.72 mV (0.43%) |
+| power | no target; the grid was sized for about 110 mW | 118.20 mW on the workload | 121.5 mW |
+| latency | at most 2N + 41 cycles | worst 45 cycles against 60 (lat_n8_g1) | the same RTL |
+| throughput | at least 990 samples per 1000 cycles | 1000 on the workload run | the same RTL |
 | size | about 64,000 cells at NUM_BASIS 2, at most 80,000 | 64,631 cells at synthesis | same netlist source |
-| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.46% and 98.32%; 28 of 30 and 20 of 20; the two survivors proved to change no output | RTL checks not repeated |
-| equivalence to the RTL | every register | the rtl and equiv checks pass; 309 of 20,922 compare points rest on 20,000 random cycles, not a proof | not run |
-| ECO: banned cells | no x1 mux2, mux4, xor2 or xnor2 and no clkdlybuf4s | 3,357 in f14, 3,354 in f15, 3,376 in f16 | all 3,376 swapped one for one (2,872 xor2, 483 xnor2, 21 mux2), none moved; 0 left |
-| ECO: changes | under 5% changed beyond the swaps | n/a | 159 added and 1,332 resized beyond the swaps by the round's count, about 2.2% of some 69,000 instances; own check not run |
-| ECO: outline, macros, pins | unchanged | n/a | not run |
+| coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.46% and 98.32%; 28 of 30 and 20 of 20; the two survivors proved to change no output | the same RTL; coverage and mutants pass in sk19 |
+| equivalence to the RTL | every register | the rtl and equiv checks pass; 331 of 20,922 compare points rest on 20,000 random cycles, not a proof | the rtl and equiv checks pass on the ECO's netlist |
+| ECO: banned cells | no x1 mux2, mux4, xor2 or xnor2 and no clkdlybuf4s | 3,378 in f18, 3,342 in f19 | all 3,342 swapped one for one (2,850 xor2, 471 xnor2, 21 mux2), none moved; own check: none in the database or the two netlists |
+| ECO: changes | under 5% changed beyond the swaps | n/a | own check: 1.68% beyond the swaps (the round's count: 119 added, 1,019 resized) |
+| ECO: outline, macros, pins | unchanged | n/a | own check: die area, 6 macros and 220 pins unchanged; sign-off's frozen check: 0 changes |
 
 ## RTL freeze
 
@@ -141,40 +150,50 @@ same netlist at every run, the flow from synthesis to a routed database with no 
 with the clock nets routed first (make route_clock), the ECO round on the routed database as the stage that the
 finish stage reads (make route_eco), fill, DEF, netlists and a GDS that streams with its vias, labels and cells, scan
 stitching with its shift simulation, the four-state, floorplan, clock tree and latency checks, the frozen level of
-`make signoff` (flow/signoff.sh, run s18) and its record runs/signoff.csv, and the hand-off views (the command of
+`make signoff` (flow/signoff.sh, run s19) and its record runs/signoff.csv, and the hand-off views (the command of
 `make handoff`, doc/integration.rst). The ECO level is written (`make eco`, `make signoff_eco` with LEVEL=eco and
-the checks in eco/checks, `make handoff_eco`).
+the checks in eco/checks, `make handoff_eco`) and has run to its sign-off (k19, sk19).
 
-Failed on the frozen design (s18), with no pending row: nothing. Every own check passes.
+Failed on the frozen design (s19), with no pending row: nothing. Every own check passes.
 
-Closed since s16 and s17: setup at ss (+0.760 ns in s18). The two registers that take N times 2G from SHAPE in one
-cycle (-0.530 ns in s16) have two cycles in the SDC, with an assertion in wf_ct_addr that nothing reads them at the two
-edges after SHAPE changes, and tests/shape_settle_fault.sh showing the assertion fire on a register file that takes
-SHAPE at any time. The own clock slew (0.592 ns in s17, 0.398 ns in s18): the capture feeds of banks 1 and 3 ran about
-1.4 mm from one buf_16 each, and now have a relay stage; rerouting bank 1's feed on met3 and met4 in the routed f16
-had made it worse (trial t19, runs/s17_shape_paths.rst).
+Closed since s16 and s17: setup at ss (+0.699 ns in s19, +0.760 ns in s18). The two registers that take N times 2G
+from SHAPE in one cycle (-0.530 ns in s16) have two cycles in the SDC, with an assertion in wf_ct_addr that nothing
+reads them at the two edges after SHAPE changes, and tests/shape_settle_fault.sh showing the assertion fire on a
+register file that takes SHAPE at any time. The own clock slew (0.592 ns in s17, 0.395 ns in s19): the capture feeds
+of banks 1 and 3 ran about 1.4 mm from one buf_16 each, and now have a relay stage; rerouting bank 1's feed on met3
+and met4 in the routed f16 had made it worse (trial t19, runs/s17_shape_paths.rst).
 
 Open on the frozen design, with its row in signoff/pending:
 - Capacitance over 27.56 fF at the 64 dout1 pins of row C, whose north margin has no rows. Four attempts failed:
   north bands (runs x2, x3, f8) overflowed the global route, and row C mirrored (run fc2) routed but put its write
-  inputs at the rowless margin, where their antenna diodes could not be placed. The same row covers the slew
-  misses, 298 pins at ss (worst 0.629 ns) and none at tt or ff, which the ECO round no longer repairs when its
-  repair costs more than it gains (f18's pass 1: 451 slew and load misses against 373).
+  inputs at the rowless margin, where their antenna diodes could not be placed.
+- Slew over 0.5 ns at 76 pins at ss and 2 at tt and at ff (s19), under the same row. The ECO round repairs on
+  extracted parasitics and routes the changed nets again. Until commit b86fcb4 it routed them alone on the grid that
+  the wires leave, which sent them round the full west read gap, and it took its first pass back (f18: 451 slew and
+  load misses against 373; s18: 298 at ss, worst 0.629 ns). It now takes their guides from a global route of every
+  net, and keeps both passes (f19: 309 to 76 at ss). The worst, 1.059 ns at ss and the only misses at tt and ff, is
+  net26542, which the detour step left 2,298 um long for about 290 um between its pins, since the route of every net
+  also finds the west read gap full there.
 
-Closed since s15: the sign-off clocks check passes (146.9 ps at tt against 150 in s18, 135.9 ps in s16). Its miss in f14 and f15 (154 ps at
-one leaf of 20 registers) came from the ECO round, which upsized six of the leaf's registers and routed the leaf
-again at 442 um; in f16 the round kept nothing and the leaf has the clock route's 270 um. Its pending row is removed.
+Closed since s15: the sign-off clocks check passes (149.1 ps at tt against 150 in s19, 146.9 ps in s18). Its miss in
+f14 and f15 (154 ps at one leaf of 20 registers) came from the ECO round, which upsized six of the leaf's registers
+and routed the leaf again at 442 um. Its pending row is removed.
 
-The kit-update ECO has not reached its sign-off. With the room that the frozen flow keeps beside each xor2_1 and
-xnor2_1 (runs/f12_rebuild.rst), k14 swapped all 3,357 banned cells of f14 without moving one; its first global
-route had 1,669 congested GCells, so 9,305 nets were added around them, and the second had 3. Its detailed route
-was stopped in its 7th iteration at 8,313 violations (about 6 minutes an iteration). k14b, the same at 6 threads, went
-from 40,196 violations to 65 in 51 iterations over 4 hours 10 minutes and was then in guides-tiles iterations of
-about 25 minutes each. k15n, the ECO on f15 without the rip-up (7 threads), routed 10,308 nets and reached 828
-violations after 17 iterations in 52 minutes (k14b: 1,006 in 102), and 119 after 38; eco/eco.tcl now turns the
-rip-up off (runs/f16_setup_margin.rst). k16, the ECO on f16, ran to its end in 142 minutes: 38 markers after 64
-iterations, then two antenna rounds to 6 shorts and 0 antenna nets, with no banned cell left. Its global route had 702
-congested GCells, and the detours that it left put the shape path at -17.413 ns at ss (runs/f18_rebuild.rst). It wrote
-no finish stage, so the ECO's sign-off and own checks are still not measured, and the ECO has not run on f18. Earlier kit-ECO trials (b6, b7, e9p) are in runs/f12_rebuild.rst and runs/f13_clock_detours.rst. The
-CORDIC's slowest stage is still below the rest of the pipeline at placement (run x3). Release 1.0 is not declared,
-because neither level passes.
+Open on the kit-update ECO (sk19 on k19): the sign-off clocks check, 159.2 ps at tt at 26 pins of the u_ct_addr leaf
+whose slew was the frozen design's worst (149.1 ps): the ECO does not touch the clock nets and the kit update adds 12%
+of capacitance on met1 to met3, and neither the frozen leaf nor the ECO leaves room for it; the record check, since
+runs/signoff.csv has no row for satun_wf_eco; and electrical, on its pending row (row C's dout1 load, and 740 slew
+misses at ss, which the ECO repairs on placement estimates only). Every own check of the ECO passes: no banned cell,
+1.68% of instances changed beyond the swaps, outline, macros and pins unchanged, and the clock insertion (3.650 ns),
+skew (0.611 ns), slew (0.440 ns) and SRAM capture (+0.016 ns) at the new RC.
+
+How the ECO got there: its swaps move no cell, since the frozen flow keeps room beside each xor2_1 and xnor2_1
+(runs/f12_rebuild.rst). Its route was the problem: the changed nets, routed alone on the grid that the wires leave,
+found no free track in the west read gap and went round it. k14b stalled in its detailed route
+(runs/f14_clock_first.rst), and k16 on f16 ended on 6 shorts with -17.413 ns at ss on three detoured nets
+(runs/f18_rebuild.rst). Since commit b86fcb4 the changed nets take their guides from a global route of every net:
+k18 on f18 routed its 11,155 nets to 0 markers in 28 iterations, and k19 on f19 its 10,152 in 34. A repair pass that
+b86fcb4 added after the route went wrong in k18 and is taken out (runs/f19_guided_routes.rst).
+
+The CORDIC's slowest stage is still below the rest of the pipeline at placement (run x3). Release 1.0 is not
+declared, because neither level passes.
