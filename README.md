@@ -74,7 +74,7 @@ kit-update ECO to build/flow/handoff_eco, extracted at the kit update's rules. N
 | pin table | pins.rst |
 
 doc/integration.rst says how chip integration places, powers and times the block, and which database to take
-before and after the kit update. Its figures are from f19, s19 and f19's hand-off views (the command of `make handoff` on f19's build folder).
+before and after the kit update. Its figures are from f19, s19 and f19's hand-off views (the command of `make handoff` on f19's build folder), and its ECO clock arrivals from k19's (the command of `make handoff_eco`).
 
 ## Tools
 
