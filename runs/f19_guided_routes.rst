@@ -1,6 +1,6 @@
-=======================================================
-f19 and k18: changed nets routed on a whole-design route
-=======================================================
+==============================================================
+f19, k18 and k19: changed nets routed on a whole-design route
+==============================================================
 
 Both ECO rounds, the frozen flow's (route_eco) and the kit update's
 (eco/eco.tcl), destroy the wires of the nets that they change and route only
@@ -10,7 +10,7 @@ changed nets' own old wires, which had held their room, were gone. Where the
 wires are dense that grid has no free horizontal track at all, and the
 changed nets went round:
 
-- k16 (kit ECO on f16): 702 congested GCells, nearly all with capacity 0, in
+- k16 (kit ECO on f16): 702 congested GCells, 575 of them with capacity 0, in
   the address generator and the west read gap. u_ct_addr._2241_, 176 um
   between its two pins, came back 2,487 um long; three such nets on the shape
   path carried 0.56 to 0.66 pF, and setup at ss fell to -17.413 ns.
