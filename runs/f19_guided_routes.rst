@@ -284,9 +284,10 @@ was made without --record); electrical open.
      - clean, clean, 0, 0
      - clean, clean, 0, 0
 
-The clocks miss is the leaf of u_ct_addr whose clock pin slew at tt was the
-frozen design's worst (149.1 ps, 0.9 ps under the limit): the ECO does not
-touch the clock nets, and the kit update's 12% more capacitance on met1 to
-met3 takes 26 of its pins over 150 ps. The frozen design leaves the leaf
+The clocks miss is the leaf clk_tree_read_gap_west_011b24317 (26 registers
+of u_ct_addr, among them rd_stride_wrap[5] and [12]), whose clock pin slew at
+tt was the frozen design's worst (149.1 ps, 0.9 ps under the limit): the ECO
+does not touch the clock nets, and the kit update's 12% more capacitance on
+met1 to met3 takes all 26 of its pins over 150 ps. The frozen design leaves the leaf
 level no room for the kit update here; either its leaf or the ECO's repair
 of it is still to do.
