@@ -14,13 +14,13 @@ BUILD := build/flow
 # Kit update and ECO folders, set here because the sign-off rules below name them as prerequisites
 KIT_UPDATE := $(BUILD)/kit_update
 ECO := $(BUILD)/eco
-THREADS := 8
+THREADS := 14
 
 # The detailed route runs at its own thread count: 14 cores took run r5's 20 passes in 77 minutes, and the
-# router gave the same markers pass for pass at 10 and 14 threads (runs r4 and r5). At 8 it leaves room for
-# a second routing run of 7 threads beside it on 15 cores. The count goes into the routing stages' stamps,
-# since a route repeats exactly only at the same count.
-ROUTE_THREADS := 8
+# router gave the same markers pass for pass at 10 and 14 threads (runs r4 and r5). The frozen flow runs
+# alone on 15 cores. The count goes into the routing stages' stamps, since a route repeats exactly only at
+# the same count.
+ROUTE_THREADS := 14
 # The kit-update ECO runs on its own after the frozen design, so its route takes 14 threads: its detailed
 # route of 19,697 nets took 4 h 10 min to 65 violations at 6 threads (run k14b).
 ECO_THREADS := 14

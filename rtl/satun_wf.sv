@@ -454,7 +454,6 @@ module satun_wf #(
   wf_reg_cdc u_reg_cdc (
     .s_axil_aclk     (s_axil_aclk),
     .rst_axil_n      (rst_axil_n),
-    .core_ready_axil (core_ready_axil),
     .load_address    (load_address),
     .load_data       (load_data),
     .access_write    (access_write),

@@ -55,7 +55,6 @@ module wf_axil_slave (
   logic [2:0] state_next;
 
   logic core_ready;
-  logic ready_rst_n;
   logic write_handshake_address;
   logic write_handshake_data;
   logic read_handshake;
@@ -78,10 +77,6 @@ module wf_axil_slave (
     .d     (core_ready_axil),
     .q     (core_ready)
   );
-
-  // The ready registers also clear asynchronously with the core reset, so no handshake is taken in the two
-  // cycles before core_ready follows.
-  assign ready_rst_n = rst_axil_n & core_ready_axil;
 
   assign write_handshake_address = s_axil_awvalid & s_axil_awready;
   assign write_handshake_data    = s_axil_wvalid & s_axil_wready;
@@ -170,9 +165,10 @@ module wf_axil_slave (
     end
   end
 
-  // ready registers
-  always_ff @(posedge s_axil_aclk or negedge ready_rst_n) begin
-    if (!ready_rst_n) begin
+  // Ready registers. The core reset reaches them only through core_ready, at s_axil_aclk edges: a handshake taken
+  // before core_ready falls ends with SLVERR through aborted or wait_abort and never reaches the core.
+  always_ff @(posedge s_axil_aclk or negedge rst_axil_n) begin
+    if (!rst_axil_n) begin
       s_axil_awready <= 1'b0;
       s_axil_wready  <= 1'b0;
       s_axil_arready <= 1'b0;

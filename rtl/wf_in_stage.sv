@@ -4,7 +4,10 @@
 // head of the buffer is checked against the gate, line and pulse counters and
 // offered to the write controller, which pops it when the ordering rules allow.
 // While hunting for a frame start the head is discarded, except a sample with
-// tuser[0], which waits at the head for the restart grant.
+// tuser[0], which waits at the head for the restart grant. Each entry carries
+// CONTROL.ENABLE as it was at the sample's acceptance, and whether ENABLE was 0
+// since the sample before, so a sample's fate never depends on how long it
+// waits in the buffer.
 module wf_in_stage (
   input  logic        clk,
   input  logic        rst_n,
@@ -37,10 +40,17 @@ module wf_in_stage (
   logic [31:0] head_data;
   logic        head_last;
   logic        head_user;
+  logic        head_enable;
+  logic        head_stop;
   logic        tail_valid;
   logic [31:0] tail_data;
   logic        tail_last;
   logic        tail_user;
+  logic        tail_enable;
+  logic        tail_stop;
+
+  logic        enable_dropped;
+  logic        push_stop;
 
   logic        hunting;
   logic        stop_pending;
@@ -73,10 +83,11 @@ module wf_in_stage (
   assign single_gate      = (cfg_gates == 7'd1);
 
   // Frame state
-  // Outside a group, a low enable or an enable that dropped during the group
-  // sends the stage back to hunting, so a rising enable always waits for tuser.
-  assign hunt     = hunting | (first_of_group & (stop_pending | ~cfg_enable));
-  assign in_frame = ~hunt | (head_user & cfg_enable);
+  // A group starts only at a sample taken with ENABLE 1 and no fall before it;
+  // a fall during a group sends the stage back to hunting at the group's end,
+  // so a rising enable always waits for tuser.
+  assign hunt     = hunting | (first_of_group & head_valid & head_stop);
+  assign in_frame = ~hunt | (head_user & head_enable);
 
   // Framing checks on the head
   assign group_last = last_gate & line & last_pulse;
@@ -97,6 +108,7 @@ module wf_in_stage (
 
   // Skid buffer
   assign push            = s_axis_tvalid & s_axis_tready;
+  assign push_stop       = enable_dropped | ~cfg_enable;
   assign head_load       = (pop & (tail_valid | push)) | (~head_valid & push);
   assign tail_load       = push & head_valid & (tail_valid | ~pop);
   assign head_valid_next = (head_valid & ~pop) | tail_valid | push;
@@ -104,13 +116,15 @@ module wf_in_stage (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_valid    <= 1'b0;
-      tail_valid    <= 1'b0;
-      s_axis_tready <= 1'b0;
+      head_valid     <= 1'b0;
+      tail_valid     <= 1'b0;
+      s_axis_tready  <= 1'b0;
+      enable_dropped <= 1'b1;
     end else begin
-      head_valid    <= head_valid_next;
-      tail_valid    <= tail_valid_next;
-      s_axis_tready <= ~(head_valid_next & tail_valid_next);
+      head_valid     <= head_valid_next;
+      tail_valid     <= tail_valid_next;
+      s_axis_tready  <= ~(head_valid_next & tail_valid_next);
+      enable_dropped <= ~push & push_stop;
     end
   end
 
@@ -124,6 +138,25 @@ module wf_in_stage (
       tail_data <= s_axis_tdata;
       tail_last <= s_axis_tlast;
       tail_user <= s_axis_tuser;
+    end
+  end
+
+  // ENABLE at acceptance, cleared with the entries so that no stale tag is read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_enable <= 1'b0;
+      head_stop   <= 1'b1;
+      tail_enable <= 1'b0;
+      tail_stop   <= 1'b1;
+    end else begin
+      if (head_load) begin
+        head_enable <= tail_valid ? tail_enable : cfg_enable;
+        head_stop   <= tail_valid ? tail_stop : push_stop;
+      end
+      if (tail_load) begin
+        tail_enable <= cfg_enable;
+        tail_stop   <= push_stop;
+      end
     end
   end
 
@@ -149,14 +182,15 @@ module wf_in_stage (
     end else begin
       framing_error <= error;
 
-      if (hunt) begin
+      // a fall taken by a later sample of the group ends the frame with the group
+      if (error || (wr_issue && group_last)) begin
         stop_pending <= 1'b0;
-      end else if (!cfg_enable) begin
+      end else if (wr_issue && !first_of_group && head_stop) begin
         stop_pending <= 1'b1;
       end
 
       if (error || (wr_issue && group_last)) begin
-        hunting        <= error | stop_pending | ~cfg_enable;
+        hunting        <= error | stop_pending | head_stop;
         gate           <= 7'd0;
         line           <= 1'b0;
         pulse          <= 5'd0;

@@ -6,7 +6,6 @@
 module wf_reg_cdc (
   input  logic        s_axil_aclk,
   input  logic        rst_axil_n,
-  input  logic        core_ready_axil,
   input  logic        load_address,
   input  logic        load_data,
   input  logic        access_write,
@@ -32,7 +31,6 @@ module wf_reg_cdc (
 );
 
   logic        request;
-  logic        request_rst_n;
   logic        request_seen;
   logic        acknowledge;
   logic        acknowledge_seen;
@@ -58,11 +56,10 @@ module wf_reg_cdc (
     end
   end
 
-  // request level
-  assign request_rst_n = rst_axil_n & core_ready_axil;
-
-  always_ff @(posedge s_axil_aclk or negedge request_rst_n) begin
-    if (!request_rst_n) begin
+  // Request level. A core reset clears it through the slave's request_clear, at an s_axil_aclk edge, within three
+  // cycles of rst_n falling and so before the core leaves reset.
+  always_ff @(posedge s_axil_aclk or negedge rst_axil_n) begin
+    if (!rst_axil_n) begin
       request <= 1'b0;
     end else if (request_set) begin
       request <= 1'b1;

@@ -363,8 +363,27 @@ module satun_wf_tb;
   int          axil_latency_max = 0;
   real         wr_aw_ns, wr_w_ns, rd_ar_ns;
 
+  // The master takes the ready signals through an input delay: with axil_input_ns above 0 it sees each ready as it
+  // stood that long before the edge, as a master with a longer path from the pin to its flop does.
+  real  axil_input_ns = 0.0;
+  logic awready_early, wready_early, arready_early;
+  logic awready_in, wready_in, arready_in;
+  int   core_reset_edges = 0;
+
+  always @(negedge s_axil_aclk) begin : axil_input_delay
+    if (axil_input_ns > 0.0) begin
+      #(axil_period_ns / 2.0 - axil_input_ns);
+      awready_early = s_axil_awready;
+      wready_early = s_axil_wready;
+      arready_early = s_axil_arready;
+    end
+  end
+
   // handshakes are sampled on the rising edge and consumed on the falling edge
   always @(posedge s_axil_aclk) begin : axil_sampler
+    awready_in = axil_input_ns > 0.0 ? awready_early : s_axil_awready;
+    wready_in = axil_input_ns > 0.0 ? wready_early : s_axil_wready;
+    arready_in = axil_input_ns > 0.0 ? arready_early : s_axil_arready;
     if (!reset_applied) begin
       b_hold = 1'b0;
       r_hold = 1'b0;
@@ -375,9 +394,10 @@ module satun_wf_tb;
       b_hold = 1'b0;
       r_hold = 1'b0;
     end else begin
-      if (!rst_n && (s_axil_awready || s_axil_wready || s_axil_arready))
-        fail($sformatf("register bus ready while rst_n is asserted: awready %0d wready %0d arready %0d",
-                       s_axil_awready, s_axil_wready, s_axil_arready));
+      // the readies see rst_n through a two-flop synchronizer, so they may stand at the first three edges
+      if (!rst_n && core_reset_edges >= 3 && (s_axil_awready || s_axil_wready || s_axil_arready))
+        fail($sformatf("register bus ready %0d edges after rst_n was asserted: awready %0d wready %0d arready %0d",
+                       core_reset_edges, s_axil_awready, s_axil_wready, s_axil_arready));
       if (s_axil_bvalid && wr_state != 2) fail("bvalid without an accepted write");
       if (s_axil_rvalid && rd_state != 2) fail("rvalid without an accepted read");
       if (b_hold && (!s_axil_bvalid || s_axil_bresp != b_held)) fail("write response changed before bready");
@@ -387,13 +407,13 @@ module satun_wf_tb;
       r_hold = s_axil_rvalid && !s_axil_rready;
       r_held = {s_axil_rresp, s_axil_rdata};
 
-      if (s_axil_awvalid && s_axil_awready) aw_seen = 1'b1;
-      if (s_axil_wvalid && s_axil_wready) w_seen = 1'b1;
-      if (s_axil_awvalid && s_axil_awready) begin
+      if (s_axil_awvalid && awready_in) aw_seen = 1'b1;
+      if (s_axil_wvalid && wready_in) w_seen = 1'b1;
+      if (s_axil_awvalid && awready_in) begin
         wr_aw_edge = axil_cycle;
         wr_aw_ns = $realtime;
       end
-      if (s_axil_wvalid && s_axil_wready) begin
+      if (s_axil_wvalid && wready_in) begin
         wr_w_edge = axil_cycle;
         wr_w_ns = $realtime;
       end
@@ -405,7 +425,7 @@ module satun_wf_tb;
         b_seen = 1'b1;
         b_resp_seen = s_axil_bresp;
       end
-      if (s_axil_arvalid && s_axil_arready) begin
+      if (s_axil_arvalid && arready_in) begin
         ar_seen = 1'b1;
         rd_ar_edge = axil_cycle;
         rd_ar_ns = $realtime;
@@ -420,6 +440,7 @@ module satun_wf_tb;
         r_data_seen = s_axil_rdata;
       end
     end
+    core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
   end
 
   function automatic int later(input int a, input int b);
@@ -1161,6 +1182,9 @@ module satun_wf_tb;
     start_stream(1);
     run_case("config_n9_g2", 8000);
     check_reg(STATUS, 32'h0, "STATUS after the next frame", 32'h6);
+    write_reg(CONTROL, 32'h0, OKAY, "clearing ENABLE");
+    wait_idle("config_n9_g2");
+    test_enable_fall();
     $display("register bus: longest access %0d s_axil_aclk cycles", axil_latency_max);
   endtask
 
@@ -1388,6 +1412,7 @@ module satun_wf_tb;
       end
     for (int t = 0; t < 12; t++)
       bus_trial(below(random_main, 3), below(random_main, 2), below(random_main, 26));
+    test_reset_ready();
     $display("rst_n cutting a write: %0d taken after release, %0d answered OKAY before, %0d cut with SLVERR",
              outcomes[0], outcomes[1], outcomes[2]);
     $display("s_axil_aresetn losing a write: %0d took effect, %0d did not", outcomes[3], outcomes[4]);
@@ -1395,6 +1420,116 @@ module satun_wf_tb;
              outcomes[5], outcomes[6], outcomes[7]);
     full_frame(1'b0, "frame after the register bus resets");
     $display("register bus: longest access %0d s_axil_aclk cycles", axil_latency_max);
+  endtask
+
+  // rst_n falls 3 ns before the edge after a ready rose; a master with a longer input path counts the access as
+  // taken, and it must still get its response, SLVERR since the core was reset
+  task automatic reset_ready_trial(input bit is_write, input real before_ns);
+    string what;
+    string readies;
+    logic [31:0] value;
+    readies = is_write ? "awready and wready" : "arready";
+    what = $sformatf("rst_n %.1f ns before the edge after %s rose", before_ns, readies);
+    value = xorshift(random_main);
+    write_reg(THRESHOLD, value, OKAY, what);
+    axil_input_ns = before_ns + 0.5;
+    if (is_write) post_write(THRESHOLD, ~value);
+    else post_read(THRESHOLD);
+    do begin
+      @(posedge s_axil_aclk);
+      #0.1;
+    end while (is_write ? !(s_axil_awready && s_axil_wready) : !s_axil_arready);
+    #(axil_period_ns - 0.1 - before_ns);
+    apply_reset(1'b1, 1'b0);
+    if (is_write) begin
+      finish_write(what);
+      if (wr_resp != SLVERR) fail($sformatf("%s: the write answered %b, expected SLVERR", what, wr_resp));
+    end else begin
+      finish_read(what);
+      if (rd_resp != SLVERR) fail($sformatf("%s: the read answered %b, expected SLVERR", what, rd_resp));
+    end
+    axil_input_ns = 0.0;
+    check_reg(THRESHOLD, 32'hffffffff, {what, ": THRESHOLD 1 after release"});
+    write_reg(THRESHOLD, value, OKAY, {what, ": a write after release"});
+    check_reg(THRESHOLD, value, {what, ": a read after release"});
+  endtask
+
+  task automatic test_reset_ready();
+    for (int i = 0; i < 4; i++) begin
+      reset_ready_trial(1'b0, i == 0 ? 1.0 : i == 1 ? 3.0 : i == 2 ? 6.0 : 12.0);
+      reset_ready_trial(1'b1, i == 0 ? 1.0 : i == 1 ? 3.0 : i == 2 ? 6.0 : 12.0);
+    end
+  endtask
+
+  // ENABLE falls after the first samples of group 4 were accepted, with m_axis_tready 1 in five cycles so that the
+  // group's first write waits for the reads of group 3: the group leaves in full
+  task automatic enable_fall_case(input int taken);
+    int length;
+    string what;
+    logic [31:0] data;
+    logic [1:0] resp;
+    what = $sformatf("ENABLE falling after %0d samples of group 4", taken);
+    load_case("enable_n11_g1");
+    program_case();
+    length = 2 * case_pulses * case_gates;
+    ready_mode = 2;
+    ready_period = 5;
+    ready_low = 4;
+    ready_from = cycle;
+    start_stream(1, 4 * length + taken);
+    if (taken == 0) exp_end = 4 * length;
+    wait_inputs(4 * length + taken, 8000, what);
+    write_reg(CONTROL, 32'h0, OKAY, what);
+    @(negedge clk);
+    in_stop = case_inputs;
+    wait_inputs(case_inputs, 8000, what);
+    wait_outputs(exp_end, 8000, what);
+    repeat (300) @(negedge clk);
+    ready_mode = 0;
+    repeat (50) @(negedge clk);
+    $display("%s: %0d outputs", what, exp_idx);
+    read_reg(STATUS, data, resp, what);
+    if (resp != OKAY || data[1]) fail($sformatf("%s: STATUS reads %08x (%b)", what, data, resp));
+    wait_idle(what);
+  endtask
+
+  // a frame start inside group 4 waits for the reads of the frame before when ENABLE falls: its group leaves in
+  // full and the group after it is discarded
+  task automatic enable_restart_case();
+    int start;
+    string what;
+    logic [31:0] data;
+    logic [1:0] resp;
+    what = "ENABLE falling while a frame start waits for the restart";
+    load_case("enable_restart_n11_g1");
+    program_case();
+    start = case_aux(80);
+    ready_mode = 2;
+    ready_period = 5;
+    ready_low = 4;
+    ready_from = cycle;
+    start_stream(1, start + 1);
+    wait_inputs(start + 1, 8000, what);
+    write_reg(CONTROL, 32'h0, OKAY, what);
+    @(negedge clk);
+    in_stop = case_inputs;
+    wait_inputs(case_inputs, 8000, what);
+    wait_outputs(case_outputs, 8000, what);
+    repeat (300) @(negedge clk);
+    ready_mode = 0;
+    repeat (50) @(negedge clk);
+    $display("%s: %0d outputs", what, exp_idx);
+    read_reg(STATUS, data, resp, what);
+    if (resp != OKAY || !data[1]) fail($sformatf("%s: STATUS reads %08x, expected FRAMING_ERROR", what, data));
+    write_reg(STATUS, 32'h2, OKAY, "clearing FRAMING_ERROR");
+    wait_idle(what);
+  endtask
+
+  task automatic test_enable_fall();
+    enable_fall_case(1);
+    enable_fall_case(2);
+    enable_fall_case(0);
+    enable_restart_case();
   endtask
 
   // latency from the last sample of an ensemble to its z[0], with the block otherwise empty
@@ -1467,6 +1602,8 @@ module satun_wf_tb;
       "reset_odd":     test_reset_odd();
       "reset_bus":     test_reset_bus();
       "latency":       test_latency();
+      "reset_ready":   test_reset_ready();
+      "enable_fall":   test_enable_fall();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
 

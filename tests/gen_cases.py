@@ -455,11 +455,31 @@ def reset_cases(rng):
                cfg, frame_samples(groups, pulses, gates))
 
 
+# ENABLE falling while the first samples of a group wait in the input buffer
+
+def enable_cases(rng):
+    pulses, gates = 11, 1
+    length = 2 * pulses * gates
+    groups = echo_groups(rng, pulses, gates, 5)
+    cfg = config(pulses, gates, spread_thresholds(groups, pulses))
+    write_case("enable_n11_g1", "N = 11, G = 1, five groups in one frame, ENABLE falls in group 4",
+               cfg, frame_samples(groups, pulses, gates))
+
+    # four groups, three samples of a fifth, then a frame start inside it and one group that ENABLE 0 drops
+    frame = frame_samples(echo_groups(rng, pulses, gates, 5), pulses, gates)
+    restart = frame_samples(echo_groups(rng, pulses, gates, 2), pulses, gates)
+    start = 4 * length + 3
+    kept = frame[:start] + restart[:length]
+    outputs = expected(kept, cfg)
+    write_case("enable_restart_n11_g1", "N = 11, G = 1, a frame start inside group 4 that waits for the restart "
+               "while ENABLE falls", cfg, kept + restart[length:], outputs, aux={80: start})
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     # each family has its own generator, so that editing one leaves the others' files alone
     families = [workload_cases, rate_cases, backpressure_cases, latency_cases, gap_cases,
-                arith_cases, framing_cases, config_cases, reset_cases]
+                arith_cases, framing_cases, config_cases, reset_cases, enable_cases]
     for number, family in enumerate(families):
         family(np.random.default_rng([20261223, number]))
 
