@@ -114,8 +114,11 @@ it. A second reading of the plan added the cases S1 to S5.
      - minor
      - SHAPE, THRESHOLD and BASIS accept writes only with ENABLE at 0 and
        the live STATUS.IDLE at 1. Any other write returns SLVERR and sets
-       CONFIG_ERROR. Clearing ENABLE finishes the current group.
-     - Bench run of register writes with ensembles in flight.
+       CONFIG_ERROR. Clearing ENABLE finishes a group whose first sample
+       was accepted before it.
+     - Bench run of register writes with ensembles in flight, and of ENABLE
+       falling while a group's first samples or a frame start wait in the
+       input buffer.
    * - S4
      - With a toggle handshake an odd number of accesses leaves the request
        at 1, and rst_n alone replays the last write. With levels, a short
@@ -128,7 +131,9 @@ it. A second reading of the plan added the cases S1 to S5.
        is high. An access cut by rst_n ends with SLVERR. Each reset lasts
        at least 8 cycles of s_axil_aclk.
      - Bench runs of each reset alone and both, in each cycle of a transfer
-       between the clocks.
+       between the clocks, and of rst_n falling just before the edge after a
+       ready rose, with a master that takes the readies through an input
+       delay.
    * - S5
      - The east strip of the first floorplan is 490 x 1440 um and would
        hold about 0.52 mm2 of cells, 74% density, which did not route on

@@ -146,18 +146,24 @@ framing error is any of:
 - s_axis_tlast is 0 on the last gate of a firing,
 - s_axis_tuser[0] is 1 on a sample that is not the first of a group.
 
-The group in which the error falls is abandoned and STATUS.FRAMING_ERROR is
-set. Ensembles whose N samples all arrived before the erroneous sample still
-leave in full, and the rest of the group is dropped. The erroneous sample is
-not stored. In the third
-case the sample that carries s_axis_tuser[0] starts the next frame; in the
-other two the block discards until the next s_axis_tuser[0]. A new frame
-after an error or a restart waits until the earlier complete groups have
-been read, holding s_axis_tready at 0.
+A sample with s_axis_tuser[0] that is not the first of a group is the third
+case, whatever its s_axis_tlast. The group in which the error falls is
+abandoned and STATUS.FRAMING_ERROR is set. It is set once the samples
+accepted before the erroneous one have left the input buffer, which can wait
+for the reads of the group before. Ensembles whose N samples all arrived
+before the erroneous sample still leave in full, and the rest of the group
+is dropped. The erroneous sample is not stored. In the third case the sample
+that carries s_axis_tuser[0] starts the next frame, unless it was accepted
+while CONTROL.ENABLE was 0, in which case it is discarded; in the other two
+the block discards until the next s_axis_tuser[0]. A new frame after an
+error or a restart waits until the earlier complete groups have been read,
+holding s_axis_tready at 0.
 
 s_axis_tready is a register output. It is 0 while rst_n is asserted. While
 CONTROL.ENABLE is 0 and no group is being finished, s_axis_tready is 1 and
-every sample is discarded.
+every sample is discarded. A group is being finished until its last sample
+has been written to the buffer, which can wait for the reads of the group
+before.
 
 Output stream
 =============
@@ -228,14 +234,18 @@ effect.
 
 Writes honor s_axil_wstrb byte by byte. A write to SHAPE, THRESHOLD or
 BASIS is carried out only while CONTROL.ENABLE is 0 and STATUS.IDLE is 1,
-and for SHAPE only if both fields are in range. Otherwise it returns
+and for SHAPE only if both fields are in range after the byte strobes. Otherwise it returns
 SLVERR, leaves the register unchanged and sets STATUS.CONFIG_ERROR.
 STATUS.IDLE is 1 when no group is being written, the buffer holds no
-unread ensemble, and the pipeline and the output buffer are empty.
+unread ensemble, and the pipeline and the output buffer are empty. It rises
+at most 72 − 2N cycles of clk after the last output transfer.
 
 A write to CONTROL takes effect at once. ENABLE rising makes the input
-stage wait for a frame start. ENABLE falling lets the group being written
-finish, and then input is discarded. Ensembles in flight always finish with
+stage wait for a frame start; a group still being finished finishes first.
+ENABLE falling lets a group finish whose first sample was accepted before
+the fall, and then input is discarded. Each sample is judged by ENABLE as
+it was when the sample was accepted, however long it then waits in the
+input buffer. Ensembles in flight always finish with
 the configuration they started with, because the configuration can only
 change when the block is idle.
 
@@ -267,9 +277,15 @@ clocks, the crossing's handshake and the input skid buffer.
      - what it does
    * - rst_n alone
      - Registers return to their reset values, the buffer and the pipeline
-       are emptied, m_axis_tvalid and s_axis_tready fall. An access on the
-       register bus that was in flight ends with SLVERR, and no access is
-       accepted while the core is in reset (the ready signals stay 0). After
+       are emptied, m_axis_tvalid and s_axis_tready fall. An access is in
+       flight from its acceptance, for a write from the acceptance of its
+       address or its data, until its response rises. One in flight ends
+       with SLVERR, or with the core's answer if that reached the register
+       bus before the reset did. The register bus sees rst_n through a
+       two-flop synchronizer at s_axil_aclk edges, so a ready can still be
+       1 at the first three edges after rst_n falls; an access accepted
+       there ends with SLVERR and does not reach the core. From then until
+       release no access is accepted (the ready signals stay 0). After
        release the block discards input until a frame start.
    * - s_axil_aresetn alone
      - The slave returns to idle with every ready and valid at 0. A write in

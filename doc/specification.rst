@@ -541,8 +541,11 @@ The register map is in the interface description. N, G, the thresholds and
 the basis may be written only while CONTROL.ENABLE is 0 and STATUS.IDLE is 1;
 any other write to them is refused with SLVERR and sets
 STATUS.CONFIG_ERROR. Ensembles in flight therefore always see one
-configuration. Clearing ENABLE lets the group being written finish, and the
-block then discards input and drains.
+configuration. Clearing ENABLE lets a group finish whose first sample was
+accepted before, and the block then discards input and drains. Each entry of
+the input stage's skid buffer keeps ENABLE as it was at the sample's
+acceptance, and whether ENABLE was 0 since the sample before, so a sample's
+fate does not depend on how long it waits for the write.
 
 The corner turn keeps two products of the shape in registers,
 group_last_addr (N x 2G - 1) and last_row_start ((N - 1) x 2G). Their
