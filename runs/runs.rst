@@ -800,6 +800,16 @@ Area is standard-cell area after repair, without taps and SRAMs.
      - 0 markers after 34 iterations, 0 antenna nets after one round; DRC and LVS pass in sk19
      - 668,885 (sk19); 3,342 swapped, 0 banned left, 1.68% changed beyond the swaps; slew misses 740 at ss, capacitance 64
      - f19_guided_routes.rst
+   * - f20
+     - cdaf6dd (input stage and register bus mends)
+     - make from synthesis in an empty build folder, 14 threads; route_detail running (835 violations after 11 iterations, 122 min); no route_eco, finish or sign-off yet
+     - +0.605 (route_repair, estimates)
+     - 0.000 (route_repair)
+     - +0.102 (route_repair)
+     - 0
+     - not finished
+     - 64,880 cells at synthesis; slew misses 39 at ss after route_repair (estimates)
+     - f20_rtl_mends.rst
    * - k14b
      - cc91019
      - kit ECO (eco/eco.sh at 62d9f80, 6 threads) on f14's final database; stopped in its detailed route

@@ -14,7 +14,7 @@ again with the changed nets routed on a global route of the whole design (runs/f
 columns stand against the west and east edges, each with a read gap between its lower rows and a write channel
 between its upper rows, and the filter pipeline fills the centre strip (the specification, section Floorplan and
 physical plan). Neither level is signed off. The frozen design's whole sign-off run s19 ends SIGNOFF OPEN: 28 checks
-pass, setup is met at +0.699 ns at ss and hold at +0.095 ns, and electrical is open on its pending row (row C's dout1
+pass, setup is met at +0.699 ns at ss and hold at +0.095 ns, and electrical is open on capacitance and slew (row C's dout1
 load; 76 slew misses at ss, down from 298 in s18, and 2 at tt and at ff, worst 1.059 ns on one detoured net). Every
 own check passes. The kit-update ECO k19 on f19, whose changed nets now take their guides from a global route of
 every net, ran to its finish stage with no router marker and no banned cell (k16 on f16 had ended on 6 shorts and
@@ -22,6 +22,12 @@ every net, ran to its finish stage with no router marker and no banned cell (k16
 +0.211 ns at ss at the new RC, but the sign-off clocks check reads 159.2 ps at tt on one leaf of 26 registers, the
 record check has no row for the ECO, and electrical is open (runs/f19_guided_routes.rst).
 Release 1.0 is not declared.
+
+The RTL at this commit carries two mends made after those runs (commit cdaf6dd, section RTL freeze). Every figure
+of the layout, sign-off and hand-off views below comes from f19 and k19, which were built from the RTL before them,
+so no layout of this RTL is signed off at either level. Its layout, f20, is make's build from synthesis at cdaf6dd
+(runs/f20_rtl_mends.rst); it had not reached its finish stage when this README was written, and the kit-update ECO
+and both sign-offs of it have not been run.
 
 The specification (doc/specification.rst) gives the function, the arithmetic, the schedule and the physical plan.
 The interface description (doc/interface.rst) gives what is seen at the ports and registers, and the design review
@@ -90,16 +96,17 @@ make built from synthesis in a clone of commit 965ba94 at 8 threads (runs/f18_re
 route_eco and finish stages of commit b86fcb4 (7 threads, in a scratch build folder that takes f18's earlier stages).
 s19 is `SIGNOFF_RECORD=1 THREADS=7 flow/signoff.sh` at commit b86fcb4 on that build folder, which wrote
 runs/signoff.csv. The commits between 965ba94 and b86fcb4 change, before the ECO round, only the form of the shape
-assertion, which synthesis ignores, and the four-state check's Icarus flags, so make at this commit runs f19's
-scripts on the same netlist, though its stamps send it back to synthesis; that rebuild was not run. The previous
+assertion, which synthesis ignores, and the four-state check's Icarus flags. Commit cdaf6dd changes the RTL of the
+input stage and the register bus (section RTL freeze) and the Makefile's thread counts, so make at this commit
+builds another netlist and another layout, f20, whose figures are not in this table. The previous
 frozen designs, f18 and f16, and their sign-off runs s18, s16 and s17 are in runs/f18_rebuild.rst,
 runs/f16_setup_margin.rst and runs/s17_shape_paths.rst. The README and records were brought up to date at the commit
 that carries this text. Timing is on parasitics extracted at ss, 1.60 V, 100 C with 5% OCV, hold at every corner.
 The ECO column gives k19, the kit-update ECO on f19 by eco/eco.sh at commit 6e653cb (14 threads, the Makefile's
 ECO_THREADS, in a scratch folder), and its sign-off sk19, `THREADS=14 LEVEL=eco KIT=build/flow/kit_update
 flow/signoff.sh` at commit e5ac40d on a build folder that holds f19 and k19, timed and extracted at the kit update's
-RC. sk19 ran without --record and with a provisional pending row for the ECO's electrical items, renewed since
-in signoff/pending.
+RC. sk19 ran without --record and with a provisional pending row for the ECO's electrical items, since split in
+signoff/pending into one row for each kind and corner.
 
 | target | specification | frozen (f19, s19) | ECO (k19 on f19, sk19) |
 |---|---|---|---|
@@ -142,6 +149,13 @@ reason: setup at ss missed by 0.297 ns in its stages, its corner held every rout
 registers were unproved against the RTL. The outline did not change; the floorplan gained a band of three rows in
 the south margin for row A's capture registers (runs/x2_x3_bands_and_capture.rst).
 
+Two defects were mended after layout (commit cdaf6dd), each with a bench trial that fails before the mend and
+passes after it (runs/f20_rtl_mends.rst). The input stage now judges each sample by CONTROL.ENABLE as it was at
+the sample's acceptance, so a group whose first samples wait in the input buffer when ENABLE falls still leaves
+in full. The register bus's ready registers and the crossing's request take the core reset only through its
+synchronizer, at s_axil_aclk edges, so an access taken as rst_n falls is answered with SLVERR rather than left
+hanging.
+
 ## State
 
 Closed: the specification, reference model, full RTL at size, the self-checking testbench with coverage and
@@ -163,11 +177,12 @@ register file that takes SHAPE at any time. The own clock slew (0.592 ns in s17,
 of banks 1 and 3 ran about 1.4 mm from one buf_16 each, and now have a relay stage; rerouting bank 1's feed on met3
 and met4 in the routed f16 had made it worse (trial t19, runs/s17_shape_paths.rst).
 
-Open on the frozen design, with its row in signoff/pending:
+Open on the frozen design, with a row in signoff/pending for each kind and corner (capacitance and slew at ss, tt
+and ff, in either mode), so that fanout, the port buffers and every other electrical item are judged:
 - Capacitance over 27.56 fF at the 64 dout1 pins of row C, whose north margin has no rows. Four attempts failed:
   north bands (runs x2, x3, f8) overflowed the global route, and row C mirrored (run fc2) routed but put its write
   inputs at the rowless margin, where their antenna diodes could not be placed.
-- Slew over 0.5 ns at 76 pins at ss and 2 at tt and at ff (s19), under the same row. The ECO round repairs on
+- Slew over 0.5 ns at 76 pins at ss and 2 at tt and at ff (s19). The ECO round repairs on
   extracted parasitics and routes the changed nets again. Until commit b86fcb4 it routed them alone on the grid that
   the wires leave, which sent them round the full west read gap, and it took its first pass back (f18: 451 slew and
   load misses against 373; s18: 298 at ss, worst 0.629 ns). It now takes their guides from a global route of every
@@ -182,8 +197,8 @@ and routed the leaf again at 442 um. Its pending row is removed.
 Open on the kit-update ECO (sk19 on k19): the sign-off clocks check, 159.2 ps at tt at 26 pins of the u_ct_addr leaf
 whose slew was the frozen design's worst (149.1 ps): the ECO does not touch the clock nets and the kit update adds 12%
 of capacitance on met1 to met3, and neither the frozen leaf nor the ECO leaves room for it; the record check, since
-runs/signoff.csv has no row for satun_wf_eco; and electrical, on its pending row (row C's dout1 load, and 740 slew
-misses at ss, which the ECO repairs on placement estimates only). Every own check of the ECO passes: no banned cell,
+runs/signoff.csv has no row for satun_wf_eco; and electrical, on its pending rows for capacitance and slew at each
+corner (row C's dout1 load, and 740 slew misses at ss, which the ECO repairs on placement estimates only). Every own check of the ECO passes: no banned cell,
 1.68% of instances changed beyond the swaps, outline, macros and pins unchanged, and the clock insertion (3.650 ns),
 skew (0.611 ns), slew (0.440 ns) and SRAM capture (+0.016 ns) at the new RC.
 
