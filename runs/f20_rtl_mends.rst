@@ -107,7 +107,7 @@ Front checks at cdaf6dd
 items, line coverage 99.47%, branch coverage 98.37%, mutants 28 of 30 and 20
 of 20, the same two survivors (their proofs pass, make formal). xprop and the
 shape assertion's fault run pass. CI (.ci/run in a clean clone, empty HOME)
-passed 8 of 8 at f3bb58a.
+passed 8 of 8 at f3bb58a and at a745f81.
 
 The new layout f20
 ==================
@@ -137,7 +137,7 @@ ROUTE_THREADS 14.
      - +0.605 ns (hold at ff +0.102 ns)
      - +0.561 ns
    * - route_detail
-     - 835 violations after 11 iterations (122 min); not finished at this commit
+     - 425 violations after 16 iterations (196 min); not finished at this commit
      - 0 markers
 
 The clock tree check on the designed tree (estimated parasitics) passed all
@@ -147,6 +147,31 @@ Placement took 19 minutes a stage at 14 threads, against about 11 at 8 in
 f18's build on another machine. The detailed route's
 later iterations ran on one or two cores for about 10 minutes each, since the
 few regions with violations left hold little parallel work.
+
+The violations left sit in the corner that run r3 found hottest, the register
+file's (runs/r3_detailed_route.rst). The report after iteration 15
+(route_detail/reports/drc.rpt-15.rpt) lists 425: 306 shorts, 118 metal spacing
+and 1 cut spacing, nearly all on met1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 100 um square (x, y from)
+     - violations
+   * - 900, 100
+     - 268
+   * - 800, 100
+     - 82
+   * - 900, 0
+     - 36
+   * - 1000, 100
+     - 20
+   * - elsewhere
+     - 19
+
+Of the nets named in them, 321 belong to u_regs and 144 are cfg_basis bits,
+66 u_projector's and 34 u_reconstructor's. After iterations 10 to 15 the count was 835, 609, 517,
+451, 438 and 425.
 
 The route_eco and finish stages, the frozen sign-off, the kit-update ECO on
 f20 and its sign-off have not been run, so no figure of the README's targets

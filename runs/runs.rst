@@ -802,7 +802,7 @@ Area is standard-cell area after repair, without taps and SRAMs.
      - f19_guided_routes.rst
    * - f20
      - cdaf6dd (input stage and register bus mends)
-     - make from synthesis in an empty build folder, 14 threads; route_detail running (835 violations after 11 iterations, 122 min); no route_eco, finish or sign-off yet
+     - make from synthesis in an empty build folder, 14 threads; route_detail running (425 violations after 16 iterations, 196 min, in the register file's corner); no route_eco, finish or sign-off yet
      - +0.605 (route_repair, estimates)
      - 0.000 (route_repair)
      - +0.102 (route_repair)
