@@ -140,6 +140,14 @@ ROUTE_THREADS 14.
      - 425 violations after 16 iterations (196 min); not finished at this commit
      - 0 markers
 
+Synthesis at 36b71ea, the commit before the mends, with the same script
+(flow/synth.tcl, make synth in a scratch folder on this machine) gives 64,637
+cells, against f18's 64,631 for the same RTL. By unit, f20's 243 more are
++125 in u_in_stage, the mend's own logic, and +118 in units whose RTL did not
+change (u_projector +49, u_rotator +37, u_estimator +32, u_regs +9, u_ct_addr
+-6, the two bus units -3 together): ABC maps an unchanged unit somewhat
+differently once the design around it changes.
+
 The clock tree check on the designed tree (estimated parasitics) passed all
 72 checks: clk insertion 3.424 ns, skew 0.558 ns and slew 0.375 ns at ss.
 
