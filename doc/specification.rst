@@ -729,6 +729,18 @@ row C's read data and address enter the centre strip. The buffers that
 timing-driven placement keeps from its trial repairs are removed before
 repair too, since they were placed while those rows were hidden.
 
+The register file's 512 basis-coefficient bits meet in its read multiplexer
+beside the south register-bus pins, and the same nets run on to the
+projector's and the reconstructor's multiplexers. Packed at the density of
+the logic around it, that spot held every late marker of f20's detailed
+route. During global placement the register file's x0 and x1 gates take the
+footprint of their x2 twins, about 1.7 times as wide, and get their own back
+before repair, so the spot holds fewer pins after global placement (14,253
+in run f21 against f20's 18,010) and the router has room for them. Padding
+does not serve, since the global placer ignores it by instance, and a
+partial blockage does not either, since the placer charges it to every
+fence's free area.
+
 ======================  =========  =========  ========  ========
 region                  free       charged    start     placed
 ======================  =========  =========  ========  ========
