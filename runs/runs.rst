@@ -802,7 +802,7 @@ Area is standard-cell area after repair, without taps and SRAMs.
      - f19_guided_routes.rst
    * - f20
      - cdaf6dd (input stage and register bus mends)
-     - make from synthesis in an empty build folder, 14 threads; route_detail running (425 violations after 16 iterations, 196 min, in the register file's corner); no route_eco, finish or sign-off yet
+     - make from synthesis in an empty build folder, 14 threads; route_detail stopped twice (425 violations after 16 iterations in 196 min; run again from route_repair, 360 after 17 iterations in 3 h 49 min), every late marker in the register file's spot; no route_eco, finish or sign-off; replaced by f21
      - +0.605 (route_repair, estimates)
      - 0.000 (route_repair)
      - +0.102 (route_repair)
@@ -810,6 +810,36 @@ Area is standard-cell area after repair, without taps and SRAMs.
      - not finished
      - 64,880 cells at synthesis; slew misses 39 at ss after route_repair (estimates)
      - f20_rtl_mends.rst
+   * - t24
+     - cdaf6dd
+     - f20 with one site of padding on each side of u_regs's gates at each legalization; stopped after 3 iterations of its detailed route
+     - +0.605 (route_repair, estimates)
+     - 0.000 (route_repair)
+     - +0.102 (route_repair)
+     - 0
+     - 36,398 violations after iteration 2 (f20: 36,795), 3,028 markers in the spot (f20: 2,861)
+     - 1,303 cells in the spot's box against 1,297; not taken
+     - f21_register_file_spot.rst
+   * - t25
+     - cdaf6dd
+     - f20 with a partial placement blockage over the register file's spot during global placement (maximum density 70%, then 80%); the placement diverged
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - capture fences' target density below zero (GPL-0307, GPL-0305); not taken
+     - f21_register_file_spot.rst
+   * - f21
+     - cdaf6dd RTL, flow with the register file's gates inflated during global placement
+     - make from place_global on f20's synthesis, floorplan and grid, 14 threads; route_detail running (1,527 violations after iteration 4, against f20's 5,619)
+     - +0.036 (route_repair, estimates; scan_mode recovery path, +0.537 beyond it)
+     - 0.000 (route_repair)
+     - +0.100 (route_repair)
+     - 0
+     - not finished
+     - route_global 3,546,531 um (f20 3,618,787); slew misses 11 at ss after route_repair (estimates)
+     - f21_register_file_spot.rst
    * - k14b
      - cc91019
      - kit ECO (eco/eco.sh at 62d9f80, 6 threads) on f14's final database; stopped in its detailed route

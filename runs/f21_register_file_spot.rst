@@ -1,0 +1,109 @@
+===================================================
+f21: room for the register file's read multiplexer
+===================================================
+
+f20's detailed route (runs/f20_rtl_mends.rst) had 425 markers after 16
+iterations, every one of them in x 835 to 1013 um, y 80 to 190 um, and each
+later iteration took about 10 minutes on one or two cores. The frozen flow
+then no longer fits one session on this machine, and a stage that is stopped
+saves nothing. This record covers what was tried on that spot and the
+detailed route of f20 run again from its route_repair database.
+
+The spot
+========
+
+On f20's route_repair database, 25 um squares in the spot hold 50 to 75% of
+their area in cells, as the centre strip does around it (69.5% on average),
+but 340 to 480 pins against about 300. Of the 1,297 cells in x 840 to 1010,
+y 80 to 170, 328 are nand2_1 and 186 nor2_1. Most belong to u_regs: the
+register bus's read multiplexer over the 512 basis-coefficient bits, beside
+the south register-bus pins, with the coefficient nets that also run to the
+projector's and the reconstructor's multiplexers. Run r4 found the same spot
+(runs/r4_hotspots.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - result
+   * - t24
+     - one site of padding on each side of u_regs's 2,751 gates, set before
+       each legalization (place_detail, cts, route_repair)
+     - the placer ignores padding by instance and the legalizer used the
+       spot's free sites: 1,303 cells in the same box after the tree against
+       1,297, total displacement 197,301 um against 194,459; cts setup
+       +0.573 ns and the clock tree check's figures unchanged; route_global
+       0 overflow, 3,640,798 um; detailed route 62,940, 43,083 and 36,398
+       violations after iterations 0 to 2 against f20's 62,042, 43,374 and
+       36,795, with 3,028 markers in the spot in the report after iteration 2
+       against 2,861. Stopped there, not taken.
+   * - t25
+     - a partial placement blockage over x 820 to 1040, y 20 to 210 during
+       global placement, at a maximum density of 70%, then 80%
+     - the global placer counts the blockage into every fence's free area:
+       the capture fences' target density fell from 0.65 to -0.15 (70%) and
+       to -0.99 and -0.69 (80%), and the placement diverged (GPL-0307 twice,
+       GPL-0305). Not taken.
+   * - f21
+     - u_regs's 2,579 x0 and x1 gates take their x2 twin's footprint (about
+       1.7 times as wide) during global placement and their own after
+     - see below
+
+f21
+===
+
+`make finish kit_update` with place_global.tcl's inflation, 14 threads, in
+a build folder whose synthesis, floorplan and power grid are f20's (the same
+inputs). It was judged at global placement and by the detailed route's first
+iterations against f20's route_detail, run again from f20's route_repair
+database in the same hours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - f21
+     - f20
+   * - place_global
+     - 1,106 s; 2,579 gates inflated; worst slack +0.26 ns (estimate)
+     - 1,129 s; +0.81 ns
+   * - spot x 825 to 1025, y 75 to 200 after place_global
+     - 58% of the area in cells, 14,253 pins
+     - 60%, 18,010 pins
+   * - cts: setup at ss after repair, hold at ff (estimates)
+     - +0.461 ns, +0.101 ns
+     - +0.573 ns, +0.100 ns
+   * - clock tree check (estimates)
+     - 72 of 72; clk insertion 3.424 ns, skew 0.539 ns at ss
+     - 72 of 72; 3.424 ns, 0.558 ns
+   * - route_global
+     - 0 overflow, 3,546,531 um
+     - 0 overflow, 3,618,787 um
+   * - route_repair: setup at ss, hold at ff (estimates)
+     - +0.036 ns, +0.100 ns; 11 slew misses
+     - +0.605 ns, +0.102 ns; 39 slew misses
+   * - route_detail: violations after iterations 0 to 4
+     - 59,112, 36,905, 30,721, 8,258, 1,527
+     - 62,042, 43,374, 36,795, 13,313, 5,619
+   * - markers in the spot (x 800 to 1050, y 40 to 220) in the reports after iterations 1 to 4
+     - 1,228, 990, 796, 226
+     - 3,008, 3,287, 4,692, 3,797
+
+f20's second detailed route repeated the first one's counts within a few markers (835, 609,
+516, 451, 438 and 425 after iterations 10 to 15), reached 360 after
+iteration 16 and was stopped after 3 h 49 min, once f21 had shown the
+difference above.
+
+route_repair's worst five endpoints on f21 (+0.036 to +0.056 ns) are one
+path: the scan_mode input through the reset bypass and the core reset tree
+to RESET_B of u_regs.basis flops, a recovery check that the flow's SDC times
+because it leaves scan_mode free, and which sign-off's modes hold constant
+(scan_mode 0 in func, 1 in shift). The reset tree reaches the register file's
+flops farther out once its gates spread. The next endpoint is
+u_cordic_vec.y_fold[1] at +0.537 ns (f20: +0.605 ns, the CORDIC as well).
+Whether the route_eco stage spends repair on that path is seen only when it
+runs.
+
+f21's detailed route was still running when this record was written. Its
+later stages, the sign-offs and the kit-update ECO are not run.

@@ -25,9 +25,13 @@ Release 1.0 is not declared.
 
 The RTL at this commit carries two mends made after those runs (commit cdaf6dd, section RTL freeze). Every figure
 of the layout, sign-off and hand-off views below comes from f19 and k19, which were built from the RTL before them,
-so no layout of this RTL is signed off at either level. Its layout, f20, is make's build from synthesis at cdaf6dd
-(runs/f20_rtl_mends.rst); it had not reached its finish stage when this README was written, and the kit-update ECO
-and both sign-offs of it have not been run.
+so no layout of this RTL is signed off at either level. Its first layout, f20 (runs/f20_rtl_mends.rst), did not
+finish its detailed route: every late marker lay in the register file's read multiplexer, which the placer packs
+beside the south register-bus pins. Global placement now gives the register file's x0 and x1 gates their x2 twin's
+footprint and restores them after (flow/satun_wf/place_global.tcl), and make's layout with it, f21, had 1,527
+violations after four iterations against f20's 5,619 (runs/f21_register_file_spot.rst). f21 had not finished its
+detailed route when this README was written; its later stages, the kit-update ECO and both sign-offs of it have
+not been run.
 
 The specification (doc/specification.rst) gives the function, the arithmetic, the schedule and the physical plan.
 The interface description (doc/interface.rst) gives what is seen at the ports and registers, and the design review
@@ -97,8 +101,9 @@ route_eco and finish stages of commit b86fcb4 (7 threads, in a scratch build fol
 s19 is `SIGNOFF_RECORD=1 THREADS=7 flow/signoff.sh` at commit b86fcb4 on that build folder, which wrote
 runs/signoff.csv. The commits between 965ba94 and b86fcb4 change, before the ECO round, only the form of the shape
 assertion, which synthesis ignores, and the four-state check's Icarus flags. Commit cdaf6dd changes the RTL of the
-input stage and the register bus (section RTL freeze) and the Makefile's thread counts, so make at this commit
-builds another netlist and another layout, f20, whose figures are not in this table. The previous
+input stage and the register bus (section RTL freeze) and the Makefile's thread counts, and a later commit the
+global placement of the register file's gates, so make at this commit builds another netlist and another layout,
+f21, whose figures are not in this table. The previous
 frozen designs, f18 and f16, and their sign-off runs s18, s16 and s17 are in runs/f18_rebuild.rst,
 runs/f16_setup_margin.rst and runs/s17_shape_paths.rst. The README and records were brought up to date at the commit
 that carries this text. Timing is on parasitics extracted at ss, 1.60 V, 100 C with 5% OCV, hold at every corner.
