@@ -89,6 +89,18 @@ database in the same hours.
    * - markers in the spot (x 800 to 1050, y 40 to 220) in the reports after iterations 1 to 4
      - 1,228, 990, 796, 226
      - 3,008, 3,287, 4,692, 3,797
+   * - route_detail: later iterations
+     - 568, 264, 176, 112, 36, 5 and 0 after iterations 5 to 11
+     - 425 after 15, 360 after 16; stopped
+   * - route_detail: antenna rounds
+     - 236 antenna nets after the route, then 10, 1 and 0; 0 markers after each round
+     - not reached
+   * - route_detail: stage time
+     - 5,366 s (89 min)
+     - over 3 h 49 min, not finished
+   * - route_detail: setup at ss, hold at ff on the stage's own extraction
+     - +0.014 ns, +0.099 ns
+     - not reached
 
 f20's second detailed route repeated the first one's counts within a few markers (835, 609,
 516, 451, 438 and 425 after iterations 10 to 15), reached 360 after
@@ -102,8 +114,14 @@ because it leaves scan_mode free, and which sign-off's modes hold constant
 (scan_mode 0 in func, 1 in shift). The reset tree reaches the register file's
 flops farther out once its gates spread. The next endpoint is
 u_cordic_vec.y_fold[1] at +0.537 ns (f20: +0.605 ns, the CORDIC as well).
-Whether the route_eco stage spends repair on that path is seen only when it
-runs.
+On route_detail's extraction the same path is the worst at ss (+0.014 to
++0.040 ns at five basis flops); beyond it come s_axil_rdata at +0.699 ns
+(s_axil_aclk) and u_estimator.square_b at +1.114 ns. Whether the route_eco
+stage spends repair on that path is seen only when it has run.
 
-f21's detailed route was still running when this record was written. Its
-later stages, the sign-offs and the kit-update ECO are not run.
+route_detail's placement check with the paddings ended in DPL-0033, a
+warning by design (the stage fails only on the rows' own rules, as its
+script says). route_eco started on f21's route_detail database and was still
+running at this commit; a stopped stage keeps nothing, so it starts again
+from route_detail's database. finish, the sign-offs and the kit-update ECO
+of f21 are not run.

@@ -832,12 +832,12 @@ Area is standard-cell area after repair, without taps and SRAMs.
      - f21_register_file_spot.rst
    * - f21
      - cdaf6dd RTL, flow with the register file's gates inflated during global placement
-     - make from place_global on f20's synthesis, floorplan and grid, 14 threads; route_detail running (1,527 violations after iteration 4, against f20's 5,619)
-     - +0.036 (route_repair, estimates; scan_mode recovery path, +0.537 beyond it)
-     - 0.000 (route_repair)
-     - +0.100 (route_repair)
+     - make from place_global on f20's synthesis, floorplan and grid, 14 threads; route_detail in 89 min (1,527 violations after iteration 4 against f20's 5,619, 0 after 11, antenna nets 236, 10, 1, 0); route_eco running, no finish or sign-off
+     - +0.014 (route_detail's extraction; scan_mode recovery path, +0.699 beyond it)
+     - 0.000 (route_detail)
+     - +0.099 (route_detail)
      - 0
-     - not finished
+     - 0 markers, 0 antenna nets (route_detail)
      - route_global 3,546,531 um (f20 3,618,787); slew misses 11 at ss after route_repair (estimates)
      - f21_register_file_spot.rst
    * - k14b

@@ -29,9 +29,9 @@ so no layout of this RTL is signed off at either level. Its first layout, f20 (r
 finish its detailed route: every late marker lay in the register file's read multiplexer, which the placer packs
 beside the south register-bus pins. Global placement now gives the register file's x0 and x1 gates their x2 twin's
 footprint and restores them after (flow/satun_wf/place_global.tcl), and make's layout with it, f21, had 1,527
-violations after four iterations against f20's 5,619 (runs/f21_register_file_spot.rst). f21 had not finished its
-detailed route when this README was written; its later stages, the kit-update ECO and both sign-offs of it have
-not been run.
+violations after four iterations against f20's 5,619 and none after eleven; its route_detail stage ended with no
+marker and no antenna net in 89 minutes (runs/f21_register_file_spot.rst). f21's ECO round (route_eco) was running
+at this commit; its finish stage, the kit-update ECO and both sign-offs of it have not been run.
 
 The specification (doc/specification.rst) gives the function, the arithmetic, the schedule and the physical plan.
 The interface description (doc/interface.rst) gives what is seen at the ports and registers, and the design review
