@@ -119,6 +119,12 @@ On route_detail's extraction the same path is the worst at ss (+0.014 to
 (s_axil_aclk) and u_estimator.square_b at +1.114 ns. Whether the route_eco
 stage spends repair on that path is seen only when it has run.
 
+The clock tree check on route_detail's database (flow/checks/clock_tree.sh
+with extraction, every corner and mode, 2 threads) passed all 72 checks: clk
+insertion 3.500 ns, skew 0.560 ns and slew 0.393 ns at ss, least SRAM
+capture margin +0.040 ns at ff (bank 5). f18's, for comparison: 3.507 ns,
+0.604 ns, 0.398 ns and +0.021 ns.
+
 route_detail's placement check with the paddings ended in DPL-0033, a
 warning by design (the stage fails only on the rows' own rules, as its
 script says). route_eco started on f21's route_detail database and was still
