@@ -789,6 +789,20 @@ proc eco_read_figures {stage label} {
 # at ss from -0.573 to -8.608 ns and the slew misses from 284 to 403, the second pass and the detour
 # step brought them to -4.096 ns and 237, and the round ended worse than the detailed route it started
 # from (runs/f15_global_repair.rst).
+# A step that meets a setup or hold check missed before it is kept even with a few more slew and load
+# misses, since a missed slack fails sign-off outright: on f21 the first pass took the scan_mode
+# recovery path at ss from -0.156 to +0.544 ns and the misses from 191 to 194, and was given back
+# (runs/f21_register_file_spot.rst).
+proc eco_missed_checks {figures} {
+  set count 0
+  foreach check {setup hold} {
+    if {[dict get $figures $check] < 0} {
+      incr count
+    }
+  }
+  return $count
+}
+
 proc eco_kept {before after markers} {
   if {$markers > 0} {
     return 0
@@ -799,6 +813,9 @@ proc eco_kept {before after markers} {
     if {$new < 0 && $new < $old} {
       return 0
     }
+  }
+  if {[eco_missed_checks $after] < [eco_missed_checks $before]} {
+    return 1
   }
   return [expr {[dict get $after misses] <= [dict get $before misses]}]
 }
