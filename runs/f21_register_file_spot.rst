@@ -109,9 +109,9 @@ difference above.
 
 route_repair's worst five endpoints on f21 (+0.036 to +0.056 ns) are one
 path: the scan_mode input through the reset bypass and the core reset tree
-to RESET_B of u_regs.basis flops, a recovery check that the flow's SDC times
-because it leaves scan_mode free, and which sign-off's modes hold constant
-(scan_mode 0 in func, 1 in shift). The reset tree reaches the register file's
+to RESET_B of u_regs.basis flops, a recovery check that both the flow's SDC
+and sign-off's functional mode time, since scan_mode has the scan ports'
+input budget (s21a below). The reset tree reaches the register file's
 flops farther out once its gates spread. The next endpoint is
 u_cordic_vec.y_fold[1] at +0.537 ns (f20: +0.605 ns, the CORDIC as well).
 On route_detail's extraction the same path is the worst at ss (+0.014 to
@@ -127,7 +127,86 @@ capture margin +0.040 ns at ff (bank 5). f18's, for comparison: 3.507 ns,
 
 route_detail's placement check with the paddings ended in DPL-0033, a
 warning by design (the stage fails only on the rows' own rules, as its
-script says). route_eco started on f21's route_detail database and was still
-running at this commit; a stopped stage keeps nothing, so it starts again
-from route_detail's database. finish, the sign-offs and the kit-update ECO
-of f21 are not run.
+script says).
+
+route_eco and finish
+====================
+
+`make finish kit_update` again at commit 54e9e04 (the same flow), 14
+threads, in the build folder above: route_eco started from route_detail's
+database (its earlier start had been stopped and kept nothing) and ran in
+44 minutes; finish took 61 s and its GDS check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - route_eco, on extraction at sign-off's rules
+     - f21
+   * - state0: setup at ss, hold at ff
+     - -0.156 ns (the scan_mode recovery path above, at five u_regs.basis
+       flops), +0.097 ns
+   * - state0: slew and load misses
+     - 127 (worst 0.65 ns at wire25633/A) and 64 (row C dout1)
+   * - pass 1: repair
+     - 40 drivers upsized for slew, 14 buffers added, 363 cells resized;
+       the scan_mode path to +0.536 ns by one resize
+   * - pass 1: routes
+     - global route of every net: 23 congested GCells, 7 of 1,286 nets
+       detoured; detailed route 7,447 violations at iteration 0, 0 after
+       iteration 13; 12 antenna nets, 0 after one round of 179 diodes
+   * - pass 1: after it
+     - setup +0.544 ns, hold +0.097 ns, 128 slew and 66 load misses
+   * - pass 1: judged
+     - not kept (194 misses against 191); the database before it is taken
+       back, so pass 2 does not run
+   * - detour step
+     - 0 nets detoured after the passes
+   * - end
+     - setup -0.156 ns at ss on the flow's SDC, hold +0.097 ns at ff; 127
+       slew and 64 load misses; 0 router markers
+
+The stage judges a pass by its slew and load misses first, and pass 1 added
+three; its +0.70 ns on the scan_mode path did not count there, so the end
+state kept that path at -0.156 ns.
+
+Sign-off s21a on that state
+===========================
+
+`SIGNOFF_RECORD=1 THREADS=2 flow/signoff.sh` at 54e9e04 on the finish
+stage above, beside the kit-update ECO: SIGNOFF FAIL in 62 minutes, 27
+checks passed, slack failed, electrical open. Every own check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - s21a
+   * - recovery at ss, func
+     - -0.151 ns, scan_mode to u_regs.basis[149] RESET_B; 9 of 1,019
+       endpoints miss: failed
+   * - setup at ss, func and shift
+     - +0.541 ns (scan_en to u_axil_slave.s_axil_rdata[7] SCE), +3.949 ns
+   * - hold at ff, func and shift
+     - +0.104 ns, +0.085 ns (removal +0.097 ns)
+   * - slew over 0.5 ns
+     - 127 pins at ss, worst 0.649 ns at wire25633/A; none at tt or ff
+   * - capacitance over the limit
+     - 64 (row C dout1), worst 113.2 fF at ss
+   * - sign-off clocks check, clock pin slew at tt
+     - 133.2 ps (limit 150)
+   * - own clock checks at ss: insertion, skew, slew; SRAM capture (ff)
+     - 3.500, 0.560, 0.393 ns; +0.040 ns
+   * - IR drop VDD, VSS; power
+     - 7.72, 7.11 mV; 117.86 mW
+   * - cell area; cells at synthesis
+     - 637,071 um2; 64,874
+
+Sign-off's functional mode does time scan_mode: it is an input with the
+scan ports' budget, and its path through the reset bypass reaches the
+register file's reset pins. The flow's SDC sees the same path (-0.156 ns at
+route_eco). route_eco's first pass had met it and was given back for three more slew
+and load misses. route_eco now keeps a pass that meets a missed setup or
+hold check (commit 9b16901), and runs again from route_detail's
+database. The kit-update ECO k21a, started on this state beside s21a, was
+stopped in its detailed route (111 violations after iteration 15), since
+its start database is replaced.
