@@ -210,3 +210,38 @@ hold check (commit 9b16901), and runs again from route_detail's
 database. The kit-update ECO k21a, started on this state beside s21a, was
 stopped in its detailed route (111 violations after iteration 15), since
 its start database is replaced.
+
+route_eco again, and finish
+===========================
+
+`make finish` at 9b16901, 14 threads, in the same build folder: route_eco
+from route_detail's database in 87 minutes, finish in 45 s with its GDS
+check passed. Pass 1 repeated the first run's figures exactly and was now
+kept; pass 2 and the detour step ran after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup at ss, hold at ff
+     - slew and load misses
+     - route
+   * - state0 (route_detail)
+     - -0.156 ns, +0.097 ns
+     - 127 and 64
+     -
+   * - pass 1: 40 drivers upsized, 14 buffers added, 363 cells resized; kept
+     - +0.544 ns, +0.097 ns
+     - 128 and 66
+     - 1,286 nets; 0 markers after iteration 13; 12 antenna nets, 179 diodes
+   * - pass 2: 21 drivers upsized, 1 buffer added, 83 cells resized; kept
+     - +0.555 ns, +0.097 ns
+     - 64 and 65
+     - 302 nets; 0 markers after iteration 11; 3 antenna nets, 9 diodes
+   * - detour step: 1 net; kept
+     - +0.561 ns, +0.097 ns
+     - 58 and 65
+     - 0 markers, 0 antenna nets, no net detoured after it
+
+The figures are the stage's own, on its extraction at sign-off's rules, with
+the flow's SDC.
