@@ -245,3 +245,101 @@ kept; pass 2 and the detour step ran after it.
 
 The figures are the stage's own, on its extraction at sign-off's rules, with
 the flow's SDC.
+
+Sign-off s21
+============
+
+`SIGNOFF_RECORD=1 THREADS=2 flow/signoff.sh` at aef6034 on that finish
+stage, beside the kit-update ECO k21: SIGNOFF FAIL in 61 minutes, 27 checks
+passed, clocks failed, electrical open on its pending rows. Every own check
+passed. It wrote runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - s21 on f21
+     - s21a (first route_eco)
+   * - setup at ss, func and shift
+     - +0.520 ns (scan_en to s_axil_rdata[7] SCE), +3.958 ns
+     - +0.541 ns, +3.949 ns
+   * - recovery at ss, func
+     - +0.532 ns (scan_mode to u_regs.basis[149] RESET_B)
+     - -0.151 ns: failed
+   * - hold at ff, func and shift
+     - +0.104 ns, +0.085 ns
+     - +0.104 ns, +0.085 ns
+   * - sign-off clocks check, clock pin slew at tt
+     - 181.4 ps at 50 of 6,768 pins, u_ct_addr.rd_first: failed
+     - 133.2 ps
+   * - slew over 0.5 ns
+     - 58 pins at ss (worst 1.570 ns at u_ct_addr.next_acc[3] D), 2 at
+       tt, none at ff
+     - 127 at ss (worst 0.649 ns), none at tt or ff
+   * - capacitance over the limit
+     - 65 at ss: row C's 64 dout1 (worst 110.4 fF) and u_ct_addr._3843_/Y
+       (67.3 fF against 63.2); 64 at tt and ff
+     - 64 (row C), worst 113.2 fF
+   * - own clock checks at ss: insertion, skew, slew; SRAM capture (ff)
+     - 3.504, 0.578, 0.391 ns; +0.033 ns (bank 5)
+     - 3.500, 0.560, 0.393 ns; +0.040 ns
+   * - IR drop VDD, VSS; power
+     - 7.75, 7.12 mV; 118.11 mW
+     - 7.72, 7.11 mV; 117.86 mW
+   * - cell area; wire length
+     - 639,646 um2; 2,622,210 um
+     - 637,071 um2; 2,609,910 um
+   * - DRC, LVS, antennas, router markers
+     - clean, clean, 0, 0
+     - clean, clean, 0, 0
+
+Both new misses come from route_eco's legalization, not from its repair. A
+comparison of f21's route_detail and finish databases found 280 cells
+moved; the farthest are resized cells in u_ct_addr, which sits in the
+crowded west read gap: next_acc[3] (sdfrtp_1 to _2) 194.5 um, which leaves
+its nand3_1 driver with 0.07 pF and 1.57 ns of slew, and rd_first (sdfrtp_2
+to _4) 89.7 um east, to the far end of its clock leaf,
+clk_tree_read_gap_west_110a24510 (26 loads from one buf_16), whose slew at
+the moved flop then reads 181.4 ps at tt. The next moves are
+row_length[6], [1] and [2] (136, 127 and 116 um), also on that leaf or its
+neighbour. The stage's "0 moved" counts only cells that kept their size; a
+resized cell that legalization pushed away counts as resized. Its repair
+after each legalization (two steps, max displacement 700 by 300 sites)
+mends timing but not the clock leaf. Not yet run: a resized cell that
+legalization moves more than a few rows goes back to its old size and
+place, so that no flop leaves the spot where its clock leaf was built.
+
+Kit-update ECO k21
+==================
+
+`make eco` at 9b16901 (eco/eco.sh, 14 threads) on f21's final database,
+beside s21: 63 minutes to its finish stage, with its GDS check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kit ECO, on its extraction at the kit update's rules
+     - k21 on f21
+     - k19 on f19
+   * - banned cells before; swaps
+     - 3,337; 2,856 xor2, 460 xnor2, 21 mux2
+     - 3,342; 2,850 xor2, 471 xnor2, 21 mux2
+   * - beyond the swaps (round's count)
+     - 97 added, 1,052 resized
+     - 119 added, 1,019 resized
+   * - global route of every net
+     - 76 congested GCells, 7 of 10,200 changed nets detoured
+     - 146, 5 of 10,152
+   * - detailed route
+     - 21,169 violations at iteration 0, 0 after iteration 14; 12 antenna
+       nets, 0 after one round of 32 diodes
+     - 22,343, 0 after 34; 7 antenna nets, 15 diodes
+   * - setup at ss before, at the end; hold at ff
+     - +0.382, +0.343 ns; +0.099 ns
+     - +0.344, +0.211 ns; +0.108 ns
+   * - slew and capacitance misses at ss: before, after the swaps, at the end
+     - 100 and 65; 2,714 and 65; 746 and 64
+     - 190 and 64; 2,804 and 64; 740 and 64
+   * - banned cells after
+     - 0
+     - 0

@@ -832,13 +832,43 @@ Area is standard-cell area after repair, without taps and SRAMs.
      - f21_register_file_spot.rst
    * - f21
      - cdaf6dd RTL, flow with the register file's gates inflated during global placement
-     - make from place_global on f20's synthesis, floorplan and grid, 14 threads; route_detail in 89 min (1,527 violations after iteration 4 against f20's 5,619, 0 after 11, antenna nets 236, 10, 1, 0); route_eco running, no finish or sign-off
-     - +0.014 (route_detail's extraction; scan_mode recovery path, +0.699 beyond it)
-     - 0.000 (route_detail)
-     - +0.099 (route_detail)
+     - make from place_global on f20's synthesis, floorplan and grid, 14 threads; route_detail in 89 min (1,527 violations after iteration 4 against f20's 5,619, 0 after 11, antenna nets 236, 10, 1, 0); route_eco at 9b16901 in 87 min (both passes and the detour step kept), finish
+     - +0.561 (route_eco's extraction; -0.156 at route_detail, the scan_mode recovery path)
+     - 0.000 (route_eco)
+     - +0.097 (route_eco)
      - 0
-     - 0 markers, 0 antenna nets (route_detail)
-     - route_global 3,546,531 um (f20 3,618,787); slew misses 11 at ss after route_repair (estimates)
+     - 0 markers, 0 antenna nets (route_eco)
+     - route_global 3,546,531 um (f20 3,618,787); slew misses 58 and load misses 65 at ss after route_eco
+     - f21_register_file_spot.rst
+   * - s21a
+     - cdaf6dd
+     - whole sign-off (SIGNOFF_RECORD=1 THREADS=2 flow/signoff.sh at 54e9e04) on f21 with its first route_eco, whose pass 1 was given back; SIGNOFF FAIL (slack: scan_mode recovery at ss; electrical open); every own check met
+     - -0.151 (recovery, scan_mode to u_regs.basis RESET_B); +0.541 setup
+     - -1.085 (9 recovery endpoints)
+     - +0.085 (shift, ff)
+     - n/a
+     - DRC and LVS pass; clocks 133.2 ps at tt
+     - 637,071; slew misses 127 at ss, none at tt or ff; capacitance 64
+     - f21_register_file_spot.rst
+   * - s21
+     - cdaf6dd
+     - whole sign-off (SIGNOFF_RECORD=1 THREADS=2 flow/signoff.sh at aef6034) on f21 after route_eco at 9b16901; SIGNOFF FAIL (clocks 181.4 ps at tt at one u_ct_addr leaf; electrical open); every own check met
+     - +0.520 (setup); +0.532 (recovery)
+     - 0.000
+     - +0.085 (shift, ff)
+     - n/a
+     - DRC and LVS pass; 0 antenna nets
+     - 639,646; slew misses 58 at ss, 2 at tt; capacitance 65 at ss (row C and one net that legalization stretched)
+     - f21_register_file_spot.rst
+   * - k21
+     - cdaf6dd
+     - kit ECO (make eco at 9b16901, 14 threads) on f21's final database to its finish stage in 63 min
+     - +0.382 before the swaps, +0.343 at the end (round's extraction, new RC)
+     - 0.000
+     - +0.099 (round's extraction)
+     - 76 GCells in the route of every net, 7 of 10,200 changed nets detoured
+     - 0 markers after 15 iterations, 0 antenna nets after one round (32 diodes)
+     - 3,337 swapped, 0 banned left; 97 added and 1,052 resized beyond the swaps; slew misses 746 at ss, capacitance 64
      - f21_register_file_spot.rst
    * - k14b
      - cc91019
