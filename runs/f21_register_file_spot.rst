@@ -343,3 +343,51 @@ beside s21: 63 minutes to its finish stage, with its GDS check passed.
    * - banned cells after
      - 0
      - 0
+
+Sign-off sk21 on k21
+====================
+
+`THREADS=6 LEVEL=eco KIT=build/flow/kit_update SIGNOFF_RECORD=1
+flow/signoff.sh` at aef6034 on the build folder that holds f21 and k21:
+SIGNOFF FAIL in 33 minutes, 28 checks passed, clocks failed, electrical
+open. Every own check of the ECO passed. It wrote the satun_wf_eco rows of
+runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (kit update's RC)
+     - sk21 on k21
+     - s21 on f21 (the kit's RC before the update)
+   * - setup at ss, func and shift
+     - +0.323 ns, +3.723 ns
+     - +0.520 ns, +3.958 ns
+   * - hold at ff, func and shift
+     - +0.099 ns, +0.088 ns
+     - +0.104 ns, +0.085 ns
+   * - sign-off clocks check, clock pin slew at tt
+     - 229.9 ps at 50 pins, u_ct_addr.next_acc[3]: failed
+     - 181.4 ps at 50 pins: failed
+   * - slew over 0.5 ns
+     - 746 at ss, 11 at tt, 1 at ff; worst 1.970 ns at u_ct_addr.row_length[6] D
+     - 58 at ss, 2 at tt
+   * - capacitance over the limit
+     - 64 (row C), worst 122.8 fF at ss
+     - 65 at ss
+   * - own clock checks at ss: insertion, skew, slew; SRAM capture (ff)
+     - 3.614, 0.602, 0.433 ns; +0.026 ns
+     - 3.504, 0.578, 0.391 ns; +0.033 ns
+   * - IR drop VDD, VSS; power
+     - 8.04, 7.41 mV; 121.42 mW
+     - 7.75, 7.12 mV; 118.11 mW
+   * - ECO own checks
+     - no banned cell; 1.71% changed beyond the swaps; die area, 6
+       macros and 220 pins unchanged
+     - n/a
+   * - DRC, LVS, antennas, router markers
+     - clean, clean, 0, 0
+     - clean, clean, 0, 0
+
+The clock and slew misses sit on the same u_ct_addr flops that f21's
+route_eco pushed (next_acc[3], row_length[6]); the kit update's 12% on met1
+to met3 adds to their stretched nets.

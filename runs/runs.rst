@@ -870,6 +870,16 @@ Area is standard-cell area after repair, without taps and SRAMs.
      - 0 markers after 15 iterations, 0 antenna nets after one round (32 diodes)
      - 3,337 swapped, 0 banned left; 97 added and 1,052 resized beyond the swaps; slew misses 746 at ss, capacitance 64
      - f21_register_file_spot.rst
+   * - sk21
+     - cdaf6dd
+     - ECO sign-off (THREADS=6 LEVEL=eco SIGNOFF_RECORD=1 flow/signoff.sh at aef6034) on k21; SIGNOFF FAIL (clocks 229.9 ps at tt; electrical open); every own check met
+     - +0.323 (new RC)
+     - 0.000
+     - +0.088 (shift, ff)
+     - n/a
+     - DRC and LVS pass; 0 antenna nets
+     - 669,276; slew misses 746 at ss, 11 at tt, 1 at ff; capacitance 64
+     - f21_register_file_spot.rst
    * - k14b
      - cc91019
      - kit ECO (eco/eco.sh at 62d9f80, 6 threads) on f14's final database; stopped in its detailed route
