@@ -17,7 +17,7 @@ design's whole sign-off run s21 ends SIGNOFF FAIL: 27 checks pass, setup is met 
 +0.085 ns, DRC and LVS are clean, and every own check passes; the sign-off clocks check reads 181.4 ps at tt against
 150 at one leaf of u_ct_addr, and electrical is open on row C's dout1 load and 58 slew misses at ss. Both new misses
 come from the ECO round's legalization, which pushed two upsized u_ct_addr flops 90 and 194 um
-(runs/f21_register_file_spot.rst). The kit-update ECO k21 on f21 ran to its finish stage with no router marker and no banned cell; its sign-off sk21 ends SIGNOFF FAIL: 28 checks and every own check pass, setup is met at +0.323 ns at ss at the new RC, the clocks check reads 229.9 ps at tt on the same leaf, and electrical is open.
+(runs/f21_register_file_spot.rst). The kit-update ECO k21 on f21 ran to its finish stage with no router marker and no banned cell; its sign-off sk21 ends SIGNOFF FAIL: 28 checks and every own check pass, setup is met at +0.323 ns at ss at the new RC, the clocks check reads 229.9 ps at tt, worst at u_ct_addr.next_acc[3], the flop that f21's legalization pushed 194 um, and electrical is open.
 Release 1.0 is not declared.
 
 The specification (doc/specification.rst) gives the function, the arithmetic, the schedule and the physical plan.
@@ -102,7 +102,7 @@ its sign-off s19 and kit-update ECO k19 with sk19 are in runs/f19_guided_routes.
 | modes | functional and scan shift, full scan | both timed; eight chains shift 6,768 flops on the final netlist | the same |
 | clock insertion delay | at most 4.0 ns from the corner pin | 3.504 ns at ss | 3.614 ns |
 | clock skew | at most 0.7 ns | 0.578 ns at ss | 0.602 ns |
-| clock slew | SDC 0.5 ns at every tree pin; sign-off 150 ps at clock pins at tt | own: 0.391 ns at ss; sign-off's clocks check: 181.4 ps at tt at 50 pins of one u_ct_addr leaf: missed (s21a, before the ECO round's passes: 133.2 ps) | own: 0.433 ns; sign-off's clocks check: 229.9 ps at tt at 50 pins of the same leaf: missed |
+| clock slew | SDC 0.5 ns at every tree pin; sign-off 150 ps at clock pins at tt | own: 0.391 ns at ss; sign-off's clocks check: 181.4 ps at tt at 50 pins of one u_ct_addr leaf: missed (s21a, before the ECO round's passes: 133.2 ps) | own: 0.433 ns; sign-off's clocks check: 229.9 ps at tt at 50 pins, worst at u_ct_addr.next_acc[3], a flop that f21's legalization pushed: missed |
 | SRAM capture | clk1 after the capture registers by their hold | +0.033 ns (bank 5, ff) | +0.026 ns |
 | outline | 1.4:1 rectangle, 46% starting utilization | die 2018.24 x 1441.60 um (1.400:1, 2,909,495 um2), 46.29% | unchanged |
 | pin edges | input west, output east, register bus south, `clk` southwest | floorplan check passes | the same, and 220 pins unchanged |
@@ -170,7 +170,7 @@ no room beside it and is pushed far. The next run gives such a cell back its old
 yet. The setup miss of s21a, the scan_mode recovery path to the register file's reset pins (-0.151 ns), is closed:
 the round now keeps a pass that meets a missed setup or hold check (commit 9b16901).
 
-Open on the kit-update ECO (sk21 on k21): the sign-off clocks check, 229.9 ps at tt on the same u_ct_addr leaf, since
+Open on the kit-update ECO (sk21 on k21): the sign-off clocks check, 229.9 ps at tt at 50 pins, worst at u_ct_addr.next_acc[3] (pushed 194 um by f21's legalization), since
 the ECO does not touch the clock nets and the kit update adds 12% of capacitance on met1 to met3; and electrical, on
 its pending rows for capacitance and slew at each corner (row C's dout1 load, and 746 slew misses at ss, worst at a
 flop that f21's legalization pushed, which the ECO repairs on placement estimates only). Every own check of the ECO
