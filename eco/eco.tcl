@@ -70,6 +70,7 @@ eco_session eco round [string cat $count_banned [string map [list @END@ $end_ite
   }
   set swaps [open [report_file eco swaps.txt] w]
   set swapped [dict create]
+  set swapped_insts [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {$master ni $banned_masters} {
@@ -87,6 +88,7 @@ eco_session eco round [string cat $count_banned [string map [list @END@ $end_ite
     }
     $inst swapMaster [[ord::get_db] findMaster $replacement]
     puts $swaps "[$inst getName] $master $replacement"
+    dict set swapped_insts [$inst getName] 1
     dict incr swapped "$master -> $replacement"
   }
   close $swaps
@@ -101,6 +103,7 @@ eco_session eco round [string cat $count_banned [string map [list @END@ $end_ite
     eco_repair 0.1 0.05
     eco_legalize detailed_placement -max_displacement {700 300}
   }
+  eco_restore_far eco $swapped_insts
   check_placement
   lassign [eco_changes] counts nets
   eco_summary eco "instances: [dict get $counts added] added, [dict get $counts removed] removed,\

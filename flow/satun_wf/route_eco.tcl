@@ -299,6 +299,69 @@ proc eco_legalize {args} {
   return -options $options $message
 }
 
+# Resized cells that legalization pushed far get their old master and place back
+# With every unchanged neighbour locked, legalization finds room for an upsized cell only where a row
+# has it. In f21's round, u_ct_addr flops upsized in the crowded west read gap went up to 194.5 um
+# (next_acc[3]) and 89.7 um (rd_first, to the far end of its clock leaf), and sign-off's clock pin
+# slew at tt failed at 181.4 ps at that leaf (run s21). A cell that fits where it stood is locked
+# there at the next legalization, which then moves the new and changed cells around it. Names in
+# skip (the kit ECO's swaps) keep their new master.
+set ::eco_resize_reach_um 20
+proc eco_resize_reach {skip} {
+  set chip [ord::get_db_block]
+  set far {}
+  foreach inst [$chip getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::eco_start_insts $name] || [dict exists $skip $name]} {
+      continue
+    }
+    lassign [dict get $::eco_start_insts $name] master x y orient
+    if {$master eq [[$inst getMaster] getName]} {
+      continue
+    }
+    lassign [$inst getOrigin] nx ny
+    lappend far [list $inst [expr {double(abs($nx - $x) + abs($ny - $y)) / [$chip getDbUnitsPerMicron]}]]
+  }
+  return [lsort -real -decreasing -index 1 $far]
+}
+
+proc eco_restore_far {stage {skip {}}} {
+  set restored 0
+  for {set round 1} {$round <= 5} {incr round} {
+    set far {}
+    foreach item [eco_resize_reach $skip] {
+      if {[lindex $item 1] > $::eco_resize_reach_um} {
+        lappend far $item
+      }
+    }
+    if {[llength $far] == 0} {
+      break
+    }
+    lassign [lindex $far 0] inst distance
+    eco_summary $stage [format "legalization %d: %d resized cells over %.0f um from their place, farthest %.1f um (%s)" \
+      $round [llength $far] $::eco_resize_reach_um $distance [$inst getName]]
+    foreach item $far {
+      set inst [lindex $item 0]
+      lassign [dict get $::eco_start_insts [$inst getName]] master x y orient
+      if {![$inst swapMaster [[ord::get_db] findMaster $master]]} {
+        error "eco: $master does not fit [$inst getName]"
+      }
+      $inst setOrient $orient
+      $inst setOrigin $x $y
+      $inst setPlacementStatus PLACED
+      incr restored
+    }
+    eco_legalize detailed_placement -max_displacement {700 300}
+  }
+  set reach [eco_resize_reach $skip]
+  set farthest [expr {[llength $reach] > 0 ? [lindex $reach 0 1] : 0.0}]
+  eco_summary $stage [format "resized cells given back their master and place: %d; farthest resized cell now %.1f um" \
+    $restored $farthest]
+  if {$farthest > $::eco_resize_reach_um} {
+    eco_summary $stage "resized cells over $::eco_resize_reach_um um from their place remain after 5 legalizations"
+  }
+}
+
 # Repair on the extracted parasitics
 # Changed nets get placement estimates until they are routed again. On a routed design repair_timing
 # hands them to the incremental global router instead, which stops with signal 11 unless that router
@@ -925,6 +988,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
       eco_repair 0.1 0.05
       eco_legalize detailed_placement -max_displacement {700 300}
     }
+    eco_restore_far route_eco
     check_placement
     lassign [eco_changes] counts nets
     eco_summary route_eco "instances: [dict get $counts added] added, [dict get $counts removed] removed,\
