@@ -171,3 +171,38 @@ The worst slew is no longer a pushed cell's net: wire25836/A is the far
 end of a 713 um span along the north margin, from the buf_12 wire27110 at
 the west edge to the buf_6 wire25836, which the flow's repair_design left
 and route_eco's repair did not mend.
+
+Kit-update ECO k22
+==================
+
+`make eco` at commit 64199d2 (14 threads, the Makefile's ECO_THREADS) on
+f22's final database, beside s22: 45 minutes to its finish stage, GDS
+check passed. The figures are the ECO's own, on its extraction at the kit
+update's rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - k22 on f22
+     - k21 on f21
+   * - banned cells swapped one for one, left after
+     - 3,338 (2,857 xor2, 460 xnor2, 21 mux2), 0
+     - 3,337, 0
+   * - setup at ss before the swaps, at the end
+     - +0.395 ns, +0.370 ns
+     - +0.382 ns, +0.343 ns
+   * - hold at ff at the end
+     - +0.099 ns
+     - +0.099 ns
+   * - beyond the swaps
+     - 96 added, 973 resized; 143 resized cells given back their master
+       and place (farthest push 82.4 um, u_out_stage.store[4][5])
+     - 97 added, 1,052 resized
+   * - route
+     - 10,139 nets, 0 markers after 15 iterations; one antenna round, 38
+       diodes, 0 antenna nets
+     - 10,200 nets, 0 markers after 15 iterations; 32 diodes
+   * - slew and load misses at the end
+     - 910 and 64
+     - 746 and 64
