@@ -206,3 +206,53 @@ update's rules.
    * - slew and load misses at the end
      - 910 and 64
      - 746 and 64
+
+ECO sign-off sk22
+=================
+
+`THREADS=6 LEVEL=eco KIT=build/flow/kit_update SIGNOFF_RECORD=1
+flow/signoff.sh` at commit 97ef0de on k22, beside make handoff_eco: SIGNOFF
+OPEN in 23 minutes, 29 checks passed, electrical open on its pending rows
+(sk21's, which matched; signoff/pending then took sk22's figures). Every own
+check, the ECO's included, passed. It wrote the satun_wf_eco rows of
+runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - sk22 on k22
+     - sk21 on k21
+   * - sign-off clocks check: clock pin slew at tt
+     - 141.1 ps (u_ct_addr.mul_base[2]), passed
+     - 229.9 ps, failed
+   * - setup, recovery at ss
+     - +0.326 ns (scan_en to s_axil_rdata[7]'s scan input), +0.326 ns
+       (scan_mode to u_regs.basis[149] RESET_B)
+     - +0.323 ns
+   * - hold
+     - +0.088 ns (shift, ff); func +0.106 ns at ff
+     - +0.088 ns
+   * - slew over 0.5 ns
+     - 910 pins at ss, 20 at tt, 6 at ff (worst 1.844 ns at ss at
+       u_ct_addr._3875_/A)
+     - 746, 11, 1 (worst 1.970 ns)
+   * - capacitance over the limit
+     - row C's 64 dout1 pins (worst 124.4 fF at ss)
+     - the same 64
+   * - own ECO checks
+     - no banned cell in the database or the two netlists; 1.61% changed
+       beyond the swaps; die, 6 macros and 220 pins unchanged
+     - the same; 1.71%
+   * - own clock tree check at ss: insertion, skew, slew; SRAM capture
+     - 3.619 ns, 0.603 ns, 0.432 ns; +0.026 ns
+     - 3.614 ns, 0.602 ns, 0.433 ns; +0.026 ns
+   * - IR drop VDD, VSS; power
+     - 8.03 mV (0.45%), 7.40 mV (0.41%); 121.27 mW
+     - 8.04 mV, 7.41 mV; 121.42 mW
+
+The worst slew is net20554, the clkbuf_16 load_slew20554 driving eight
+u_ct_addr gates spread over 225 um, which s22 finds under the limit in the
+frozen design. The ECO's slew misses, which come from its repair on
+placement estimates, the swaps' heavier inputs and the new RC, remain its
+open item with row C's load.

@@ -880,6 +880,46 @@ Area is standard-cell area after repair, without taps and SRAMs.
      - DRC and LVS pass; 0 antenna nets
      - 669,276; slew misses 746 at ss, 11 at tt, 1 at ff; capacitance 64
      - f21_register_file_spot.rst
+   * - f22
+     - cdaf6dd RTL, f21's flow with resized cells that legalization pushes over 20 um given back their size and place (64199d2)
+     - make in an empty build folder, 14 threads: route kit_update at 22ceb3a (every figure up to route_detail equal to f21's; route_detail in 57 min), finish at 64199d2 (route_eco in 37 min, both passes kept, 65 and 69 cells given back; finish 25 s)
+     - +0.580 (route_eco's extraction; -0.156 at route_detail)
+     - 0.000 (route_eco)
+     - +0.097 (route_eco)
+     - 0
+     - 0 markers, 0 antenna nets (route_eco)
+     - no cell moved more than 19.7 um from route_detail to finish (f21: 194.5); slew misses 65 and load misses 64 at ss after route_eco
+     - f22_resized_cells.rst
+   * - s22
+     - cdaf6dd
+     - whole sign-off (SIGNOFF_RECORD=1 THREADS=3 flow/signoff.sh at 64199d2) on f22; SIGNOFF OPEN (electrical open; clocks 136.1 ps at tt, passed); every own check met
+     - +0.544 (setup); +0.542 (recovery)
+     - 0.000
+     - +0.085 (shift, ff)
+     - n/a
+     - DRC and LVS pass; 0 antenna nets
+     - 638,960; slew misses 65 at ss, 1 at tt; capacitance 64 (row C)
+     - f22_resized_cells.rst
+   * - k22
+     - cdaf6dd
+     - kit ECO (make eco at 64199d2, 14 threads) on f22's final database to its finish stage in 45 min
+     - +0.395 before the swaps, +0.370 at the end (round's extraction, new RC)
+     - 0.000
+     - +0.099 (round's extraction)
+     - 75 GCells in the route of every net, 7 of 10,139 changed nets detoured
+     - 0 markers after 15 iterations, 0 antenna nets after one round (38 diodes)
+     - 3,338 swapped, 0 banned left; 96 added and 973 resized beyond the swaps, 143 given back; slew misses 910 at ss, capacitance 64
+     - f22_resized_cells.rst
+   * - sk22
+     - cdaf6dd
+     - ECO sign-off (THREADS=6 LEVEL=eco SIGNOFF_RECORD=1 flow/signoff.sh at 97ef0de) on k22; SIGNOFF OPEN (electrical open; clocks 141.1 ps at tt, passed); every own check met
+     - +0.326 (new RC)
+     - 0.000
+     - +0.088 (shift, ff)
+     - n/a
+     - DRC and LVS pass; 0 antenna nets
+     - 668,147; slew misses 910 at ss, 20 at tt, 6 at ff; capacitance 64
+     - f22_resized_cells.rst
    * - k14b
      - cc91019
      - kit ECO (eco/eco.sh at 62d9f80, 6 threads) on f14's final database; stopped in its detailed route

@@ -5,19 +5,21 @@ velocity estimator. It turns beamformed samples into ensembles in a corner-turn 
 ensemble down by its tissue phase and removes the clutter with an adaptive polynomial regression, at one complex
 sample per cycle of its 75 MHz clock on sky130hd. It is built with NUM_BASIS = 2, so the regression order is 0 or 1.
 
-![Routed layout, frozen design of run f21](runs/routed_layout.png)
+![Routed layout, frozen design of run f22](runs/routed_layout.png)
 
-The picture is the frozen design of run f21, the layout of the RTL with the mends of the input stage and the
+The picture is the frozen design of run f22, the layout of the RTL with the mends of the input stage and the
 register bus (section RTL freeze). The two SRAM columns stand against the west and east edges, each with a read gap
 between its lower rows and a write channel between its upper rows, and the filter pipeline fills the centre strip
 (the specification, section Floorplan and physical plan). Global placement gives the register file's x0 and x1 gates
-their x2 twin's footprint and restores them after, which let the detailed route finish with no marker (f20, without
-it, kept every late marker in the register file's read multiplexer). Neither level is signed off. The frozen
-design's whole sign-off run s21 ends SIGNOFF FAIL: 27 checks pass, setup is met at +0.520 ns at ss and hold at
-+0.085 ns, DRC and LVS are clean, and every own check passes; the sign-off clocks check reads 181.4 ps at tt against
-150 at one leaf of u_ct_addr, and electrical is open on row C's dout1 load and 58 slew misses at ss. Both new misses
-come from the ECO round's legalization, which pushed two upsized u_ct_addr flops 90 and 194 um
-(runs/f21_register_file_spot.rst). The kit-update ECO k21 on f21 ran to its finish stage with no router marker and no banned cell; its sign-off sk21 ends SIGNOFF FAIL: 28 checks and every own check pass, setup is met at +0.323 ns at ss at the new RC, the clocks check reads 229.9 ps at tt, worst at u_ct_addr.next_acc[3], the flop that f21's legalization pushed 194 um, and electrical is open.
+their x2 twin's footprint and restores them after, which lets the detailed route finish with no marker, and the ECO
+round on the routed database gives a resized cell that legalization pushes over 20 um its old size and place
+(runs/f22_resized_cells.rst). Neither level is signed off. The frozen design's whole sign-off run s22 ends SIGNOFF
+OPEN: 28 checks pass, setup and recovery are met with +0.542 ns at ss and hold with +0.085 ns, DRC and LVS are clean,
+the clocks check reads 136.1 ps at tt against 150, and every own check passes; only electrical is open, on row C's
+dout1 load and 65 slew misses at ss and 1 at tt. The kit-update ECO k22 on f22 ran to its finish stage with no router
+marker and no banned cell; its sign-off sk22 ends SIGNOFF OPEN: 29 checks and every own check pass, setup is met at
++0.326 ns at ss at the new RC, the clocks check reads 141.1 ps at tt, and electrical is open on row C's load and 910
+slew misses at ss.
 Release 1.0 is not declared.
 
 The specification (doc/specification.rst) gives the function, the arithmetic, the schedule and the physical plan.
@@ -71,8 +73,8 @@ kit-update ECO to build/flow/handoff_eco, extracted at the kit update's rules. N
 | pin table | pins.rst |
 
 doc/integration.rst says how chip integration places, powers and times the block, and which database to take
-before and after the kit update. Its figures are from f21, s21 and f21's hand-off views (`make handoff THREADS=2` at
-commit 9b16901's flow on f21's build folder), and its ECO clock arrivals from k21's (`make handoff_eco THREADS=2`).
+before and after the kit update. Its figures are from f22, s22 and f22's hand-off views (`make handoff THREADS=2` at
+commit 64199d2 on f22's build folder), and its ECO clock arrivals from k22's (`make handoff_eco THREADS=2`).
 
 ## Tools
 
@@ -83,42 +85,44 @@ which includes the specification's limits in signoff/satun_wf.limits.toml.
 
 ## Targets
 
-Frozen figures come from runs f21 and s21 (runs/f21_register_file_spot.rst). f21 is make at 14 threads in a build
-folder whose synthesis, floorplan and power grid came from f20 (make from synthesis at commit cdaf6dd, the same
-inputs), with global placement to the detailed route at commit 7770054 and route_eco and finish at commit 9b16901.
-s21 is `SIGNOFF_RECORD=1 THREADS=2 flow/signoff.sh` at commit aef6034 on that build folder, which wrote
-runs/signoff.csv. The commits after 9b16901 change only records, the README, the integration notes and
-signoff/pending, so make at this commit rebuilds f21 and k21. The ECO column gives k21, `make eco` at commit 9b16901 (14 threads, the Makefile's ECO_THREADS), and its sign-off sk21, `THREADS=6 LEVEL=eco KIT=build/flow/kit_update SIGNOFF_RECORD=1 flow/signoff.sh` at commit aef6034, timed and extracted at the kit update's RC, which wrote the satun_wf_eco rows of runs/signoff.csv. Timing is on parasitics extracted at ss,
-1.60 V, 100 C with 5% OCV, hold at every corner. The previous frozen design, f19 from the RTL before the mends, and
-its sign-off s19 and kit-update ECO k19 with sk19 are in runs/f19_guided_routes.rst.
+Frozen figures come from runs f22 and s22 (runs/f22_resized_cells.rst). f22 is make at 14 threads in an empty build
+folder: `make route kit_update` at commit 22ceb3a, then `make finish` at commit 64199d2, whose stages up to the
+detailed route have the same inputs and repeated f21's figures. s22 is `SIGNOFF_RECORD=1 THREADS=3 flow/signoff.sh`
+at commit 64199d2 on that build folder, which wrote runs/signoff.csv. The ECO column gives k22, `make eco` at commit
+64199d2 (14 threads, the Makefile's ECO_THREADS), and its sign-off sk22, `THREADS=6 LEVEL=eco KIT=build/flow/kit_update
+SIGNOFF_RECORD=1 flow/signoff.sh` at commit 97ef0de (the same flow), timed and extracted at the kit update's RC, which
+wrote the satun_wf_eco rows of runs/signoff.csv. The commits after 64199d2 change only records, the README, the
+integration notes, runs/signoff.csv and signoff/pending, so make at this commit rebuilds f22 and k22. Timing is on
+parasitics extracted at ss, 1.60 V, 100 C with 5% OCV, hold at every corner. The layout before, f21 with its sign-off
+s21 and kit-update ECO k21 with sk21, is in runs/f21_register_file_spot.rst.
 
-| target | specification | frozen (f21, s21) | ECO (k21 on f21, sk21) |
+| target | specification | frozen (f22, s22) | ECO (k22 on f22, sk22) |
 |---|---|---|---|
-| core clock `clk` | 75 MHz (13.333 ns) | +0.520 ns worst setup at ss (scan_en into s_axil_rdata's scan input); +0.532 ns recovery from scan_mode; +3.195 ns setup at tt | +0.382 ns before the swaps, +0.343 ns at the end (the ECO's own extraction); sign-off +0.323 ns at ss, +3.115 ns at tt |
+| core clock `clk` | 75 MHz (13.333 ns) | +0.544 ns worst setup at ss (scan_en into s_axil_rdata's scan input); +0.542 ns recovery from scan_mode; +3.193 ns setup at tt | +0.395 ns before the swaps, +0.370 ns at the end (the ECO's own extraction); sign-off +0.326 ns at ss (setup and recovery), +3.133 ns at tt |
 | register bus clock `s_axil_aclk` | 37.5 MHz (26.666 ns), asynchronous to `clk` | within the clk figure | within the clk figure |
-| scan shift clock | 25 MHz (40 ns) | +3.958 ns setup at ss | +3.723 ns |
-| hold | no negative slack at any corner | +0.085 ns worst (shift, ff); func +0.104 ns at ff | +0.088 ns (shift, ff); func +0.099 ns |
+| scan shift clock | 25 MHz (40 ns) | +3.952 ns setup at ss | +3.718 ns |
+| hold | no negative slack at any corner | +0.085 ns worst (shift, ff); func +0.097 ns at ff | +0.088 ns (shift, ff); func +0.099 ns |
 | port budgets | 5.3, 6.0 and 13.3 ns | sign-off's constrained and sdc checks pass | the same checks pass |
 | modes | functional and scan shift, full scan | both timed; eight chains shift 6,768 flops on the final netlist | the same |
-| clock insertion delay | at most 4.0 ns from the corner pin | 3.504 ns at ss | 3.614 ns |
-| clock skew | at most 0.7 ns | 0.578 ns at ss | 0.602 ns |
-| clock slew | SDC 0.5 ns at every tree pin; sign-off 150 ps at clock pins at tt | own: 0.391 ns at ss; sign-off's clocks check: 181.4 ps at tt at 50 pins of one u_ct_addr leaf: missed (s21a, before the ECO round's passes: 133.2 ps) | own: 0.433 ns; sign-off's clocks check: 229.9 ps at tt at 50 pins, worst at u_ct_addr.next_acc[3], a flop that f21's legalization pushed: missed |
+| clock insertion delay | at most 4.0 ns from the corner pin | 3.494 ns at ss | 3.619 ns |
+| clock skew | at most 0.7 ns | 0.585 ns at ss | 0.603 ns |
+| clock slew | SDC 0.5 ns at every tree pin; sign-off 150 ps at clock pins at tt | own: 0.393 ns at ss; sign-off's clocks check: 136.1 ps at tt | own: 0.432 ns; sign-off's clocks check: 141.1 ps at tt |
 | SRAM capture | clk1 after the capture registers by their hold | +0.033 ns (bank 5, ff) | +0.026 ns |
 | outline | 1.4:1 rectangle, 46% starting utilization | die 2018.24 x 1441.60 um (1.400:1, 2,909,495 um2), 46.29% | unchanged |
 | pin edges | input west, output east, register bus south, `clk` southwest | floorplan check passes | the same, and 220 pins unchanged |
 | routing layers | signals met1 to met4, power met4 and met5 | no signal wire outside met1 to met4 | the same |
 | routing, DRC, LVS | clean | 0 router markers, 0 DRC results, LVS clean | the same |
-| antennas | no net over the ratio | 0 nets | 0 nets after one antenna round (32 diodes) |
-| slew, load | Liberty's and the SDC's limits | 58 slew misses at ss and 2 at tt (worst 1.570 ns at ss, on one net that the ECO round's legalization stretched); 65 capacitance misses at ss, row C's 64 dout1 (worst 110.4 fF) and that net's driver: missed | 746 slew misses at ss, 11 at tt, 1 at ff (worst 1.970 ns at ss, at a flop that f21's legalization pushed); 64 capacitance misses (worst 122.8 fF): missed |
-| static IR drop | within 3% per rail, 5 mW per SRAM | VDD 7.75 mV (0.43%), VSS 7.12 mV (0.40%) | VDD 8.04 mV (0.45%), VSS 7.41 mV (0.41%) |
-| power | no target; the grid was sized for about 110 mW | 118.11 mW on the workload | 121.42 mW |
+| antennas | no net over the ratio | 0 nets | 0 nets after one antenna round (38 diodes) |
+| slew, load | Liberty's and the SDC's limits | 65 slew misses at ss and 1 at tt (worst 0.737 ns at ss, the far end of a 713 um repeater span along the north margin); 64 capacitance misses at each corner, row C's dout1 (worst 113.7 fF): missed | 910 slew misses at ss, 20 at tt, 6 at ff (worst 1.844 ns at ss, u_ct_addr._3875_/A on a clkbuf_16's net over 225 um); 64 capacitance misses (worst 124.4 fF): missed |
+| static IR drop | within 3% per rail, 5 mW per SRAM | VDD 7.74 mV (0.43%), VSS 7.12 mV (0.40%) | VDD 8.03 mV (0.45%), VSS 7.40 mV (0.41%) |
+| power | no target; the grid was sized for about 110 mW | 118.01 mW on the workload | 121.27 mW |
 | latency | at most 2N + 41 cycles | worst 45 cycles against 60 (lat_n8_g1) | the same RTL |
 | throughput | at least 990 samples per 1000 cycles | 1000 on the workload run | the same RTL |
 | size | about 64,000 cells at NUM_BASIS 2, at most 80,000 | 64,874 cells at synthesis | same netlist source |
 | coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.47% and 98.37%; 28 of 30 and 20 of 20; the two survivors proved to change no output | the same RTL |
-| equivalence to the RTL | every register | the rtl and equiv checks pass; 137 of 21,456 compare points rest on 20,000 random cycles, not a proof | the rtl and equiv checks pass on the ECO's netlist |
-| ECO: banned cells | no x1 mux2, mux4, xor2 or xnor2 and no clkdlybuf4s | 3,337 in f21 | all 3,337 swapped one for one (2,856 xor2, 460 xnor2, 21 mux2); own check: none in the database or the two netlists |
-| ECO: changes | under 5% changed beyond the swaps | n/a | own check: 1.71% beyond the swaps (the round's count: 97 added, 1,052 resized) |
+| equivalence to the RTL | every register | the rtl and equiv checks pass; 319 of 20,937 compare points rest on 20,000 random cycles, not a proof | the rtl and equiv checks pass on the ECO's netlist (331 of 20,937 on random cycles) |
+| ECO: banned cells | no x1 mux2, mux4, xor2 or xnor2 and no clkdlybuf4s | 3,338 in f22 | all 3,338 swapped one for one (2,857 xor2, 460 xnor2, 21 mux2); own check: none in the database or the two netlists |
+| ECO: changes | under 5% changed beyond the swaps | n/a | own check: 1.61% beyond the swaps (the round's count: 96 added, 973 resized) |
 | ECO: outline, macros, pins | unchanged | n/a | own check: die area, 6 macros and 220 pins unchanged; sign-off's frozen check passes |
 
 ## RTL freeze
@@ -148,42 +152,37 @@ same netlist at every run, the flow from synthesis to a routed database with no 
 with the clock nets routed first (make route_clock), the ECO round on the routed database as the stage that the
 finish stage reads (make route_eco), fill, DEF, netlists and a GDS that streams with its vias, labels and cells, scan
 stitching with its shift simulation, the four-state, floorplan, clock tree and latency checks, both levels of
-`make signoff` (flow/signoff.sh, runs s21 and sk21) and the record runs/signoff.csv, and the hand-off views (the
+`make signoff` (flow/signoff.sh, runs s22 and sk22) and the record runs/signoff.csv, and the hand-off views (the
 commands of `make handoff` and `make handoff_eco`, doc/integration.rst).
 
-Failed on the frozen design (s21), with no pending row: the sign-off clocks check, 181.4 ps at tt against 150 at 50
-pins of the leaf clk_tree_read_gap_west_110a24510 (u_ct_addr). Before the ECO round's passes it read 133.2 ps (s21a).
-The round's repair upsized u_ct_addr.rd_first and its legalization pushed it 89.7 um east, to the far end of the
-leaf's buf_16. Every own check passes.
-
-Open on the frozen design, with a row in signoff/pending for each kind and corner (capacitance at ss, tt and ff,
-slew at ss and tt, in either mode), so that fanout, the port buffers and every other electrical item are judged:
+Open on the frozen design (s22), with a row in signoff/pending for each kind and corner (capacitance at ss, tt and
+ff, slew at ss and tt, in either mode), so that fanout, the port buffers and every other electrical item are judged:
 - Capacitance over 27.56 fF at the 64 dout1 pins of row C, whose north margin has no rows. Four attempts failed:
   north bands (runs x2, x3, f8) overflowed the global route, and row C mirrored (run fc2) routed but put its write
   inputs at the rowless margin, where their antenna diodes could not be placed.
-- Slew over 0.5 ns at 58 pins at ss and 2 at tt, and one more capacitance miss at ss. The ECO round's two passes and
-  detour step took the slew misses from 127 to 58; the worst (1.570 ns) and the load miss are on one net,
-  u_ct_addr._590_, whose flop next_acc[3] the round's legalization pushed 194.5 um into the west read gap.
+- Slew over 0.5 ns at 65 pins at ss and 1 at tt. The ECO round's two passes took the misses from 127 to 65; the
+  worst (0.737 ns at ss, 0.515 ns at tt) is the far end of a 713 um repeater span along the north margin, which the
+  flow's repair_design left and the round's repair did not mend.
 
-Both misses that the ECO round's legalization made have one cause: a resized cell in the crowded west read gap finds
-no room beside it and is pushed far. The next run gives such a cell back its old size and place; it is not written
-yet. The setup miss of s21a, the scan_mode recovery path to the register file's reset pins (-0.151 ns), is closed:
-the round now keeps a pass that meets a missed setup or hold check (commit 9b16901).
+Every other sign-off check of the frozen design passes, the clocks check among them. f21's misses of it (181.4 ps at
+tt) and its worst slew came from the ECO round's legalization, which pushed upsized u_ct_addr flops up to 194.5 um in
+the crowded west read gap; the round now gives such a cell its old size and place (commit 64199d2), and no cell of f22
+moved more than 19.7 um between the detailed route and the finish stage.
 
-Open on the kit-update ECO (sk21 on k21): the sign-off clocks check, 229.9 ps at tt at 50 pins, worst at u_ct_addr.next_acc[3] (pushed 194 um by f21's legalization), since
-the ECO does not touch the clock nets and the kit update adds 12% of capacitance on met1 to met3; and electrical, on
-its pending rows for capacitance and slew at each corner (row C's dout1 load, and 746 slew misses at ss, worst at a
-flop that f21's legalization pushed, which the ECO repairs on placement estimates only). Every own check of the ECO
-passes: no banned cell, 1.71% of instances changed beyond the swaps, outline, macros and pins unchanged, and the clock
-insertion (3.614 ns), skew (0.602 ns), slew (0.433 ns) and SRAM capture (+0.026 ns) at the new RC. The record check
-now has rows for both levels.
+Open on the kit-update ECO (sk22 on k22): electrical, on its pending rows for capacitance and slew at each corner (row
+C's dout1 load, and 910 slew misses at ss, 20 at tt and 6 at ff, which the ECO repairs on placement estimates only).
+Every other sign-off check passes, the clocks check among them (141.1 ps at tt), and so does every own check of the
+ECO: no banned cell, 1.61% of instances changed beyond the swaps, outline, macros and pins unchanged, and the clock
+insertion (3.619 ns), skew (0.603 ns), slew (0.432 ns) and SRAM capture (+0.026 ns) at the new RC. The record check
+has rows for both levels.
 
 How the ECO got there: its swaps move no cell, since the frozen flow keeps room beside each xor2_1 and xnor2_1
 (runs/f12_rebuild.rst). Its route was the problem: the changed nets, routed alone on the grid that the wires leave,
 found no free track in the west read gap and went round it. k14b stalled in its detailed route
 (runs/f14_clock_first.rst), and k16 on f16 ended on 6 shorts with -17.413 ns at ss on three detoured nets
 (runs/f18_rebuild.rst). Since commit b86fcb4 the changed nets take their guides from a global route of every net:
-k19 on f19 routed its 10,152 nets to 0 markers in 34 iterations and k21 on f21 its 10,200 in 15.
+k19 on f19 routed its 10,152 nets to 0 markers in 34 iterations, k21 on f21 its 10,200 in 15 and k22 on f22 its
+10,139 in 15.
 
 The CORDIC's slowest stage is still below the rest of the pipeline at placement (run x3). Release 1.0 is not
-declared, because neither level passes.
+declared, because neither level passes: both end SIGNOFF OPEN on electrical.
