@@ -124,7 +124,8 @@ Sign-off s22
 `SIGNOFF_RECORD=1 THREADS=3 flow/signoff.sh` at commit 64199d2 on f22's
 build folder, beside the kit-update ECO k22: SIGNOFF OPEN in 29 minutes,
 28 checks passed, electrical open on its pending rows (the rows of s21,
-which matched; signoff/pending then took s22's figures). Every own check
+which matched; signoff/pending then took s22's figures, and `signoff run
+--only electrical` with the renewed rows read open). Every own check
 passed. It wrote runs/signoff.csv.
 
 .. list-table::
@@ -213,7 +214,8 @@ ECO sign-off sk22
 `THREADS=6 LEVEL=eco KIT=build/flow/kit_update SIGNOFF_RECORD=1
 flow/signoff.sh` at commit 97ef0de on k22, beside make handoff_eco: SIGNOFF
 OPEN in 23 minutes, 29 checks passed, electrical open on its pending rows
-(sk21's, which matched; signoff/pending then took sk22's figures). Every own
+(sk21's, which matched; signoff/pending then took sk22's figures, and
+`signoff run --only electrical` with the renewed rows read open). Every own
 check, the ECO's included, passed. It wrote the satun_wf_eco rows of
 runs/signoff.csv.
 
